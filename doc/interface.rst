@@ -126,7 +126,24 @@ as soon as ``core_rst_n`` is asserted and no event is transferred while any
 part of the core domain is in reset. The event queue holds 4 events. Events
 are applied in the order transferred.
 
-2.5 Resets
+2.5 Status counters
+-------------------
+
+The top counts every valid result whose status is not OK, in one 16-bit
+counter for each lane and status (24 counters). A counter stops at
+``16'hFFFF``. READ_COUNTER with the clear bit returns the value and clears the
+counter, and an increment in the same cycle as the clear is kept, so the
+counter then reads 1.
+
+2.6 Port timing reference
+-------------------------
+
+Every input and output delay of section 2 counts from the mean arrival of its
+clock at the registers that the port feeds or is driven by. The chip supplies
+the clock with a latency that matches the block's insertion delay, so the full
+period minus the budget and the uncertainty is left for the block's own path.
+
+2.7 Resets
 ----------
 
 Each reset is asserted asynchronously and released through a two-flop
@@ -257,9 +274,9 @@ except ENUM.
 
 A CMD slot addressed to the node's number is rewritten in place to ACK, or to
 NACK when the node cannot take it. The payload is forwarded unchanged. The node
-refuses a command (NACK) while the core domain is in reset, while an earlier
-command of this node has not yet been answered or dropped, or while the node
-has not been enumerated (it then forwards the CMD unchanged). An ACKed
+refuses a command (NACK) while the core domain is in reset, or while an earlier
+command of this node has not yet been answered or dropped. A node that has not
+been enumerated has no number, so it forwards every CMD unchanged. An ACKed
 command is handed to the core domain as a whole once its 11th payload word
 has passed, and is then carried out exactly once.
 
