@@ -162,10 +162,24 @@ response. The profile table and status counters return to their reset values
 
 While the ring domain is in reset, ``ring_out_frame`` and ``ring_out_data``
 are 0 and the node forgets its node number. The core domain keeps running:
-lookups and link events are not disturbed. A command that was already handed
-to the core domain still completes and changes the tables, but its response is
-dropped (section 4.4). Both clock-domain-crossing FIFOs are flushed by a reset
-of either domain.
+lookups and link events are not disturbed. A command that was ACKed before the
+ring reset still completes and changes the tables, but its response is dropped
+(section 4.4). The response FIFO is flushed by a reset of either domain. The
+command FIFO is flushed by a core reset only, so that an ACKed command is
+carried out exactly once.
+
+The following table gives the reset timing at the pins. Edges are those of the
+clock named.
+
+====================================================  =====================================
+Event                                                 Timing
+====================================================  =====================================
+``core_rst_n`` falls                                  ``link_ready`` 0 at once
+``core_rst_n`` falls                                  ``res_valid`` and ``req_hold`` 0 within 2 core edges
+``core_rst_n`` rises                                  requests taken from the 3rd core edge (answered NOT_READY until initialization ends)
+``core_rst_n`` rises                                  commands NACKed until 2 ring edges after the partitions leave reset
+``ring_rst_n`` falls                                  ``ring_out_*`` 0 from the next ring edge
+====================================================  =====================================
 
 3 Tables
 ========
@@ -519,7 +533,9 @@ Port                 Dir    Width  Function
 registered, ``link_ready`` is 1 only while two entries are free.
 
 A command is 11 words on consecutive cycles with ``cmd_valid`` 1, sent only
-while ``cmd_ready`` is 1 and no earlier command is unanswered. A response is
+while ``cmd_ready`` is 1 and no earlier command is unanswered. The top sees
+``cmd_ready`` a few cycles late, so once ``cmd_ready`` is 1 it stays 1 until a
+command word arrives or the partition is reset. A response is
 11 words on consecutive cycles with ``rsp_valid`` 1, sent only while
 ``rsp_ready`` is 1.
 
