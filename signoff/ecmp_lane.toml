@@ -1,0 +1,32 @@
+# ==========================================================================
+# ecmp_lane.toml -- sign-off configuration of ecmp_lane
+# ==========================================================================
+
+include = "signoff/ecmp_lane.limits.toml"
+design  = "designs/ecmp_lane.json"
+
+[files]
+synth = "build/ecmp_lane/1_synth.v"
+odb   = "build/ecmp_lane/final/ecmp_lane.odb"
+gds   = "build/ecmp_lane/final/ecmp_lane.gds"
+
+# ---------------------------------------------------------------- modes
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ecmp_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ecmp_lane.shift.sdc"]
+
+# ---------------------------------------------------------------- macros
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+# used by the rest of the design that the bench builds around the lane
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
