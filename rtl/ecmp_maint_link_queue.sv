@@ -55,8 +55,10 @@ module ecmp_maint_link_queue (
 
   // entries
   always_ff @(posedge clk) begin
-    if (push) begin
-      entry[15 * 32'(tail) +: 15] <= {push_up, push_next_hop};
+    for (int e = 0; e < 4; e++) begin
+      if (push && tail == 2'(e)) begin
+        entry[15*e +: 15] <= {push_up, push_next_hop};
+      end
     end
   end
 

@@ -708,7 +708,11 @@ module ecmp_maint_sequencer (
             end else if (check_live) begin
               carry <= check_hop;
             end else if (found) begin
-              word[16 * 32'(check_slot) +: 16] <= {^carry, 1'b0, carry};
+              for (int s = 0; s < 8; s++) begin
+                if (check_slot == 3'(s)) begin
+                  word[16*s +: 16] <= {^carry, 1'b0, carry};
+                end
+              end
               changed <= 1'b1;
             end
           end
@@ -767,7 +771,11 @@ module ecmp_maint_sequencer (
 
         DESC_UPDATE_LOAD: begin
           word <= desc_rdata;
-          word[16 * 32'(group[2:0]) +: 16] <= desc_next;
+          for (int s = 0; s < 8; s++) begin
+            if (group[2:0] == 3'(s)) begin
+              word[16*s +: 16] <= desc_next;
+            end
+          end
           state <= DESC_UPDATE_PUSH;
         end
 
@@ -803,8 +811,12 @@ module ecmp_maint_sequencer (
 
         GROUP_UPDATE_LOAD: begin
           word[63:0] <= state_rdata;
-          word[{1'b0, group[4:0], 1'b0}] <= group_allocated_next;
-          word[{1'b0, group[4:0], 1'b1}] <= group_no_live_next;
+          for (int b = 0; b < 32; b++) begin
+            if (group[4:0] == 5'(b)) begin
+              word[2*b]     <= group_allocated_next;
+              word[2*b + 1] <= group_no_live_next;
+            end
+          end
           state <= GROUP_UPDATE_SAVE;
         end
 
@@ -895,7 +907,11 @@ module ecmp_maint_sequencer (
         LIVE_LOAD: begin
           live_bit <= live_rdata[next_hop[5:0]];
           word[63:0] <= live_rdata;
-          word[{1'b0, next_hop[5:0]}] <= up;
+          for (int b = 0; b < 64; b++) begin
+            if (next_hop[5:0] == 6'(b)) begin
+              word[b] <= up;
+            end
+          end
           if (op == OP_READ_LIVE) begin
             state <= RESPOND;
           end else begin

@@ -3,7 +3,7 @@
 // ==========================================================================
 
 module ecmp_top #(
-  parameter int PROFILES = 16
+  parameter int PROFILES = 8
 ) (
   input  logic          core_clk,
   input  logic          core_rst_n,
