@@ -59,7 +59,9 @@
       "+test=ring_reset",
       "+test=replace",
       "+test=defrag",
-      "+test=ring_enum"
+      "+test=ring_enum",
+      "+test=groups",
+      "+test=events"
     ],
     "instance": "dut.u_maint"
   },

@@ -71,7 +71,9 @@
       "+test=ring_reset",
       "+test=replace",
       "+test=defrag",
-      "+test=ring_enum"
+      "+test=ring_enum",
+      "+test=groups",
+      "+test=events"
     ]
   },
   "spec": "doc/interface.rst",

@@ -73,7 +73,7 @@ reason for none, and the test or run that covers it.
      - The group keeps its blocks and answers NO_LIVE_MEMBER. Allocated and
        no-live-member bits are kept for each group, an up event revives it,
        and DELETE frees only an allocated group.
-     - ``+test=replacement`` (all members down, one up, then delete and
+     - ``+test=replace`` (all members down, one up, then delete and
        create again)
    * - R5
      - A ring reset while a command waits in the dispatcher or runs in the
@@ -93,7 +93,7 @@ reason for none, and the test or run that covers it.
      - One sequencer runs every operation that changes the tables, each to
        its end, and a pass reads the descriptor again before each write-back.
      - Murphi model of the update protocol (``make model``) and
-       ``+test=defrag`` (link down during DEFRAG and during DELETE)
+       ``+test=replace`` (link down during DEFRAG and during DELETE)
    * - R7
      - A read's response cannot be written into its own command slot, because
        the round trip through both crossings and the maintenance partition
@@ -102,7 +102,7 @@ reason for none, and the test or run that covers it.
      - The node acknowledges in place and posts the response later in an
        EMPTY slot, with the command's sequence number. The latency bound is
        derived in the polypore-ECMP specification, section 6.3.
-     - ``+test=enumeration`` and every run that reads over the ring, with the
+     - ``+test=ring_enum`` and every run that reads over the ring, with the
        response latency measured
    * - R8
      - Initialization is reported done before the lanes hold the last cleared
@@ -146,7 +146,7 @@ reason for none, and the test or run that covers it.
      - high
      - Replacement runs after every CREATE and WRITE_BUCKETS, and SET_LIVE
        acts as a link event.
-     - ``+test=replacement`` (SET_LIVE down, then CREATE and WRITE_BUCKETS
+     - ``+test=replace`` (SET_LIVE down, then CREATE and WRITE_BUCKETS
        naming that next hop)
    * - S3
      - A lane could not tell a group with no live member from a cleared
@@ -154,7 +154,7 @@ reason for none, and the test or run that covers it.
      - high
      - Valid 0 with order 0 to 10 means NO_LIVE_MEMBER, and ``16'h3C00``
        (order 15) means cleared (polypore-ECMP interface, section 2.3).
-     - ``+test=status_codes`` (descriptors planted with WRITE_DESC)
+     - ``+test=status`` (descriptors planted with WRITE_DESC)
    * - S4
      - The node acknowledged commands while the core domain was in reset, and
        could hand part of a command across the crossing.

@@ -440,6 +440,9 @@ def run_status():
     for group in planted + [100, 306]:
         s.read_desc(group)
     s.read_buckets(111, 255)
+    for pattern in (0x5A3C, 0xA5C3):
+        s.write_buckets(102, 1, [pattern ^ (0x1111 * j) for j in range(8)])
+        s.read_buckets(102, 1)
     s.wait(3000)
     s.seen([0, 1, 2, 3, 4, 5, 6])
 
@@ -615,7 +618,7 @@ def run_replace():
     s = Script("replace", 0x55)
     m = s.model
     A, B, C, D, E, F, G, H = [0x700 + i for i in range(8)]
-    groups = [30, 31, 32, 33, 34, 35, 36, 37, 38]
+    groups = [30, 31, 32, 33, 34, 35, 36, 37, 38, 39]
     s.start(FULL, groups, number=1, seed=0x5005)
     s.create(30, 1, hops(A, B, C))
     s.create(31, 2, hops(A, B, C, D, E))
@@ -699,6 +702,12 @@ def run_replace():
     for i in range(0, 6, 2):
         s.read_live(0x1000 + i)
     s.read_buckets(37, 2)
+
+    # the first block holds no live bucket, the second does
+    s.create(39, 1, hops(F))
+    s.write_buckets(39, 0, [make_bucket(H)] * 8)
+    s.read_buckets(39, 0)
+    s.read_desc(39)
     s.wait(200)
     s.end()
     return s
@@ -797,8 +806,76 @@ def run_ring_enum():
     return s
 
 
+def run_groups():
+    s = Script("groups", 0x88)
+    m = s.model
+    word = list(range(1024, 1056))
+    middle = list(range(1100, 1109))
+    s.start(FULL, word[::3] + middle, number=9, seed=0x8008)
+
+    # one group in each position of a group-state word
+    for position, group in enumerate(word):
+        s.expect(s.create(group, 0, hops(0xA00 + position)), DONE, position)
+        s.read_desc(group)
+    s.read_status()
+    for group in word:
+        s.delete(group)
+    s.read_desc(word[0])
+    s.read_status()
+    s.create(word[5], 0, hops(0xA40))
+    s.expect(s.create(word[5], 0, hops(0xA41)), 4)
+    s.delete(word[5])
+    s.expect(s.delete(word[5]), 2)
+
+    # the lowest free block of every order lies in the middle of the pool
+    s.create(middle[0], 8, hops(0xB00, 0xB01), timeout=20000)
+    s.create(middle[1], 7, hops(0xB10, 0xB11, 0xB12), timeout=20000)
+    for order in range(7):
+        base = 384 + (1 << order if order else 0)
+        s.expect(s.create(middle[2 + order], order, hops(0xB20 + order)), DONE, base)
+    s.read_status()
+    for group in middle:
+        s.delete(group)
+    s.read_status()
+    assert m.free_blocks() == 1024
+    s.wait(200)
+    s.end()
+    return s
+
+
+def run_events():
+    s = Script("events", 0x99)
+    # one liveness word: next hop bits 5:0 take every value
+    hop = [0x2A40 + b for b in range(64)]
+    control = 70
+    spread = 71
+    s.start(FULL, [control, spread, 72], number=10, seed=0x9009)
+    s.create(control, 1, hops(0x2B00, 0x2B01, 0x2B02))
+    s.create(spread, 3, hop[:8])
+    for block in range(8):
+        s.write_buckets(spread, block, [make_bucket(x) for x in hop[8 * block:8 * block + 8]])
+
+    # Bursts through the link port keep the four-entry queue full. The group
+    # that holds the next hops changes at every event, so it is not looked up
+    # until the burst has ended.
+    bursts = [(0, hop[first:first + 16]) for first in range(0, 64, 16)] + [(1, hop[2::4])]
+    for up, burst in bursts:
+        s.targets([control, 72])
+        for next_hop in burst:
+            s.link(next_hop, up)
+        s.fence(burst[-1])
+        s.targets([control, spread, 72])
+        for next_hop in burst:
+            s.read_live(next_hop)
+        s.read_desc(spread)
+    s.read_buckets(spread, 7)
+    s.wait(200)
+    s.end()
+    return s
+
+
 RUNS = [run_workload, run_status, run_core_reset, run_ring_reset, run_replace, run_defrag,
-        run_ring_enum]
+        run_ring_enum, run_groups, run_events]
 
 # --------------------------------------------------------------------------
 # Keys and hashes

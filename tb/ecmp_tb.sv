@@ -156,6 +156,9 @@ module ecmp_tb;
   // because Verilator folds a value assigned before a suspending call there.
   int errors = 0;
 
+  // start of the current script step, for the watchdog
+  real step_time = 0.0;
+
   task automatic fail(input string message);
     errors = errors + 1;
     $display("BENCH FAIL at %0.3f ns, cycle %0d: %s", $realtime, cyc, message);
@@ -1074,6 +1077,7 @@ module ecmp_tb;
     forever begin
       op = op_mem[pc];
       code = int'(op[7:0]);
+      step_time = $realtime;
       if (trace)
         $display("%0.1f ns: step %0d operation %0d, %0d responses %0d ACK", $realtime, pc, code, rsp_count, acks);
       pc = pc + 1;
@@ -1280,9 +1284,10 @@ module ecmp_tb;
     $finish;
   end
 
-  // watchdog
+  // watchdog: 200 us in one script step, or 3 ms in all
   initial begin
-    #200000.0;
+    while ($realtime - step_time < 200000.0 && $realtime < 3000000.0)
+      #1000.0;
     $display("BENCH FAIL: watchdog at %0t", $time);
     $finish;
   end
