@@ -303,9 +303,11 @@ response reaches the ring domain, replacing the header and all 11 payload
 words. Payload word 1 is ``{opcode[3:0], 8'b0, result[3:0]}``, and words 2 to
 11 carry the data of the command (0 where unused).
 
-A response is dropped, and the node can take a new command, when a ring reset
-happened while its command was outstanding. Any number of ring resets in that
-time count as one.
+A response is dropped when a ring reset happened while its command was
+outstanding, and the node takes a new command only once that response has been
+dropped. Any number of ring resets in that time count as one. A slot that is
+cut short by a new header is not a command: a CMD whose 11 payload words did
+not all pass is never carried out.
 
 A command's response is not released until every table change it caused has
 been written in all four lanes, so a request sampled after the response
@@ -376,12 +378,14 @@ written it in all four lanes. Commands and link events wait until then.
 --------------
 
 One sequencer carries out every operation that changes the tables, one at a
-time and each to its end: a command, the handling of one link event or
+time and each to its end, taking a waiting command and a waiting link event
+in turn: a command, the handling of one link event or
 SET_LIVE, or a defragmentation move. Every change is written to the master
 copy first and then broadcast, one 128-bit word per update slot.
 
-- CREATE allocates the lowest free block of the order, splitting larger
-  blocks. Bucket ``j`` of the group (``j`` from 0 to ``8*2^k - 1``, in block
+- CREATE allocates the lowest free block of the order. Only when the order
+  has no free block is the lowest free block of the next larger order that
+  has one split, its lower half taken and the upper halves freed. Bucket ``j`` of the group (``j`` from 0 to ``8*2^k - 1``, in block
   ``base + j/8``, slot ``j mod 8``) gets next hop ``n[j mod m]`` with even
   parity. Replacement (section 5.3) is applied to the group, then the buckets
   are broadcast, then the descriptor (valid, or valid 0 if no member is live).
@@ -393,12 +397,17 @@ copy first and then broadcast, one 128-bit word per update slot.
   applies replacement to the group, and broadcasts every word of the group that
   changed, including the written one.
 - WRITE_DESC stores and broadcasts the raw descriptor and changes no allocation
-  state. It exists to plant faults.
+  state. It exists to plant faults. DELETE, DEFRAG and the bucket commands
+  trust the descriptor of an allocated group, so a planted base or order is
+  used as written: with an order over 10 they answer BAD_ARGUMENT or NOT_MOVED
+  and DELETE clears the descriptor without freeing blocks.
 - DEFRAG allocates the lowest free block of the group's order. If that lies
   below the base, the group's words are copied there and broadcast, the
   descriptor is swapped to the new base and broadcast, and the old blocks are
   freed two update slots later. Otherwise the new block is freed again and the
-  result is NOT_MOVED.
+  result is NOT_MOVED, with the current base in word 2. Because allocation
+  prefers a free block of the group's own order, DEFRAG can answer NOT_MOVED
+  while a larger free block lies below the base.
 - A down event (link or SET_LIVE) clears the next hop's liveness bit and then
   applies replacement to every allocated group. An up event sets the bit and
   applies replacement to every allocated group that has no live member and

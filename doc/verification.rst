@@ -1,0 +1,135 @@
+.. ===========================================================================
+.. verification.rst -- testbench runs, mutants and coverage
+.. ===========================================================================
+
+==================================
+polypore-ECMP verification
+==================================
+
+1 Testbench
+===========
+
+The self-checking testbench ``tb/ecmp_tb.sv`` drives ``ecmp_top`` as the L3
+stage, the port manager and the ring master. Its expected values come from
+the Python reference model ``model/ecmp_model.py`` through vectors that
+``model/gen_vectors.py`` writes into ``tests/cases``. Every result field is
+compared in every cycle, including the zeros of an invalid result. The
+partitions are tested where they stand, through the top's bench, so the same
+runs serve ``ecmp_lane`` (instance ``dut.u_lane0``, all four lanes checked)
+and ``ecmp_maint`` (``dut.u_maint``).
+
+The following table lists the runs. Each run starts with both resets
+released under traffic and a request in the first cycle after.
+
+==============  ==============================================================
+Run             Content
+==============  ==============================================================
+``workload``    four lookups per cycle in 15 of 16 cycles, honouring
+                ``req_hold``, while 32 groups in separate descriptor words go
+                down and up; an order-9 group so that every fold bit counts
+``status``      every status code, parity faults planted by raw writes, every
+                command result code, all 24 counters read under traffic and
+                read-and-cleared, complementary raw bucket patterns
+``core_reset``  core reset alone in mid-traffic with a link event pending,
+                NACK during the reset, a command lost to it, a command during
+                initialization
+``ring_reset``  ring reset alone in mid-command then a read, two ring resets
+                during one command, link events during a ring reset
+``replace``     all members down then one up, delete and re-create; link down
+                during DEFRAG and during DELETE; SET_LIVE down then CREATE and
+                WRITE_BUCKETS; a group whose first block is all down
+``defrag``      moves, NOT_MOVED, a full pool with NO_SPACE
+``ring_enum``   enumeration, slots for other nodes, sequence numbers, NACK
+                while busy, renumbering
+``groups``      one group in each position of a group-state word, one group
+                of each order from 0 to 6 above 384 allocated blocks
+``events``      bursts of 16 link events against a four-entry queue, 64
+                liveness bit positions read back
+==============  ==============================================================
+
+The workload run prints the figures that the specification's goals name. The
+following table gives them as ``signoff run signoff/ecmp_top.toml --only
+bench`` measured them on the RTL.
+
+=============================  ========  ============
+Figure                         Value     Goal
+=============================  ========  ============
+``lookups_per_us``             3,750     3,750 least
+``latency_cycles``             10        16 most
+``init_cycles``                4,122     none
+``response_ring_words``        25        none
+=============================  ========  ============
+
+2 Mutants
+=========
+
+``signoff run ... --only mutants`` gave the following catch rates.
+
+============  ======================  =====================
+Level         All modules (26 of 30)  Control (14 of 20)
+============  ======================  =====================
+ecmp_top      28                      18
+ecmp_lane     28                      19
+ecmp_maint    27                      17
+============  ======================  =====================
+
+The surviving mutants change no value at the ports that the specification
+defines, as worked out from the RTL for each one. They are listed here as
+weaknesses of the bench.
+
+===============  ===============================================================
+Mutant           Why no port shows it
+===============  ===============================================================
+maint 4          the broadcast beat counter, one bit inverted, still counts
+                 eight beats, and the sequencer pushes a word only when the
+                 broadcaster is idle
+maint 19,        the two-slot wait before blocks are freed is shortened; only
+top 100          the DEFRAG or DELETE response comes earlier, and no block can be
+                 allocated before the next command arrives over the ring
+maint 27         the response sender reports idle while sending; a second
+                 response cannot exist then, because the node takes no command
+                 until the first response has left
+maint 93, 110    the response sender ignores ``rsp_ready``; the dispatcher holds
+                 it at 1 for the whole response, so only a bench that drives
+                 ``ecmp_maint`` alone could show it, and there is none
+maint 104        the BAD_OPCODE result inside the partition; the dispatcher
+                 answers those opcodes itself
+top 15           the command FIFO writes one word of another entry; it never
+                 holds two commands
+top 111          the dispatcher's argument registers load one cycle early; the
+                 FIFO already shows the same command then
+top 23           a clock gate's test enable stuck at 0 shows only with
+                 ``scan_en`` or ``test_mode`` at 1, which the bench never sets
+lane 13, 108     a word is written again at later slots with the same address
+                 and data
+lane 20          a header beat without ``upd_valid``; the partition never drives
+                 one, and a header without eight data beats writes nothing
+===============  ===============================================================
+
+3 Coverage
+==========
+
+``--only coverage`` gave the following line and branch coverage, with no
+exclusion.
+
+============  =======  ========
+Level         Lines    Branches
+============  =======  ========
+ecmp_top      98.60%   98.55%
+ecmp_maint    98.10%   98.10%
+ecmp_lane     100%     100%
+============  =======  ========
+
+What stays uncovered is unreachable from the ports or has no specified
+outcome: the ``default`` arms of the buddy allocator and the sequencer (no
+input leads to an unused state code), the opcodes that the dispatcher keeps
+for itself, the bucket commands, DEFRAG and DELETE on an allocated group whose
+descriptor was planted with an order over 10, and a command slot cut short by
+a new header in the ring node.
+
+4 Not run
+=========
+
+Gate-level simulation, the scan shift simulation and the four-state
+simulation have not been run on this revision. A bench that drives
+``ecmp_maint`` alone does not exist.
