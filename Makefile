@@ -1,0 +1,133 @@
+# ==========================================================================
+# Makefile -- builds every level of polypore-ECMP
+# ==========================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+THREADS     ?= 4
+PARTITIONS  := ecmp_lane ecmp_maint
+LEVELS      := $(PARTITIONS) ecmp_top
+BUILD_ROOT  := $(CURDIR)/build
+RTL_FILES   := $(sort $(wildcard $(CURDIR)/rtl/*.sv))
+FLOW        := flow
+
+export FLOW_DIR   := $(CURDIR)/$(FLOW)
+export BUILD_ROOT
+export THREADS
+
+OPENROAD    := openroad -no_init -exit -threads $(THREADS)
+
+.PHONY: all place ci-flow check-floorplan early FORCE
+all: place
+
+-include $(FLOW)/*.mk
+
+# ================================================================ stamps
+
+# Stages follow the content of their inputs, not their dates, because the
+# build folder outlives the checkout. Each stage has a key file holding a
+# hash of its scripts, settings and options. The key is rewritten only when
+# that hash changes, and the stage depends on its key and on the previous
+# stage's output inside build/.
+KEY_LEVEL   = $(firstword $(subst /, ,$*))
+KEY_STAGE   = $(lastword $(subst /, ,$*))
+COMMON      = $(FLOW)/platform.tcl $(FLOW)/plan.tcl $(FLOW)/$(KEY_LEVEL).tcl
+FUNC_SDC    = constraints/$(KEY_LEVEL).func.sdc
+SHIFT_SDC   = constraints/$(KEY_LEVEL).shift.sdc
+
+inputs_1_synth      = $(RTL_FILES) $(COMMON) $(FLOW)/synth.tcl $(FLOW)/abc_speed.script
+inputs_2_floorplan  = $(COMMON) $(FLOW)/floorplan.tcl $(FLOW)/$(KEY_LEVEL).floorplan.tcl $(FLOW)/scan_swap.tcl $(FUNC_SDC)
+inputs_3_pdn        = $(COMMON) $(FLOW)/pdn.tcl
+inputs_4_1_global   = $(COMMON) $(FLOW)/global.tcl $(FLOW)/scan_stitch.tcl $(FUNC_SDC)
+inputs_4_place      = $(COMMON) $(FLOW)/place.tcl $(FUNC_SDC)
+inputs_4_report     = $(COMMON) $(FLOW)/report.tcl $(FLOW)/layout_image.py $(FUNC_SDC) $(SHIFT_SDC)
+inputs_abstract     = $(COMMON) $(FLOW)/abstract.tcl $(FUNC_SDC)
+
+$(BUILD_ROOT)/%.key: FORCE
+	@mkdir -p $(@D)
+	@{ sha1sum $(sort $(inputs_$(KEY_STAGE))) || exit 1; } | { sed 's|$(CURDIR)/||'; echo "threads $(THREADS)"; } | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+SDC_FUNC    = constraints/$*.func.sdc
+SDC_SHIFT   = constraints/$*.shift.sdc
+STAGE_ENV   = LEVEL=$* BUILD=$(BUILD_ROOT)/$* SDC_FUNC=$(CURDIR)/$(SDC_FUNC) SDC_SHIFT=$(CURDIR)/$(SDC_SHIFT)
+
+# ================================================================ stages
+
+$(BUILD_ROOT)/%/1_synth.v: $(BUILD_ROOT)/%/1_synth.key
+	$(STAGE_ENV) RTL_FILES="$(RTL_FILES)" yosys -q -l $(@D)/1_synth.log -c $(FLOW)/synth.tcl > /dev/null
+	@grep -E '^ +[0-9]+ .* cells$$' $(@D)/1_synth.stat
+
+$(BUILD_ROOT)/%/2_floorplan.odb: $(BUILD_ROOT)/%/2_floorplan.key $(BUILD_ROOT)/%/1_synth.v
+	$(STAGE_ENV) $(OPENROAD) -log $(@D)/2_floorplan.log $(FLOW)/floorplan.tcl > /dev/null
+
+$(BUILD_ROOT)/%/3_pdn.odb: $(BUILD_ROOT)/%/3_pdn.key $(BUILD_ROOT)/%/2_floorplan.odb
+	$(STAGE_ENV) $(OPENROAD) -log $(@D)/3_pdn.log $(FLOW)/pdn.tcl > /dev/null
+
+$(BUILD_ROOT)/%/4_1_global.odb: $(BUILD_ROOT)/%/4_1_global.key $(BUILD_ROOT)/%/3_pdn.odb
+	$(STAGE_ENV) $(OPENROAD) -log $(@D)/4_1_global.log $(FLOW)/global.tcl > /dev/null
+
+$(BUILD_ROOT)/%/4_place.odb: $(BUILD_ROOT)/%/4_place.key $(BUILD_ROOT)/%/4_1_global.odb
+	$(STAGE_ENV) $(OPENROAD) -log $(@D)/4_place.log $(FLOW)/place.tcl > /dev/null
+
+$(BUILD_ROOT)/%/4_report.done: $(BUILD_ROOT)/%/4_report.key $(BUILD_ROOT)/%/4_place.odb
+	$(STAGE_ENV) $(OPENROAD) -log $(@D)/4_report.log $(FLOW)/report.tcl > /dev/null
+	@grep -E '^(stage|setup|cells|design)' $(@D)/reports/4_place.summary
+	@touch $@
+
+# Abstract of a placed partition for the top: the LEF and one Liberty view
+# a corner, each corner in a session of its own.
+$(BUILD_ROOT)/%/abstract.done: $(BUILD_ROOT)/%/abstract.key $(BUILD_ROOT)/%/4_place.odb
+	for corner in SS TT FF; do \
+	    $(STAGE_ENV) CORNER=$$corner $(OPENROAD) -log $(@D)/abstract_$$corner.log $(FLOW)/abstract.tcl > /dev/null || exit 1; \
+	done
+	@touch $@
+
+# The top reads the partitions' abstracts from the floorplan on.
+ABSTRACTS   := $(foreach part,$(PARTITIONS),$(BUILD_ROOT)/$(part)/abstract.done)
+$(BUILD_ROOT)/ecmp_top/2_floorplan.odb: $(ABSTRACTS)
+
+# ================================================================ targets
+
+define level_targets
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-global $(1)-place $(1)-report $(1)-early
+$(1)-synth:     $(BUILD_ROOT)/$(1)/1_synth.v
+$(1)-floorplan: $(BUILD_ROOT)/$(1)/2_floorplan.odb
+$(1)-pdn:       $(BUILD_ROOT)/$(1)/3_pdn.odb
+$(1)-global:    $(BUILD_ROOT)/$(1)/4_1_global.odb
+$(1)-place:     $(BUILD_ROOT)/$(1)/4_report.done
+$(1)-report:    $(BUILD_ROOT)/$(1)/4_report.done
+$(1)-early:     $(BUILD_ROOT)/$(1)/4_place.odb
+	signoff run signoff/$(1).toml -j $(THREADS) --early $(BUILD_ROOT)/$(1)/4_place.odb --out $(BUILD_ROOT)/signoff-flow/$(1).early
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
+
+place: $(foreach level,$(LEVELS),$(level)-place)
+early: $(foreach level,$(LEVELS),$(level)-early)
+
+# CI: the lane through global placement, held to its constraints, macros,
+# supplies, floorplan and scan targets. Each check then meets a bad input
+# (constraints with an unconstrained output and a name that matches
+# nothing, and a pin moved off its edge) and must fail on it.
+LANE_CHECK  = LEVEL=ecmp_lane BUILD=$(BUILD_ROOT)/ecmp_lane STAGE=4_1_global
+
+ci-flow: $(BUILD_ROOT)/ecmp_lane/4_1_global.odb
+	$(LANE_CHECK) SDC_FUNC=$(CURDIR)/constraints/ecmp_lane.func.sdc \
+	    $(OPENROAD) -log $(BUILD_ROOT)/ecmp_lane/check_flow.log scripts/check_flow.tcl > /dev/null
+	$(LANE_CHECK) $(OPENROAD) -log $(BUILD_ROOT)/ecmp_lane/check_floorplan.log scripts/check_floorplan.tcl > /dev/null
+	! $(LANE_CHECK) SDC_FUNC=$(CURDIR)/tests/cases/ecmp_lane.broken.sdc \
+	    $(OPENROAD) -log $(BUILD_ROOT)/ecmp_lane/check_flow.broken.log scripts/check_flow.tcl > /dev/null
+	grep -q 'not found' $(BUILD_ROOT)/ecmp_lane/check_flow.broken.log
+	grep -q 'unconstrained' $(BUILD_ROOT)/ecmp_lane/check_flow.broken.log
+	! $(LANE_CHECK) CHECK_MOVE_PIN=res_valid \
+	    $(OPENROAD) -log $(BUILD_ROOT)/ecmp_lane/check_floorplan.moved.log scripts/check_floorplan.tcl > /dev/null
+	grep -q 'pin res_valid is on the south edge' $(BUILD_ROOT)/ecmp_lane/check_floorplan.moved.log
+
+check-floorplan: $(foreach level,$(LEVELS),$(BUILD_ROOT)/$(level)/4_place.odb)
+	for level in $(LEVELS); do \
+	    LEVEL=$$level BUILD=$(BUILD_ROOT)/$$level STAGE=4_place \
+	        $(OPENROAD) -log $(BUILD_ROOT)/$$level/check_floorplan.log scripts/check_floorplan.tcl > /dev/null || exit 1; \
+	done

@@ -1,0 +1,44 @@
+# ==========================================================================
+# ecmp_lane.floorplan.tcl -- lane outline, SRAM row and pin sides
+# ==========================================================================
+
+# The lane is drawn as lane row 1 places it (R0): outer edge north, inner
+# edge south beside channel B, request entering on the west edge.
+
+# --------------------------------------------------------------- outline
+
+set width  [lane_width]
+set area   [expr {($cell_area * (1 + $growth_allowance) + $macro_area) / $core_utilization}]
+set height [snap_up [expr {$area / $width}] $plan_row_grid]
+utl::info FLW 3 [format "lane outline %.3f x %.3f um" $width $height]
+make_outline $width $height
+
+# --------------------------------------------------------------- SRAM row
+
+# Along the inner edge, west to east in the order the lookup reads them,
+# each with its pin channel on its left.
+set srams [order_by_patterns [instances_of fakeram_256x128] $sram_order]
+lassign [sram_size fakeram_256x128] sram_width sram_height
+lassign [sram_row [llength $srams] $sram_width] edges row_width
+set y [snap_up $plan_margin $plan_grid_y]
+foreach sram $srams x $edges {
+    place_macro -macro_name [$sram getName] -location [list [expr {$x + $plan_margin}] $y] -orientation R0
+}
+
+# --------------------------------------------------------------- pins
+
+# Request on the west edge next to the outer corner. Result, broadcast,
+# clock, reset and scan on the outer edge.
+set request [port_names req_*]
+set others  {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name ni $request} {
+        lappend others $name
+    }
+}
+set die_height [expr {$height + 2 * $plan_margin}]
+set request_low [expr {$die_height - $request_span}]
+set_io_pin_constraint -pin_names $request -region left:$request_low-$die_height
+set_io_pin_constraint -pin_names $others -region top:*
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks

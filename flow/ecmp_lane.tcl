@@ -1,0 +1,48 @@
+# ==========================================================================
+# ecmp_lane.tcl -- flow settings of the lane partition
+# ==========================================================================
+
+# --------------------------------------------------------------- synthesis
+
+set synth_blackboxes  {}
+set synth_parameters  {}
+set synth_clock_ps    1000
+
+# --------------------------------------------------------------- floorplan
+
+set hard_blocks       {}
+set core_utilization  0.54
+
+# Cell area still to come after placement, as a fraction of the placed
+# cells: about five hold buffers an SRAM input, the clock tree and repair.
+set growth_allowance  0.45
+set macro_halo        {1.08 1.08}
+set sram_order        {*descriptor* *pool*0* *pool*1* *pool*2* *pool*3*}
+set request_span      60.0
+set pin_layers_horizontal M4
+set pin_layers_vertical   M5
+
+# --------------------------------------------------------------- scan
+
+set scan_exclude      {}
+set scan_chains       {core_clk {scan_in scan_out}}
+set scan_band         10.0
+
+# --------------------------------------------------------------- power grid
+
+set pdn_pin_layer     M6
+set pdn_m5_pitch      5.4
+set pdn_m5_offset     0.3
+set pdn_m6_pitch      5.4
+set pdn_m6_offset     0.513
+set macro_halo_grid   {1.08 1.08 1.08 1.08}
+
+# --------------------------------------------------------------- placement
+
+set place_density     0.62
+set place_overflow    0.1
+
+# Sites and rows a cell may move in legalization. Cells that global
+# placement leaves over a macro need the longer moves.
+set dpl_max_displacement {3000 600}
+set setup_margin      0

@@ -1,0 +1,58 @@
+# ==========================================================================
+# ecmp_maint.floorplan.tcl -- maintenance outline, SRAM row and pin sides
+# ==========================================================================
+
+# Maintenance sits in the north row of the top between the west strip and
+# the north-east region. Its SRAM row sets its height, and its area at the
+# target utilization its width, up to the room that the row leaves.
+
+# --------------------------------------------------------------- outline
+
+set area   [expr {($cell_area * (1 + $growth_allowance) + $macro_area) / $core_utilization}]
+lassign [sram_size fakeram_256x128] wide_width wide_height
+set height [snap_up [expr {$wide_height + 2 * [lindex $macro_halo 1]}] $plan_row_grid]
+set width  [snap_up [expr {$area / $height}] $plan_grid_x]
+if {$width > [maint_width]} {
+    set width  [maint_width]
+    set height [snap_up [expr {$area / $width}] $plan_row_grid]
+}
+utl::info FLW 3 [format "maintenance outline %.3f x %.3f um" $width $height]
+make_outline $width $height
+
+# --------------------------------------------------------------- SRAM row
+
+# Along the north edge and flush east, away from the pins that face the
+# lanes: the two 256x64 stacked in the first column, then the master
+# tables. Each column has its pin channel on its left.
+lassign [sram_size fakeram_256x64] narrow_width narrow_height
+set tables [order_by_patterns [instances_of fakeram_256x128] $sram_order]
+set lists  [instances_of fakeram_256x64]
+lassign [sram_row [expr {1 + [llength $tables]}] $wide_width] edges row_width
+set shift [expr {$width - $row_width}]
+set top [snap_down [expr {$plan_margin + $height - $wide_height}] $plan_grid_y]
+
+set x [expr {[lindex $edges 0] + $shift + $plan_margin}]
+set y $top
+foreach sram $lists {
+    place_macro -macro_name [$sram getName] -location [list $x $y] -orientation R0
+    set y [expr {$y + $narrow_height}]
+}
+foreach sram $tables x [lrange $edges 1 end] {
+    place_macro -macro_name [$sram getName] -location [list [expr {$x + $shift + $plan_margin}] $top] -orientation R0
+}
+
+# --------------------------------------------------------------- pins
+
+# Link events on the north edge west of the SRAM row. Everything else on
+# the south edge, facing channel A and the lanes.
+set link   [port_names link_*]
+set others {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name ni $link} {
+        lappend others $name
+    }
+}
+set_io_pin_constraint -pin_names $link -region top:0-[expr {$shift + $plan_margin}]
+set_io_pin_constraint -pin_names $others -region bottom:*
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
