@@ -30,15 +30,27 @@ model = ["rtl/models/fakeram_256x128.v"]
 name  = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.v"]
 
-# hardened partitions, views as their own flows write them
+# hardened partitions, views of the placed partitions
 [[macro]]
 name = "ecmp_lane"
-lef  = "build/ecmp_lane/final/ecmp_lane.lef"
-gds  = "build/ecmp_lane/final/ecmp_lane.gds"
-lib  = "build/ecmp_lane/final/ecmp_lane.lib"
+lef  = "build/ecmp_lane/ecmp_lane.lef"
+lib  = { slow = "build/ecmp_lane/ecmp_lane.SS.lib", typical = "build/ecmp_lane/ecmp_lane.TT.lib", fast = "build/ecmp_lane/ecmp_lane.FF.lib" }
 
 [[macro]]
 name = "ecmp_maint"
-lef  = "build/ecmp_maint/final/ecmp_maint.lef"
-gds  = "build/ecmp_maint/final/ecmp_maint.gds"
-lib  = "build/ecmp_maint/final/ecmp_maint.lib"
+lef  = "build/ecmp_maint/ecmp_maint.lef"
+lib  = { slow = "build/ecmp_maint/ecmp_maint.SS.lib", typical = "build/ecmp_maint/ecmp_maint.TT.lib", fast = "build/ecmp_maint/ecmp_maint.FF.lib" }
+
+# ---------------------------------------------------------------- port budgets
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.38]
+output_ns = [0.0, 0.38]
