@@ -17,7 +17,8 @@ layout = db.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
 
-# Die, macros, cells and supply straps on layers of their own
+# Die, macros and cells on layers of their own. The supply straps are left
+# out, since at the top their pitch would hide the cells.
 picture = db.Layout()
 picture.dbu = layout.dbu
 canvas = picture.create_cell(top.name)
@@ -25,7 +26,6 @@ layers = {
     "die": picture.layer(1, 0),
     "cells": picture.layer(2, 0),
     "macros": picture.layer(3, 0),
-    "straps": picture.layer(4, 0),
 }
 canvas.shapes(layers["die"]).insert(db.Box(top.bbox()))
 
@@ -39,11 +39,6 @@ for inst in top.each_inst():
     kind = "macros" if box.area() > macro_area else "cells"
     canvas.shapes(layers[kind]).insert(box)
 
-for info in layout.layer_infos():
-    if info.name in ("M5", "M6", "M7") or info.name.startswith(("M5.", "M6.", "M7.")):
-        for shape in top.shapes(layout.layer(info)).each():
-            canvas.shapes(layers["straps"]).insert(shape.bbox())
-
 with tempfile.NamedTemporaryFile(suffix=".gds") as file:
     picture.write(file.name)
     view = lay.LayoutView()
@@ -53,7 +48,7 @@ with tempfile.NamedTemporaryFile(suffix=".gds") as file:
     view.set_config("text-visible", "false")
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
-    colours = {1: 0x000000, 2: 0x4a7fc1, 3: 0xd98c2b, 4: 0x9a9a9a}
+    colours = {1: 0x000000, 2: 0x4a7fc1, 3: 0xd98c2b}
     for node in view.each_layer():
         colour = colours.get(node.source_layer, 0x000000)
         node.fill_color = colour
