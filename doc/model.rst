@@ -28,19 +28,19 @@ bucket that a hash offset selects.
 The model is the smallest at which the operations collide on one block. The
 following table gives its sizes.
 
-===================  ======  =================================================
-Item                 Size    Note
-===================  ======  =================================================
+===================  =======  =================================================
+Item                 Size     Note
+===================  =======  =================================================
 groups               2
-blocks               4       pool order 2, one bucket a block
-group orders         0, 1    so one group can hold two blocks
-next hops            2       a group has one or two members
-link event queue     2       up or down events in any order
-broadcast            1 word  applied at the next update slot
-lookups in flight    1       any group, any offset, started at any time
-lookup span          1 slot  update slots between descriptor and bucket read
-quarantine           2 slots counted after the descriptor slot
-===================  ======  =================================================
+blocks               4        pool order 2, one bucket a block
+group orders         0, 1     so one group can hold two blocks
+next hops            2        a group has one or two members
+link event queue     2        up or down events in any order
+broadcast            1 word   applied at the next update slot
+lookups in flight    1        any group, any offset, started at any time
+lookup span          1 slot   update slots between descriptor and bucket read
+quarantine           2 slots  counted after the descriptor slot
+===================  =======  =================================================
 
 The lane reads the descriptor and the bucket of one request at the same
 position relative to the update slot, so a lookup sees no update between its

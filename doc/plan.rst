@@ -23,16 +23,16 @@ two instances, one for each half of the switch.
 The design has three levels. The lane partition is placed four times
 (``u_lane0`` to ``u_lane3``) and the maintenance partition once (``u_maint``),
 both as hardened macros inside ``ecmp_top``. The following table gives each
-level with its size and memories. Cell counts are estimates until the row "first synthesis"
-is filled from a synthesis run.
+level with its size and memories. The first synthesis counts include the
+SRAMs and, at the top, the five partition instances.
 
 ==========================  ===============  ===============  ===============  ==========
 Figure                      ecmp_lane        ecmp_maint       ecmp_top (own)   Design
 ==========================  ===============  ===============  ===============  ==========
 Instances                   4                1                1                6
 Cells, estimate             21,000 each      19,000           13,000           116,000
-Cells, first synthesis      to be measured   to be measured   to be measured   to be measured
-Cell ceiling (limit)        42,000           38,000           26,000
+Cells, first synthesis      8,590 each       9,765            16,975           61,100
+Cells, corrected estimate   9,000 each       10,000           17,000           63,000
 SRAMs 256x128               5 each           5                0                25
 SRAMs 256x64                0                2                0                2
 Utilization target          54%              53%              none
@@ -48,6 +48,17 @@ first synthesis ``PROFILES`` is set to the value that brings the top nearest
 13,000 cells. A level that still misses its estimate has its estimate
 corrected, and its logic is neither padded nor cut. Throughput does not depend
 on ``PROFILES``.
+
+The first synthesis gave the top 16,975 own cells at 8 profiles, 18,467 at
+12 and 20,023 at 16, about 380 cells a profile rather than 150. Each entry is
+read by five multiplexers (four lanes and the ring's READ_PROFILE), has a
+write-enable multiplexer and resets to all ones, and every flop maps to a
+flop with an inverted output and an inverter. ``PROFILES`` is therefore 8,
+the value nearest 13,000, and the top's estimate is corrected to 17,000. The
+lane came out at 8,590 cells and the maintenance partition at 9,765, because
+their logic is narrower than the estimate assumed (one 352-bit key stage, two
+CRC trees and two 16-bit selects in a lane, 1,052 flops). Their estimates are
+corrected to 9,000 and 10,000, and the design to about 63,000 cells.
 
 Every SRAM is placed behind a wrapper (``ecmp_sram_256x128``,
 ``ecmp_sram_256x64``), and so is every clock gate (``ecmp_clock_gate``) and
@@ -458,7 +469,25 @@ lane width of 121 um is the one at which the height comes to 1.5 times the
 width. The die is 284 x 426 um, 0.121 mm2 (estimate). The maintenance partition and the
 north-east region fill the north row beside the strip (224 + 30 = 254 um).
 
-The top's own cells are estimated at about 2,700 um2, from about 5,300 flops
+The outlines were sized again from the first synthesis by the floorplan
+script, which takes each partition's synthesized cell area, adds 45% for the
+clock tree, hold buffers and repair still to come, and divides by the
+utilization target. The SRAM row then sets the lane's width and the
+maintenance partition's height. The following table gives the result (run
+place-1).
+
+=====================  ====================  ====================  ====================
+Figure                 ecmp_lane             ecmp_maint            ecmp_top
+=====================  ====================  ====================  ====================
+Die                    133.38 x 126.36 um    221.99 x 87.48 um     309.852 x 464.670 um
+Utilization, placed    51%                   51%                   no target
+=====================  ====================  ====================  ====================
+
+The top's width is the strip, two lanes and the column channel, and its
+height is 1.5 times that. With the smaller lanes the rows need 363 um of the
+465 um, so the south band is 99 um tall instead of 20 and mostly empty.
+
+The top's own cells were first estimated at about 2,700 um2, from about 5,300 flops
 (section 11) at 0.36 um2 and 7,700 other cells at 0.1 um2. They spread over
 the strip, the band, the channels and the north-east region, about 30,200 um2
 (12,780 + 5,080 + 2 x 3,048 + 3,504 + 2,700), and the top has no utilization

@@ -1,0 +1,97 @@
+# polypore-ECMP
+
+polypore-ECMP is the ECMP next-hop group resolver of a 12.8 Tb/s switch,
+hardened in ASAP7 at 1.0 GHz. Four request lanes each carry an 11-bit group,
+a 4-bit hash profile and a 320-bit flow key; each lane masks and normalizes
+the key, computes CRC-32 and CRC-16, reads the group's descriptor and one
+bucket of its member pool, and returns a 14-bit next hop 10 cycles later.
+A maintenance partition keeps the master tables, allocates member blocks with
+a buddy allocator, replaces failed next hops and compacts the pool, and
+broadcasts one 128-bit word to the four lane replicas in every 16th cycle.
+Commands arrive over a 16-bit register ring at 250 MHz.
+
+The design has three levels: `ecmp_lane` (placed four times), `ecmp_maint`
+and `ecmp_top`, with 27 SRAMs in all. The specification is in
+`doc/plan.rst` and `doc/interface.rst`.
+
+![ecmp_top after placement](runs/ecmp_top-place.png)
+
+*ecmp_top after placement (run place-1 in `runs/runs.csv`): the four lanes
+in two rows, the maintenance partition at the north, the request registers
+and profile table in the west strip, the transport registers in the
+channels. Partitions are shown as blocks, top-level cells in blue.*
+
+**Status: not signed off.** Every level is placed at full size with all
+27 SRAMs and meets setup at 1.0 GHz after placement. The lane is routed.
+Clock trees, routing and sign-off of the other levels, and revision B, are
+open. The open items are listed in `signoff/pending` and below.
+
+## Targets and results
+
+The following table gives each target of the specification against the
+latest measured figure and the run that measured it. Runs are listed in
+`runs/runs.csv`; figures after placement use estimated parasitics.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock | 1.0 GHz | setup slack at SS after placement: lane +105.8 ps, maintenance +5.3 ps, top +30.5 ps | place-1 |
+| Throughput | 3,750 lookups/us | 3,750 lookups/us | bench `workload` |
+| Latency | 16 cycles at most | 10 cycles | bench `workload` |
+| Cells | lane 21,000, maintenance 19,000, top 13,000 (estimates) | lane 9,044, maintenance 9,580, top 20,222 placed (PROFILES 8) | place-1 |
+| SRAMs | 27 | 27 | place-1 |
+| Utilization | lane 54%, maintenance 53% | 51% and 51% after placement (outline sized for the tree and hold repair still to come) | place-1 |
+| Channels | 12 um at most | 12 um | place-1, `make check-floorplan` |
+| Outline | 1.5 tall as wide | 309.852 x 464.670 um (1.4997) | place-1 |
+| SLVT share | 32% at most | 14 cells or fewer a level | place-1 |
+| Clock insertion, skew | 595 ps, 100 ps | lane tree only, see `runs/` | cts-lane-1 |
+| Static IR drop | 2% a rail (0.6% a partition, 1.4% top) | not analysed | none |
+| Hold | clean at SS and FF | lane after routing, see `runs/` | route-lane-1 |
+| Revision B | result pins north, 500 ps out, 520 ps in | not started | none |
+
+## Building
+
+The project needs the machine's `signoff` command, which is the project's
+sign-off, and OpenROAD, Yosys (with `read_slang`), Verilator, Icarus Verilog,
+KLayout and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
+
+| Command | Does |
+|---|---|
+| `make ci` | the test command: reference model tests, signoff's lock, design, bench, coverage and mutants at every level, the lane through global placement with the flow and floorplan checks, and `signoff --early` on every level |
+| `make place` | every level through placement (`THREADS` pins the thread count, default 4) |
+| `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
+| `make early` | `signoff --early` on every placed level |
+| `make model` | the Murphi model of the table update protocol (needs the Debian package `rumur`; outside CI) |
+
+Stages follow the content of their inputs, not their dates, so a build
+folder that outlives the checkout is reused only where nothing changed.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module a file; `rtl/models/` holds the SRAM models |
+| `tb/` | the top-level testbench |
+| `model/` | the Python reference model, the vector generator and the Murphi model |
+| `tests/` | model tests and generated vectors (`tests/cases/`) |
+| `constraints/` | SDC for each level and mode |
+| `flow/` | Yosys and OpenROAD scripts, one a stage |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `designs/` | design descriptions for `signoff` |
+| `doc/` | specification, interface, review table, model and verification |
+| `runs/` | the run table, run records and pictures |
+
+## Open items
+
+- Clock tree, routing, GDS and sign-off of `ecmp_maint` and `ecmp_top`; the
+  top still uses views of the placed partitions.
+- Static IR drop has not been analysed at any level.
+- Revision B (the chip-floorplan ECO) has not been started.
+- The scan shift simulation, the four-state simulation and flat timing across
+  the hierarchy do not exist yet.
+- The locked cell limits double the specification's estimates (rows in
+  `signoff/pending`).
+- The lane and maintenance partitions came out at about half their size
+  estimates and the top at about 17,000 cells; the estimates are corrected in
+  `doc/plan.rst`. With small lanes, the 1.5 outline leaves a south band of
+  about 99 um that is mostly empty.
