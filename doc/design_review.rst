@@ -168,8 +168,9 @@ reason for none, and the test or run that covers it.
        back to its old value, so the stale response was taken as the answer
        to the next command.
      - medium
-     - The node keeps one command outstanding, and a discard flag that any
-       number of ring resets set drops that command's response.
+     - The node keeps one command outstanding. After any number of ring
+       resets it refuses new commands until that command's response has come
+       back across the crossing, and drops that response.
      - ``+test=ring_reset`` (two ring resets during one command, then a read)
    * - S6
      - Channel A was near full, with a 140-bit broadcast bus to each of lanes
