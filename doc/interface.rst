@@ -558,8 +558,9 @@ its output register after edge ``U + 1`` and the data beats after ``U + 2`` to
 ======
 
 Scan chains run between ``scan_in[i]`` and ``scan_out[i]`` as follows. Each
-chain holds flops of one clock and one edge, and chains invert (the scan flops
-have only an inverted output).
+chain holds flops of one clock and one edge. The scan flops have only an
+inverted output, so a chain with an odd number of flops inverts end to end
+(the flop counts are those of the netlist, which ``make scan-shift`` traces).
 
 =======  ==============================
 Chain    Flops

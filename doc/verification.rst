@@ -127,9 +127,47 @@ for itself, the bucket commands, DEFRAG and DELETE on an allocated group whose
 descriptor was planted with an order over 10, and a command slot cut short by
 a new header in the ring node.
 
-4 Not run
+4 Own simulations
+=================
+
+Two checks that ``signoff`` does not make are the project's own, and each
+target also runs a bad input that must fail.
+
+``make scan-shift`` traces every chain of the placed databases from
+``scan_in[i]`` to ``scan_out[i]``, counts its flops and inverters, writes the
+netlist and shifts a 160-bit pattern through each chain in Icarus with
+``scan_en`` and ``test_mode`` at 1 and both clocks at 100 MHz. The pattern
+must come out after exactly the chain length with the chain's inversion. At
+the top, chains 0 to 4 run through the partitions' own placed netlists. A lane
+netlist with one scan input cut, and one with a flop left out of the chain,
+must both fail. On the placed databases of run place-1 it gave:
+
+.. code-block:: text
+
+   chain scan_in[7] to scan_out[7]: 395 flops, 0 inverters, inverting
+   top_own: chain 5: 2254 flops, not inverting, 160 bits out after exactly 2254 cycles
+   ecmp_lane.cut: chain 0 BROKEN: 160 of 160 bits wrong (160 unknown) for 1052 flops
+   SCAN-SHIFT PASS: every chain of ecmp_lane, ecmp_maint and ecmp_top shifts its full length, and both faulted copies of ecmp_lane fail
+
+``make four-state`` simulates the RTL in Icarus, four-state and without
+random start values, with both resets applied and released and requests on
+all lanes. No control output of the top or the partitions (17 in all,
+``req_hold``, ``res_valid``, ``link_ready``, ``ring_out_frame``, each lane's
+``res_valid`` and the maintenance partition's ``upd_valid``, ``upd_first``,
+``cmd_ready``, ``rsp_valid``, ``link_ready`` and ``init_done``) may be
+unknown at any edge after release, for 6,000 core edges. A run whose core
+reset is never asserted must fail. It runs in CI.
+
+.. code-block:: text
+
+   FOUR-STATE PASS: 17 control outputs known at 6000 core and 1500 ring edges, initialization ended at core edge 4122
+   FOUR-STATE FAIL: 48000 unknown control values at judged edges
+
+A ring reset that is never asserted is not caught by this check, because the
+ring node's frame output is a registered copy of its input.
+
+5 Not run
 =========
 
-Gate-level simulation, the scan shift simulation and the four-state
-simulation have not been run on this revision. A bench that drives
-``ecmp_maint`` alone does not exist.
+Gate-level simulation of the bench (signoff's gatesim) has not been run on
+this revision. A bench that drives ``ecmp_maint`` alone does not exist.

@@ -7,7 +7,7 @@ CI_CHECKS   := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-model ci-bench ci-early $(LEVELS:%=ci-bench-%) $(LEVELS:%=ci-early-%)
 
-ci: ci-model ci-bench ci-flow ci-early
+ci: ci-model ci-bench ci-flow ci-early four-state
 
 # --------------------------------------------------------------- reference model
 

@@ -1,0 +1,39 @@
+# ==========================================================================
+# checks.mk -- scan shift and four-state simulations
+# ==========================================================================
+
+.PHONY: scan-shift four-state
+
+# --------------------------------------------------------------- scan shift
+
+# Placed databases by default. Point these at the final databases once they
+# are routed. The databases are not rebuilt from here: make place first.
+SCAN_DB_ecmp_lane  ?= $(BUILD_ROOT)/ecmp_lane/4_place.odb
+SCAN_DB_ecmp_maint ?= $(BUILD_ROOT)/ecmp_maint/4_place.odb
+SCAN_DB_ecmp_top   ?= $(BUILD_ROOT)/ecmp_top/4_place.odb
+SCAN_ROOT          := $(BUILD_ROOT)/scan_shift
+
+scan-shift:
+	SCAN_ROOT=$(SCAN_ROOT) SCAN_DB_ecmp_lane=$(SCAN_DB_ecmp_lane) \
+	SCAN_DB_ecmp_maint=$(SCAN_DB_ecmp_maint) SCAN_DB_ecmp_top=$(SCAN_DB_ecmp_top) \
+	    scripts/scan_shift.sh
+
+# --------------------------------------------------------------- four-state
+
+# The RTL in Icarus, four-state and without random start values. The good
+# run must pass, and a run whose core reset is never asserted must fail.
+FOUR_STATE_ROOT    := $(BUILD_ROOT)/four_state
+FOUR_STATE_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+four-state:
+	rm -rf $(FOUR_STATE_ROOT) && mkdir -p $(FOUR_STATE_ROOT)
+	iverilog -g2012 -o $(FOUR_STATE_ROOT)/sim.vvp tb/four_state_tb.sv $(RTL_FILES) rtl/models/*.v \
+	    $(FOUR_STATE_MODELS) > $(FOUR_STATE_ROOT)/build.log 2>&1 || { grep -v 'sorry:' $(FOUR_STATE_ROOT)/build.log; exit 1; }
+	timeout 120 vvp -n $(FOUR_STATE_ROOT)/sim.vvp > $(FOUR_STATE_ROOT)/good.log 2>&1 & \
+	timeout 120 vvp -n $(FOUR_STATE_ROOT)/sim.vvp +skip_reset=core > $(FOUR_STATE_ROOT)/no_core_reset.log 2>&1; \
+	wait
+	grep -h -v 'finish called' $(FOUR_STATE_ROOT)/good.log | tail -n 12
+	grep -h -v 'finish called' $(FOUR_STATE_ROOT)/no_core_reset.log | tail -n 4
+	grep -q '^FOUR-STATE PASS' $(FOUR_STATE_ROOT)/good.log
+	grep -q '^FOUR-STATE FAIL' $(FOUR_STATE_ROOT)/no_core_reset.log
+	@echo "FOUR-STATE PASS: no control output unknown after reset, and a run without core reset is caught"
