@@ -37,3 +37,21 @@ four-state:
 	grep -q '^FOUR-STATE PASS' $(FOUR_STATE_ROOT)/good.log
 	grep -q '^FOUR-STATE FAIL' $(FOUR_STATE_ROOT)/no_core_reset.log
 	@echo "FOUR-STATE PASS: no control output unknown after reset, and a run without core reset is caught"
+
+# --------------------------------------------------------------- Vt share
+
+# Each level's share of SLVT cells, on its latest database, and the same
+# database with every cell swapped to SLVT, which must fail.
+VT_DB_ecmp_lane  ?= $(BUILD_ROOT)/ecmp_lane/4_place.odb
+VT_DB_ecmp_maint ?= $(BUILD_ROOT)/ecmp_maint/4_place.odb
+VT_DB_ecmp_top   ?= $(BUILD_ROOT)/ecmp_top/4_place.odb
+
+.PHONY: vt-share
+vt-share:
+	$(foreach level,$(LEVELS),LEVEL=$(level) DATABASE=$(VT_DB_$(level)) \
+	    openroad -no_init -exit -threads 1 scripts/check_vt.tcl > $(BUILD_ROOT)/vt_$(level).log 2>&1; \
+	    grep '^VT' $(BUILD_ROOT)/vt_$(level).log && grep -q '^VT PASS' $(BUILD_ROOT)/vt_$(level).log &&) true
+	! LEVEL=ecmp_lane DATABASE=$(VT_DB_ecmp_lane) VT_ALL_SLVT=1 \
+	    openroad -no_init -exit -threads 1 scripts/check_vt.tcl > $(BUILD_ROOT)/vt_all_slvt.log 2>&1
+	grep '^VT' $(BUILD_ROOT)/vt_all_slvt.log
+	grep -q '^VT FAIL' $(BUILD_ROOT)/vt_all_slvt.log
