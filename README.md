@@ -42,7 +42,7 @@ latest measured figure and the run that measured it. Runs are listed in
 | Utilization | lane 54%, maintenance 53% | 51% and 51% after placement (outline sized for the tree and hold repair still to come) | place-1 |
 | Channels | 12 um at most | 12 um | place-1, `make check-floorplan` |
 | Outline | 1.5 tall as wide | 309.852 x 464.670 um (1.4997) | place-1 |
-| SLVT share | 32% at most | 14 cells or fewer a level | place-1 |
+| SLVT share | 32% at most | 0.15% or less a level (`make vt-share`) | place-1 |
 | Clock insertion, skew | 595 ps, 100 ps | lane tree only, see `runs/` | cts-lane-1 |
 | Static IR drop | 2% a rail (0.6% a partition, 1.4% top) | not analysed | none |
 | Hold | clean at SS and FF | lane after routing, see `runs/` | route-lane-1 |
@@ -56,9 +56,12 @@ KLayout and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: reference model tests, signoff's lock, design, bench, coverage and mutants at every level, the lane through global placement with the flow and floorplan checks, and `signoff --early` on every level |
+| `make ci` | the test command (about 6 minutes on 15 cores): reference model tests, signoff's lock, design, bench, coverage and mutants at every level, the lane through global placement with the flow and floorplan checks, `signoff --early` on every level, and the four-state simulation |
 | `make place` | every level through placement (`THREADS` pins the thread count, default 4) |
 | `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
+| `make scan-shift` | flushes a pattern through every scan chain of the placed netlists; a cut and a bypassed lane chain must fail |
+| `make four-state` | Icarus four-state run of the RTL: no control output unknown after reset (also in CI) |
+| `make vt-share` | SLVT share of every level against the 32% limit; a lane swapped to SLVT must fail |
 | `make early` | `signoff --early` on every placed level |
 | `make model` | the Murphi model of the table update protocol (needs the Debian package `rumur`; outside CI) |
 
@@ -87,8 +90,8 @@ folder that outlives the checkout is reused only where nothing changed.
   top still uses views of the placed partitions.
 - Static IR drop has not been analysed at any level.
 - Revision B (the chip-floorplan ECO) has not been started.
-- The scan shift simulation, the four-state simulation and flat timing across
-  the hierarchy do not exist yet.
+- Flat timing across the hierarchy has no script yet, and the scan shift
+  simulation has run on the placed netlists only.
 - The locked cell limits double the specification's estimates (rows in
   `signoff/pending`).
 - The lane and maintenance partitions came out at about half their size
