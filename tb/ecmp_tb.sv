@@ -147,6 +147,7 @@ module ecmp_tb;
   int    cyc = 0;
 
   localparam int NEVER = 32'h3FFF_FFFF;
+  localparam int POWER_UP_EDGES = 2;
 
   // ------------------------------------------------------------------------
   // Failure reporting
@@ -587,9 +588,15 @@ module ecmp_tb;
     end
   end
 
+  // From power-up the outputs are judged only once the reset has acted.
+  // A reset that is low from time 0 has no falling edge, so the
+  // synchronizers clear at the first clock edge and the outputs at the
+  // second, in each domain.
   always @(negedge core_clk) begin
-    check_results(cyc);
-    check_hold(cyc);
+    if (cyc >= POWER_UP_EDGES) begin
+      check_results(cyc);
+      check_hold(cyc);
+    end
     drive_requests(cyc);
     drive_link();
   end
@@ -790,7 +797,7 @@ module ecmp_tb;
   endtask
 
   always @(negedge ring_clk) begin
-    if (rcyc > 0)
+    if (rcyc > POWER_UP_EDGES)
       ring_monitor();
     ring_drive();
     rcyc = rcyc + 1;
