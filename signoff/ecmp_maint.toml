@@ -53,3 +53,11 @@ output_ns = [0.0, 0.55]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# ---------------------------------------------------------------- inserted logic
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in", "scan_out"]
+stage  = "layout"
+reason = "the flow swaps every flop for its scan twin at the floorplan and stitches the chain by location after global placement, so the synthesised netlist has neither; scan_en and test_mode are 0 in functional mode"

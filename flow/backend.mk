@@ -1,0 +1,71 @@
+# ==========================================================================
+# backend.mk -- clock tree, routing, final views and sign-off
+# ==========================================================================
+
+# Keys of the back-end stages, as for the stages before them. A tool's
+# own error goes to its standard output, which is kept beside its log and
+# shown when the stage fails.
+BACKEND         = $(COMMON) $(FLOW)/backend.tcl scripts/clock_report.tcl
+inputs_4_cts    = $(BACKEND) $(FLOW)/cts.tcl $(FUNC_SDC)
+inputs_5_1_grt  = $(BACKEND) $(FLOW)/route.tcl $(FUNC_SDC)
+inputs_5_route  = $(BACKEND) $(FLOW)/route.tcl
+inputs_6_final  = $(BACKEND) $(FLOW)/finish.tcl $(FLOW)/stream_gds.py $(FLOW)/layout_image.py $(FUNC_SDC)
+inputs_7_views  = $(BACKEND) $(FLOW)/views.tcl $(FUNC_SDC)
+
+VIEW_CORNERS    := SS TT FF
+
+# THREADS is part of every stage's key, so the sign-off's own jobs are set
+# apart from it.
+SIGNOFF_JOBS    ?= $(THREADS)
+
+# ================================================================ stages
+
+$(BUILD_ROOT)/%/4_cts.odb: $(BUILD_ROOT)/%/4_cts.key $(BUILD_ROOT)/%/4_place.odb
+	$(STAGE_ENV) $(OPENROAD) -log $(@D)/4_cts.log $(FLOW)/cts.tcl > $(@D)/4_cts.out || { tail -3 $(@D)/4_cts.out; exit 1; }
+
+# Global route stops the flow on overflow. Its database is judged before
+# the detailed route starts.
+$(BUILD_ROOT)/%/5_1_grt.odb: $(BUILD_ROOT)/%/5_1_grt.key $(BUILD_ROOT)/%/4_cts.odb
+	$(STAGE_ENV) ROUTE_STEP=global $(OPENROAD) -log $(@D)/5_1_grt.log $(FLOW)/route.tcl > $(@D)/5_1_grt.out || { tail -3 $(@D)/5_1_grt.out; exit 1; }
+	@grep -E 'FLW-0050|^Total ' $(@D)/5_1_grt.log
+
+$(BUILD_ROOT)/%/5_route.odb: $(BUILD_ROOT)/%/5_route.key $(BUILD_ROOT)/%/5_1_grt.odb
+	$(STAGE_ENV) ROUTE_STEP=detail $(OPENROAD) -log $(@D)/5_route.log $(FLOW)/route.tcl > $(@D)/5_route.out || { tail -3 $(@D)/5_route.out; exit 1; }
+	@grep -E 'DRT-0199' $(@D)/5_route.log | tail -1
+
+$(BUILD_ROOT)/%/6_final.done: $(BUILD_ROOT)/%/6_final.key $(BUILD_ROOT)/%/5_route.odb
+	$(STAGE_ENV) $(OPENROAD) -log $(@D)/6_final.log $(FLOW)/finish.tcl > $(@D)/6_final.out || { tail -3 $(@D)/6_final.out; exit 1; }
+	@cat $(@D)/reports/final.summary
+	@touch $@
+
+# One session a corner, since with several loaded every view gets the slow
+# corner's clock-to-output.
+$(BUILD_ROOT)/%/7_views.done: $(BUILD_ROOT)/%/7_views.key $(BUILD_ROOT)/%/6_final.done
+	for corner in $(VIEW_CORNERS); do \
+	    $(STAGE_ENV) CORNER=$$corner $(OPENROAD) -log $(@D)/7_views_$$corner.log $(FLOW)/views.tcl \
+	        > $(@D)/7_views_$$corner.out || { tail -3 $(@D)/7_views_$$corner.out; exit 1; }; \
+	done
+	@touch $@
+
+# The top's final stage streams the partitions' GDS into its own.
+$(BUILD_ROOT)/ecmp_top/6_final.done: $(foreach part,$(PARTITIONS),$(BUILD_ROOT)/$(part)/7_views.done)
+
+# ================================================================ targets
+
+define backend_targets
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-final signoff-$(1)
+$(1)-cts:          $(BUILD_ROOT)/$(1)/4_cts.odb
+$(1)-global-route: $(BUILD_ROOT)/$(1)/5_1_grt.odb
+$(1)-route:        $(BUILD_ROOT)/$(1)/5_route.odb
+$(1)-final:        $(BUILD_ROOT)/$(1)/6_final.done
+signoff-$(1): $(BUILD_ROOT)/$(1)/6_final.done
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(BUILD_ROOT)/signoff/$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call backend_targets,$(level))))
+
+define view_targets
+.PHONY: $(1)-views
+$(1)-views: $(BUILD_ROOT)/$(1)/7_views.done
+signoff-$(1): $(BUILD_ROOT)/$(1)/7_views.done
+endef
+$(foreach part,$(PARTITIONS),$(eval $(call view_targets,$(part))))

@@ -1,0 +1,122 @@
+# ==========================================================================
+# route.tcl -- global route with repair, then detailed route and fill
+# ==========================================================================
+
+set level     $::env(LEVEL)
+set build     $::env(BUILD)
+set step      $::env(ROUTE_STEP)
+set flow_dir  $::env(FLOW_DIR)
+source $flow_dir/platform.tcl
+source $flow_dir/plan.tcl
+source $flow_dir/$level.tcl
+source $flow_dir/backend.tcl
+source $flow_dir/../scripts/clock_report.tcl
+set_thread_count $::env(THREADS)
+
+set reports $build/reports
+file mkdir $reports
+
+read_corner_views {SS FF} $hard_blocks
+if {$step eq "global"} {
+    read_db $build/4_cts.odb
+} else {
+    read_db $build/5_1_grt.odb
+}
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+set_routing_layers -signal $min_signal_layer-$route_top_layer -clock $min_clock_layer-$route_top_layer
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+if {$step eq "global"} {
+
+    # ----------------------------------------------------------- global route
+
+    global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+    estimate_parasitics -global_routing
+    clock_report
+    report_worst_slack -max
+    report_worst_slack -min
+
+    # ----------------------------------------------------------- repair
+
+    repair_design
+    repair_timing -setup -setup_margin $repair_setup_margin
+
+    # Scan enable and test mode are freed for hold repair, so that the
+    # chain paths of shift mode are repaired with the functional ones.
+    set test_controls [get_ports {scan_en test_mode}]
+    unset_case_analysis $test_controls
+    repair_timing -hold -hold_margin $route_hold_margin
+    set_case_analysis 0 $test_controls
+
+    global_route -start_incremental
+    detailed_placement -max_displacement $dpl_max_displacement
+    global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
+    check_placement -verbose
+    global_connect
+
+    # ----------------------------------------------------------- report
+
+    estimate_parasitics -global_routing
+    clock_report
+    timing_summary {SS FF}
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_design_area
+    write_stage $build 5_1_grt
+
+} else {
+
+    # ----------------------------------------------------------- detailed route
+
+    set route_args [list -output_drc $reports/5_2_route_drc.rpt -output_maze $build/5_2_maze.log \
+        -droute_end_iter $route_end_iteration -verbose 1]
+    detailed_route {*}$route_args
+
+    # A marker that the router leaves is mostly one net boxed in beside an
+    # SRAM pin. Its wires are torn up and routed again, which takes a few
+    # minutes, and a marker left after that stops the flow.
+    set block [ord::get_db_block]
+    foreach round {1 2 last} {
+        set file [open $reports/5_2_route_drc.rpt]
+        set markers [read $file]
+        close $file
+        set names [lsort -unique [regexp -all -inline {net:\S+} $markers]]
+        if {![regexp {violation type} $markers]} {
+            break
+        }
+        if {$round eq "last"} {
+            write_db $build/5_2_route_failed.odb
+            error "detailed route leaves [regexp -all {violation type} $markers] markers"
+        }
+        foreach item $names {
+            set net [$block findNet [string range $item 4 end]]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        utl::info FLW 60 "round $round: the wires of [llength $names] nets are routed again"
+        detailed_route {*}$route_args
+    }
+
+    # The kit has no antenna rules, so this reports nothing on ASAP7; it
+    # stays so that a rule in the technology LEF would be seen.
+    check_antennas -report_file $reports/5_2_antennas.rpt
+    write_stage $build 5_2_route
+
+    # ----------------------------------------------------------- fill
+
+    # Plain fillers only. Decap cells put in after routing can break
+    # spacing to the wires.
+    filler_placement $fill_cells
+    check_placement -verbose
+    global_connect
+
+    report_design_area
+    write_stage $build 5_route
+}
