@@ -22,9 +22,11 @@ and profile table in the west strip, the transport registers in the
 channels. Partitions are shown as blocks, top-level cells in blue.*
 
 **Status: not signed off.** Every level is placed at full size with all
-27 SRAMs and meets setup at 1.0 GHz after placement. The lane is routed.
-Clock trees, routing and sign-off of the other levels, and revision B, are
-open. The open items are listed in `signoff/pending` and below.
+27 SRAMs and meets setup at 1.0 GHz after placement. `ecmp_lane` is routed
+and gives SIGNOFF PASS (run signoff-lane-2). `ecmp_maint` is routed but has
+not had a whole sign-off run. The top's clock tree, routing and sign-off,
+flat timing and revision B are open. The open items are listed in
+`signoff/pending` and below.
 
 ## Targets and results
 
@@ -34,18 +36,18 @@ latest measured figure and the run that measured it. Runs are listed in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz | setup slack at SS after placement: lane +105.8 ps, maintenance +5.3 ps, top +30.5 ps | place-1 |
+| Core clock | 1.0 GHz | lane signed off with +50.6 ps setup at SS (extracted); after placement: maintenance +5.3 ps, top +30.5 ps | signoff-lane-2, place-1 |
 | Throughput | 3,750 lookups/us | 3,750 lookups/us | bench `workload` |
 | Latency | 16 cycles at most | 10 cycles | bench `workload` |
 | Cells | lane 21,000, maintenance 19,000, top 13,000 (estimates) | lane 9,044, maintenance 9,580, top 20,222 placed (PROFILES 8) | place-1 |
 | SRAMs | 27 | 27 | place-1 |
-| Utilization | lane 54%, maintenance 53% | 51% and 51% after placement (outline sized for the tree and hold repair still to come) | place-1 |
+| Utilization | lane 54%, maintenance 53% | lane 52.4% routed (a miss, listed); maintenance 51% after placement | signoff-lane-2, place-1 |
 | Channels | 12 um at most | 12 um | place-1, `make check-floorplan` |
 | Outline | 1.5 tall as wide | 309.852 x 464.670 um (1.4997) | place-1 |
 | SLVT share | 32% at most | 0.15% or less a level (`make vt-share`) | place-1 |
-| Clock insertion, skew | 595 ps, 100 ps | lane tree only, see `runs/` | cts-lane-1 |
-| Static IR drop | 2% a rail (0.6% a partition, 1.4% top) | not analysed | none |
-| Hold | clean at SS and FF | lane after routing, see `runs/` | route-lane-1 |
+| Clock insertion, skew | 595 ps, 100 ps | lane alone: 205 ps latency, 33 ps skew at SS; the top's tree is not built | signoff-lane-2 |
+| Static IR drop | 2% a rail (0.6% a partition, 1.4% top) | lane 0.46%; other levels not analysed | signoff-lane-2 |
+| Hold | clean at SS and FF | lane +6.4 ps at FF (extracted) | signoff-lane-2 |
 | Revision B | result pins north, 500 ps out, 520 ps in | not started | none |
 
 ## Building
@@ -86,9 +88,10 @@ folder that outlives the checkout is reused only where nothing changed.
 
 ## Open items
 
-- Clock tree, routing, GDS and sign-off of `ecmp_maint` and `ecmp_top`; the
-  top still uses views of the placed partitions.
-- Static IR drop has not been analysed at any level.
+- A whole sign-off run of `ecmp_maint`, and the clock tree, routing, GDS and
+  sign-off of `ecmp_top`, which still uses views of the placed partitions.
+- Static IR drop has been analysed on the lane only.
+- The routed lane's utilization is 52.4% against 54%.
 - Revision B (the chip-floorplan ECO) has not been started.
 - Flat timing across the hierarchy has no script yet, and the scan shift
   simulation has run on the placed netlists only.
