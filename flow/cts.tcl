@@ -18,8 +18,8 @@ read_constraints $::env(SDC_FUNC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
-# The platform's clock wire is 51 ohm/um. The tree is routed on M4 and M5,
-# so it is estimated as M5 (19 ohm/um).
+# The platform's clock wire is 51 ohm/um. The branches are routed on M4 to M6,
+# so they are estimated as M5 (19 ohm/um).
 set_wire_rc -clock -layer M5
 
 # --------------------------------------------------------------- port buffers

@@ -78,9 +78,10 @@ if {$step eq "global"} {
         -droute_end_iter $route_end_iteration -verbose 1]
     detailed_route {*}$route_args
 
-    # A marker that the router leaves is mostly one net boxed in beside an
-    # SRAM pin. Its wires are torn up and routed again, which takes a few
-    # minutes, and a marker left after that stops the flow.
+    # Each net that the router's report names has its wires torn up and
+    # routed again, twice at most, which takes a full pass over the design
+    # each time. A marker left after that stops the flow, so no final
+    # database carries one.
     set block [ord::get_db_block]
     foreach round {1 2 last} {
         set file [open $reports/5_2_route_drc.rpt]

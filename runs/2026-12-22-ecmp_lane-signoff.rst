@@ -74,3 +74,9 @@ was sized for 45% of cell growth after placement and the lane grew by 33%.
 It is listed in the pending list. Hold at FF leaves 6.4 ps, about what flat
 timing across the hierarchy may take, and flat timing has not been run.
 Figures at the SRAM pins rest on typical-only views and are estimates.
+
+The routed lane was built before the detailed-route stage gained its
+tear-up loop (``flow/route.tcl``), which only acts on a marker, and before a
+comment changed in ``flow/cts.tcl``. The lane has not been rebuilt with the
+committed scripts, so the next ``make`` routes it again and its identity
+with this run is not yet shown.

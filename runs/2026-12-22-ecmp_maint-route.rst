@@ -29,34 +29,53 @@ and the flow went on to fill and stream it:
            srcs: inst:u_live.u_macro net:state_rdata\[0\]
            bbox = (72.4140, 44.9280) - (72.4380, 44.9760) on Layer M4
 
-The read-data wire of the state SRAM ran on M4 past the pins of the
-liveness SRAM, which stands in the same column, and no iteration found it
-another track. The detailed step now reads the router's report, tears up
-the wires of each net that it names and routes again, twice at most, and
-stops the flow if a marker is left. It no longer writes a final database
-with a marker in it.
+The two 256x64 SRAMs stand in one column, and the state SRAM abuts the
+liveness SRAM: u_live spans y 2.928 to 44.928 um and u_state starts at
+44.928 um. The state SRAM's ``rd_out[0]`` pin lies 48 nm above that edge
+(y 44.976 to 45.000 um on M4), so any M4 wire into it comes within the
+spacing of the liveness SRAM's shapes at its top left corner.
+
+The detailed step now reads the router's report, tears up the wires of each
+net that it names, routes again twice at most, and stops the flow if a
+marker is left, so that no final database is written with a marker in it.
+For this marker the tear-up does not help, since every route into the pin
+meets the same corner:
+
+.. code-block:: text
+
+   [INFO FLW-0060] round 1: the wires of 1 nets are routed again
+   [INFO FLW-0060] round 2: the wires of 1 nets are routed again
+   [INFO DRT-0199]   Number of violations = 3.
+   Error: route.tcl, 122 detailed route leaves 3 markers
+
+The cause lies in the floorplan. The stacked SRAMs need a gap of at least
+a few tracks (the halo of the other macros, 1.08 um, would serve) so that
+the bottom pins of the upper SRAM can be reached. That fix belongs to the
+floorplan script and was not made here.
 
 3 Figures
 =========
 
-The following table gives the partition after the first route (one
-marker) and after the repaired route, with extracted parasitics.
+The following table gives the partition after the first route, with one
+marker and extracted parasitics. Global route had no overflow, with 10.6 ps
+of setup slack at SS and 10.1 ps of hold slack at FF.
 
-==============================  ==============  ==============
-Figure                          first route     repaired
-==============================  ==============  ==============
-Router markers                  1               RESULT
-Setup WNS SS (ps)               22.7            RESULT
-Setup TNS (ps)                  0               RESULT
-Hold WNS FF (ps)                9.5             RESULT
-Clock arrival SS, mean (ps)     200             RESULT
-Clock arrival SS, latest (ps)   251             RESULT
-Register skew SS (ps)           59              RESULT
-Cells (no fill, taps)           11,559          RESULT
-Utilization                     51.9%           RESULT
-==============================  ==============  ==============
+==============================  ==============
+Figure                          first route
+==============================  ==============
+Router markers                  1
+Setup WNS SS (ps)               22.7
+Setup TNS (ps)                  0
+Hold WNS FF (ps)                9.5
+Clock arrival SS, mean (ps)     200
+Clock arrival SS, latest (ps)   251
+Register skew SS (ps)           59
+Cells (no fill, taps)           11,559
+Utilization                     51.9%
+==============================  ==============
 
 4 Not checked here
 ==================
 
+The partition was not signed off: its final database holds the marker.
 Paths at the SRAM pins rest on typical-only views.

@@ -4,3 +4,4 @@ place-1,ecmp_maint,placement,5.3,0.0,not timed,not routed,not routed,9736,runs/2
 place-1,ecmp_top,placement,30.5,0.0,not timed,not routed,not routed,90227,runs/2026-12-22-place.rst
 route-lane-1,ecmp_lane,detailed route,50.6,0.0,6.4 (FF),0,0,8679,runs/2026-12-22-ecmp_lane-route.rst
 signoff-lane-2,ecmp_lane,sign-off PASS,50.6,0.0,6.4 (FF),0,0,8679,runs/2026-12-22-ecmp_lane-signoff.rst
+route-maint-1,ecmp_maint,detailed route (1 marker),22.7,0.0,9.5 (FF),0,1,9903,runs/2026-12-22-ecmp_maint-route.rst

@@ -23,8 +23,9 @@ channels. Partitions are shown as blocks, top-level cells in blue.*
 
 **Status: not signed off.** Every level is placed at full size with all
 27 SRAMs and meets setup at 1.0 GHz after placement. `ecmp_lane` is routed
-and gives SIGNOFF PASS (run signoff-lane-2). `ecmp_maint` is routed but has
-not had a whole sign-off run. The top's clock tree, routing and sign-off,
+and gives SIGNOFF PASS (run signoff-lane-2). `ecmp_maint` is routed with one
+spacing marker, whose cause lies in its floorplan (the two stacked SRAMs
+abut), and has not had a whole sign-off run. The top's clock tree, routing and sign-off,
 flat timing and revision B are open. The open items are listed in
 `signoff/pending` and below.
 
@@ -88,7 +89,9 @@ folder that outlives the checkout is reused only where nothing changed.
 
 ## Open items
 
-- A whole sign-off run of `ecmp_maint`, and the clock tree, routing, GDS and
+- The maintenance partition's stacked SRAMs abut, which leaves one M4
+  spacing marker after routing (run route-maint-1); a whole sign-off run of
+  `ecmp_maint`, and the clock tree, routing, GDS and
   sign-off of `ecmp_top`, which still uses views of the placed partitions.
 - Static IR drop has been analysed on the lane only.
 - The routed lane's utilization is 52.4% against 54%.
