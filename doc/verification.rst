@@ -169,5 +169,6 @@ ring node's frame output is a registered copy of its input.
 5 Not run
 =========
 
-Gate-level simulation of the bench (signoff's gatesim) has not been run on
-this revision. A bench that drives ``ecmp_maint`` alone does not exist.
+signoff's gate-level simulation passed on the lane's synthesized and final
+netlists (18 of 18, run signoff-lane-2). It has not been run on the other
+levels. A bench that drives ``ecmp_maint`` alone does not exist.
