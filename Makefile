@@ -44,7 +44,6 @@ inputs_3_pdn        = $(COMMON) $(FLOW)/pdn.tcl
 inputs_4_1_global   = $(COMMON) $(FLOW)/global.tcl $(FLOW)/scan_stitch.tcl $(FUNC_SDC)
 inputs_4_place      = $(COMMON) $(FLOW)/place.tcl $(FUNC_SDC)
 inputs_4_report     = $(COMMON) $(FLOW)/report.tcl $(FLOW)/layout_image.py $(FUNC_SDC) $(SHIFT_SDC)
-inputs_abstract     = $(COMMON) $(FLOW)/abstract.tcl $(FUNC_SDC)
 
 $(BUILD_ROOT)/%.key: FORCE
 	@mkdir -p $(@D)
@@ -78,17 +77,9 @@ $(BUILD_ROOT)/%/4_report.done: $(BUILD_ROOT)/%/4_report.key $(BUILD_ROOT)/%/4_pl
 	@grep -E '^(stage|setup|cells|design)' $(@D)/reports/4_place.summary
 	@touch $@
 
-# Abstract of a placed partition for the top: the LEF and one Liberty view
-# a corner, each corner in a session of its own.
-$(BUILD_ROOT)/%/abstract.done: $(BUILD_ROOT)/%/abstract.key $(BUILD_ROOT)/%/4_place.odb
-	for corner in SS TT FF; do \
-	    $(STAGE_ENV) CORNER=$$corner $(OPENROAD) -log $(@D)/abstract_$$corner.log $(FLOW)/abstract.tcl > /dev/null || exit 1; \
-	done
-	@touch $@
-
-# The top reads the partitions' abstracts from the floorplan on.
-ABSTRACTS   := $(foreach part,$(PARTITIONS),$(BUILD_ROOT)/$(part)/abstract.done)
-$(BUILD_ROOT)/ecmp_top/2_floorplan.odb: $(ABSTRACTS)
+# The top reads the routed partitions' abstracts and timing views from the
+# floorplan on (the views stage in flow/backend.mk).
+$(BUILD_ROOT)/ecmp_top/2_floorplan.odb: $(foreach part,$(PARTITIONS),$(BUILD_ROOT)/$(part)/7_views.done)
 
 # ================================================================ targets
 

@@ -435,7 +435,8 @@ stand in a row along its inner edge, beside channel B, each with a channel of
 about 7 um on its west side for its pins (M4, west edge) and about five hold
 buffers for each of its 138 inputs. Its other pins (result, broadcast, clock,
 reset, scan) are on its outer edge. The maintenance partition holds its seven
-SRAMs in a row, the two 256x64 stacked in one column. Its link pins face the
+SRAMs in a row, the two 256x64 stacked in one column, the upper one mirrored
+(MX) so that no pin lies within 0.3 um of the joint. Its link pins face the
 north edge and its other pins channel A, with the command and response pins
 east of the column channel. Its broadcast pins lie above those of lanes 0 and
 1. The broadcast to lanes 2 and 3 runs down over the lanes on M7, and so do the

@@ -6,11 +6,11 @@
 
 # --------------------------------------------------------------- scan shift
 
-# Placed databases by default. Point these at the final databases once they
-# are routed. The databases are not rebuilt from here: make place first.
-SCAN_DB_ecmp_lane  ?= $(BUILD_ROOT)/ecmp_lane/4_place.odb
-SCAN_DB_ecmp_maint ?= $(BUILD_ROOT)/ecmp_maint/4_place.odb
-SCAN_DB_ecmp_top   ?= $(BUILD_ROOT)/ecmp_top/4_place.odb
+# The final databases by default; any other stage's database may be named.
+# The databases are not rebuilt from here (make signoff does).
+SCAN_DB_ecmp_lane  ?= $(BUILD_ROOT)/ecmp_lane/final/ecmp_lane.odb
+SCAN_DB_ecmp_maint ?= $(BUILD_ROOT)/ecmp_maint/final/ecmp_maint.odb
+SCAN_DB_ecmp_top   ?= $(BUILD_ROOT)/ecmp_top/final/ecmp_top.odb
 SCAN_ROOT          := $(BUILD_ROOT)/scan_shift
 
 scan-shift:
@@ -40,11 +40,11 @@ four-state:
 
 # --------------------------------------------------------------- Vt share
 
-# Each level's share of SLVT cells, on its latest database, and the same
+# Each level's share of SLVT cells, on its final database by default, and the same
 # database with every cell swapped to SLVT, which must fail.
-VT_DB_ecmp_lane  ?= $(BUILD_ROOT)/ecmp_lane/4_place.odb
-VT_DB_ecmp_maint ?= $(BUILD_ROOT)/ecmp_maint/4_place.odb
-VT_DB_ecmp_top   ?= $(BUILD_ROOT)/ecmp_top/4_place.odb
+VT_DB_ecmp_lane  ?= $(BUILD_ROOT)/ecmp_lane/final/ecmp_lane.odb
+VT_DB_ecmp_maint ?= $(BUILD_ROOT)/ecmp_maint/final/ecmp_maint.odb
+VT_DB_ecmp_top   ?= $(BUILD_ROOT)/ecmp_top/final/ecmp_top.odb
 
 .PHONY: vt-share
 vt-share:

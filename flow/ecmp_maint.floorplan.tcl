@@ -22,19 +22,25 @@ make_outline $width $height
 # --------------------------------------------------------------- SRAM row
 
 # Along the north edge and flush east, away from the pins that face the
-# lanes: the two 256x64 stacked in the first column, then the master
-# tables. Each column has its pin channel on its left.
+# lanes: the two 256x64 stacked in the first column (liveness below, state
+# above), then the master tables. Each column has its pin channel on its
+# left.
 lassign [sram_size fakeram_256x64] narrow_width narrow_height
 set tables [order_by_patterns [instances_of fakeram_256x128] $sram_order]
-set lists  [instances_of fakeram_256x64]
+set lists  [order_by_patterns [instances_of fakeram_256x64] {*live* *state*}]
 lassign [sram_row [expr {1 + [llength $tables]}] $wide_width] edges row_width
 set shift [expr {$width - $row_width}]
 set top [snap_down [expr {$plan_margin + $height - $wide_height}] $plan_grid_y]
 
+# The two 256x64 abut. Each has its lowest pin 48 nm above its bottom edge
+# and its highest 0.3 um below its top edge, so the upper one is mirrored
+# (MX): the pins on both sides of the joint then lie 0.3 um from it, and an
+# M4 wire into them keeps its spacing to the other SRAM (run route-maint-1
+# left a spacing marker at the unmirrored pin).
 set x [expr {[lindex $edges 0] + $shift + $plan_margin}]
 set y $top
-foreach sram $lists {
-    place_macro -macro_name [$sram getName] -location [list $x $y] -orientation R0
+foreach sram $lists orientation {R0 MX} {
+    place_macro -macro_name [$sram getName] -location [list $x $y] -orientation $orientation
     set y [expr {$y + $narrow_height}]
 }
 foreach sram $tables x [lrange $edges 1 end] {

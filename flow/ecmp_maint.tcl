@@ -13,9 +13,11 @@ set synth_clock_ps    1000
 set hard_blocks       {}
 set core_utilization  0.53
 
-# Cell area still to come after placement, as a fraction of the placed
-# cells: about five hold buffers an SRAM input, the clock tree and repair.
-set growth_allowance  0.45
+# Cell area still to come after synthesis, as a fraction of the scan
+# netlist's cell area: about five hold buffers an SRAM input, the clock tree
+# and repair. The first routed database grew by 27% (run route-maint-1); the
+# first outline allowed 45% and came out under the utilization target.
+set growth_allowance  0.27
 set macro_halo        {1.08 1.08}
 set sram_order        {*desc* *pool*0* *pool*1* *pool*2* *pool*3*}
 set pin_layers_horizontal M4

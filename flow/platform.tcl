@@ -80,10 +80,11 @@ set min_clock_layer  M4
 
 # --------------------------------------------------------------- reading
 
-# Hardened blocks of a level are read from the abstracts of their placed
-# databases, one Liberty view a corner.
+# Hardened blocks of a level are read from the views of the routed
+# partitions: the abstract and one Liberty view a corner, each written in a
+# session of its own.
 proc block_view {block kind {corner SS}} {
-    set folder $::env(BUILD_ROOT)/$block
+    set folder $::env(BUILD_ROOT)/$block/final
     if {$kind eq "lef"} {
         return $folder/$block.lef
     }

@@ -1,5 +1,5 @@
 # ==========================================================================
-# check_floorplan.tcl -- placed level against floorplan and scan targets
+# check_floorplan.tcl -- placed or final level against floorplan and scan targets
 # ==========================================================================
 
 set level     $::env(LEVEL)
@@ -29,7 +29,8 @@ proc um {value} {
 # --------------------------------------------------------------- targets
 
 # Utilization in percent, the top routing and supply layer, pin sides and
-# macro orientations, as the specification and the plan give them.
+# macro orientations, as the specification and the plan give them. A
+# macro is named by its master or by a pattern of its instance name.
 set targets {
     ecmp_lane {
         utilization 54
@@ -41,7 +42,7 @@ set targets {
         utilization 53
         layer       M6
         pins        {link_* north * south}
-        orient      {fakeram_256x128 R0 fakeram_256x64 R0}
+        orient      {fakeram_256x128 R0 *u_live* R0 *u_state* MX}
     }
     ecmp_top {
         utilization {}
@@ -55,7 +56,9 @@ set target [dict get $targets $level]
 
 # At placement the repair and clock buffers of later stages are still
 # missing, so utilization may lie up to this many points under its target.
-set utilization_margin 8
+# The final database (CHECK_FINAL=1) is held to half a point either side.
+set final [expr {[info exists ::env(CHECK_FINAL)] && $::env(CHECK_FINAL)}]
+set utilization_margin [expr {$final ? 0.5 : 8}]
 set channel_limit      12.0
 set aspect_target      1.5
 
@@ -92,6 +95,10 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    # Filler cells only close the rows of a routed level.
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
+    }
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $used / $core_area}]
@@ -158,7 +165,7 @@ foreach sram $macros {
 dict for {name orient} [dict get $target orient] {
     set found 0
     foreach macro $macros {
-        if {[[$macro getMaster] getName] eq $name || [$macro getName] eq $name} {
+        if {[[$macro getMaster] getName] eq $name || [string match $name [$macro getName]]} {
             incr found
             if {[$macro getOrient] ne $orient} {
                 fail "[$macro getName] is [$macro getOrient], planned $orient"

@@ -30,16 +30,19 @@ model = ["rtl/models/fakeram_256x128.v"]
 name  = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.v"]
 
-# hardened partitions, views of the placed partitions
+# hardened partitions: abstracts, GDS and timing views of the routed
+# partitions, each view written in a session with one corner loaded
 [[macro]]
 name = "ecmp_lane"
-lef  = "build/ecmp_lane/ecmp_lane.lef"
-lib  = { slow = "build/ecmp_lane/ecmp_lane.SS.lib", typical = "build/ecmp_lane/ecmp_lane.TT.lib", fast = "build/ecmp_lane/ecmp_lane.FF.lib" }
+lef  = "build/ecmp_lane/final/ecmp_lane.lef"
+gds  = "build/ecmp_lane/final/ecmp_lane.gds"
+lib  = { slow = "build/ecmp_lane/final/ecmp_lane.SS.lib", typical = "build/ecmp_lane/final/ecmp_lane.TT.lib", fast = "build/ecmp_lane/final/ecmp_lane.FF.lib" }
 
 [[macro]]
 name = "ecmp_maint"
-lef  = "build/ecmp_maint/ecmp_maint.lef"
-lib  = { slow = "build/ecmp_maint/ecmp_maint.SS.lib", typical = "build/ecmp_maint/ecmp_maint.TT.lib", fast = "build/ecmp_maint/ecmp_maint.FF.lib" }
+lef  = "build/ecmp_maint/final/ecmp_maint.lef"
+gds  = "build/ecmp_maint/final/ecmp_maint.gds"
+lib  = { slow = "build/ecmp_maint/final/ecmp_maint.SS.lib", typical = "build/ecmp_maint/final/ecmp_maint.TT.lib", fast = "build/ecmp_maint/final/ecmp_maint.FF.lib" }
 
 # ---------------------------------------------------------------- port budgets
 

@@ -1,0 +1,245 @@
+# ==========================================================================
+# flat_timing.tcl -- flat timing across the hierarchy, one corner a session
+# ==========================================================================
+
+# Reads the final netlist of every level as written by each level's
+# sign-off run (OUT/layout/final.v), links the top with the partitions'
+# netlists in place of their timing views, and annotates each copy of a
+# partition with that partition's extracted parasitics (OUT/parasitics/
+# CORNER.spef, read with -path INSTANCE). The top's functional constraints
+# are then read as they stand.
+#
+# Judged here, at one corner: setup slack (SS only) and hold slack over the
+# whole design, insertion delay of core_clk to every register of every
+# level (595 ps at most) and skew over all those registers (100 ps at most),
+# both from the plan's clock section. Every net must carry parasitics. A
+# missing file, an unlinked cell, an unannotated net or an unparsed report
+# fails the run.
+#
+# Environment: CORNER (SS, TT or FF), SIGNOFF_ROOT (folder of the levels'
+# sign-off runs), FLAT_OUT (folder of the reports), FLAT_SKIP_SPEF (an
+# instance whose parasitics are left out: the bad input of the check).
+
+set corner      $::env(CORNER)
+set root        $::env(SIGNOFF_ROOT)
+set out         $::env(FLAT_OUT)
+set top         ecmp_top
+set partitions  {ecmp_lane ecmp_maint}
+set flow_dir    [file dirname [info script]]/../flow
+
+set insertion_limit_ps 595.0
+set skew_limit_ps      100.0
+
+file mkdir $out
+set failures {}
+proc fail {message} {
+    global failures
+    lappend failures $message
+    puts "FLAT FAIL: $message"
+}
+proc need {path} {
+    if {![file exists $path]} {
+        puts "FLAT FAIL: missing $path"
+        exit 1
+    }
+    return $path
+}
+
+set hard_blocks $partitions
+source $flow_dir/platform.tcl
+source $flow_dir/backend.tcl
+source $flow_dir/../scripts/clock_report.tcl
+
+# --------------------------------------------------------------- netlists
+
+foreach lib [concat [kit_liberty_files $corner] [ram_liberty_files]] {
+    read_liberty [need $lib]
+}
+foreach level [concat $partitions $top] {
+    read_verilog [need $root/$level/layout/final.v]
+}
+link_design $top
+
+# A leaf that no library defines would be a black box: fail on any.
+set leaves 0
+foreach inst [get_cells -hierarchical *] {
+    set cell [get_property $inst ref_name]
+    if {[get_property $inst is_hierarchical]} {
+        if {$cell ni $partitions} {
+            fail "hierarchical instance [get_full_name $inst] of $cell is no partition"
+        }
+        continue
+    }
+    if {[get_lib_cells -quiet */$cell] eq ""} {
+        fail "[get_full_name $inst] is of $cell, which no library defines"
+    }
+    incr leaves
+}
+puts "leaf instances $leaves"
+
+# --------------------------------------------------------------- constraints
+
+set ::clock_tree_built 1
+set sdc [need $flow_dir/../constraints/$top.func.sdc]
+read_sdc -echo $sdc
+# The partitions' SRAM views are typical only, as in their own constraints.
+foreach master $ram_masters {
+    set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$master]
+    set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$master]
+}
+set_propagated_clock [all_clocks]
+
+# --------------------------------------------------------------- parasitics
+
+read_spef [need $root/$top/parasitics/$corner.spef]
+set copies 0
+foreach part $partitions {
+    foreach inst [get_cells -filter "ref_name == $part"] {
+        set name [get_full_name $inst]
+        incr copies
+        if {[info exists ::env(FLAT_SKIP_SPEF)] && $::env(FLAT_SKIP_SPEF) eq $name} {
+            puts "parasitics of $name left out, as asked"
+            continue
+        }
+        read_spef -path $name [need $root/$part/parasitics/$corner.spef]
+    }
+}
+puts "partition copies $copies"
+if {$copies != 5} {
+    fail "$copies partition copies linked, the plan has 5"
+}
+
+# Every driver with a load must be annotated. The clock tree's dummy loads
+# (clkload*) drive nothing and are left out.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set report [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $report -> listed]
+    || ![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
+    fail "parasitic annotation report not parsed"
+} else {
+    if {$partial > 0} {
+        fail "$partial drivers are partly annotated"
+    }
+    set unannotated 0
+    foreach line [split $report \n] {
+        if {![regexp {^ (\S+)$} $line -> name]} {
+            continue
+        }
+        set net [[get_pins $name] net]
+        set loads 0
+        if {$net ne "NULL"} {
+            set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        }
+        if {$loads} {
+            incr unannotated
+            if {$unannotated <= 10} {
+                puts "no parasitics: $name"
+            }
+        }
+    }
+    puts "drivers without parasitics: $listed listed, $unannotated with a load"
+    if {$unannotated > 0} {
+        fail "$unannotated drivers with a load have no parasitics"
+    }
+}
+
+# --------------------------------------------------------------- slack
+
+set summary [open $out/$corner.summary w]
+proc figure {name value} {
+    global summary
+    puts $summary "$name $value"
+    puts "FIGURE $name $value"
+}
+
+foreach {side check} {max setup min hold} {
+    if {$check eq "setup" && $corner ne "SS"} {
+        continue
+    }
+    set path [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
+    if {![llength $path]} {
+        fail "no $check path found"
+        continue
+    }
+    # The kit's libraries set the time unit to 1 ps.
+    set slack [get_property $path slack]
+    figure ${check}_wns_ps [format %.1f $slack]
+    if {$slack < 0} {
+        fail [format "%s slack %.1f ps at %s" $check $slack $corner]
+    }
+    report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 > $out/${corner}_$check.rpt
+}
+
+# Worst paths that cross a partition's edge
+foreach {side check} {max setup min hold} {
+    if {$check eq "setup" && $corner ne "SS"} {
+        continue
+    }
+    report_checks -path_delay $side -through [get_pins -hierarchical u_*/*] \
+        -group_path_count 5 -digits 1 > $out/${corner}_${check}_crossing.rpt
+}
+
+# --------------------------------------------------------------- clock tree
+
+# Rising-edge arrival at each register's clock pin, through the hierarchy.
+# Clock gates are no sinks, SRAMs are counted apart.
+set sinks {}
+foreach pin [sta::all_registers -clock_pins] {
+    set cell [get_name [[$pin instance] cell]]
+    if {[string match ICG* $cell]} {
+        continue
+    }
+    set kind [expr {[string match fakeram* $cell] ? "srams" : "registers"}]
+    set name [get_full_name $pin]
+    set level [expr {[regexp {^(u_lane\d|u_maint)/} $name -> copy] ? $copy : "top"}]
+    dict for {key times} [clock_pin_arrivals $pin] {
+        lassign $key clock pin_corner
+        dict lappend sinks [list $clock $kind $level] $times
+        dict lappend sinks [list $clock $kind all] $times
+    }
+}
+if {![dict size $sinks]} {
+    fail "no clock arrivals found"
+}
+
+set table [open $out/${corner}_clock.txt w]
+puts $table [format "%-9s %-10s %-8s %6s %8s %8s %8s %8s" clock sinks level pins min mean max skew]
+foreach key [lsort [dict keys $sinks]] {
+    lassign $key clock kind level
+    set early {}
+    set late {}
+    foreach times [dict get $sinks $key] {
+        lappend early [expr {[dict get $times min] * 1e12}]
+        lappend late [expr {[dict get $times max] * 1e12}]
+    }
+    set least [tcl::mathfunc::min {*}$early]
+    set most [tcl::mathfunc::max {*}$late]
+    set mean [expr {([tcl::mathop::+ {*}$early] + [tcl::mathop::+ {*}$late]) / (2.0 * [llength $late])}]
+    set skew [expr {$most - [tcl::mathfunc::min {*}$late]}]
+    puts $table [format "%-9s %-10s %-8s %6d %8.1f %8.1f %8.1f %8.1f" $clock $kind $level [llength $late] $least $mean $most $skew]
+    if {$clock eq "core_clk" && $kind eq "registers" && $level eq "all"} {
+        figure core_clk_insertion_max_ps [format %.1f $most]
+        figure core_clk_skew_ps [format %.1f $skew]
+        if {$most > $insertion_limit_ps} {
+            fail [format "core_clk reaches a register %.1f ps after the pin, limit %.0f" $most $insertion_limit_ps]
+        }
+        if {$skew > $skew_limit_ps} {
+            fail [format "core_clk skew %.1f ps over all registers, limit %.0f" $skew $skew_limit_ps]
+        }
+    }
+}
+close $table
+puts [exec cat $out/${corner}_clock.txt]
+
+foreach message $failures {
+    puts $summary "fail $message"
+}
+close $summary
+if {[llength $failures]} {
+    puts "FLAT FAIL $corner: [llength $failures] failures"
+    exit 1
+}
+puts "FLAT PASS $corner"
+exit 0
