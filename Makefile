@@ -8,6 +8,10 @@ SHELL       := /bin/bash
 .SECONDARY:
 
 THREADS     ?= 4
+# The top's stages run after both partitions' and wait for nothing else,
+# so they get twice the threads. A level's thread count is part of each of
+# its stages' keys.
+THREADS_ecmp_top ?= 8
 PARTITIONS  := ecmp_lane ecmp_maint
 LEVELS      := $(PARTITIONS) ecmp_top
 BUILD_ROOT  := $(CURDIR)/build
@@ -18,7 +22,9 @@ export FLOW_DIR   := $(CURDIR)/$(FLOW)
 export BUILD_ROOT
 export THREADS
 
-OPENROAD    := openroad -no_init -exit -threads $(THREADS)
+# In a stage's recipe $* is the level, elsewhere empty.
+STAGE_THREADS = $(or $(THREADS_$*),$(THREADS))
+OPENROAD    = openroad -no_init -exit -threads $(STAGE_THREADS)
 
 .PHONY: all place ci-flow check-floorplan early FORCE
 all: place
@@ -47,12 +53,12 @@ inputs_4_report     = $(COMMON) $(FLOW)/report.tcl $(FLOW)/layout_image.py $(FUN
 
 $(BUILD_ROOT)/%.key: FORCE
 	@mkdir -p $(@D)
-	@{ sha1sum $(sort $(inputs_$(KEY_STAGE))) || exit 1; } | { sed 's|$(CURDIR)/||'; echo "threads $(THREADS)"; } | sha1sum > $@.new
+	@{ sha1sum $(sort $(inputs_$(KEY_STAGE))) || exit 1; } | { sed 's|$(CURDIR)/||'; echo "threads $(or $(THREADS_$(KEY_LEVEL)),$(THREADS))"; } | sha1sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 SDC_FUNC    = constraints/$*.func.sdc
 SDC_SHIFT   = constraints/$*.shift.sdc
-STAGE_ENV   = LEVEL=$* BUILD=$(BUILD_ROOT)/$* SDC_FUNC=$(CURDIR)/$(SDC_FUNC) SDC_SHIFT=$(CURDIR)/$(SDC_SHIFT)
+STAGE_ENV   = LEVEL=$* THREADS=$(STAGE_THREADS) BUILD=$(BUILD_ROOT)/$* SDC_FUNC=$(CURDIR)/$(SDC_FUNC) SDC_SHIFT=$(CURDIR)/$(SDC_SHIFT)
 
 # ================================================================ stages
 

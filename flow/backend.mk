@@ -9,6 +9,7 @@ BACKEND         = $(COMMON) $(FLOW)/backend.tcl scripts/clock_report.tcl
 inputs_4_cts    = $(BACKEND) $(FLOW)/cts.tcl $(FUNC_SDC)
 inputs_5_1_grt  = $(BACKEND) $(FLOW)/route.tcl $(FUNC_SDC)
 inputs_5_route  = $(BACKEND) $(FLOW)/route.tcl
+inputs_5_3_eco  = $(BACKEND) $(FLOW)/eco.tcl $(FLOW)/route.tcl $(FUNC_SDC)
 inputs_6_final  = $(BACKEND) $(FLOW)/finish.tcl $(FLOW)/stream_gds.py $(FLOW)/layout_image.py $(FUNC_SDC)
 inputs_7_views  = $(BACKEND) $(FLOW)/views.tcl $(FUNC_SDC)
 
@@ -33,7 +34,14 @@ $(BUILD_ROOT)/%/5_route.odb: $(BUILD_ROOT)/%/5_route.key $(BUILD_ROOT)/%/5_1_grt
 	$(STAGE_ENV) ROUTE_STEP=detail $(OPENROAD) -log $(@D)/5_route.log $(FLOW)/route.tcl > $(@D)/5_route.out || { tail -3 $(@D)/5_route.out; exit 1; }
 	@grep -E 'DRT-0199' $(@D)/5_route.log | tail -1
 
-$(BUILD_ROOT)/%/6_final.done: $(BUILD_ROOT)/%/6_final.key $(BUILD_ROOT)/%/5_route.odb
+# Timing ECO from extracted parasitics; it passes a database that meets
+# its margins unchanged.
+$(BUILD_ROOT)/%/5_3_eco.odb: $(BUILD_ROOT)/%/5_3_eco.key $(BUILD_ROOT)/%/5_route.odb
+	$(STAGE_ENV) ECO_STEP=extract $(OPENROAD) -log $(@D)/5_3_eco_extract.log $(FLOW)/eco.tcl > $(@D)/5_3_eco_extract.out || { tail -3 $(@D)/5_3_eco_extract.out; exit 1; }
+	$(STAGE_ENV) ECO_LOG=$(@D)/5_3_eco.log $(OPENROAD) -log $(@D)/5_3_eco.log $(FLOW)/eco.tcl > $(@D)/5_3_eco.out || { tail -3 $(@D)/5_3_eco.out; exit 1; }
+	@grep -E 'FLW-007[0-3]' $(@D)/5_3_eco.log
+
+$(BUILD_ROOT)/%/6_final.done: $(BUILD_ROOT)/%/6_final.key $(BUILD_ROOT)/%/5_3_eco.odb
 	$(STAGE_ENV) $(OPENROAD) -log $(@D)/6_final.log $(FLOW)/finish.tcl > $(@D)/6_final.out || { tail -3 $(@D)/6_final.out; exit 1; }
 	@cat $(@D)/reports/final.summary
 	@touch $@
@@ -53,10 +61,11 @@ $(BUILD_ROOT)/ecmp_top/6_final.done: $(foreach part,$(PARTITIONS),$(BUILD_ROOT)/
 # ================================================================ targets
 
 define backend_targets
-.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-final signoff-$(1)
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-eco $(1)-final signoff-$(1)
 $(1)-cts:          $(BUILD_ROOT)/$(1)/4_cts.odb
 $(1)-global-route: $(BUILD_ROOT)/$(1)/5_1_grt.odb
 $(1)-route:        $(BUILD_ROOT)/$(1)/5_route.odb
+$(1)-eco:          $(BUILD_ROOT)/$(1)/5_3_eco.odb
 $(1)-final:        $(BUILD_ROOT)/$(1)/6_final.done
 signoff-$(1): $(BUILD_ROOT)/$(1)/6_final.done
 	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(BUILD_ROOT)/signoff/$(1)

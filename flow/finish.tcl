@@ -17,7 +17,7 @@ set reports $build/reports
 file mkdir $final $reports
 
 read_corner_views $final_corners $hard_blocks
-read_db $build/5_route.odb
+read_db $build/5_3_eco.odb
 
 # --------------------------------------------------------------- database, DEF, netlist
 
@@ -44,17 +44,18 @@ exec $::env(PYTHON_EXE) $flow_dir/stream_gds.py $platform_dir/KLayout/asap7.lyt 
 # One extraction serves every corner, since the kit has one set of rules.
 # It is read once a corner, because a single read leaves the fast corner's
 # hold a few picoseconds off.
+# The constraints come before the parasitics: a load that the SDC sets
+# after a SPEF is read is timed wrongly until the SPEF is read again.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $final/$level.spef
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
 foreach corner $final_corners {
     read_spef -corner $corner $final/$level.spef
 }
 
 # --------------------------------------------------------------- timing
-
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
 
 set figures [clock_report]
 timing_summary $final_corners

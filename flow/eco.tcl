@@ -1,0 +1,233 @@
+# ==========================================================================
+# eco.tcl -- timing ECO on the routed database, from extracted parasitics
+# ==========================================================================
+
+# Hold is repaired at global route from estimated parasitics, which put the
+# clock tree's arrivals about a fifth later than extraction does, and not
+# by the same amount on every branch. The last misses are therefore found
+# and mended here, on the routed and filled database, with the parasitics
+# of the kit's extraction rules read at every corner that sign-off times:
+#
+#   extract (in a session of its own), time SS, TT and FF; if every
+#   corner meets its margin, the database passes unchanged. Otherwise:
+#   fillers out, incremental global route opened, hold (then setup)
+#   repair, the new and resized cells legalized with every other cell
+#   locked, the wires of every net whose pins changed or moved torn up,
+#   incremental global route closed, detailed route, fill again, and a
+#   fresh extraction to report the result.
+#
+# A router marker left at the end stops the stage.
+
+set level     $::env(LEVEL)
+set build     $::env(BUILD)
+set flow_dir  $::env(FLOW_DIR)
+source $flow_dir/platform.tcl
+source $flow_dir/plan.tcl
+source $flow_dir/$level.tcl
+source $flow_dir/backend.tcl
+source $flow_dir/../scripts/clock_report.tcl
+set_thread_count $::env(THREADS)
+
+set reports $build/reports
+file mkdir $reports
+
+# Slack that each corner must keep after the ECO, in ps. Flat timing reads
+# hold inside a block a few picoseconds worse than the block alone.
+set eco_hold_margin  12
+set eco_setup_margin 5
+set eco_corners      {SS TT FF}
+
+read_corner_views $eco_corners $hard_blocks
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_signal_layer-$route_top_layer -clock $min_clock_layer-$route_top_layer
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set block [ord::get_db_block]
+
+# Extraction drops the router's patches from the wires, and a detailed
+# route after it finds the patched nets broken. The routed database is
+# therefore extracted in a session of its own (ECO_STEP=extract), and the
+# repair session reads that SPEF; the result is extracted only after the
+# database has been written.
+proc extract_to {name} {
+    global platform_dir build
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build/$name.spef
+}
+proc read_extracted {name} {
+    global build eco_corners
+    foreach corner $eco_corners {
+        read_spef -corner $corner $build/$name.spef
+    }
+}
+
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
+    extract_to 5_3_eco_before
+    exit
+}
+
+# Worst slack of a check over the corners, in ps
+proc worst {side} {
+    global eco_corners
+    set least 1e9
+    foreach corner $eco_corners {
+        set path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1]
+        if {[llength $path]} {
+            set least [expr {min($least, [get_property $path slack])}]
+        }
+    }
+    return $least
+}
+
+# Each net's pins with their cells and places, to find the nets that the
+# ECO touched: a resized cell's pins have other shapes.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
+            {*}[$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [list [$bterm getName]]
+    }
+    return [lsort $pins]
+}
+
+read_extracted 5_3_eco_before
+clock_report
+timing_summary $eco_corners
+set hold_before  [worst min]
+set setup_before [worst max]
+utl::info FLW 70 [format "before the ECO: worst hold %.1f ps, worst setup %.1f ps" $hold_before $setup_before]
+
+if {$hold_before >= $eco_hold_margin && $setup_before >= $eco_setup_margin} {
+    utl::info FLW 71 "every corner meets its margin; the routed database passes unchanged"
+    write_stage $build 5_3_eco
+    exit
+}
+
+# --------------------------------------------------------------- repair
+
+set before {}
+foreach net [$block getNets] {
+    dict set before [$net getName] [net_pins $net]
+}
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Scan enable and test mode are freed for hold repair, as at global route.
+set test_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $test_controls
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+set_case_analysis 0 $test_controls
+if {[worst max] < 0} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+}
+
+# Only new and resized cells move in legalization.
+set statuses {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend statuses $inst
+    }
+}
+detailed_placement -max_displacement $dpl_max_displacement
+foreach inst $statuses {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set touched 0
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $masters [$inst getName]]} {
+        incr added
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} {
+        continue
+    }
+    incr touched
+    utl::info FLW 74 "routed again: $name"
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+utl::info FLW 72 "$added cells added; the wires of $touched nets are routed again"
+
+global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+global_connect
+
+# --------------------------------------------------------------- route
+
+# The router can stop on a pin that it finds no access point for
+# (DRT-1231), on a net that the ECO did not touch. The wires of that pin's
+# net are then torn up too and the route is run again, three times at most.
+set handled {}
+for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {detailed_route -output_drc $reports/5_3_eco_drc.rpt -output_maze $build/5_3_maze.log \
+        -droute_end_iter $route_end_iteration -verbose 1} message]
+    if {!$failed} {
+        break
+    }
+    if {![string match *DRT-1231* $message] || $attempt > 3} {
+        error $message
+    }
+    set file [open $::env(ECO_LOG)]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+    close $file
+    foreach {line pin} $pins {
+        if {$pin in $handled} {
+            continue
+        }
+        lappend handled $pin
+        set name [string map {\\ ""} $pin]
+        set split [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+        set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+        utl::info FLW 75 "attempt $attempt: no access point at $name; the wires of [$net getName] are routed again"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+set file [open $reports/5_3_eco_drc.rpt]
+set markers [regexp -all {violation type} [read $file]]
+close $file
+if {$markers} {
+    write_db $build/5_3_eco_failed.odb
+    error "the ECO's detailed route leaves $markers markers"
+}
+
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# --------------------------------------------------------------- result
+
+report_design_area
+write_stage $build 5_3_eco
+extract_to 5_3_eco_after
+read_extracted 5_3_eco_after
+clock_report
+timing_summary $eco_corners
+utl::info FLW 73 [format "after the ECO: worst hold %.1f ps, worst setup %.1f ps" [worst min] [worst max]]
