@@ -38,7 +38,7 @@ $(BUILD_ROOT)/%/5_route.odb: $(BUILD_ROOT)/%/5_route.key $(BUILD_ROOT)/%/5_1_grt
 # its margins unchanged.
 $(BUILD_ROOT)/%/5_3_eco.odb: $(BUILD_ROOT)/%/5_3_eco.key $(BUILD_ROOT)/%/5_route.odb
 	$(STAGE_ENV) ECO_STEP=extract $(OPENROAD) -log $(@D)/5_3_eco_extract.log $(FLOW)/eco.tcl > $(@D)/5_3_eco_extract.out || { tail -3 $(@D)/5_3_eco_extract.out; exit 1; }
-	$(STAGE_ENV) ECO_LOG=$(@D)/5_3_eco.log $(OPENROAD) -log $(@D)/5_3_eco.log $(FLOW)/eco.tcl > $(@D)/5_3_eco.out || { tail -3 $(@D)/5_3_eco.out; exit 1; }
+	$(STAGE_ENV) $(OPENROAD) -log $(@D)/5_3_eco.log $(FLOW)/eco.tcl > $(@D)/5_3_eco.out || { tail -3 $(@D)/5_3_eco.out; exit 1; }
 	@grep -E 'FLW-007[0-3]' $(@D)/5_3_eco.log
 
 $(BUILD_ROOT)/%/6_final.done: $(BUILD_ROOT)/%/6_final.key $(BUILD_ROOT)/%/5_3_eco.odb

@@ -182,28 +182,51 @@ global_connect
 # The router can stop on a pin that it finds no access point for
 # (DRT-1231), on a net that the ECO did not touch. The wires of that pin's
 # net are then torn up too and the route is run again, three times at most.
+# The router's messages are caught as a string, since its log file is not
+# yet written out when the error returns.
 set handled {}
 for {set attempt 1} {1} {incr attempt} {
+    utl::redirectStringBegin
     set failed [catch {detailed_route -output_drc $reports/5_3_eco_drc.rpt -output_maze $build/5_3_maze.log \
         -droute_end_iter $route_end_iteration -verbose 1} message]
+    set output [utl::redirectStringEnd]
+    puts -nonewline $output
     if {!$failed} {
         break
     }
     if {![string match *DRT-1231* $message] || $attempt > 3} {
         error $message
     }
-    set file [open $::env(ECO_LOG)]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
-    close $file
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {![llength $pins]} {
+        error "DRT-1231 without a pin name in the router's output"
+    }
     foreach {line pin} $pins {
         if {$pin in $handled} {
             continue
         }
         lappend handled $pin
-        set name [string map {\\ ""} $pin]
-        set split [string last / $name]
-        set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
-        set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+        # The router prints the database's name, brackets escaped; the
+        # name without the escapes is tried as well.
+        set split [string last / $pin]
+        set iname [string range $pin 0 [expr {$split - 1}]]
+        set mterm [string range $pin [expr {$split + 1}] end]
+        set inst NULL
+        foreach candidate [list $iname [string map {\\ ""} $iname]] {
+            set inst [$block findInst $candidate]
+            if {$inst ne "NULL"} {
+                break
+            }
+        }
+        if {$inst eq "NULL"} {
+            error "DRT-1231 names pin $pin, whose instance is not in the database"
+        }
+        set iterm [$inst findITerm $mterm]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "DRT-1231 names pin $pin, which has no net in the database"
+        }
+        set net [$iterm getNet]
+        set name [$inst getName]/$mterm
         utl::info FLW 75 "attempt $attempt: no access point at $name; the wires of [$net getName] are routed again"
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]

@@ -89,7 +89,7 @@ flat-timing:
 	grep -q '^FLAT PASS FF' $(FLAT_ROOT)/FF.log
 
 # The floorplan and scan targets on every final database, with utilization
-# held to half a point of its target.
+# held to one point under and half a point over its target.
 check-final:
 	for level in $(LEVELS); do \
 	    LEVEL=$$level BUILD=$(BUILD_ROOT)/$$level/final STAGE=$$level CHECK_FINAL=1 \

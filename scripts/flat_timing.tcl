@@ -204,21 +204,31 @@ if {![dict size $sinks]} {
     fail "no clock arrivals found"
 }
 
+# Each register's latency is taken midway between its early and late
+# arrival, as the port budgets' mean arrival takes it, and skew is the
+# spread of those latencies. The insertion delay is the latest late
+# arrival, and the spread from the least early to the latest late arrival
+# (which holds the derates) is shown beside them.
 set table [open $out/${corner}_clock.txt w]
-puts $table [format "%-9s %-10s %-8s %6s %8s %8s %8s %8s" clock sinks level pins min mean max skew]
+puts $table [format "%-9s %-10s %-8s %6s %8s %8s %8s %8s %8s" clock sinks level pins early mean late skew spread]
 foreach key [lsort [dict keys $sinks]] {
     lassign $key clock kind level
     set early {}
     set late {}
+    set middle {}
     foreach times [dict get $sinks $key] {
-        lappend early [expr {[dict get $times min] * 1e12}]
-        lappend late [expr {[dict get $times max] * 1e12}]
+        set min [expr {[dict get $times min] * 1e12}]
+        set max [expr {[dict get $times max] * 1e12}]
+        lappend early $min
+        lappend late $max
+        lappend middle [expr {($min + $max) / 2}]
     }
     set least [tcl::mathfunc::min {*}$early]
     set most [tcl::mathfunc::max {*}$late]
-    set mean [expr {([tcl::mathop::+ {*}$early] + [tcl::mathop::+ {*}$late]) / (2.0 * [llength $late])}]
-    set skew [expr {$most - [tcl::mathfunc::min {*}$late]}]
-    puts $table [format "%-9s %-10s %-8s %6d %8.1f %8.1f %8.1f %8.1f" $clock $kind $level [llength $late] $least $mean $most $skew]
+    set mean [expr {[tcl::mathop::+ {*}$middle] / [llength $middle]}]
+    set skew [expr {[tcl::mathfunc::max {*}$middle] - [tcl::mathfunc::min {*}$middle]}]
+    puts $table [format "%-9s %-10s %-8s %6d %8.1f %8.1f %8.1f %8.1f %8.1f" \
+        $clock $kind $level [llength $late] $least $mean $most $skew [expr {$most - $least}]]
     if {$clock eq "core_clk" && $kind eq "registers" && $level eq "all"} {
         figure core_clk_insertion_max_ps [format %.1f $most]
         figure core_clk_skew_ps [format %.1f $skew]

@@ -57,3 +57,11 @@ name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 0.38]
 output_ns = [0.0, 0.38]
+
+# ---------------------------------------------------------------- inserted logic
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in", "scan_out"]
+stage  = "layout"
+reason = "the flow swaps the top's own flops for their scan twins at the floorplan and stitches chains 5 to 7 by location after global placement, where the RTL passes scan_in[7:5] straight to scan_out[7:5]; chains 0 to 4 run through the partitions, whose scan is inserted alike; scan_en and test_mode are 0 in functional mode"
