@@ -18,6 +18,7 @@ VIEW_CORNERS    := SS TT FF
 # THREADS is part of every stage's key, so the sign-off's own jobs are set
 # apart from it.
 SIGNOFF_JOBS    ?= $(THREADS)
+SIGNOFF_FLAGS   ?=
 
 # ================================================================ stages
 

@@ -16,7 +16,12 @@ set cts_clustering       {-sink_clustering_size 16 -sink_clustering_max_diameter
 # repair and the extracted parasitics take a few picoseconds back.
 set repair_setup_margin  10
 set cts_hold_margin      15
-set route_hold_margin    10
+# A level may set its own route_hold_margin: extraction reads the
+# maintenance partition's hold about 13 ps worse than estimates at global
+# route (run route-maint-2).
+if {![info exists route_hold_margin]} {
+    set route_hold_margin 10
+}
 
 # --------------------------------------------------------------- routing
 

@@ -19,6 +19,15 @@ set core_utilization  0.53
 # first outline allowed 45% and came out under the utilization target.
 set growth_allowance  0.27
 set macro_halo        {1.08 1.08}
+
+# --------------------------------------------------------------- routing
+
+# Hold is repaired at global route to this margin in ps. Extraction read
+# the partition's FF hold 12.8 ps worse than the estimate (9.6 ps at global
+# route, -3.2 ps extracted, run route-maint-2), and the ECO on the routed
+# database left 34 clock-to-rail markers that two tear-up rounds did not
+# clear; a margin of 28 ps brings the extracted hold near the ECO's 12 ps.
+set route_hold_margin 28
 set sram_order        {*desc* *pool*0* *pool*1* *pool*2* *pool*3*}
 set pin_layers_horizontal M4
 set pin_layers_vertical   M5

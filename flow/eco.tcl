@@ -166,6 +166,9 @@ foreach net [$block getNets] {
     if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} {
         continue
     }
+    if {[$net isSpecial]} {
+        continue
+    }
     incr touched
     utl::info FLW 74 "routed again: $name"
     if {[$net getWire] ne "NULL"} {
@@ -183,59 +186,79 @@ global_connect
 # (DRT-1231), on a net that the ECO did not touch. The wires of that pin's
 # net are then torn up too and the route is run again, three times at most.
 # The router's messages are caught as a string, since its log file is not
-# yet written out when the error returns.
+# yet written out when the error returns. Markers left after a full route
+# are treated as at the detailed route stage: the wires of every signal
+# and clock net that they name are torn up and routed again, twice at most.
+# A marker left after that stops the stage.
+proc tear_up {net reason} {
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+        return 0
+    }
+    utl::info FLW 75 "$reason; the wires of [$net getName] are routed again"
+    odb::dbWire_destroy [$net getWire]
+    return 1
+}
 set handled {}
-for {set attempt 1} {1} {incr attempt} {
+set access_retries 0
+set marker_rounds 0
+while {1} {
     utl::redirectStringBegin
     set failed [catch {detailed_route -output_drc $reports/5_3_eco_drc.rpt -output_maze $build/5_3_maze.log \
         -droute_end_iter $route_end_iteration -verbose 1} message]
     set output [utl::redirectStringEnd]
     puts -nonewline $output
-    if {!$failed} {
+    if {$failed} {
+        if {![string match *DRT-1231* $message] || [incr access_retries] > 3} {
+            error $message
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+        if {![llength $pins]} {
+            error "DRT-1231 without a pin name in the router's output"
+        }
+        foreach {line pin} $pins {
+            if {$pin in $handled} {
+                continue
+            }
+            lappend handled $pin
+            # The router prints the database's name, brackets escaped; the
+            # name without the escapes is tried as well.
+            set split [string last / $pin]
+            set iname [string range $pin 0 [expr {$split - 1}]]
+            set mterm [string range $pin [expr {$split + 1}] end]
+            set inst NULL
+            foreach candidate [list $iname [string map {\\ ""} $iname]] {
+                set inst [$block findInst $candidate]
+                if {$inst ne "NULL"} {
+                    break
+                }
+            }
+            if {$inst eq "NULL"} {
+                error "DRT-1231 names pin $pin, whose instance is not in the database"
+            }
+            set iterm [$inst findITerm $mterm]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "DRT-1231 names pin $pin, which has no net in the database"
+            }
+            tear_up [$iterm getNet] "no access point at [$inst getName]/$mterm (retry $access_retries)"
+        }
+        continue
+    }
+    set file [open $reports/5_3_eco_drc.rpt]
+    set report [read $file]
+    close $file
+    set markers [regexp -all {violation type} $report]
+    if {!$markers || [incr marker_rounds] > 2} {
         break
     }
-    if {![string match *DRT-1231* $message] || $attempt > 3} {
-        error $message
+    set torn 0
+    foreach item [lsort -unique [regexp -all -inline {net:\S+} $report]] {
+        incr torn [tear_up [$block findNet [string range $item 4 end]] "marker round $marker_rounds"]
     }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {![llength $pins]} {
-        error "DRT-1231 without a pin name in the router's output"
-    }
-    foreach {line pin} $pins {
-        if {$pin in $handled} {
-            continue
-        }
-        lappend handled $pin
-        # The router prints the database's name, brackets escaped; the
-        # name without the escapes is tried as well.
-        set split [string last / $pin]
-        set iname [string range $pin 0 [expr {$split - 1}]]
-        set mterm [string range $pin [expr {$split + 1}] end]
-        set inst NULL
-        foreach candidate [list $iname [string map {\\ ""} $iname]] {
-            set inst [$block findInst $candidate]
-            if {$inst ne "NULL"} {
-                break
-            }
-        }
-        if {$inst eq "NULL"} {
-            error "DRT-1231 names pin $pin, whose instance is not in the database"
-        }
-        set iterm [$inst findITerm $mterm]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "DRT-1231 names pin $pin, which has no net in the database"
-        }
-        set net [$iterm getNet]
-        set name [$inst getName]/$mterm
-        utl::info FLW 75 "attempt $attempt: no access point at $name; the wires of [$net getName] are routed again"
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
+    utl::info FLW 76 "marker round $marker_rounds: $markers markers, the wires of $torn nets are routed again"
+    if {!$torn} {
+        break
     }
 }
-set file [open $reports/5_3_eco_drc.rpt]
-set markers [regexp -all {violation type} [read $file]]
-close $file
 if {$markers} {
     write_db $build/5_3_eco_failed.odb
     error "the ECO's detailed route leaves $markers markers"

@@ -37,12 +37,15 @@ signoff:
 # --------------------------------------------------------------- levels
 
 # Each level's run is kept in build/signoff/LEVEL with its log beside it.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, to be
+# committed after a change that moves the figures; by default the run is
+# held to the committed figures.
 # The log is kept whether the run passes or not; the verdict is read from it.
 signoff-levels: $(LEVELS:%=$(SIGNOFF_ROOT)/%.log)
 
 $(SIGNOFF_ROOT)/%.log: $(BUILD_ROOT)/%/6_final.done
 	@mkdir -p $(@D)
-	-signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ROOT)/$* > $@.tmp 2>&1
+	-signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ROOT)/$* > $@.tmp 2>&1
 	mv $@.tmp $@
 	tail -n 40 $@
 

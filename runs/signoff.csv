@@ -3,15 +3,15 @@ ecmp_lane,bench_init_cycles,4122
 ecmp_lane,bench_latency_cycles,10
 ecmp_lane,bench_lookups_per_us,3750
 ecmp_lane,bench_response_ring_words,25
-ecmp_lane,cell_area_um2,1545.04
-ecmp_lane,core_area_um2,16574.5
-ecmp_lane,die_area_um2,16853.9
+ecmp_lane,cell_area_um2,1557.96
+ecmp_lane,core_area_um2,16288.8
+ecmp_lane,die_area_um2,16565.8
 ecmp_lane,excepted_endpoints,0
 ecmp_lane,exceptions,4
-ecmp_lane,hold_slack_ns,0.00638
+ecmp_lane,hold_slack_ns,0.009479
 ecmp_lane,period_ns,1
-ecmp_lane,power_mw,36.3749
-ecmp_lane,setup_slack_ns,0.050644
+ecmp_lane,power_mw,36.4692
+ecmp_lane,setup_slack_ns,0.080012
 ecmp_lane,synth_cells,8585
 ecmp_lane,timed_endpoints,5662
-ecmp_lane,wire_length_um,94803.5
+ecmp_lane,wire_length_um,96542.7
