@@ -5,3 +5,6 @@ place-1,ecmp_top,placement,30.5,0.0,not timed,not routed,not routed,90227,runs/2
 route-lane-1,ecmp_lane,detailed route,50.6,0.0,6.4 (FF),0,0,8679,runs/2026-12-22-ecmp_lane-route.rst
 signoff-lane-2,ecmp_lane,sign-off PASS,50.6,0.0,6.4 (FF),0,0,8679,runs/2026-12-22-ecmp_lane-signoff.rst
 route-maint-1,ecmp_maint,detailed route (1 marker),22.7,0.0,9.5 (FF),0,1,9903,runs/2026-12-22-ecmp_maint-route.rst
+route-lane-2,ecmp_lane,detailed route and ECO,80.0,0.0,9.5 (FF),0,0,8691,runs/2026-12-22-rebuild.rst
+signoff-lane-3,ecmp_lane,sign-off PASS,80.0,0.0,9.5 (FF),0,0,8691,runs/2026-12-22-rebuild.rst
+route-maint-2,ecmp_maint,ECO route (34 markers),24.1,0.0,-3.2 (FF),0,34,not kept,runs/2026-12-22-rebuild.rst

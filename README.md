@@ -22,11 +22,14 @@ and profile table in the west strip, the transport registers in the
 channels. Partitions are shown as blocks, top-level cells in blue.*
 
 **Status: not signed off.** Every level is placed at full size with all
-27 SRAMs and meets setup at 1.0 GHz after placement. `ecmp_lane` is routed
-and gives SIGNOFF PASS (run signoff-lane-2). `ecmp_maint` is routed with one
-spacing marker, whose cause lies in its floorplan (the two stacked SRAMs
-abut), and has not had a whole sign-off run. The top's clock tree, routing and sign-off,
-flat timing and revision B are open. The open items are listed in
+27 SRAMs. `ecmp_lane` is routed, repaired by a timing ECO on the routed
+database and gives SIGNOFF PASS (run signoff-lane-3, +80.0 ps setup at SS,
++9.5 ps hold at FF). The maintenance partition routed clean, but its ECO
+route left 34 markers (run route-maint-2); it is being rebuilt with hold
+repaired at global route, and has not had a whole sign-off run. The top's
+clock tree, routing and sign-off, flat timing across the hierarchy and
+revision B are open. The RTL is not yet declared frozen, since no run has
+set the top's final outline. The open items are listed in
 `signoff/pending` and below.
 
 ## Targets and results
@@ -37,18 +40,18 @@ latest measured figure and the run that measured it. Runs are listed in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz | lane signed off with +50.6 ps setup at SS (extracted); after placement: maintenance +5.3 ps, top +30.5 ps | signoff-lane-2, place-1 |
+| Core clock | 1.0 GHz | lane signed off with +80.0 ps setup at SS (extracted); maintenance +24.1 ps routed before its ECO; top +30.5 ps after placement | signoff-lane-3, route-maint-2, place-1 |
 | Throughput | 3,750 lookups/us | 3,750 lookups/us | bench `workload` |
 | Latency | 16 cycles at most | 10 cycles | bench `workload` |
 | Cells | lane 21,000, maintenance 19,000, top 13,000 (estimates) | lane 9,044, maintenance 9,580, top 20,222 placed (PROFILES 8) | place-1 |
 | SRAMs | 27 | 27 | place-1 |
-| Utilization | lane 54%, maintenance 53% | lane 52.4% routed (a miss, listed); maintenance 51% after placement | signoff-lane-2, place-1 |
+| Utilization | lane 54%, maintenance 53% | lane 53.4% routed (a miss, listed); maintenance 52.9% routed | route-lane-2, route-maint-2 |
 | Channels | 12 um at most | 12 um | place-1, `make check-floorplan` |
 | Outline | 1.5 tall as wide | 309.852 x 464.670 um (1.4997) | place-1 |
 | SLVT share | 32% at most | 0.15% or less a level (`make vt-share`) | place-1 |
-| Clock insertion, skew | 595 ps, 100 ps | lane alone: 205 ps latency, 33 ps skew at SS; the top's tree is not built | signoff-lane-2 |
+| Clock insertion, skew | 595 ps, 100 ps | lane alone: 206 ps mean and 238 ps greatest arrival at SS, 67 ps from least early to greatest late arrival; the top's tree is not built | route-lane-2 |
 | Static IR drop | 2% a rail (0.6% a partition, 1.4% top) | lane 0.46%; other levels not analysed | signoff-lane-2 |
-| Hold | clean at SS and FF | lane +6.4 ps at FF (extracted) | signoff-lane-2 |
+| Hold | clean at SS and FF | lane +9.5 ps at FF (extracted, after the ECO) | signoff-lane-3 |
 | Revision B | result pins north, 500 ps out, 520 ps in | not started | none |
 
 ## Building
@@ -66,6 +69,8 @@ KLayout and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 | `make four-state` | Icarus four-state run of the RTL: no control output unknown after reset (also in CI) |
 | `make vt-share` | SLVT share of every level against the 32% limit; a lane swapped to SLVT must fail |
 | `make early` | `signoff --early` on every placed level |
+| `make signoff` | every level to GDS, `signoff run` on each, then flat timing (`make flat-timing`, SS and FF, with a run that leaves one lane's parasitics out and must fail) and the checks on the final databases; writes its wall time to `build/signoff/duration.txt`. It has not yet completed in one run |
+| `make ecmp_lane-eco` (any level) | the timing ECO on a routed database (stage 5_3_eco) |
 | `make model` | the Murphi model of the table update protocol (needs the Debian package `rumur`; outside CI) |
 
 Stages follow the content of their inputs, not their dates, so a build
@@ -89,15 +94,25 @@ folder that outlives the checkout is reused only where nothing changed.
 
 ## Open items
 
-- The maintenance partition's stacked SRAMs abut, which leaves one M4
-  spacing marker after routing (run route-maint-1); a whole sign-off run of
-  `ecmp_maint`, and the clock tree, routing, GDS and
-  sign-off of `ecmp_top`, which still uses views of the placed partitions.
+- The maintenance partition: its upper SRAM is now mirrored, which removed
+  the marker of run route-maint-1, but the timing ECO's route left 34
+  clock-to-rail markers whose cause was not found (run route-maint-2). Its
+  rebuild with hold repaired at global route, and a whole sign-off run of
+  it, are open.
+- The top is built on the routed partitions' views, and has not been built
+  past synthesis on them: its clock tree, routing, GDS and sign-off in both
+  modes are open, as are flat timing across the hierarchy
+  (`scripts/flat_timing.tcl`, run so far on the lane alone) and the checks
+  on the final databases (scan shift, floorplan targets, SLVT share).
+- `make signoff` has not completed in one run, so its duration is not yet
+  recorded.
 - Static IR drop has been analysed on the lane only.
-- The routed lane's utilization is 52.4% against 54%.
+- The routed lane's utilization is 53.4% against 54% (row in
+  `signoff/pending`); the final-database check allows one point under,
+  since the outline's height moves in steps of 0.8 points.
+- RTL freeze is not declared: the top's die is set by a run that has not
+  been made on the rebuilt partitions.
 - Revision B (the chip-floorplan ECO) has not been started.
-- Flat timing across the hierarchy has no script yet, and the scan shift
-  simulation has run on the placed netlists only.
 - The locked cell limits double the specification's estimates (rows in
   `signoff/pending`).
 - The lane and maintenance partitions came out at about half their size
