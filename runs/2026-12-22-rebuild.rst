@@ -84,12 +84,64 @@ was not found: the clock nets were clean at the detailed route stage, and
 the ECO moves no cell but its own. The database was not kept.
 
 The maintenance partition's hold is therefore repaired at global route to
-28 ps instead of 10 (global route read FF hold 9.6 ps, extraction -3.2 ps),
-so that the ECO finds nothing to repair. That rebuild was started and had
-not finished when this record was written.
+28 ps instead of 10 (global route read FF hold 9.6 ps, extraction -3.2 ps).
+Rebuilt so (run route-maint-3), the routed database passed the ECO
+unchanged:
+
+.. code-block:: text
+
+   [INFO FLW-0070] before the ECO: worst hold 20.4 ps, worst setup 9.0 ps
+   [INFO FLW-0071] every corner meets its margin; the routed database passes unchanged
+
+- Setup WNS at SS, TT, FF: 9.0, 215.9, 262.3 ps
+- Hold WNS at SS, TT, FF: 46.1, 29.8, 20.4 ps
+- Clock arrival at SS, least, mean and greatest: 159.4, 211.1, 264.8 ps
+- Cells without fill and taps: 12,721
+- Utilization: 53.4% (target 53%)
+
+Setup at SS fell from 24.1 to 9.0 ps with the added hold buffers.
+
+``make .../signoff/ecmp_maint.log SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``
+(run signoff-maint-1, the partition's first whole sign-off run; item lines
+in ``2026-12-22-ecmp_maint-signoff-1.txt``) failed on two items:
+
+.. code-block:: text
+
+   fail slew/func/SS: 3 pins over; worst _10783_/A1 0.329 ns (at most 0.32), u_sequencer.word[95]_reg/SI 0.3211 ns (at most 0.32)
+   fail drop/VSS: 0.61586 % (at most 0.6), 4.31 mV at clkbuf_sram_g_pool_0_u_pool_u_macro (119.232, 86.4)
+   SIGNOFF FAIL ecmp_maint (not signed off): 25 passed; failed: ir, electrical
+
+Both are listed in signoff/pending and were not mended in this run.
+
+4 Top clock tree (run cts-top-1)
+================================
+
+On both partitions' views the top's floorplan kept its outline
+(309.852 x 464.670 um, south band 103.7 um) and placement met setup
+(+0.71 ps). The clock tree stage stopped in hold repair:
+
+.. code-block:: text
+
+   clock      corner sinks        pins      min     mean      max     skew   spread
+   core_clk   SS     macros          5    257.7    324.5    389.5     99.0    131.7
+   core_clk   SS     registers    4520    391.4    495.4    631.3    187.6    239.9
+   ring_clk   SS     registers     407    173.3    299.9    365.5    170.0    192.2
+   worst slack min -139.82
+   [INFO RSZ-0046] Found 4030 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 6091 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+The top's register tree is far from the plan: its registers' arrivals
+spread over 240 ps at SS and reach 631 ps, over the 595 ps limit, while
+the partitions' clock pins sit near the planned 300 ps. The port budgets
+count from the registers' mean arrival, so the request registers, whose
+clock arrives well after the mean, miss hold from the ports by up to 140
+ps. The tree (its clustering and the latency balancing between the
+partitions' pins and the 4520 top registers) must be rebuilt before hold
+repair can work; that was not done here.
 
 4 Not run
 =========
 
-The top's floorplan, clock tree, routing and sign-off; the maintenance
-partition's sign-off; flat timing; and the final-database checks.
+The top's routing and sign-off; flat timing; and the final-database
+checks.

@@ -8,3 +8,6 @@ route-maint-1,ecmp_maint,detailed route (1 marker),22.7,0.0,9.5 (FF),0,1,9903,ru
 route-lane-2,ecmp_lane,detailed route and ECO,80.0,0.0,9.5 (FF),0,0,8691,runs/2026-12-22-rebuild.rst
 signoff-lane-3,ecmp_lane,sign-off PASS,80.0,0.0,9.5 (FF),0,0,8691,runs/2026-12-22-rebuild.rst
 route-maint-2,ecmp_maint,ECO route (34 markers),24.1,0.0,-3.2 (FF),0,34,not kept,runs/2026-12-22-rebuild.rst
+route-maint-3,ecmp_maint,detailed route (ECO passed unchanged),9.0,0.0,20.4 (FF),0,0,9988,runs/2026-12-22-rebuild.rst
+cts-top-1,ecmp_top,clock tree (stopped in hold repair),not timed,not timed,-139.8 (FF),not routed,not routed,not kept,runs/2026-12-22-rebuild.rst
+signoff-maint-1,ecmp_maint,sign-off FAIL (slew; VSS drop),9.0,0.0,20.4 (FF),0,0,9988,runs/2026-12-22-rebuild.rst

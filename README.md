@@ -24,10 +24,10 @@ channels. Partitions are shown as blocks, top-level cells in blue.*
 **Status: not signed off.** Every level is placed at full size with all
 27 SRAMs. `ecmp_lane` is routed, repaired by a timing ECO on the routed
 database and gives SIGNOFF PASS (run signoff-lane-3, +80.0 ps setup at SS,
-+9.5 ps hold at FF). The maintenance partition routed clean, but its ECO
-route left 34 markers (run route-maint-2); it is being rebuilt with hold
-repaired at global route, and has not had a whole sign-off run. The top's
-clock tree, routing and sign-off, flat timing across the hierarchy and
++9.5 ps hold at FF). The maintenance partition, rebuilt with hold repaired
+at global route, routes clean (run route-maint-3) and fails sign-off on
+three slew pins and 0.616% VSS drop (run signoff-maint-1). The top's clock
+tree stopped in hold repair (run cts-top-1); its routing and sign-off, flat timing across the hierarchy and
 revision B are open. The RTL is not yet declared frozen, since no run has
 set the top's final outline. The open items are listed in
 `signoff/pending` and below.
@@ -40,12 +40,12 @@ latest measured figure and the run that measured it. Runs are listed in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz | lane signed off with +80.0 ps setup at SS (extracted); maintenance +24.1 ps routed before its ECO; top +30.5 ps after placement | signoff-lane-3, route-maint-2, place-1 |
+| Core clock | 1.0 GHz | lane signed off with +80.0 ps setup at SS (extracted); maintenance +9.0 ps routed; top +30.5 ps after placement | signoff-lane-3, route-maint-3, place-1 |
 | Throughput | 3,750 lookups/us | 3,750 lookups/us | bench `workload` |
 | Latency | 16 cycles at most | 10 cycles | bench `workload` |
 | Cells | lane 21,000, maintenance 19,000, top 13,000 (estimates) | lane 9,044, maintenance 9,580, top 20,222 placed (PROFILES 8) | place-1 |
 | SRAMs | 27 | 27 | place-1 |
-| Utilization | lane 54%, maintenance 53% | lane 53.4% routed (a miss, listed); maintenance 52.9% routed | route-lane-2, route-maint-2 |
+| Utilization | lane 54%, maintenance 53% | lane 53.4% routed (a miss, listed); maintenance 53.4% routed | route-lane-2, route-maint-3 |
 | Channels | 12 um at most | 12 um | place-1, `make check-floorplan` |
 | Outline | 1.5 tall as wide | 309.852 x 464.670 um (1.4997) | place-1 |
 | SLVT share | 32% at most | 0.15% or less a level (`make vt-share`) | place-1 |
@@ -94,14 +94,14 @@ folder that outlives the checkout is reused only where nothing changed.
 
 ## Open items
 
-- The maintenance partition: its upper SRAM is now mirrored, which removed
-  the marker of run route-maint-1, but the timing ECO's route left 34
-  clock-to-rail markers whose cause was not found (run route-maint-2). Its
-  rebuild with hold repaired at global route, and a whole sign-off run of
-  it, are open.
-- The top is built on the routed partitions' views, and has not been built
-  past synthesis on them: its clock tree, routing, GDS and sign-off in both
-  modes are open, as are flat timing across the hierarchy
+- The maintenance partition: the timing ECO's route left 34 clock-to-rail
+  markers whose cause was not found (run route-maint-2); with hold repaired
+  at global route it routes clean, and its sign-off misses slew on three
+  pins and VSS drop by 0.016 points (run signoff-maint-1).
+- The top, on the routed partitions' views: its register tree spreads
+  240 ps and reaches 631 ps, and hold repair stops at its buffer limit
+  (run cts-top-1); its tree, routing, GDS and sign-off in both modes are
+  open, as are flat timing across the hierarchy
   (`scripts/flat_timing.tcl`, run so far on the lane alone) and the checks
   on the final databases (scan shift, floorplan targets, SLVT share).
 - `make signoff` has not completed in one run, so its duration is not yet
