@@ -57,8 +57,17 @@ foreach sram $srams {
 
 # --------------------------------------------------------------- tree
 
+# A level's settings may add options to the tree builder (cts_options) and
+# steps of their own before the tree is built and after its SRAM leaves
+# are hung (procs cts_before_tree and cts_after_tree).
+if {![info exists cts_options]} {
+    set cts_options {}
+}
+if {[llength [info procs cts_before_tree]]} {
+    cts_before_tree
+}
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-    -sink_clustering_enable {*}$cts_clustering -repair_clock_nets
+    -sink_clustering_enable {*}$cts_clustering {*}$cts_options -repair_clock_nets
 detailed_placement -max_displacement $dpl_max_displacement
 
 # --------------------------------------------------------------- SRAM clock leaves
@@ -131,6 +140,9 @@ foreach sram $srams {
     $buffer setLocation [expr {$pin_x - 2 * [[$sibling getMaster] getWidth]}] $pin_y
     $buffer setPlacementStatus PLACED
     utl::info FLW 40 "[$sram getName]/clk from [$parent getName] beside [$sibling getName]"
+}
+if {[llength [info procs cts_after_tree]]} {
+    cts_after_tree
 }
 detailed_placement -max_displacement $dpl_max_displacement
 

@@ -9,10 +9,11 @@
 # of the kit's extraction rules read at every corner that sign-off times:
 #
 #   extract (in a session of its own), time SS, TT and FF; if every
-#   corner meets its margin, the database passes unchanged. Otherwise:
-#   fillers out, incremental global route opened, hold (then setup)
-#   repair, the new and resized cells legalized with every other cell
-#   locked, the wires of every net whose pins changed or moved torn up,
+#   corner meets its margin and no pin is over its slew or capacitance
+#   limit, the database passes unchanged. Otherwise: fillers out,
+#   incremental global route opened, slew and capacitance repair where
+#   needed, hold (then setup) repair, the new and resized cells
+#   legalized with every other cell locked, the wires of every net whose pins changed or moved torn up,
 #   incremental global route closed, detailed route, fill again, and a
 #   fresh extraction to report the result.
 #
@@ -107,9 +108,12 @@ clock_report
 timing_summary $eco_corners
 set hold_before  [worst min]
 set setup_before [worst max]
-utl::info FLW 70 [format "before the ECO: worst hold %.1f ps, worst setup %.1f ps" $hold_before $setup_before]
+# Pins over their slew or capacitance limit, at any corner
+set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+utl::info FLW 70 [format "before the ECO: worst hold %.1f ps, worst setup %.1f ps, %d slew or capacitance violations" \
+    $hold_before $setup_before $electrical_before]
 
-if {$hold_before >= $eco_hold_margin && $setup_before >= $eco_setup_margin} {
+if {$hold_before >= $eco_hold_margin && $setup_before >= $eco_setup_margin && $electrical_before == 0} {
     utl::info FLW 71 "every corner meets its margin; the routed database passes unchanged"
     write_stage $build 5_3_eco
     exit
@@ -128,6 +132,10 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+if {$electrical_before} {
+    repair_design -slew_margin 5 -cap_margin 5
+}
 
 # Scan enable and test mode are freed for hold repair, as at global route.
 set test_controls [get_ports {scan_en test_mode}]
@@ -276,4 +284,5 @@ extract_to 5_3_eco_after
 read_extracted 5_3_eco_after
 clock_report
 timing_summary $eco_corners
-utl::info FLW 73 [format "after the ECO: worst hold %.1f ps, worst setup %.1f ps" [worst min] [worst max]]
+utl::info FLW 73 [format "after the ECO: worst hold %.1f ps, worst setup %.1f ps, %d slew or capacitance violations" \
+    [worst min] [worst max] [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]

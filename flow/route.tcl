@@ -53,6 +53,17 @@ if {$step eq "global"} {
     set test_controls [get_ports {scan_en test_mode}]
     unset_case_analysis $test_controls
     repair_timing -hold -hold_margin $route_hold_margin
+
+    # Hold buffers lengthen the nets that they split, and extraction reads
+    # slews a few percent over the global route's estimate: slew and
+    # capacitance are repaired again, with margin, after the hold repair
+    # (three pins of the maintenance partition were 0.3 to 2.8% over the
+    # slew limit at sign-off without it, run signoff-maint-1). A buffered
+    # net then reaches its far pins sooner, which takes back hold (the
+    # maintenance partition went from +19.7 to -6.7 ps at FF), so hold is
+    # repaired once more.
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -hold -hold_margin $route_hold_margin
     set_case_analysis 0 $test_controls
 
     global_route -start_incremental
