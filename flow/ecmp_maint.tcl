@@ -35,7 +35,11 @@ set pin_layers_vertical   M5
 # --------------------------------------------------------------- power grid
 
 set pdn_pin_layer     M6
-set pdn_m5_pitch      5.4
+# M5 straps every 2.7 um, half the lane's pitch. At 5.4 um the top rows
+# beside the clock pin of pool 0's SRAM were fed over 5 um of M1/M2 rail
+# from the nearest strap that reached them, and the static VSS drop there
+# was 0.616% against the partition's 0.6% (run signoff-maint-1).
+set pdn_m5_pitch      2.7
 set pdn_m5_offset     0.3
 set pdn_m6_pitch      5.4
 set pdn_m6_offset     0.513
