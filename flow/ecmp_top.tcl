@@ -46,3 +46,452 @@ set place_overflow    0.1
 # placement leaves over a macro need the longer moves.
 set dpl_max_displacement {3000 600}
 set setup_margin      0
+
+# --------------------------------------------------------------- clock tree
+
+# The tree builder's single H-tree over the whole die spread the top's
+# registers over 240 ps and reached 631 ps at SS (run cts-top-1): nine
+# tenths of the registers sit in narrow channels and in the west strip, and
+# the H-tree's last branches there ran long and unbalanced, while its macro
+# tree put the partitions' clock pins 132 ps apart. The top's tree is
+# therefore built in three parts:
+#
+#   1. The registers of each clock are split into compact groups, at most
+#      clock_group_size registers and clock_group_length um on a side, and
+#      each group gets a tap buffer at its centre. The tree builder builds
+#      a local tree below each tap only (-clk_nets).
+#   2. A trunk of buffers, clock_trunk_step um apart along the channels,
+#      runs from each clock port to every tap and every partition clock pin.
+#      The core clock's trunk runs first to a hub at the crossing of the
+#      column channel and channel B, and fans out from there.
+#   3. Each branch is padded with delay buffers at its end until every
+#      group's mean arrival, and every partition pin's arrival plus the
+#      partition's own insertion delay (its view's max_clock_tree_path),
+#      meets the latest of them.
+
+set clock_group_size    400
+set clock_group_length  80.0
+set clock_trunk_step    90.0
+set clock_trunk_buffer  BUFx16f_ASAP7_75t_L
+set clock_hub_buffer    BUFx16f_ASAP7_75t_L
+set clock_pad_buffer    BUFx2_ASAP7_75t_L
+set clock_pad_rounds    4
+
+proc clk_um {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc clk_dbu {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc clk_box {inst} {
+    set box [$inst getBBox]
+    return [list [clk_um [$box xMin]] [clk_um [$box yMin]] [clk_um [$box xMax]] [clk_um [$box yMax]]]
+}
+
+# Partition outlines, and the corridors between them: the west strip and
+# the band south of the lanes (each 3 um off the lanes' edge), the column
+# channel, and channels A and B.
+proc clk_corridors {} {
+    global clk_blocks clk_corridor_x clk_corridor_y
+    set clk_blocks {}
+    foreach inst [instances_of {ecmp_lane ecmp_maint}] {
+        lappend clk_blocks [clk_box $inst]
+    }
+    set lanes {}
+    foreach inst [instances_of ecmp_lane] {
+        lappend lanes [clk_box $inst]
+    }
+    set maint [clk_box [lindex [instances_of ecmp_maint] 0]]
+    set xs [lsort -real -unique [concat [lmap b $lanes {lindex $b 0}] [lmap b $lanes {lindex $b 2}]]]
+    set ys [lsort -real -unique [concat [lmap b $lanes {lindex $b 1}] [lmap b $lanes {lindex $b 3}]]]
+    # xs: west edge, column channel's west and east edges, east edge
+    # ys: south edge, channel B's south and north edges, north edge
+    set clk_corridor_x [list [expr {[lindex $xs 0] - 3.0}] [expr {([lindex $xs 1] + [lindex $xs 2]) / 2}]]
+    set clk_corridor_y [list [expr {[lindex $ys 0] - 3.0}] [expr {([lindex $ys 1] + [lindex $ys 2]) / 2}] \
+        [expr {([lindex $ys 3] + [lindex $maint 1]) / 2}]]
+}
+
+# The nearest point 1 um outside any partition that holds the given one
+proc clk_clear_point {x y} {
+    global clk_blocks
+    foreach box $clk_blocks {
+        lassign $box bx0 by0 bx1 by1
+        if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+            set moves [list [list [expr {$bx0 - 1.0}] $y] [list [expr {$bx1 + 1.0}] $y] \
+                [list $x [expr {$by0 - 1.0}]] [list $x [expr {$by1 + 1.0}]]]
+            set best ""
+            foreach move $moves {
+                set d [expr {abs([lindex $move 0] - $x) + abs([lindex $move 1] - $y)}]
+                if {$best eq "" || $d < [lindex $best 0]} {
+                    set best [list $d {*}$move]
+                }
+            }
+            return [lrange $best 1 2]
+        }
+    }
+    return [list $x $y]
+}
+
+# Whether a horizontal or vertical segment stays out of every partition
+proc clk_segment_clear {x0 y0 x1 y1} {
+    global clk_blocks
+    set lx [expr {min($x0, $x1)}]
+    set hx [expr {max($x0, $x1)}]
+    set ly [expr {min($y0, $y1)}]
+    set hy [expr {max($y0, $y1)}]
+    foreach box $clk_blocks {
+        lassign $box bx0 by0 bx1 by1
+        if {$hx > $bx0 + 0.3 && $lx < $bx1 - 0.3 && $hy > $by0 + 0.3 && $ly < $by1 - 0.3} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc clk_path_length {path} {
+    set length 0.0
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+        set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    }
+    return $length
+}
+
+# Shortest path of horizontal and vertical segments from a to b that keeps
+# out of the partitions: an L either way, or a detour along a corridor.
+proc clk_path {a b} {
+    global clk_corridor_x clk_corridor_y
+    lassign $a ax ay
+    lassign $b bx by
+    set candidates [list [list $a [list $bx $ay] $b] [list $a [list $ax $by] $b]]
+    foreach cy $clk_corridor_y {
+        lappend candidates [list $a [list $ax $cy] [list $bx $cy] $b]
+    }
+    foreach cx $clk_corridor_x {
+        lappend candidates [list $a [list $cx $ay] [list $cx $by] $b]
+    }
+    set best ""
+    foreach path $candidates {
+        set clear 1
+        foreach p [lrange $path 0 end-1] q [lrange $path 1 end] {
+            if {![clk_segment_clear {*}$p {*}$q]} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear && ($best eq "" || [clk_path_length $path] < [clk_path_length $best])} {
+            set best $path
+        }
+    }
+    if {$best eq ""} {
+        utl::warn FLW 81 "no clear path from $a to $b; the buffers are legalized off the partitions"
+        set best [lindex $candidates 0]
+    }
+    return $best
+}
+
+# Points along a path at distances first, first + step, ... that end at
+# least 3 um before its end
+proc clk_points {path first step} {
+    set points {}
+    set d $first
+    set length [clk_path_length $path]
+    while {$d < $length - 3.0 || ![llength $points]} {
+        set d [expr {min($d, max(0.0, $length - 3.0))}]
+        set walked 0.0
+        foreach p [lrange $path 0 end-1] q [lrange $path 1 end] {
+            lassign $p px py
+            lassign $q qx qy
+            set segment [expr {abs($qx - $px) + abs($qy - $py)}]
+            if {$walked + $segment >= $d || $q eq [lindex $path end]} {
+                set f [expr {$segment > 0 ? min(1.0, ($d - $walked) / $segment) : 0.0}]
+                lappend points [list [expr {$px + $f * ($qx - $px)}] [expr {$py + $f * ($qy - $py)}]]
+                break
+            }
+            set walked [expr {$walked + $segment}]
+        }
+        set d [expr {$d + $step}]
+    }
+    return $points
+}
+
+set clk_serial 0
+proc clk_buffer {master_name x y net_in prefix} {
+    global clk_serial
+    set block [ord::get_db_block]
+    incr clk_serial
+    set master [[ord::get_db] findMaster $master_name]
+    set inst [odb::dbInst_create $block $master ${prefix}_$clk_serial]
+    set net [odb::dbNet_create $block ${prefix}_net_$clk_serial]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $net_in
+    [$inst findITerm Y] connect $net
+    $inst setLocation [clk_dbu [expr {$x - [clk_um [$master getWidth]] / 2}]] [clk_dbu $y]
+    $inst setPlacementStatus PLACED
+    return [list $inst $net]
+}
+
+# Registers split at the median along the longer side until each group is
+# small enough. Items are {iterm x y}.
+proc clk_split {items} {
+    global clock_group_size clock_group_length
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] <= $clock_group_size && $width <= $clock_group_length && $height <= $clock_group_length} {
+        return [list $items]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [clk_split [lrange $sorted 0 $half-1]] [clk_split [lrange $sorted $half end]]]
+}
+
+# Each clock port's registers into groups, each behind a tap on the port's
+# net; returns the tap nets for the tree builder.
+proc cts_before_tree {} {
+    global cts_options clk_groups clock_trunk_buffer clk_blocks_pins
+    set clk_blocks_pins {}
+    set block [ord::get_db_block]
+    clk_corridors
+    set clk_groups {}
+    set tap_nets {}
+    foreach port {core_clk ring_clk} {
+        set net [[$block findBTerm $port] getNet]
+        set items {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] || ![$iterm isInputSignal]} {
+                continue
+            }
+            if {![[$inst getMaster] isSequential]} {
+                error "$port drives [$inst getName], which is neither a register nor a partition"
+            }
+            lassign [$iterm getAvgXY] found x y
+            lappend items [list $iterm [clk_um $x] [clk_um $y]]
+        }
+        # Partition clock pins leave the net until the trunk is built, so
+        # that the tree builder's net repair does not buffer them.
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                $iterm disconnect
+                dict lappend clk_blocks_pins $port $iterm
+            }
+        }
+        set index 0
+        foreach group [clk_split $items] {
+            set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+            lassign [clk_clear_point $x $y] x y
+            lassign [clk_buffer $clock_trunk_buffer $x $y $net ${port}_tap] tap tap_net
+            foreach item $group {
+                set iterm [lindex $item 0]
+                $iterm disconnect
+                $iterm connect $tap_net
+            }
+            lappend tap_nets [$tap_net getName]
+            dict set clk_groups $port $index [list $tap [lmap item $group {lindex $item 0}] $x $y]
+            utl::info FLW 80 [format "%s group %d: %d registers, tap at (%.1f, %.1f)" $port $index [llength $group] $x $y]
+            incr index
+        }
+    }
+    set cts_options [list -clk_nets $tap_nets]
+}
+
+# Removes the buffers that hang below a net, once the taps have left it
+proc clk_strip {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+            clk_strip $out
+        }
+        utl::info FLW 86 "removed [$inst getName] from the clock's port net"
+        odb::dbInst_destroy $inst
+        if {$out ne "NULL" && ![llength [$out getITerms]] && ![llength [$out getBTerms]]} {
+            odb::dbNet_destroy $out
+        }
+    }
+}
+
+# Insertion delay of a partition from its slow view
+proc clk_insertion {master} {
+    set file [open [block_view $master lib SS]]
+    set text [read $file]
+    close $file
+    if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
+        error "no max_clock_tree_path in the slow view of $master"
+    }
+    return $value
+}
+
+# Midpoint of the early and late arrival at SS, in ps
+proc clk_midpoint {pin clock} {
+    set times [dict get [clock_pin_arrivals $pin] [list $clock SS]]
+    return [expr {([dict get $times min] + [dict get $times max]) / 2 * 1e12}]
+}
+
+proc cts_after_tree {} {
+    global clk_groups clk_corridor_x clk_corridor_y clock_trunk_buffer clock_trunk_step clock_hub_buffer
+    global clk_blocks_pins
+    global clock_pad_buffer clock_pad_rounds dpl_max_displacement
+    set block [ord::get_db_block]
+
+    # Targets of each clock: {iterm kind extra}, where a tap's group is
+    # judged by its registers and a partition pin by itself plus the
+    # partition's insertion delay
+    set targets {}
+    foreach port {core_clk ring_clk} {
+        set bterm [$block findBTerm $port]
+        set net [$bterm getNet]
+        set box [$bterm getBBox]
+        set source [list [clk_um [expr {([$box xMin] + [$box xMax]) / 2}]] [clk_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        set ends {}
+        dict for {index group} [dict get $clk_groups $port] {
+            lassign $group tap registers x y
+            set iterm [$tap findITerm A]
+            $iterm disconnect
+            lappend ends [list $iterm [list $x $y] [list group $port $index]]
+        }
+        # The tree builder's net repair may have buffered the port's net
+        # to the taps: those buffers go.
+        clk_strip $net
+        set blocks [expr {[dict exists $clk_blocks_pins $port] ? [dict get $clk_blocks_pins $port] : {}}]
+        foreach iterm $blocks {
+            lassign [$iterm getAvgXY] found x y
+            set master [[$iterm getInst] getMaster]
+            lappend ends [list $iterm [list [clk_um $x] [clk_um $y]] [list block $port [clk_insertion [$master getName]]]]
+        }
+
+        # The core clock runs to a hub at the crossing of the column
+        # channel and channel B first.
+        set from $net
+        set origin $source
+        if {$port eq "core_clk"} {
+            set hub [list [lindex $clk_corridor_x 1] [lindex $clk_corridor_y 1]]
+            set path [clk_path $source $hub]
+            foreach point [clk_points $path 2.0 $clock_trunk_step] {
+                lassign [clk_buffer $clock_trunk_buffer {*}$point $from ${port}_root] inst from
+            }
+            lassign [clk_buffer $clock_hub_buffer {*}$hub $from ${port}_hub] inst from
+            set origin $hub
+        }
+        # Branches share their buffers as far as their paths run together,
+        # so that the trunk is a tree. A partition pin gets a buffer of its
+        # own at its end, and its delay buffers go ahead of that one.
+        set shared {}
+        foreach end $ends {
+            lassign $end iterm place kind
+            set path [clk_path $origin $place]
+            set driver $from
+            foreach point [clk_points $path 2.0 $clock_trunk_step] {
+                set key [list [format %.1f [lindex $point 0]] [format %.1f [lindex $point 1]] [$driver getName]]
+                if {[dict exists $shared $key]} {
+                    set driver [dict get $shared $key]
+                    continue
+                }
+                lassign [clk_buffer $clock_trunk_buffer {*}$point $driver ${port}_trunk] inst driver
+                dict set shared $key $driver
+            }
+            set padding $iterm
+            if {[lindex $kind 0] eq "block"} {
+                lassign [clk_buffer $clock_trunk_buffer {*}$place $driver ${port}_end] inst driver
+                set padding [$inst findITerm A]
+            }
+            $iterm connect $driver
+            lappend targets [list $iterm $place $kind $padding]
+        }
+    }
+    detailed_placement -max_displacement $dpl_max_displacement
+
+    # Padding rounds
+    set ::clock_tree_built 1
+    read_constraints $::env(SDC_FUNC)
+    set_propagated_clock [all_clocks]
+    set pins {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict set pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $pin
+    }
+    # The first round pads nine tenths of each branch's shortfall, later
+    # rounds all of it, at the delay that a pad buffer gave in the round
+    # before.
+    set pad_delay 18.0
+    set padded {}
+    set goal {}
+    for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set values {}
+        foreach target $targets {
+            lassign $target iterm place kind padding
+            lassign $kind what port extra
+            if {$what eq "group"} {
+                set registers [lindex [dict get $clk_groups $port $extra] 1]
+                set sum 0.0
+                foreach register $registers {
+                    set sum [expr {$sum + [clk_midpoint [dict get $pins [[$register getInst] getName]/[[$register getMTerm] getName]] $port]}]
+                }
+                set value [expr {$sum / [llength $registers]}]
+            } else {
+                set value [expr {[clk_midpoint [dict get $pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $port] + $extra}]
+            }
+            dict lappend values $port [list $padding $value $kind]
+            if {$round == 1} {
+                utl::info FLW 85 [format "%s %s %s at (%.1f, %.1f): %.1f ps" $port $what $extra {*}$place $value]
+            }
+        }
+        set gains {}
+        foreach entry $padded {
+            lassign $entry iterm before count
+            foreach v [concat {*}[dict values $values]] {
+                if {[lindex $v 0] eq $iterm} {
+                    lappend gains [expr {([lindex $v 1] - $before) / $count}]
+                }
+            }
+        }
+        if {[llength $gains]} {
+            set pad_delay [lindex [lsort -real $gains] [expr {[llength $gains] / 2}]]
+            utl::info FLW 84 [format "a delay buffer gives %.1f ps" $pad_delay]
+        }
+        set padded {}
+        set added 0
+        dict for {port list} $values {
+            set latest [tcl::mathfunc::max {*}[lmap v $list {lindex $v 1}]]
+            set earliest [tcl::mathfunc::min {*}[lmap v $list {lindex $v 1}]]
+            # The goal is the latest arrival of the first round; later
+            # rounds pad toward it only.
+            if {$round == 1} {
+                dict set goal $port $latest
+            }
+            set latest [dict get $goal $port]
+            set share [expr {$round == 1 ? 0.9 : 1.0}]
+            utl::info FLW 82 [format "%s round %d: register arrivals %.1f to %.1f ps" $port $round $earliest $latest]
+            foreach v $list {
+                lassign $v iterm value kind
+                set count [expr {int($share * ($latest - $value) / $pad_delay + 0.5)}]
+                if {$count} {
+                    lappend padded [list $iterm $value $count]
+                }
+                for {set i 0} {$i < $count} {incr i} {
+                    lassign [$iterm getAvgXY] found x y
+                    set net [$iterm getNet]
+                    $iterm disconnect
+                    lassign [clk_buffer $clock_pad_buffer [clk_um $x] [clk_um $y] $net ${port}_pad] inst out
+                    $iterm connect $out
+                    incr added
+                }
+            }
+        }
+        if {!$added} {
+            break
+        }
+        detailed_placement -max_displacement $dpl_max_displacement
+        utl::info FLW 83 "round $round: $added delay buffers added"
+    }
+}
