@@ -9,6 +9,11 @@ source $flow_dir/platform.tcl
 source $flow_dir/plan.tcl
 source $flow_dir/$level.tcl
 source $flow_dir/backend.tcl
+# A level may give hold repair options of its own, such as a higher
+# buffer limit.
+if {![info exists hold_repair_options]} {
+    set hold_repair_options {}
+}
 source $flow_dir/../scripts/clock_report.tcl
 set_thread_count $::env(THREADS)
 
@@ -167,7 +172,7 @@ repair_timing -setup -setup_margin $repair_setup_margin
 # paths of shift mode are repaired with the functional ones.
 set test_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $test_controls
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_timing -hold -hold_margin $cts_hold_margin {*}$hold_repair_options
 set_case_analysis 0 $test_controls
 
 detailed_placement -max_displacement $dpl_max_displacement

@@ -60,3 +60,43 @@ set place_overflow    0.1
 # placement leaves over a macro need the longer moves.
 set dpl_max_displacement {3000 600}
 set setup_margin      0
+
+# --------------------------------------------------------------- clock tree
+
+# The tree builder placed two leaf buffers of the command words' gated
+# clock on the far side of an SRAM from most of their registers (25 um
+# away), and 26 clock pins were over the typical corner's 60 ps clock slew
+# limit at sign-off (run signoff-maint-2). Each leaf buffer that drives
+# registers is therefore moved to the median of its loads' places, among
+# the bulk of its registers, before legalization.
+proc cts_after_tree {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![string match clkbuf_* $name] || [string match clkbuf_sram_* $name]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        set xs {}
+        set ys {}
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[[[$iterm getInst] getMaster] isSequential]} {
+                incr registers
+            }
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {!$registers} {
+            continue
+        }
+        set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+        set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+        set width [[$inst getMaster] getWidth]
+        $inst setLocation [expr {$x - $width / 2}] $y
+        $inst setPlacementStatus PLACED
+    }
+}

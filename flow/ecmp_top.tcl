@@ -495,3 +495,14 @@ proc cts_after_tree {} {
         utl::info FLW 83 "round $round: $added delay buffers added"
     }
 }
+
+# --------------------------------------------------------------- hold repair
+
+# Each of the top's register groups hangs about 550 ps below its clock
+# port at SS, so a path between two groups carries the early and late
+# derates over most of that latency, and an input port's data may change
+# at the registers' mean clock arrival. Hold repair at the clock tree
+# found 4119 endpoints short (worst -90 ps at the request input registers)
+# and stopped at the resizer's default limit of buffers, a fifth of the
+# instances (run cts-top-2). The top's limit is four fifths.
+set hold_repair_options {-max_buffer_percent 80}

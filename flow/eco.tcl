@@ -26,6 +26,11 @@ source $flow_dir/platform.tcl
 source $flow_dir/plan.tcl
 source $flow_dir/$level.tcl
 source $flow_dir/backend.tcl
+# A level may give hold repair options of its own, such as a higher
+# buffer limit.
+if {![info exists hold_repair_options]} {
+    set hold_repair_options {}
+}
 source $flow_dir/../scripts/clock_report.tcl
 set_thread_count $::env(THREADS)
 
@@ -140,7 +145,8 @@ if {$electrical_before} {
 # Scan enable and test mode are freed for hold repair, as at global route.
 set test_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $test_controls
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
+    {*}$hold_repair_options
 set_case_analysis 0 $test_controls
 if {[worst max] < 0} {
     repair_timing -setup -setup_margin $eco_setup_margin

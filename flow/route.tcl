@@ -10,6 +10,11 @@ source $flow_dir/platform.tcl
 source $flow_dir/plan.tcl
 source $flow_dir/$level.tcl
 source $flow_dir/backend.tcl
+# A level may give hold repair options of its own, such as a higher
+# buffer limit.
+if {![info exists hold_repair_options]} {
+    set hold_repair_options {}
+}
 source $flow_dir/../scripts/clock_report.tcl
 set_thread_count $::env(THREADS)
 
@@ -52,7 +57,7 @@ if {$step eq "global"} {
     # chain paths of shift mode are repaired with the functional ones.
     set test_controls [get_ports {scan_en test_mode}]
     unset_case_analysis $test_controls
-    repair_timing -hold -hold_margin $route_hold_margin
+    repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
 
     # Hold buffers lengthen the nets that they split, and extraction reads
     # slews a few percent over the global route's estimate: slew and
@@ -63,7 +68,7 @@ if {$step eq "global"} {
     # maintenance partition went from +19.7 to -6.7 ps at FF), so hold is
     # repaired once more.
     repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -hold -hold_margin $route_hold_margin
+    repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
     set_case_analysis 0 $test_controls
 
     global_route -start_incremental
