@@ -52,12 +52,23 @@ foreach flavour {L R SL} {
 set final_corners        {SS TT FF}
 
 # Worst setup and hold slack of each corner, in ps
+# Worst slack of a check at a corner in ps, over every path group (one
+# path a group), or "none" where no path is timed
+proc worst_path_slack {side corner} {
+    set slack none
+    foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1] {
+        set value [get_property $path slack]
+        if {$slack eq "none" || $value < $slack} {
+            set slack $value
+        }
+    }
+    return $slack
+}
+
 proc timing_summary {corners} {
     foreach corner $corners {
         foreach {side check} {max setup min hold} {
-            set path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1]
-            set slack [expr {[llength $path] ? [get_property $path slack] : "none"}]
-            utl::info FLW 50 "$check $corner worst slack $slack"
+            utl::info FLW 50 "$check $corner worst slack [worst_path_slack $side $corner]"
         }
     }
     report_tns

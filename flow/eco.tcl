@@ -85,9 +85,9 @@ proc worst {side} {
     global eco_corners
     set least 1e9
     foreach corner $eco_corners {
-        set path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1]
-        if {[llength $path]} {
-            set least [expr {min($least, [get_property $path slack])}]
+        set slack [worst_path_slack $side $corner]
+        if {$slack ne "none"} {
+            set least [expr {min($least, $slack)}]
         }
     }
     return $least

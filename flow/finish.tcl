@@ -96,8 +96,10 @@ set summary [open $reports/final.summary w]
 puts $summary "stage            final"
 foreach corner $final_corners {
     foreach side {max min} {
-        set path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1]
-        set slack [expr {[llength $path] ? [get_property $path slack] : 0.0}]
+        set slack [worst_path_slack $side $corner]
+        if {$slack eq "none"} {
+            error "no $side path timed at $corner"
+        }
         set check [expr {$side eq "max" ? "setup" : "hold"}]
         puts $summary [format "%-16s %.1f" ${check}_${corner}_wns_ps $slack]
     }

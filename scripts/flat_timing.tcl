@@ -162,8 +162,9 @@ foreach {side check} {max setup min hold} {
         fail "no $check path found"
         continue
     }
-    # The kit's libraries set the time unit to 1 ps.
-    set slack [get_property $path slack]
+    # One path a path group: the worst of them. The kit's libraries set
+    # the time unit to 1 ps.
+    set slack [tcl::mathfunc::min {*}[lmap one $path {get_property $one slack}]]
     figure ${check}_wns_ps [format %.1f $slack]
     if {$slack < 0} {
         fail [format "%s slack %.1f ps at %s" $check $slack $corner]
