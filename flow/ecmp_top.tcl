@@ -252,9 +252,8 @@ proc clk_split {items} {
 # Each clock port's registers into groups, each behind a tap on the port's
 # net; returns the tap nets for the tree builder.
 proc cts_before_tree {} {
-    global cts_options clk_groups clock_trunk_buffer clk_blocks_pins clock_hold_cells
+    global cts_options clk_groups clock_trunk_buffer clk_blocks_pins
     set clk_blocks_pins {}
-    unset_dont_use [get_lib_cells $clock_hold_cells]
     set block [ord::get_db_block]
     clk_corridors
     set clk_groups {}
@@ -505,12 +504,10 @@ proc cts_after_tree {} {
 # at the registers' mean clock arrival. Hold repair at the clock tree
 # found 4119 endpoints short (worst -90 ps at the request input registers)
 # and stopped at the resizer's default limit of buffers, a fifth of the
-# instances (run cts-top-2). The top's limit is four fifths: a trial
-# with it repaired hold to the 15 ps margin.
+# instances (run cts-top-2). The top's limit is four fifths, with which
+# hold was repaired to the 15 ps margin (run cts-top-4).
 set hold_repair_options {-max_buffer_percent 80}
 
-# With the resizer's buffers alone (BUFx2, about 18 ps each) that repair
-# took 14,578 buffers, which brought the top near its cell limit. The
-# kit's hold buffers, which the platform's don't-use pattern *xp* bars,
-# are freed for the repair at the clock tree.
-set clock_hold_cells  {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# The repair took 14,601 buffers (BUFx2, RVT) on the top's placed
+# database (run cts-top-4); sign-off's size check counts the synthesized
+# netlist's logic cells, buffers aside.
