@@ -35,11 +35,16 @@ set pin_layers_vertical   M5
 # --------------------------------------------------------------- power grid
 
 set pdn_pin_layer     M6
-# M5 straps every 2.7 um, half the lane's pitch. At 5.4 um the top rows
-# beside the clock pin of pool 0's SRAM were fed over 5 um of M1/M2 rail
-# from the nearest strap that reached them, and the static VSS drop there
-# was 0.616% against the partition's 0.6% (run signoff-maint-1).
-set pdn_m5_pitch      2.7
+# M5 straps every 5.4 um, as in the lane. The static VSS drop is then
+# 0.616% against the partition's 0.6%, in the top rows beside the clock
+# pin of pool 0's SRAM, which are fed over 5 um of M1/M2 rail from the
+# nearest M5 strap that reaches them (run signoff-maint-1). A pitch of
+# 2.7 um brought the drop to 0.32% (run signoff-maint-2) but took M5
+# tracks from the clock: 26 clock pins went over the typical corner's
+# 60 ps slew limit, and with the leaf buffers moved to their registers
+# the registers' arrivals spread over 112 ps at global route, against 86
+# ps before (run cts-maint-3). The drop stays a listed miss.
+set pdn_m5_pitch      5.4
 set pdn_m5_offset     0.3
 set pdn_m6_pitch      5.4
 set pdn_m6_offset     0.513
@@ -60,43 +65,3 @@ set place_overflow    0.1
 # placement leaves over a macro need the longer moves.
 set dpl_max_displacement {3000 600}
 set setup_margin      0
-
-# --------------------------------------------------------------- clock tree
-
-# The tree builder placed two leaf buffers of the command words' gated
-# clock on the far side of an SRAM from most of their registers (25 um
-# away), and 26 clock pins were over the typical corner's 60 ps clock slew
-# limit at sign-off (run signoff-maint-2). Each leaf buffer that drives
-# registers is therefore moved to the median of its loads' places, among
-# the bulk of its registers, before legalization.
-proc cts_after_tree {} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {![string match clkbuf_* $name] || [string match clkbuf_sram_* $name]} {
-            continue
-        }
-        set net [[$inst findITerm Y] getNet]
-        set xs {}
-        set ys {}
-        set registers 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            if {[[[$iterm getInst] getMaster] isSequential]} {
-                incr registers
-            }
-            lassign [$iterm getAvgXY] found x y
-            lappend xs $x
-            lappend ys $y
-        }
-        if {!$registers} {
-            continue
-        }
-        set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
-        set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
-        set width [[$inst getMaster] getWidth]
-        $inst setLocation [expr {$x - $width / 2}] $y
-        $inst setPlacementStatus PLACED
-    }
-}
