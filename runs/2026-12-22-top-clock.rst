@@ -1,0 +1,145 @@
+.. ===========================================================================
+.. 2026-12-22-top-clock.rst -- maintenance sign-off misses, the top's tree
+.. ===========================================================================
+
+=================================================================
+Maintenance partition's sign-off misses and the top's clock tree
+=================================================================
+
+1 Runs
+======
+
+Every level was rebuilt from an empty build folder (partitions at
+THREADS=4, the top at THREADS=8). Figures after placement and at the
+clock tree use estimated parasitics; sign-off figures are extracted.
+
+2 Maintenance partition
+=======================
+
+2.1 Slew (run signoff-maint-1, fixed)
+-------------------------------------
+
+Run signoff-maint-1 found three pins over the 0.32 ns slew limit, on nets
+that hold buffers from the repair at global route had lengthened. Global
+route now repairs slew and capacitance with 10% margin after hold repair,
+and then repairs hold again, since the buffered nets reach their far pins
+sooner (at FF hold went from +19.7 to -6.7 ps without the second repair).
+The ECO stage also counts slew and capacitance violations and repairs
+them. ``signoff run signoff/ecmp_maint.toml --only electrical,ir`` on the
+rebuilt partition (still at the 5.4 um M5 pitch):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 75 s
+   FAIL  ir           1 of 2 items passed, 218 s
+           fail drop/VSS: 0.61571 % (at most 0.6), 4.31 mV at clkbuf_sram_g_pool_0_u_pool_u_macro (119.232, 86.4)
+
+2.2 VSS drop (runs signoff-maint-2, cts-maint-3; open)
+------------------------------------------------------
+
+The sign-off's voltage map (``ir/VSS.voltage.csv``) has its 40 worst
+nodes in the top row (y = 86.4 um) between x = 118.4 and 119.6 um, rising
+toward pool 0's SRAM; pool 1's corner is next at 3.9 mV. The M5 strap
+beside the SRAM's halo (x = 119.58 um) ends at y = 82.2 um, so these rows
+are fed over 5 um of M1/M2 rail from the strap at x = 114.18 um.
+
+With the M5 pitch halved to 2.7 um the partition was rebuilt and passed
+``ir`` at 0.32% (2.24 mV) and ``electrical``; its whole sign-off run
+(signoff-maint-2) then failed only ``clocks``:
+
+.. code-block:: text
+
+   FAIL  clocks       8 of 10 items passed, 257 s
+           fail slew/func/TT: 76.704 ps (at most 60), command_words[20]_reg/CLK; 26 of 1036 pins over
+
+The 26 pins hang on two leaf buffers of the command words' gated clock,
+placed 25 um from most of their registers across an SRAM. A rebuild that
+moved every leaf buffer more than 10 um from the median of its loads
+there (24 buffers, run cts-maint-3) met the tree's estimate at the clock
+tree (registers 156.7 to 245.0 ps at SS) but spread them from 180.7 to
+317.6 ps at global route, against 176.9 to 286.2 ps at the 5.4 um pitch:
+the denser straps take M5 tracks from the clock routes. That run was
+stopped at detailed route, and the partition is built at the 5.4 um pitch
+again; its drop of 0.616% stays in ``signoff/pending``.
+
+3 Top clock tree
+================
+
+3.1 The tree builder alone (trials on the placed top)
+-----------------------------------------------------
+
+These trials ran the tree builder on the placed top in a scratch session
+with estimated parasitics, without repair, and mapped each register's
+arrival by 40 um bin. They are not part of the flow.
+
+.. code-block:: text
+
+   settings                                   registers at SS (ps)      partition pins (ps)
+                                               least   mean  greatest    least  greatest
+   flow settings (clusters 16, 20 um, 40 um)  408.7   511.6   668.1     258.0   389.7
+   -obstruction_aware                         408.7   511.6   668.1     (same)
+   -balance_levels                            408.7   511.6   668.1     (same)
+   -sink_clustering_levels 2                  408.7   511.6   668.1     (same)
+   clusters 30, 40 um                         388.5   498.6   620.0     258.0   389.7
+   buffers every 20 um                        493.2   592.4   712.5     296.0   511.6
+   clusters 30, 40 um, buffers every 20 um    463.4   580.6   709.2     296.0   511.6
+
+The latest registers (u_request.profile_table and lane_req_* in the west
+strip, 666 to 668 ps) hang on H-tree leaves that drive up to 15 cluster
+buffers over long wires: their input slews reached 125 to 195 ps, and the
+tree builder's net repair had put wire buffers into those nets. Nine
+tenths of the top's 4520 registers sit in the 30 um west strip and the
+12 um channels, which one H-tree over the die does not fit.
+
+3.2 Register groups, trunk and padding (run cts-top-2)
+------------------------------------------------------
+
+The top's settings (``flow/ecmp_top.tcl``) now split each clock's
+registers into compact groups (at most 400 registers and 80 um a side),
+each behind a tap buffer that the tree builder builds a local tree under.
+A trunk of BUFx16f buffers, 90 um apart along the channels, runs from each
+clock port to the taps and to every partition clock pin, and branches
+share their buffers while their paths run together. Each branch is then
+padded with BUFx2 delay buffers until every group's mean arrival, and
+every partition pin's arrival plus the partition's own insertion delay
+(its slow view's max_clock_tree_path: 208.5 ps for the lane), reaches the
+latest. In the flow's stage:
+
+.. code-block:: text
+
+   [INFO FLW-0082] core_clk round 1: register arrivals 201.6 to 554.3 ps
+   [INFO FLW-0083] round 1: 1006 delay buffers added
+   [INFO FLW-0082] core_clk round 3: register arrivals 548.0 to 554.3 ps
+   clock      corner sinks        pins      min     mean      max     skew   spread
+   core_clk   SS     macros          5    304.9    343.5    383.1     23.3     78.2
+   core_clk   SS     registers    4520    502.9    554.4    613.2     29.4    110.3
+   ring_clk   SS     registers     407    312.2    347.9    387.6     20.9     75.4
+
+The latest branch is the maintenance partition's pin. Hold repair then
+found 4119 endpoints short (worst -90.1 ps at
+u_request.input_group[23]_reg/D) and stopped at the resizer's buffer
+limit after 6390 buffers (RSZ-0060). Port inputs may change at the
+registers' mean clock arrival, and a path between two groups carries the
+early and late derates over most of the 550 ps below the port.
+
+3.3 Hold repair with a higher buffer limit (runs cts-top-3, cts-top-4)
+----------------------------------------------------------------------
+
+With ``-max_buffer_percent 80`` (the top's ``hold_repair_options``) hold
+was repaired to its 15 ps margin with 14,578 buffers; the stage's report
+then stopped, since the top has two clocks and the worst-slack query
+returned a path for each group (cts-top-3). The reports now take the
+worst over the groups. A trial that also freed the kit's HB*xp67 hold
+buffers still got BUFx2 (14,601 of them, all BUFx2_ASAP7_75t_R), so that
+trial was taken out (cts-top-4):
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 4118 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 14601 hold buffers.
+   [INFO FLW-0050] setup SS worst slack 12.701507
+   [INFO FLW-0050] hold SS worst slack 15.164204
+   [INFO FLW-0050] hold FF worst slack 12.848250
+
+Sign-off's size check counts the synthesized netlist's logic cells,
+buffers aside.
