@@ -506,8 +506,19 @@ proc cts_after_tree {} {
 # and stopped at the resizer's default limit of buffers, a fifth of the
 # instances (run cts-top-2). The top's limit is four fifths, with which
 # hold was repaired to the 15 ps margin (run cts-top-4).
-set hold_repair_options {-max_buffer_percent 80}
-
+#
 # The repair took 14,601 buffers (BUFx2, RVT) on the top's placed
-# database (run cts-top-4); sign-off's size check counts the synthesized
-# netlist's logic cells, buffers aside.
+# database (run cts-top-4), and 15,716 in the flow (run cts-top-5), 13,800
+# of them in the west strip beside the request registers, where global
+# route then overflowed and had not converged after 22 of its 100 extra
+# iterations (run grt-top-1). Each request input needs about 85 ps at SS:
+# its data may change at the early arrival of the registers' mean
+# reference, while its register's late arrival is about 95 ps after that
+# (the 5% derates over some 550 ps of tree, and the groups' spread). The
+# top's hold margin is therefore 5 ps at every repair (the later
+# -hold_margin wins over the stage's own), which saves about one buffer
+# on each of the 4200 short endpoints.
+set hold_repair_options {-max_buffer_percent 80 -hold_margin 5}
+
+# Sign-off's size check counts the synthesized netlist's logic cells,
+# buffers aside.

@@ -143,3 +143,41 @@ trial was taken out (cts-top-4):
 
 Sign-off's size check counts the synthesized netlist's logic cells,
 buffers aside.
+
+3.4 The top in the flow (runs cts-top-5, grt-top-1)
+---------------------------------------------------
+
+On the signed-off lane and the maintenance partition of run
+signoff-maint-3 (``make ecmp_top-final``), the tree's padding ended with
+every group's mean arrival between 524.0 and 532.8 ps at SS, and hold
+repair at a 15 ps margin took 15,716 buffers:
+
+.. code-block:: text
+
+   clock      corner sinks        pins      min     mean      max     skew   spread
+   core_clk   FF     registers    4520    291.0    358.6    407.7     74.7    116.7
+   core_clk   SS     macros          5    277.5    321.0    363.2     39.4     85.7
+   core_clk   SS     registers    4520    479.3    538.6    595.4     36.9    116.1
+   [INFO RSZ-0046] Found 4201 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 15716 hold buffers.
+   [INFO FLW-0050] setup SS worst slack 10.720314
+   [INFO FLW-0050] hold FF worst slack 13.346379
+
+The padding balances the groups at SS; at FF the registers' late
+arrivals spread over 74.7 ps.
+
+Global route then ran into overflow and had not converged after 22 of its
+100 extra iterations (about 20 minutes), and the run was stopped. A
+density map of the clock tree's database put 13,800 of the hold buffers
+in the west strip (x below 20 um), where 10 by 10 um bins reached 94%
+cell density beside the request regions. The endpoints that took them
+(counted by the hold buffers' loads): 1280 request key inputs (D), 1102
+scan inputs of the request and lane request registers (SI), 487 lane
+request key registers (D), and the rest spread over the top.
+
+A request input's hold path, from the tree alone (before repair, SS):
+its data may change at the early arrival of the mean reference register
+(493.7 ps), while the request register's late arrival is 589.8 ps; with
+10 ps of uncertainty and 6.2 ps of hold time the path, 26.6 ps long,
+misses by 85.7 ps. The top's hold margin is now 5 ps at every repair
+(``hold_repair_options``).

@@ -11,3 +11,11 @@ route-maint-2,ecmp_maint,ECO route (34 markers),24.1,0.0,-3.2 (FF),0,34,not kept
 route-maint-3,ecmp_maint,detailed route (ECO passed unchanged),9.0,0.0,20.4 (FF),0,0,9988,runs/2026-12-22-rebuild.rst
 cts-top-1,ecmp_top,clock tree (stopped in hold repair),not timed,not timed,-139.8 (FF),not routed,not routed,not kept,runs/2026-12-22-rebuild.rst
 signoff-maint-1,ecmp_maint,sign-off FAIL (slew; VSS drop),9.0,0.0,20.4 (FF),0,0,9988,runs/2026-12-22-rebuild.rst
+signoff-maint-2,ecmp_maint,sign-off FAIL (clock slew; M5 pitch 2.7 um trial),12.0,0.0,22.9 (FF),0,0,9999,runs/2026-12-22-top-clock.rst
+cts-maint-3,ecmp_maint,global route (leaf buffers moved; stopped),12.5,0.0,16.9 (FF),0,not routed,not kept,runs/2026-12-22-top-clock.rst
+signoff-maint-3,ecmp_maint,sign-off FAIL (VSS drop),5.4,0.0,21.1 (FF),0,0,9990,runs/2026-12-22-top-clock.rst
+signoff-lane-4,ecmp_lane,sign-off PASS,80.0,0.0,9.5 (FF),0,0,8691,runs/2026-12-22-top-clock.rst
+cts-top-2,ecmp_top,clock tree (stopped in hold repair),not timed,not timed,-90.1 (SS),not routed,not routed,not kept,runs/2026-12-22-top-clock.rst
+cts-top-4,ecmp_top,clock tree (trial: 14601 hold buffers),12.7,0.0,12.8 (FF),not routed,not routed,not kept,runs/2026-12-22-top-clock.rst
+cts-top-5,ecmp_top,clock tree (15716 hold buffers),10.7,0.0,13.3 (FF),not routed,not routed,90073,runs/2026-12-22-top-clock.rst
+grt-top-1,ecmp_top,global route (stopped: overflow after 22 of 100 extra iterations),not timed,not timed,not timed,not converged,not routed,not kept,runs/2026-12-22-top-clock.rst
