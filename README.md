@@ -23,14 +23,18 @@ channels. Partitions are shown as blocks, top-level cells in blue.*
 
 **Status: not signed off.** Every level is placed at full size with all
 27 SRAMs. `ecmp_lane` is routed, repaired by a timing ECO on the routed
-database and gives SIGNOFF PASS (run signoff-lane-3, +80.0 ps setup at SS,
-+9.5 ps hold at FF). The maintenance partition, rebuilt with hold repaired
-at global route, routes clean (run route-maint-3) and fails sign-off on
-three slew pins and 0.616% VSS drop (run signoff-maint-1). The top's clock
-tree stopped in hold repair (run cts-top-1); its routing and sign-off, flat timing across the hierarchy and
-revision B are open. The RTL is not yet declared frozen, since no run has
-set the top's final outline. The open items are listed in
-`signoff/pending` and below.
+database and gives SIGNOFF PASS (run signoff-lane-4, +80.0 ps setup at SS,
++9.5 ps hold at FF). The maintenance partition routes clean and passes
+every sign-off item but its static VSS drop, 0.616% against 0.6% (run
+signoff-maint-3). The top's clock tree is built from register groups, a
+trunk along the channels and delay padding (run cts-top-6: registers
+477.3 to 593.3 ps at SS, 36.1 ps of skew), but its global route does not
+converge: some 12,000 hold buffers crowd the west strip, and the
+maintenance partition's broadcast nets cross the lanes (runs grt-top-1,
+grt-top-2). The top's routing, GDS and sign-off, flat timing
+across the hierarchy and revision B are open. The RTL is not yet declared
+frozen, since no run has set the top's final outline. The open items are
+listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -40,18 +44,18 @@ latest measured figure and the run that measured it. Runs are listed in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz | lane signed off with +80.0 ps setup at SS (extracted); maintenance +9.0 ps routed; top +30.5 ps after placement | signoff-lane-3, route-maint-3, place-1 |
+| Core clock | 1.0 GHz | lane signed off with +80.0 ps setup at SS (extracted); maintenance +5.4 ps (extracted, sign-off); top +11.6 ps after the clock tree | signoff-lane-4, signoff-maint-3, cts-top-6 |
 | Throughput | 3,750 lookups/us | 3,750 lookups/us | bench `workload` |
 | Latency | 16 cycles at most | 10 cycles | bench `workload` |
 | Cells | lane 21,000, maintenance 19,000, top 13,000 (estimates) | lane 9,044, maintenance 9,580, top 20,222 placed (PROFILES 8) | place-1 |
 | SRAMs | 27 | 27 | place-1 |
-| Utilization | lane 54%, maintenance 53% | lane 53.4% routed (a miss, listed); maintenance 53.4% routed | route-lane-2, route-maint-3 |
+| Utilization | lane 54%, maintenance 53% | lane 53.4% routed (a miss, listed); maintenance 53.4% routed | signoff-lane-4, signoff-maint-3 |
 | Channels | 12 um at most | 12 um | place-1, `make check-floorplan` |
 | Outline | 1.5 tall as wide | 309.852 x 464.670 um (1.4997) | place-1 |
 | SLVT share | 32% at most | 0.15% or less a level (`make vt-share`) | place-1 |
-| Clock insertion, skew | 595 ps, 100 ps | lane alone: 206 ps mean and 238 ps greatest arrival at SS, 67 ps from least early to greatest late arrival; the top's tree is not built | route-lane-2 |
-| Static IR drop | 2% a rail (0.6% a partition, 1.4% top) | lane 0.46%; other levels not analysed | signoff-lane-2 |
-| Hold | clean at SS and FF | lane +9.5 ps at FF (extracted, after the ECO) | signoff-lane-3 |
+| Clock insertion, skew | 595 ps, 100 ps | at the top's clock tree (estimated, SS): top registers 477.3 to 593.3 ps, 36.1 ps skew, partition pins 276.4 to 361.8 ps; lane alone 149.5 to 238.1 ps, maintenance 159.8 to 264.6 ps; flat timing across the levels not run | cts-top-6, signoff-lane-4, signoff-maint-3 |
+| Static IR drop | 2% a rail (0.6% a partition, 1.4% top) | lane 0.46%; maintenance 0.616% VSS (a miss, listed); top not analysed | signoff-lane-2, signoff-maint-3 |
+| Hold | clean at SS and FF | lane +9.5 ps, maintenance +21.1 ps at FF (extracted, sign-off); top +2.3 ps at FF after the clock tree (estimated) | signoff-lane-4, signoff-maint-3, cts-top-6 |
 | Revision B | result pins north, 500 ps out, 520 ps in | not started | none |
 
 ## Building
@@ -94,19 +98,34 @@ folder that outlives the checkout is reused only where nothing changed.
 
 ## Open items
 
-- The maintenance partition: the timing ECO's route left 34 clock-to-rail
-  markers whose cause was not found (run route-maint-2); with hold repaired
-  at global route it routes clean, and its sign-off misses slew on three
-  pins and VSS drop by 0.016 points (run signoff-maint-1).
-- The top, on the routed partitions' views: its register tree spreads
-  240 ps and reaches 631 ps, and hold repair stops at its buffer limit
-  (run cts-top-1); its tree, routing, GDS and sign-off in both modes are
-  open, as are flat timing across the hierarchy
-  (`scripts/flat_timing.tcl`, run so far on the lane alone) and the checks
-  on the final databases (scan shift, floorplan targets, SLVT share).
+- The maintenance partition misses its static VSS drop, 0.616% against
+  0.6%, in the top rows beside pool 0's SRAM clock pin (run
+  signoff-maint-3). Halving its M5 strap pitch met the drop (0.32%) but
+  took M5 tracks from the clock routes, which then broke the 60 ps clock
+  slew limit on 26 pins (run signoff-maint-2). Its timing ECO's route once
+  left 34 clock-to-rail markers whose cause was not found (run
+  route-maint-2); with hold repaired at global route the ECO passes the
+  routed database unchanged.
+- The top: on estimated parasitics at SS its registers' latest clock
+  arrival is 593.3 ps and their skew 36.1 ps (run cts-top-6), but at FF
+  their late arrivals spread over 73 ps, since the padding balances the
+  groups at SS only; across the levels it has not been measured. Its hold repair takes about 12,000 buffers, most of them in
+  the west strip, for the request inputs (whose data may change at the
+  mean reference's early arrival, about 85 ps before their registers'
+  late arrival) and the scan and lane-request paths beside them; global
+  route then does not converge (runs grt-top-1, grt-top-2), and the
+  broadcast nets from the maintenance partition to the lower lane row
+  cross the lanes, where only M7 runs. The west strip's width, the
+  request registers' clock (useful skew within sign-off's 50 ps port
+  window), the hold buffer cells and the broadcast's path are the
+  candidates; none has been tried. The top's routing, GDS and sign-off in
+  both modes, flat timing across the hierarchy
+  (`scripts/flat_timing.tcl`, run so far on the lane alone) and the
+  checks on the final databases (scan shift, floorplan targets, SLVT
+  share) are open.
 - `make signoff` has not completed in one run, so its duration is not yet
   recorded.
-- Static IR drop has been analysed on the lane only.
+- Static IR drop has not been analysed on the top.
 - The routed lane's utilization is 53.4% against 54% (row in
   `signoff/pending`); the final-database check allows one point under,
   since the outline's height moves in steps of 0.8 points.
