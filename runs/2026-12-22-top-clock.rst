@@ -181,3 +181,40 @@ its data may change at the early arrival of the mean reference register
 10 ps of uncertainty and 6.2 ps of hold time the path, 26.6 ps long,
 misses by 85.7 ps. The top's hold margin is now 5 ps at every repair
 (``hold_repair_options``).
+
+3.5 Hold margin of 5 ps, and a wider west strip (runs cts-top-6, grt-top-2, cts-top-7, grt-top-3)
+------------------------------------------------------------------------------------------------
+
+At a 5 ps hold margin the clock tree stage took 12,023 hold buffers
+(3060 endpoints short before repair):
+
+.. code-block:: text
+
+   core_clk   FF     registers    4520    290.1    357.0    405.2     73.2    115.1
+   core_clk   SS     macros          5    276.4    319.8    361.8     39.2     85.4
+   core_clk   SS     registers    4520    477.3    536.4    593.3     36.1    115.9
+   ring_clk   SS     registers     407    315.0    349.8    387.6     19.4     72.6
+   [INFO FLW-0050] setup SS worst slack 11.592838
+   [INFO FLW-0050] hold FF worst slack 2.345790
+
+Global route again ran into its extra iterations and was stopped after 21
+of them (grt-top-2). A trial with the west strip widened from 30 to 45 um
+(outline 324.864 x 487.080 um) took 12,527 hold buffers, lengthened the
+tree (registers 506.6 to 626.4 ps at SS), left setup at -46.7 ps at SS
+after the tree, and also overflowed (grt-top-3); the strip is back at the
+plan's 30 um.
+
+A probe of three congestion iterations on each clock tree database
+(``global_route -congestion_iterations 3 -allow_congestion``, outside the
+flow) gave a total overflow of 171,054 with the 30 um strip and 178,320
+with the 45 um strip. Binned by place, the overflow of the wider
+strip's probe is almost all on global-route cells of zero capacity over
+the lanes (21,333 horizontal and 10,586 vertical overflow on such cells,
+against 1,012 elsewhere). The nets there run from channel B to channel A
+or to the south band, across a lane row: placement buffers of the
+maintenance partition's broadcast to lanes 2 and 3, nets between
+registers in channel B and buffers in channel A, and ``test_mode``. Over
+a lane the global router sees no vertical capacity either, although the
+lane's abstract obstructs only M1 to M6 and the top routes to M7; why M7
+has none there was not found in this session. The congestion in the west
+strip itself is therefore not shown to be the cause.

@@ -29,9 +29,9 @@ every sign-off item but its static VSS drop, 0.616% against 0.6% (run
 signoff-maint-3). The top's clock tree is built from register groups, a
 trunk along the channels and delay padding (run cts-top-6: registers
 477.3 to 593.3 ps at SS, 36.1 ps of skew), but its global route does not
-converge: some 12,000 hold buffers crowd the west strip, and the
-maintenance partition's broadcast nets cross the lanes (runs grt-top-1,
-grt-top-2). The top's routing, GDS and sign-off, flat timing
+converge: nearly all its overflow lies over the lanes, where the router
+sees no capacity, on nets that cross a lane row (runs grt-top-1 to
+grt-top-3). The top's routing, GDS and sign-off, flat timing
 across the hierarchy and revision B are open. The RTL is not yet declared
 frozen, since no run has set the top's final outline. The open items are
 listed in `signoff/pending` and below.
@@ -112,13 +112,16 @@ folder that outlives the checkout is reused only where nothing changed.
   groups at SS only; across the levels it has not been measured. Its hold repair takes about 12,000 buffers, most of them in
   the west strip, for the request inputs (whose data may change at the
   mean reference's early arrival, about 85 ps before their registers'
-  late arrival) and the scan and lane-request paths beside them; global
-  route then does not converge (runs grt-top-1, grt-top-2), and the
-  broadcast nets from the maintenance partition to the lower lane row
-  cross the lanes, where only M7 runs. The west strip's width, the
-  request registers' clock (useful skew within sign-off's 50 ps port
-  window), the hold buffer cells and the broadcast's path are the
-  candidates; none has been tried. The top's routing, GDS and sign-off in
+  late arrival) and the scan and lane-request paths beside them. Global
+  route then does not converge (runs grt-top-1 to grt-top-3). Nearly all
+  of its overflow lies on cells of zero capacity over the lanes, on nets
+  that cross a lane row between channel B and channel A or the south band
+  (the broadcast to lanes 2 and 3, channel registers' buffers,
+  `test_mode`): the router sees no vertical capacity there, although the
+  lanes' abstracts obstruct only M1 to M6 and the top routes to M7. The
+  cause was not found. A 45 um west strip did not lower the overflow and
+  lengthened the tree (run grt-top-3), so the strip stays at 30 um. The
+  top's routing, GDS and sign-off in
   both modes, flat timing across the hierarchy
   (`scripts/flat_timing.tcl`, run so far on the lane alone) and the
   checks on the final databases (scan shift, floorplan targets, SLVT
