@@ -218,3 +218,34 @@ a lane the global router sees no vertical capacity either, although the
 lane's abstract obstructs only M1 to M6 and the top routes to M7; why M7
 has none there was not found in this session. The congestion in the west
 strip itself is therefore not shown to be the cause.
+
+4 Checks on the partitions' final databases
+===========================================
+
+``make vt-share`` and ``make check-final`` with
+``LEVELS="ecmp_lane ecmp_maint"`` (the top has no final database):
+
+.. code-block:: text
+
+   VT ecmp_lane: LVT 9001, RVT 2510, SLVT 14 of 11525 cells, SLVT 0.12% (limit 32%)
+   VT PASS ecmp_lane
+   VT ecmp_maint: LVT 9564, RVT 3060, SLVT 116 of 12740 cells, SLVT 0.91% (limit 32%)
+   VT PASS ecmp_maint
+   VT ecmp_lane: LVT 0, RVT 0, SLVT 11525 of 11525 cells, SLVT 100.00% (limit 32%)
+   VT FAIL ecmp_lane: SLVT share over the limit
+   utilization 53.4%
+   check_floorplan: ecmp_lane ecmp_lane passed
+   utilization 53.4%
+   check_floorplan: ecmp_maint ecmp_maint passed
+
+The all-SLVT lane is the check's bad input and must fail. Not run: flat
+timing across the levels, the scan shift on the final
+netlists and ``make signoff`` as one run, all of which need the top's
+final database.
+
+5 Continuous integration
+========================
+
+``.ci/run`` on a fresh clone with an empty home folder passed (exit 0,
+about 5 minutes), on the commit that records run cts-top-6; CI does not
+build the top past synthesis.
