@@ -213,11 +213,14 @@ the lanes (21,333 horizontal and 10,586 vertical overflow on such cells,
 against 1,012 elsewhere). The nets there run from channel B to channel A
 or to the south band, across a lane row: placement buffers of the
 maintenance partition's broadcast to lanes 2 and 3, nets between
-registers in channel B and buffers in channel A, and ``test_mode``. Over
-a lane the global router sees no vertical capacity either, although the
-lane's abstract obstructs only M1 to M6 and the top routes to M7; why M7
-has none there was not found in this session. The congestion in the west
-strip itself is therefore not shown to be the cause.
+registers in channel B and buffers in channel A, and ``test_mode``. By
+layer, M7, the one layer over the lanes, carries 2% of its capacity and
+overflows by 50, while M3 (vertical) overflows by 33,237 and M2 and M4
+(horizontal) by 141,879: the crossings and the runs along the lanes'
+edge rows are put on layers that the lanes block, and the global cells
+are 0.57 um, a few M7 tracks each. Why the router does not move them to
+M7 or into the channels was not found in this session. The congestion
+in the west strip itself is therefore not shown to be the cause.
 
 4 Checks on the partitions' final databases
 ===========================================

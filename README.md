@@ -29,9 +29,9 @@ every sign-off item but its static VSS drop, 0.616% against 0.6% (run
 signoff-maint-3). The top's clock tree is built from register groups, a
 trunk along the channels and delay padding (run cts-top-6: registers
 477.3 to 593.3 ps at SS, 36.1 ps of skew), but its global route does not
-converge: nearly all its overflow lies over the lanes, where the router
-sees no capacity, on nets that cross a lane row (runs grt-top-1 to
-grt-top-3). The top's routing, GDS and sign-off, flat timing
+converge: nearly all its overflow lies over the lanes, on nets that
+cross a lane row or run along a lane's edge on layers that the lanes
+block (runs grt-top-1 to grt-top-3). The top's routing, GDS and sign-off, flat timing
 across the hierarchy and revision B are open. The RTL is not yet declared
 frozen, since no run has set the top's final outline. The open items are
 listed in `signoff/pending` and below.
@@ -117,9 +117,9 @@ folder that outlives the checkout is reused only where nothing changed.
   of its overflow lies on cells of zero capacity over the lanes, on nets
   that cross a lane row between channel B and channel A or the south band
   (the broadcast to lanes 2 and 3, channel registers' buffers,
-  `test_mode`): the router sees no vertical capacity there, although the
-  lanes' abstracts obstruct only M1 to M6 and the top routes to M7. The
-  cause was not found. A 45 um west strip did not lower the overflow and
+  `test_mode`): they are put on M2 to M4, which the lanes block, while
+  M7, the one layer over the lanes, carries 2% of its capacity. Why was
+  not found. A 45 um west strip did not lower the overflow and
   lengthened the tree (run grt-top-3), so the strip stays at 30 um. The
   top's routing, GDS and sign-off in
   both modes, flat timing across the hierarchy
