@@ -169,6 +169,9 @@ ring node's frame output is a registered copy of its input.
 5 Not run
 =========
 
-signoff's gate-level simulation passed on the lane's synthesized and final
-netlists (18 of 18, run signoff-lane-2). It has not been run on the other
-levels. A bench that drives ``ecmp_maint`` alone does not exist.
+signoff's gate-level simulation passed on the synthesized and final
+netlists of the lane (18 of 18, run signoff-lane-4) and of the maintenance
+partition (18 of 18, run signoff-maint-3). The top has no final netlist,
+so neither its gate-level simulation nor the scan shift through the final
+netlists of all three levels has run. A bench that drives ``ecmp_maint``
+alone does not exist.
