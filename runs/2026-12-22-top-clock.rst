@@ -219,7 +219,17 @@ overflows by 50, while M3 (vertical) overflows by 33,237 and M2 and M4
 (horizontal) by 141,879: the crossings and the runs along the lanes'
 edge rows are put on layers that the lanes block, and the global cells
 are 0.57 um, a few M7 tracks each. Why the router does not move them to
-M7 or into the channels was not found in this session. The congestion
+M7 or into the channels was not found in this session. (The report file
+holds its first 20,000 violations only, so these counts are partial.)
+
+Not checked, and to be checked first: whether the channels have the
+horizontal tracks that the nets routed through them need. Channel A, 12
+um tall, has about 480 horizontal tracks after the flow's global-route
+adjustments (M2 at one half, M4 and M6 at three quarters), and the plan
+puts lane 1's 372 request bits through it, besides the result nets to
+the north-east region and the hold buffers' nets; the horizontal
+overflow of the partial report runs evenly from x = 40 to 170 um, along
+the lanes rather than at one spot. The congestion
 in the west strip itself is therefore not shown to be the cause.
 
 4 Checks on the partitions' final databases
