@@ -249,6 +249,57 @@ proc clk_split {items} {
     return [concat [clk_split [lrange $sorted 0 $half-1]] [clk_split [lrange $sorted $half end]]]
 }
 
+# --------------------------------------------------------------- detours
+
+# Global route did not converge on the top (runs grt-top-1 to grt-top-3):
+# its overflow ran across the lanes, at the heights of lanes 1 and 3's
+# request pins, which face the column channel and are fed from the west
+# strip around lanes 0 and 2. The router's first pattern runs straight
+# over the lanes, where no horizontal layer is free, and it did not find
+# the detour. Each load of a net (of eight loads at most) whose shortest
+# clear path from the driver needs a corridor (clk_path) therefore gets a
+# buffer at that path's last corner, so that each of its two parts has a
+# clear L.
+set detour_buffer     BUFx4_ASAP7_75t_L
+
+proc top_detour_buffers {} {
+    global detour_buffer
+    set block [ord::get_db_block]
+    set added 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+            continue
+        }
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [llength $loads] > 8} {
+            continue
+        }
+        lassign [$driver getAvgXY] found dx dy
+        set start [list [clk_um $dx] [clk_um $dy]]
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] found px py
+            set path [clk_path $start [list [clk_um $px] [clk_um $py]]]
+            if {[llength $path] < 4} {
+                continue
+            }
+            lassign [lindex $path end-1] cx cy
+            set name detour_[incr added]
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            insert_buffer -buffer_cell $detour_buffer -load_pins $pin \
+                -location [list $cx $cy] -buffer_name $name -net_name ${name}_net
+        }
+    }
+    utl::info FLW 87 "$added loads buffered at their detours"
+}
+
 # Each clock port's registers into groups, each behind a tap on the port's
 # net; returns the tap nets for the tree builder.
 proc cts_before_tree {} {
@@ -256,6 +307,7 @@ proc cts_before_tree {} {
     set clk_blocks_pins {}
     set block [ord::get_db_block]
     clk_corridors
+    top_detour_buffers
     set clk_groups {}
     set tap_nets {}
     foreach port {core_clk ring_clk} {
