@@ -222,8 +222,21 @@ are 0.57 um, a few M7 tracks each. Why the router does not move them to
 M7 or into the channels was not found in this session. (The report file
 holds its first 20,000 violations only, so these counts are partial.)
 
-Not checked, and to be checked first: whether the channels have the
-horizontal tracks that the nets routed through them need. Channel A, 12
+A third probe on the same database with the global-route adjustments
+lowered (M2 0.3, M3 0.15, M4 to M6 0.1, M7 0.05, outside the flow) gave
+172,704 against 178,320: 20 to 40% more tracks barely moved the
+overflow, so the router is not short of tracks in the channels. Binned
+by height, the horizontal overflow of that probe lies at 300 to 316 um
+and 198 to 207 um, inside lane rows 1 and 2, at the heights of the nets
+between the west strip and the registers and pins on lanes 1 and 3's
+side: they run straight over lanes 0 and 2 instead of round them. The
+flow now buffers each load whose shortest clear path from its driver
+goes round a partition at that path's last corner (990 loads on the
+placed top of the 45 um trial).
+
+The estimate below, written before that probe, is kept for the record:
+whether the channels have the horizontal tracks that the nets routed
+through them need. Channel A, 12
 um tall, has about 480 horizontal tracks after the flow's global-route
 adjustments (M2 at one half, M4 and M6 at three quarters), and the plan
 puts lane 1's 372 request bits through it, besides the result nets to
