@@ -275,3 +275,25 @@ final database.
 ``.ci/run`` on a fresh clone with an empty home folder passed (exit 0,
 about 5 minutes), on the commit that records run cts-top-6; CI does not
 build the top past synthesis.
+
+3.6 Detour buffers (runs cts-top-8, grt-top-4)
+----------------------------------------------
+
+With the 30 um strip again and the detour buffers, the clock tree stage
+buffered 1044 loads at their detours and took 11,927 hold buffers;
+setup was -36.5 ps at SS after hold repair:
+
+.. code-block:: text
+
+   [INFO FLW-0087] 1044 loads buffered at their detours
+   core_clk   SS     registers    4520    477.6    536.7    594.1     36.9    116.6
+   [INFO RSZ-0032] Inserted 11927 hold buffers.
+   [INFO FLW-0050] setup SS worst slack -36.464386
+   [INFO FLW-0050] hold FF worst slack 2.345874
+
+The same probe of three congestion iterations on this database gave a
+total overflow of 34,362 against 171,054 without the detour buffers (M2
+11,933, M3 13,441, M4 4,214), and M7 now carries 8.1% of its capacity.
+What is left gathers where channel A meets the column channel (x 100 to
+180 um, y 320 to 400 um), the corner that the lane 1 nets now share, and
+at the west edge beside the lower request regions.
