@@ -117,11 +117,13 @@ folder that outlives the checkout is reused only where nothing changed.
   of its overflow lies on cells of zero capacity over the lanes, on nets
   that cross a lane row between channel B and channel A or the south band
   (the broadcast to lanes 2 and 3, channel registers' buffers,
-  `test_mode`): they are put on M2 to M4, which the lanes block, while
-  M7, the one layer over the lanes, carries 2% of its capacity. Why was
-  not found. A 45 um west strip did not lower the overflow and
+  `test_mode`): the router runs them straight over the lanes, where only
+  M7 is free. A 45 um west strip did not lower the overflow and
   lengthened the tree (run grt-top-3), so the strip stays at 30 um. The
-  top's routing, GDS and sign-off in
+  flow now buffers each load whose clear path goes round a partition at
+  that path's last corner, which cut a probe's overflow from 171,054 to
+  34,362 (run cts-top-8); what is left gathers where channel A meets the
+  column channel. The top's routing, GDS and sign-off in
   both modes, flat timing across the hierarchy
   (`scripts/flat_timing.tcl`, run so far on the lane alone) and the
   checks on the final databases (scan shift, floorplan targets, SLVT
