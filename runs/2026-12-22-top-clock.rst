@@ -297,3 +297,7 @@ total overflow of 34,362 against 171,054 without the detour buffers (M2
 What is left gathers where channel A meets the column channel (x 100 to
 180 um, y 320 to 400 um), the corner that the lane 1 nets now share, and
 at the west edge beside the lower request regions.
+
+The flow's global route on this database (grt-top-4) was still in its
+extra iterations after 36 of 100, about 60 minutes in, and was stopped
+at the end of the session. Whether it would converge is not known.

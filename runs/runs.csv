@@ -23,3 +23,5 @@ cts-top-6,ecmp_top,clock tree (12023 hold buffers at 5 ps margin),11.6,0.0,2.3 (
 grt-top-2,ecmp_top,global route (stopped: overflow after 21 of 100 extra iterations),not timed,not timed,not timed,not converged,not routed,not kept,runs/2026-12-22-top-clock.rst
 cts-top-7,ecmp_top,clock tree (west strip 45 um trial),-46.7,not timed,2.9 (FF),not routed,not routed,not kept,runs/2026-12-22-top-clock.rst
 grt-top-3,ecmp_top,global route (stopped: overflow after 21 of 100 extra iterations),not timed,not timed,not timed,not converged,not routed,not kept,runs/2026-12-22-top-clock.rst
+cts-top-8,ecmp_top,clock tree (detour buffers; 11927 hold buffers),-36.5,not timed,2.3 (FF),not routed,not routed,not kept,runs/2026-12-22-top-clock.rst
+grt-top-4,ecmp_top,global route (stopped: overflow after 36 of 100 extra iterations),not timed,not timed,not timed,not converged,not routed,not kept,runs/2026-12-22-top-clock.rst
