@@ -29,14 +29,16 @@ if {![info exists route_hold_margin]} {
 set route_top_layer      [expr {[llength $hard_blocks] ? "M7" : "M6"}]
 
 # Share of each layer's tracks kept back from global routing, for pin
-# access on M2 and M3 and for the supply straps
-set route_layer_adjustments {
-    M2 0.50
-    M3 0.30
-    M4 0.25
-    M5 0.25
-    M6 0.25
-    M7 0.25
+# access on M2 and M3 and for the supply straps. A level may set its own.
+if {![info exists route_layer_adjustments]} {
+    set route_layer_adjustments {
+        M2 0.50
+        M3 0.30
+        M4 0.25
+        M5 0.25
+        M6 0.25
+        M7 0.25
+    }
 }
 set route_end_iteration  64
 

@@ -49,8 +49,12 @@ foreach sram $tables x [lrange $edges 1 end] {
 
 # --------------------------------------------------------------- pins
 
-# Link events on the north edge west of the SRAM row. Everything else on
-# the south edge, facing channel A and the lanes.
+# Link events on the west edge at its north end, facing the top's link
+# port buffers at the north end of the west strip: the top has no rows
+# above the partition, so pins on its north edge were reached only along
+# the die's edge over the partition, where the global router finds no
+# track (run grt-top-probe-9). Everything else on the south edge, facing
+# channel A and the lanes.
 set link   [port_names link_*]
 set others {}
 foreach port [get_ports *] {
@@ -59,6 +63,6 @@ foreach port [get_ports *] {
         lappend others $name
     }
 }
-set_io_pin_constraint -pin_names $link -region top:0-[expr {$shift + $plan_margin}]
+set_io_pin_constraint -pin_names $link -region left:[expr {$height - 10.0}]-[expr {$height - 1.0}]
 set_io_pin_constraint -pin_names $others -region bottom:*
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks

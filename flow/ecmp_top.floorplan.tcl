@@ -99,7 +99,9 @@ set channel_b_low  [expr {$row2_y + $lane_height}]
 set channel_b_high $row1_y
 set_io_pin_constraint -pin_names {core_clk core_rst_n req_hold} -region left:$channel_b_low-$channel_b_high
 set_io_pin_constraint -pin_names [port_names res_*] -region right:$maint_y-$die_height
-set_io_pin_constraint -pin_names [port_names link_*] -region top:0-[expr {$die_width / 2}]
+# Link pins on the north edge above the west strip, so that their
+# buffers sit beside the partition's link pins at the strip's north end
+set_io_pin_constraint -pin_names [port_names link_*] -region top:0-[expr {$west_x - 1.0}]
 set_io_pin_constraint -pin_names [concat [port_names ring_*] [port_names scan_*] test_mode] -region bottom:*
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
 

@@ -158,6 +158,25 @@ proc clk_path_length {path} {
     return $length
 }
 
+# The shortest of the candidate paths whose every segment keeps out of the
+# partitions, or "" if none does
+proc clk_shortest_clear {candidates} {
+    set best ""
+    foreach path $candidates {
+        set clear 1
+        foreach p [lrange $path 0 end-1] q [lrange $path 1 end] {
+            if {![clk_segment_clear {*}$p {*}$q]} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear && ($best eq "" || [clk_path_length $path] < [clk_path_length $best])} {
+            set best $path
+        }
+    }
+    return $best
+}
+
 # Shortest path of horizontal and vertical segments from a to b that keeps
 # out of the partitions: an L either way, or a detour along a corridor.
 proc clk_path {a b} {
@@ -171,18 +190,19 @@ proc clk_path {a b} {
     foreach cx $clk_corridor_x {
         lappend candidates [list $a [list $cx $ay] [list $cx $by] $b]
     }
-    set best ""
-    foreach path $candidates {
-        set clear 1
-        foreach p [lrange $path 0 end-1] q [lrange $path 1 end] {
-            if {![clk_segment_clear {*}$p {*}$q]} {
-                set clear 0
-                break
+    set best [clk_shortest_clear $candidates]
+    # Where no corridor alone serves (from channel B's east end to the
+    # north-east region, say), one corridor of each direction: a column
+    # then a row, or a row then a column.
+    if {$best eq ""} {
+        set candidates {}
+        foreach cx $clk_corridor_x {
+            foreach cy $clk_corridor_y {
+                lappend candidates [list $a [list $cx $ay] [list $cx $cy] [list $bx $cy] $b]
+                lappend candidates [list $a [list $ax $cy] [list $cx $cy] [list $cx $by] $b]
             }
         }
-        if {$clear && ($best eq "" || [clk_path_length $path] < [clk_path_length $best])} {
-            set best $path
-        }
+        set best [clk_shortest_clear $candidates]
     }
     if {$best eq ""} {
         utl::warn FLW 81 "no clear path from $a to $b; the buffers are legalized off the partitions"
@@ -258,46 +278,128 @@ proc clk_split {items} {
 # over the lanes, where no horizontal layer is free, and it did not find
 # the detour. Each load of a net (of eight loads at most) whose shortest
 # clear path from the driver needs a corridor (clk_path) therefore gets a
-# buffer at that path's last corner, so that each of its two parts has a
-# clear L.
+# buffer at that path's third point: the corner after the first corridor
+# of a path through one corridor, or the crossing of the two corridors of
+# a path through two. Each of its two parts then has a clear L.
+#
+# The global router also gives M7 no room over a partition (its capacity
+# there reads zero, although the partitions keep M7 free), so nets that
+# cross a lane row north to south, such as lane 3's result on its way to
+# the north-east region, go round through the column channel as well. The
+# buffers that timing repair adds later in straight lines are treated the
+# same way before global routing and again after its repair (procs
+# route_before_global and route_after_repair).
 set detour_buffer     BUFx4_ASAP7_75t_L
 
-proc top_detour_buffers {} {
-    global detour_buffer
+proc top_detour_buffers {prefix} {
+    global detour_buffer clk_corridor_x clk_corridor_y
     set block [ord::get_db_block]
-    set added 0
+    set detours {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
             continue
         }
-        set driver ""
+        set start ""
         set loads {}
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
-                set driver $iterm
+                lassign [$iterm getAvgXY] found dx dy
+                set start [list [clk_um $dx] [clk_um $dy]]
             } elseif {[$iterm isInputSignal]} {
                 lappend loads $iterm
             }
         }
-        if {$driver eq "" || [llength $loads] > 8} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                set box [$bterm getBBox]
+                set start [list [clk_um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                    [clk_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+            }
+        }
+        if {$start eq "" || [llength $loads] > 8} {
             continue
         }
-        lassign [$driver getAvgXY] found dx dy
-        set start [list [clk_um $dx] [clk_um $dy]]
         foreach iterm $loads {
             lassign [$iterm getAvgXY] found px py
             set path [clk_path $start [list [clk_um $px] [clk_um $py]]]
-            if {[llength $path] < 4} {
-                continue
+            if {[llength $path] >= 4} {
+                lappend detours [list $iterm $path]
             }
-            lassign [lindex $path end-1] cx cy
-            set name detour_[incr added]
-            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            insert_buffer -buffer_cell $detour_buffer -load_pins $pin \
-                -location [list $cx $cy] -buffer_name $name -net_name ${name}_net
         }
     }
-    utl::info FLW 87 "$added loads buffered at their detours"
+
+    # Lane 1's request turns from channel A into the column channel, and
+    # there the column channel also carries what lanes 2 and 3 send north:
+    # the first full probe put 470 nets across channel A and 516 down the
+    # column channel at that corner, against about 570 tracks each (run
+    # grt-top-probe-8). The lower half of the loads that the column channel
+    # feeds from channel A, by height, come from channel B instead.
+    lassign $clk_corridor_y south_y channel_b_y channel_a_y
+    set column_x [lindex $clk_corridor_x 1]
+    set turning {}
+    set index 0
+    foreach detour $detours {
+        lassign $detour iterm path
+        lassign [lindex $path end] px py
+        if {[llength $path] == 4 && abs([lindex $path 1 1] - $channel_a_y) < 0.01
+            && abs($px - $column_x) < 8.0 && $py > $channel_b_y && $py < $channel_a_y} {
+            lappend turning [list $index $py]
+        }
+        incr index
+    }
+    set turning [lsort -real -index 1 $turning]
+    set moved 0
+    foreach item [lrange $turning 0 [expr {[llength $turning] / 2 - 1}]] {
+        lassign $item index py
+        lassign [lindex $detours $index] iterm path
+        lassign [lindex $path 0] sx sy
+        set load [lindex $path end]
+        set other [list [lindex $path 0] [list $sx $channel_b_y] [list [lindex $load 0] $channel_b_y] $load]
+        if {[clk_shortest_clear [list $other]] ne ""} {
+            lset detours $index 1 $other
+            incr moved
+        }
+    }
+
+    set added 0
+    foreach detour $detours {
+        lassign $detour iterm path
+        lassign [lindex $path 2] cx cy
+        set name ${prefix}_[incr added]
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        insert_buffer -buffer_cell $detour_buffer -load_pins $pin \
+            -location [list $cx $cy] -buffer_name $name -net_name ${name}_net
+    }
+    utl::info FLW 87 "$added loads buffered at their detours ($prefix), $moved of them moved from channel A to channel B"
+}
+
+# The partitions' layer adjustments keep back up to half of a layer's
+# tracks for the pin access of dense standard cells. The top's cells fill
+# only the west strip and the channels, and the 12 um channels were sized
+# for their buses on most of their tracks (about two thirds of M2, M4 and
+# M6 for one lane's request): with those adjustments, channel A at the
+# column channel was over its capacity. Lower ones cut a three-iteration
+# probe's overflow on the clock tree's database from 34,362 to 6,681 (run
+# grt-top-probe-5).
+set route_layer_adjustments {
+    M2 0.30
+    M3 0.20
+    M4 0.10
+    M5 0.10
+    M6 0.10
+    M7 0.10
+}
+
+proc route_before_global {} {
+    global dpl_max_displacement
+    clk_corridors
+    top_detour_buffers detour_route
+    detailed_placement -max_displacement $dpl_max_displacement
+}
+
+proc route_after_repair {} {
+    clk_corridors
+    top_detour_buffers detour_repair
 }
 
 # Each clock port's registers into groups, each behind a tap on the port's
@@ -307,7 +409,7 @@ proc cts_before_tree {} {
     set clk_blocks_pins {}
     set block [ord::get_db_block]
     clk_corridors
-    top_detour_buffers
+    top_detour_buffers detour
     set clk_groups {}
     set tap_nets {}
     foreach port {core_clk ring_clk} {

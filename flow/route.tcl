@@ -42,6 +42,11 @@ if {$step eq "global"} {
 
     # ----------------------------------------------------------- global route
 
+    # A level may prepare its nets for the router first (the top buffers
+    # the detours round its partitions).
+    if {[llength [info procs route_before_global]]} {
+        route_before_global
+    }
     global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt -verbose
     estimate_parasitics -global_routing
     clock_report
@@ -70,6 +75,9 @@ if {$step eq "global"} {
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
     set_case_analysis 0 $test_controls
+    if {[llength [info procs route_after_repair]]} {
+        route_after_repair
+    }
 
     global_route -start_incremental
     detailed_placement -max_displacement $dpl_max_displacement

@@ -41,7 +41,7 @@ set targets {
     ecmp_maint {
         utilization 53
         layer       M6
-        pins        {link_* north * south}
+        pins        {link_* west * south}
         orient      {fakeram_256x128 R0 *u_live* R0 *u_state* MX}
     }
     ecmp_top {
