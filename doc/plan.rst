@@ -436,9 +436,10 @@ about 7 um on its west side for its pins (M4, west edge) and about five hold
 buffers for each of its 138 inputs. Its other pins (result, broadcast, clock,
 reset, scan) are on its outer edge. The maintenance partition holds its seven
 SRAMs in a row, the two 256x64 stacked in one column, the upper one mirrored
-(MX) so that no pin lies within 0.3 um of the joint. Its link pins face the
-north edge and its other pins channel A, with the command and response pins
-east of the column channel. Its broadcast pins lie above those of lanes 0 and
+(MX) so that no pin lies within 0.3 um of the joint. Its link pins lie on
+its west edge at the north end, beside the top's link ports above the west
+strip (section 9.5), and its other pins face channel A, with the command and
+response pins east of the column channel. Its broadcast pins lie above those of lanes 0 and
 1. The broadcast to lanes 2 and 3 runs down over the lanes on M7, and so do the
 commands and responses between the south band and the maintenance partition,
 with buffers in channel B. No unbuffered top net over a partition is longer
@@ -567,6 +568,28 @@ placed east of it. With the plan's first 140-bit broadcast bus, the two buses
 to lanes 0 and 1 would have added up to 280 wires to channel A, which the
 serial broadcast of 18 wires a lane avoids. These counts are estimates, to be
 checked against the global route of the top.
+
+9.5 What the top's global route changed
+---------------------------------------
+
+Probes of the global router on the top's clock-tree database (runs
+grt-top-probe-5 to grt-top-probe-9) changed three parts of this plan:
+
+1. The global router gives M7 no capacity over a partition, although the
+   partitions keep M7 free. Nets that the plan sends over the lane rows on M7
+   (the broadcast to lanes 2 and 3, the commands and responses, the results
+   of lanes 2 and 3 on their way north) therefore run through the column
+   channel: the flow buffers each such net at the corners of its detour.
+2. Channel A at the column channel and the column channel below it each
+   carried about 500 nets in the probe, against about 570 routable tracks,
+   since the repair buffers' nets and the detoured nets join the feed of
+   lane 1 there. The lower half of lane 1's feed, by pin height, comes
+   through channel B and up the column channel instead.
+3. The top has no rows above the maintenance partition, so its link pins on
+   the partition's north edge could be reached only along the die's edge
+   over the partition. The link pins are on the partition's west edge at its
+   north end, and the top's link ports on the north edge above the west
+   strip, which keeps them on the north edge's west half.
 
 10 Power
 ========

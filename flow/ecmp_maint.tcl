@@ -65,3 +65,87 @@ set place_overflow    0.1
 # placement leaves over a macro need the longer moves.
 set dpl_max_displacement {3000 600}
 set setup_margin      0
+
+# --------------------------------------------------------------- clock leaves
+
+# The command words sit behind one clock gate and are spread over the
+# partition's width. After the link pins moved to the west edge, one leaf
+# buffer of that gate drove registers 28 to 40 um away on both sides, and
+# four of its clock pins were 96 ps at the typical corner against the 60 ps
+# limit (run signoff-maint-4). After the tree is built, the loads of a leaf
+# net that spans more than clock_leaf_span um and lie more than
+# clock_leaf_reach um from its buffer are split off
+# on each side of the buffer and get a buffer of their own at their centre.
+# Only registers' clock pins are moved, never the tree's own buffers.
+set clock_leaf_reach  20.0
+set clock_leaf_span   50.0
+set clock_leaf_buffer BUFx4_ASAP7_75t_L
+
+proc cts_after_tree {} {
+    global clock_leaf_reach clock_leaf_span clock_leaf_buffer
+    set block [ord::get_db_block]
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set reach [expr {$clock_leaf_reach * $dbu}]
+    set master [[ord::get_db] findMaster $clock_leaf_buffer]
+    set serial 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [$driver getAvgXY] found dx dy
+        # Only a leaf whose pins span more than clock_leaf_span um (half
+        # perimeter) is split; the failing leaf spanned 66 um.
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        if {$span <= $clock_leaf_span} {
+            continue
+        }
+        set west {}
+        set east {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $dx) + abs($y - $dy) <= $reach} {
+                continue
+            }
+            if {$x < $dx} {
+                lappend west [list $iterm $x $y]
+            } else {
+                lappend east [list $iterm $x $y]
+            }
+        }
+        foreach group [list $west $east] {
+            if {![llength $group]} {
+                continue
+            }
+            set cx [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+            set cy [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+            incr serial
+            set buffer [odb::dbInst_create $block $master clkbuf_reach_$serial]
+            set out [odb::dbNet_create $block clknet_reach_$serial]
+            $out setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $out
+            foreach item $group {
+                set iterm [lindex $item 0]
+                $iterm disconnect
+                $iterm connect $out
+            }
+            $buffer setLocation [expr {round($cx - [$master getWidth] / 2)}] [expr {round($cy)}]
+            $buffer setPlacementStatus PLACED
+            utl::info FLW 41 "[llength $group] clock pins of [$net getName] moved to clkbuf_reach_$serial"
+        }
+    }
+}

@@ -79,15 +79,20 @@ proc lane_request {k} {
     return $names
 }
 
-# Each lane's request enters the west edge beside its own lane row, in the
-# half nearer the channel that carries it.
+# Each lane's request enters the west edge beside its own lane row. Lanes
+# 0 and 2 take the half in front of their own request pins, which lie near
+# their outer edges, so that their feeds run straight east; lanes 1 and 3
+# take the other half, and their feeds run north or south through the
+# strip to the channels. With the halves the other way round, the feeds of
+# lanes 0 and 2 crossed the register regions of lanes 1 and 3, and the
+# strip's overflow gathered there (run grt-top-probe-10).
 set row1_middle [expr {$row1_y + $lane_height / 2}]
 set row2_middle [expr {$row2_y + $lane_height / 2}]
 set request_spans [list \
-    [list $row1_y $row1_middle] \
     [list $row1_middle [expr {$row1_y + $lane_height}]] \
-    [list $row2_middle [expr {$row2_y + $lane_height}]] \
-    [list $row2_y $row2_middle]]
+    [list $row1_y $row1_middle] \
+    [list $row2_y $row2_middle] \
+    [list $row2_middle [expr {$row2_y + $lane_height}]]]
 set request_regions {}
 for {set k 0} {$k < 4} {incr k} {
     lassign [lindex $request_spans $k] low high

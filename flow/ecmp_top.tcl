@@ -291,7 +291,20 @@ proc clk_split {items} {
 # route_before_global and route_after_repair).
 set detour_buffer     BUFx4_ASAP7_75t_L
 
-proc top_detour_buffers {prefix} {
+# Sends a detour {iterm path} of the list through the row corridor at the
+# given height, where that path is clear
+proc clk_set_corridor {list_name index corridor_y} {
+    upvar $list_name detours
+    lassign [lindex $detours $index] iterm path
+    set start [lindex $path 0]
+    set load [lindex $path end]
+    set other [list $start [list [lindex $start 0] $corridor_y] [list [lindex $load 0] $corridor_y] $load]
+    if {[clk_shortest_clear [list $other]] ne ""} {
+        lset detours $index 1 $other
+    }
+}
+
+proc top_detour_round {prefix} {
     global detour_buffer clk_corridor_x clk_corridor_y
     set block [ord::get_db_block]
     set detours {}
@@ -316,61 +329,86 @@ proc top_detour_buffers {prefix} {
                     [clk_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
             }
         }
-        if {$start eq "" || [llength $loads] > 8} {
+        if {$start eq "" || [llength $loads] > 64} {
             continue
         }
         foreach iterm $loads {
             lassign [$iterm getAvgXY] found px py
             set path [clk_path $start [list [clk_um $px] [clk_um $py]]]
             if {[llength $path] >= 4} {
-                lappend detours [list $iterm $path]
+                lappend detours [list $iterm $path [expr {[llength $loads] > 1}]]
             }
         }
     }
 
-    # Lane 1's request turns from channel A into the column channel, and
-    # there the column channel also carries what lanes 2 and 3 send north:
-    # the first full probe put 470 nets across channel A and 516 down the
-    # column channel at that corner, against about 570 tracks each (run
-    # grt-top-probe-8). The lower half of the loads that the column channel
-    # feeds from channel A, by height, come from channel B instead.
+    # The column channel feeds the request pins of lanes 1 and 3, which
+    # face it. In the first full probe, with every load on its shortest
+    # path, channel A and the column channel below it each carried about
+    # 500 nets at their corner, against about 570 tracks (run
+    # grt-top-probe-8). Lane 1's loads are therefore split by height: the
+    # lower half come through channel B, the upper half through channel A.
+    # Lane 3's come through the south band, which has room for them.
     lassign $clk_corridor_y south_y channel_b_y channel_a_y
     set column_x [lindex $clk_corridor_x 1]
-    set turning {}
+    set north {}
     set index 0
     foreach detour $detours {
         lassign $detour iterm path
         lassign [lindex $path end] px py
-        if {[llength $path] == 4 && abs([lindex $path 1 1] - $channel_a_y) < 0.01
-            && abs($px - $column_x) < 8.0 && $py > $channel_b_y && $py < $channel_a_y} {
-            lappend turning [list $index $py]
+        if {abs($px - $column_x) < 8.0 && $py > $channel_b_y && $py < $channel_a_y} {
+            lappend north [list $index $py]
+        } elseif {abs($px - $column_x) < 8.0 && $py > $south_y && $py < $channel_b_y} {
+            clk_set_corridor detours $index $south_y
         }
         incr index
     }
-    set turning [lsort -real -index 1 $turning]
+    set north [lsort -real -index 1 $north]
+    set half [expr {[llength $north] / 2}]
     set moved 0
-    foreach item [lrange $turning 0 [expr {[llength $turning] / 2 - 1}]] {
+    foreach item $north {
         lassign $item index py
-        lassign [lindex $detours $index] iterm path
-        lassign [lindex $path 0] sx sy
-        set load [lindex $path end]
-        set other [list [lindex $path 0] [list $sx $channel_b_y] [list [lindex $load 0] $channel_b_y] $load]
-        if {[clk_shortest_clear [list $other]] ne ""} {
-            lset detours $index 1 $other
-            incr moved
-        }
+        set corridor [expr {$moved < $half ? $channel_b_y : $channel_a_y}]
+        clk_set_corridor detours $index $corridor
+        incr moved
     }
 
-    set added 0
+    # A net of one load gets its buffer at the path's third point. A net of
+    # several loads gets it at the first corner instead, one buffer for the
+    # loads that share that corner: with the buffers far from the driver,
+    # the router's Steiner tree of the driver's net ran straight over the
+    # lanes to reach them (test_mode, run grt-top-probe-11). Its net then
+    # keeps to straight runs from the driver, and the buffer's own net is
+    # an L, or is buffered again in the next round.
+    set groups {}
     foreach detour $detours {
-        lassign $detour iterm path
-        lassign [lindex $path 2] cx cy
+        lassign $detour iterm path several
+        set corner [lindex $path [expr {$several ? 1 : 2}]]
+        set key [list [$iterm getNet] {*}[lmap v $corner {format %.1f $v}]]
+        dict lappend groups $key $iterm
+    }
+    set added 0
+    dict for {key iterms} $groups {
+        lassign $key net cx cy
         set name ${prefix}_[incr added]
-        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        insert_buffer -buffer_cell $detour_buffer -load_pins $pin \
+        set pins [lmap iterm $iterms {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+        insert_buffer -buffer_cell $detour_buffer -load_pins $pins \
             -location [list $cx $cy] -buffer_name $name -net_name ${name}_net
     }
-    utl::info FLW 87 "$added loads buffered at their detours ($prefix), $moved of them moved from channel A to channel B"
+    return [llength $detours]
+}
+
+# Rounds of detour buffers until every net has a clear path (three at most)
+proc top_detour_buffers {prefix} {
+    set total 0
+    for {set round 1} {$round <= 3} {incr round} {
+        set found [top_detour_round ${prefix}_$round]
+        utl::info FLW 87 "round $round: $found loads buffered at their detours ($prefix)"
+        incr total $found
+        if {!$found} {
+            break
+        }
+    }
+    return $total
 }
 
 # The partitions' layer adjustments keep back up to half of a layer's
@@ -390,8 +428,14 @@ set route_layer_adjustments {
     M7 0.10
 }
 
+# Synthesis gives the design one tie cell of each kind. The top's tie-high
+# net reached the synchronizers in channel B from channel A, straight over
+# lane 0 (run grt-top-probe-11): each load now gets a tie cell beside it.
 proc route_before_global {} {
-    global dpl_max_displacement
+    global dpl_max_displacement tie_high_cell tie_low_cell
+    foreach cell [list $tie_high_cell $tie_low_cell] {
+        repair_tie_fanout -separation 1.0 [join $cell /]
+    }
     clk_corridors
     top_detour_buffers detour_route
     detailed_placement -max_displacement $dpl_max_displacement

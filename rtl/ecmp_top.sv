@@ -66,9 +66,25 @@ module ecmp_top #(
     .q     (core_reset_sync_n)
   );
 
-  // Partitions and top logic take the core reset one register later
-  always_ff @(posedge core_clk) begin
-    core_reset_n <= core_reset_sync_n;
+  // Partitions and top logic take the core reset one register later. The
+  // register is repeated for each region that it feeds, so that each copy
+  // can sit beside its loads: from one register in the west strip the
+  // reset reached the result registers in the north-east region 53 ps late
+  // at the slow corner after the clock tree (run cts-top-9). The copies are
+  // equal; keep stops synthesis from merging them.
+  logic       core_reset_result_n;
+  logic       core_reset_maint_n;
+  logic       core_reset_north_n;
+  logic       core_reset_south_n;
+  logic [3:0] core_reset_lane_n;
+
+  (* keep *) always_ff @(posedge core_clk) core_reset_n        <= core_reset_sync_n;
+  (* keep *) always_ff @(posedge core_clk) core_reset_result_n <= core_reset_sync_n;
+  (* keep *) always_ff @(posedge core_clk) core_reset_maint_n  <= core_reset_sync_n;
+  (* keep *) always_ff @(posedge core_clk) core_reset_north_n  <= core_reset_sync_n;
+  (* keep *) always_ff @(posedge core_clk) core_reset_south_n  <= core_reset_sync_n;
+  for (genvar k = 0; k < 4; k++) begin : g_lane_reset
+    (* keep *) always_ff @(posedge core_clk) core_reset_lane_n[k] <= core_reset_sync_n;
   end
 
   ecmp_sync u_ring_reset_sync (
@@ -224,7 +240,7 @@ module ecmp_top #(
     .STAGES        (BROADCAST_STAGES)
   ) u_broadcast_north (
     .clk     (core_clk),
-    .reset_n (core_reset_n),
+    .reset_n (core_reset_north_n),
     .d       ({maint_upd_data, maint_upd_first, maint_upd_valid}),
     .q       ({north_upd_data, north_upd_first, north_upd_valid})
   );
@@ -235,7 +251,7 @@ module ecmp_top #(
     .STAGES        (BROADCAST_STAGES)
   ) u_broadcast_south (
     .clk     (core_clk),
-    .reset_n (core_reset_n),
+    .reset_n (core_reset_south_n),
     .d       ({maint_upd_data, maint_upd_first, maint_upd_valid}),
     .q       ({south_upd_data, south_upd_first, south_upd_valid})
   );
@@ -251,7 +267,7 @@ module ecmp_top #(
 
   ecmp_lane u_lane0 (
     .core_clk      (core_clk),
-    .core_rst_n    (core_reset_n),
+    .core_rst_n    (core_reset_lane_n[0]),
     .req_valid     (lane_req_valid[0]),
     .req_slot      (lane_req_slot[0]),
     .req_group     (lane_req_group[10:0]),
@@ -274,7 +290,7 @@ module ecmp_top #(
 
   ecmp_lane u_lane1 (
     .core_clk      (core_clk),
-    .core_rst_n    (core_reset_n),
+    .core_rst_n    (core_reset_lane_n[1]),
     .req_valid     (lane_req_valid[1]),
     .req_slot      (lane_req_slot[1]),
     .req_group     (lane_req_group[21:11]),
@@ -297,7 +313,7 @@ module ecmp_top #(
 
   ecmp_lane u_lane2 (
     .core_clk      (core_clk),
-    .core_rst_n    (core_reset_n),
+    .core_rst_n    (core_reset_lane_n[2]),
     .req_valid     (lane_req_valid[2]),
     .req_slot      (lane_req_slot[2]),
     .req_group     (lane_req_group[32:22]),
@@ -320,7 +336,7 @@ module ecmp_top #(
 
   ecmp_lane u_lane3 (
     .core_clk      (core_clk),
-    .core_rst_n    (core_reset_n),
+    .core_rst_n    (core_reset_lane_n[3]),
     .req_valid     (lane_req_valid[3]),
     .req_slot      (lane_req_slot[3]),
     .req_group     (lane_req_group[43:33]),
@@ -355,14 +371,14 @@ module ecmp_top #(
     .STAGES        (NOT_READY_STAGES)
   ) u_not_ready (
     .clk     (core_clk),
-    .reset_n (core_reset_n),
+    .reset_n (core_reset_result_n),
     .d       (lane_req_not_ready),
     .q       (result_not_ready)
   );
 
   ecmp_top_result u_result (
     .clk            (core_clk),
-    .reset_n        (core_reset_n),
+    .reset_n        (core_reset_result_n),
     .lane_valid     (lane_res_valid),
     .lane_next_hop  (lane_res_next_hop),
     .lane_hash      (lane_res_hash),
@@ -395,14 +411,14 @@ module ecmp_top #(
     .STAGES        (COUNTER_STAGES)
   ) u_counter_outbound (
     .clk     (core_clk),
-    .reset_n (core_reset_n),
+    .reset_n (core_reset_result_n),
     .d       ({counter_clear, counter_status, counter_lane, counter_valid}),
     .q       ({read_clear, read_status, read_lane, read_valid})
   );
 
   ecmp_top_counters u_counters (
     .clk               (core_clk),
-    .reset_n           (core_reset_n),
+    .reset_n           (core_reset_result_n),
     .count_valid       (count_valid),
     .count_status      (count_status),
     .read_valid        (read_valid),
@@ -419,7 +435,7 @@ module ecmp_top #(
     .STAGES        (COUNTER_STAGES)
   ) u_counter_return (
     .clk     (core_clk),
-    .reset_n (core_reset_n),
+    .reset_n (core_reset_result_n),
     .d       ({read_return_data, read_return_valid}),
     .q       ({counter_return_data, counter_return_valid})
   );
@@ -442,7 +458,7 @@ module ecmp_top #(
 
   ecmp_maint u_maint (
     .core_clk      (core_clk),
-    .core_rst_n    (core_reset_n),
+    .core_rst_n    (core_reset_maint_n),
     .link_valid    (link_valid && link_ready),
     .link_up       (link_up),
     .link_next_hop (link_next_hop),
@@ -484,7 +500,7 @@ module ecmp_top #(
     .STAGES        (COMMAND_STAGES)
   ) u_maint_inbound (
     .clk     (core_clk),
-    .reset_n (core_reset_n),
+    .reset_n (core_reset_maint_n),
     .d       ({dispatch_cmd_data, dispatch_cmd_valid, dispatch_rsp_ready}),
     .q       ({maint_cmd_data, maint_cmd_valid, maint_rsp_ready})
   );
@@ -495,7 +511,7 @@ module ecmp_top #(
     .STAGES        (COMMAND_STAGES)
   ) u_maint_outbound (
     .clk     (core_clk),
-    .reset_n (core_reset_n),
+    .reset_n (core_reset_maint_n),
     .d       ({maint_rsp_data, maint_rsp_valid, maint_cmd_ready}),
     .q       ({dispatch_rsp_data, dispatch_rsp_valid, dispatch_cmd_ready})
   );

@@ -1,0 +1,128 @@
+.. ===========================================================================
+.. 2026-12-23-top-route.rst -- the top's global route: probes and fixes
+.. ===========================================================================
+
+=====================================================
+The top's global route: what blocked it, and the fixes
+=====================================================
+
+1 Runs
+======
+
+Probes ran ``global_route -allow_congestion`` with a few congestion
+iterations on a copy of a database, in an OpenROAD session of their own
+(scripts outside the repository, at 2 to 4 threads). Their congestion
+reports were binned by region of the floorplan: the west strip, channels A
+and B, the column channel, the south band, the north-east region and the
+area over each partition. Figures are the router's total overflow.
+
+2 Probes on the clock tree's database of run cts-top-8
+======================================================
+
+2.1 Layer adjustments (grt-top-probe-5)
+---------------------------------------
+
+With the partitions' adjustments (M2 0.50, M3 0.30, M4 to M7 0.25), three
+congestion iterations left 34,362 of overflow (run grt-top-4's database).
+With M2 0.30, M3 0.20 and M4 to M7 0.10 they left 6,681:
+
+.. code-block:: text
+
+   M2             1491358        224999           15.09%             5 /  0 / 885
+   M3             2085083        303866           14.57%             0 /  8 / 4495
+   M4             1743934        248293           14.24%             4 /  0 / 412
+   M5             1687526        178475           10.58%             0 /  5 / 554
+   M6             1230664        110256            8.96%             6 /  1 / 315
+   M7              868885         45885            5.28%             0 /  2 / 20
+   Total          9107450       1111774           12.21%            15 / 16 / 6681
+
+The top's cells fill only the west strip and the channels, so the top now
+sets these lower adjustments (``route_layer_adjustments`` in its flow
+settings); the partitions keep theirs. The router's CUGR mode
+(``-use_cugr``) was also tried on the same database and left 72,982 of
+overflow with the partitions' adjustments and 30,340 with the lower ones,
+by its own count; it is not used.
+
+2.2 M7 over the partitions (grt-top-probe-6)
+--------------------------------------------
+
+Of the 6,681, about 5,000 lay in gcells over the partitions whose vertical
+capacity the report gives as 0, on some 40 nets. The router's gcell grid
+(``dbGCellGrid``, after a route with no congestion iterations) reads M7 as
+fully taken over every partition (6 of 6 tracks a gcell at every point
+sampled over the lanes and the maintenance partition), against 1 of 6 in
+the south band. It stayed so with the supply nets' wires removed, and an M6
+obstruction drawn in the south band did not take M7 there, so the cause is
+in how the router treats a hardened block, not in the top's grid or its
+tracks. The partitions' abstracts obstruct M1 to M6 only. The detailed
+router is not bound by this, but a net that the global router cannot route
+gets guides on layers that the partitions block.
+
+A script listed the nets whose driver and load have no clear L-shaped path
+between the partitions: 43, nearly all buffers that timing repair had put
+in straight lines across a lane row (the results of lanes 2 and 3 on their
+way to the north-east region, from channel B's east end), and test_mode.
+Thirteen of them had no clear path through one corridor either (the flow's
+FLW-0081 warning). The detour search now also tries one column corridor and
+one row corridor together, puts the buffer at the path's third point, and
+runs again before global routing and after the repair at global routing.
+
+2.3 Channel A and the column channel (grt-top-probe-8)
+------------------------------------------------------
+
+With the lower adjustments and the new detours on the same database (190
+loads buffered), three iterations left 3,280. Counting each net's guides
+across cut lines gave 470 nets across channel A at x = 160 um and 516 down
+the column channel at y = 350 um (372 of them lane 1's request), against
+about 570 routable tracks each; channel B carried 118 to 182. A route of
+the same database with 30 iterations (grt-top-probe-7) was stopped after
+23 of them, about 25 minutes in, still iterating. The lower half of lane
+1's request, by pin height, now comes through channel B and up the column
+channel.
+
+2.4 The placed database (grt-top-probe-9)
+-----------------------------------------
+
+On the placed database, with the new detour pass (1,060 loads, 186 of them
+moved to channel B), three iterations left 1,259. Channel A and the column
+channel no longer showed overflow. What was left lay on five nets over the
+maintenance partition (491): the link inputs, whose port buffers the placer
+could put only in the strip, 57 um west of the partition's link pins on its
+north edge, with no rows between. The partition's link pins moved to its
+west edge at the north end, and the top's link ports to the north edge above
+the west strip. The rest were test_mode and ring_clk over lanes 0 and 2,
+which the placed database has not yet buffered (the clock tree and the
+detour pass at global routing take them).
+
+3 The partitions rebuilt
+========================
+
+The changes to the shared flow (the layer adjustments a level may set, the
+hooks around global routing) rebuilt both partitions from synthesis at
+THREADS=4.
+
+The lane came out as before, and ``signoff run`` on it passed again (run
+signoff-lane-5), with the same figures as signoff-lane-4:
+
+.. code-block:: text
+
+   SIGNOFF PASS ecmp_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   setup_slack_ns=0.080012 hold_slack_ns=0.009479
+
+The maintenance partition, rebuilt with its link pins on its west edge,
+failed the clock slew limit at the typical corner (run signoff-maint-4),
+besides its listed VSS drop:
+
+.. code-block:: text
+
+   FAIL  clocks       8 of 10 items passed, 261 s
+           fail slew/func/TT: 95.929 ps (at most 60), command_words[3]_reg/CLK; 4 of 1036 pins over
+   OPEN  ir           1 of 2 items passed, 350 s
+           fail drop/VSS: 0.61829 % (at most 0.6), 4.33 mV at clkbuf_sram_g_pool_0_u_pool_u_macro (119.232, 86.4)
+
+The four pins hang on one leaf buffer of the command words' clock gate
+(a BUFx12 at x = 89 um), whose loads run from x = 48 to 114 um: three at
+about 40 um to its west, three at about 28 um to its east. The
+partition's flow now splits such loads off after the tree: those more
+than 20 um from their leaf buffer get a buffer of their own on each side
+(``cts_after_tree`` in its flow settings).
