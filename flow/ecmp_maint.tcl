@@ -75,18 +75,20 @@ set setup_margin      0
 # limit (run signoff-maint-4). After the tree is built, the loads of a leaf
 # net that spans more than clock_leaf_span um and lie more than
 # clock_leaf_reach um from its buffer are split off
-# on each side of the buffer and get a buffer of their own at their centre.
-# Only registers' clock pins are moved, never the tree's own buffers.
+# on each side of the buffer and get a buffer of their own at their centre,
+# a sibling of the leaf buffer of the same cell on the same parent net. A buffer below the
+# leaf instead added a stage: the partition's insertion delay went from
+# 225.8 to 254.3 ps and the top's latest register to 607.6 ps, over the
+# 595 ps limit (run cts-top-10). Only registers' clock pins are moved,
+# never the tree's own buffers.
 set clock_leaf_reach  20.0
 set clock_leaf_span   50.0
-set clock_leaf_buffer BUFx4_ASAP7_75t_L
 
 proc cts_after_tree {} {
-    global clock_leaf_reach clock_leaf_span clock_leaf_buffer
+    global clock_leaf_reach clock_leaf_span
     set block [ord::get_db_block]
     set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
     set reach [expr {$clock_leaf_reach * $dbu}]
-    set master [[ord::get_db] findMaster $clock_leaf_buffer]
     set serial 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} {
@@ -96,6 +98,7 @@ proc cts_after_tree {} {
         if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
             continue
         }
+        set driver_master [[$driver getInst] getMaster]
         lassign [$driver getAvgXY] found dx dy
         # Only a leaf whose pins span more than clock_leaf_span um (half
         # perimeter) is split; the failing leaf spanned 66 um.
@@ -133,17 +136,17 @@ proc cts_after_tree {} {
             set cx [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
             set cy [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
             incr serial
-            set buffer [odb::dbInst_create $block $master clkbuf_reach_$serial]
+            set buffer [odb::dbInst_create $block $driver_master clkbuf_reach_$serial]
             set out [odb::dbNet_create $block clknet_reach_$serial]
             $out setSigType CLOCK
-            [$buffer findITerm A] connect $net
+            [$buffer findITerm A] connect [[[$driver getInst] findITerm A] getNet]
             [$buffer findITerm Y] connect $out
             foreach item $group {
                 set iterm [lindex $item 0]
                 $iterm disconnect
                 $iterm connect $out
             }
-            $buffer setLocation [expr {round($cx - [$master getWidth] / 2)}] [expr {round($cy)}]
+            $buffer setLocation [expr {round($cx - [$driver_master getWidth] / 2)}] [expr {round($cy)}]
             $buffer setPlacementStatus PLACED
             utl::info FLW 41 "[llength $group] clock pins of [$net getName] moved to clkbuf_reach_$serial"
         }

@@ -77,6 +77,16 @@ set clock_hub_buffer    BUFx16f_ASAP7_75t_L
 set clock_pad_buffer    BUFx2_ASAP7_75t_L
 set clock_pad_rounds    4
 
+# The request input registers take data that may change at the registers'
+# mean clock arrival (the port budget's -min of 0), so each was about 85 ps
+# short of hold at the fast corner and the repair took some 12,000 buffers,
+# nearly all in the west strip (runs cts-top-8, cts-top-9). The groups of
+# the request regions are padded to this many ps before the rest, which
+# keeps them within the 50 ps that sign-off allows port registers from the
+# mean: with about 2,800 of the 4,500 registers in these regions, the mean
+# moves about 25 ps toward them.
+set clock_request_lead  40.0
+
 proc clk_um {value} {
     return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
@@ -537,7 +547,7 @@ proc clk_midpoint {pin clock} {
 proc cts_after_tree {} {
     global clk_groups clk_corridor_x clk_corridor_y clock_trunk_buffer clock_trunk_step clock_hub_buffer
     global clk_blocks_pins
-    global clock_pad_buffer clock_pad_rounds dpl_max_displacement
+    global clock_pad_buffer clock_pad_rounds dpl_max_displacement clock_request_lead
     set block [ord::get_db_block]
 
     # Targets of each clock: {iterm kind extra}, where a tap's group is
@@ -636,6 +646,19 @@ proc cts_after_tree {} {
                     set sum [expr {$sum + [clk_midpoint [dict get $pins [[$register getInst] getName]/[[$register getMTerm] getName]] $port]}]
                 }
                 set value [expr {$sum / [llength $registers]}]
+                # A group of the request regions is clocked early by
+                # clock_request_lead: it is padded as if it arrived that
+                # much later.
+                set in_request 0
+                foreach register $registers {
+                    set group [[$register getInst] getGroup]
+                    if {$group ne "NULL" && [string match request_* [$group getName]]} {
+                        incr in_request
+                    }
+                }
+                if {2 * $in_request > [llength $registers]} {
+                    set value [expr {$value + $clock_request_lead}]
+                }
             } else {
                 set value [expr {[clk_midpoint [dict get $pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $port] + $extra}]
             }

@@ -126,3 +126,68 @@ about 40 um to its west, three at about 28 um to its east. The
 partition's flow now splits such loads off after the tree: those more
 than 20 um from their leaf buffer get a buffer of their own on each side
 (``cts_after_tree`` in its flow settings).
+
+4 The top after these fixes (runs cts-top-9, cts-top-10)
+=========================================================
+
+The flow's rebuild of the top with the fixes of section 2 (cts-top-9)
+buffered 1,064 loads at their detours and took 11,976 hold buffers; setup
+at SS was -78.9 ps after the tree. Its global route (grt-top-5) was in its
+46th extra iteration when it was stopped for the fixes below. The worst
+setup paths after the tree started at the single registered core reset in
+the west strip and ended at the result registers in the north-east region
+(-53.4 ps), the maintenance partition's inbound registers (-24.3 ps) and
+lane 3's reset pin (-10.9 ps), each through some 300 um of buffered wire.
+The RTL now repeats the reset register for each region that it feeds.
+
+A probe of three iterations on cts-top-9's database, with its detour pass
+before global routing (171 loads), left 861 of overflow, of which 654 lay
+horizontally in the west strip beside the request regions of lanes 0 and
+2: the feeds of lanes 0 and 2 entered the strip in the half of the lane
+row away from their pins and crossed the register regions of lanes 1 and
+3. The request regions were swapped.
+
+A diagnostic run of the top outside make, on the partitions' views as they
+stood (cts-top-10), gave at the clock tree:
+
+.. code-block:: text
+
+   [INFO FLW-0087] 948 loads buffered at their detours (detour), 328 of them into lane 1's request pins
+   [INFO RSZ-0032] Inserted 11656 hold buffers.
+   [INFO FLW-0050] setup SS worst slack -28.775316
+   [INFO FLW-0050] hold FF worst slack 1.964484
+   core_clk   SS     registers    4530    493.5    547.5    607.6     36.6    114.1
+
+A probe on its database left 1,032 of overflow (grt-top-probe-11): 434
+and 216 over lanes 0 and 2 on two nets, test_mode (whose detour buffers
+sat far from the port, so that the port's own net ran straight over the
+lanes to them) and the single tie-high net of the synchronizers (from
+channel A down to channel B over lane 0). Detours are now found in up to
+three rounds, a net of several loads gets one buffer at each shared first
+corner, and tie cells are repeated beside their loads before global
+routing. The same probe then left 314 (grt-top-probe-12), 222 of it
+horizontal in the west strip and 74 in channel B, none over a partition.
+
+cts-top-10's latest register, 607.6 ps at SS, is over the 595 ps limit of
+the specification: the top's padding goal follows the latest partition
+pin plus the partition's insertion delay, and the maintenance partition's
+view now gives 254.3 ps against 225.8 before its far clock leaves were
+split.
+
+5 Runs cts-top-11 and grt-top-6
+===============================
+
+The flow's run with the fixes of section 4 took 12,130 hold buffers and
+gave -27.3 ps of setup at SS after the tree; the core clock's registers
+arrived between 511.0 and 626.4 ps at SS, since the maintenance view then
+gave 254.3 ps of insertion. Its global route (grt-top-6) was still in its
+extra iterations after 41 of 100, about 20 minutes in, when it was stopped
+for the next fixes:
+
+- The maintenance partition's split clock leaves are now siblings of the
+  leaf buffer, of the same cell, on its parent net. Rebuilt so, the
+  partition's registers arrive between 170.7 and 241.6 ps at SS (42.0 ps
+  of skew, against 94.0 with the extra stage), and its view gives 218.3 ps
+  of insertion.
+- The top's request groups are padded to 40 ps before the other groups
+  (``clock_request_lead``), so that their input hold needs fewer buffers.

@@ -25,3 +25,15 @@ cts-top-7,ecmp_top,clock tree (west strip 45 um trial),-46.7,not timed,2.9 (FF),
 grt-top-3,ecmp_top,global route (stopped: overflow after 21 of 100 extra iterations),not timed,not timed,not timed,not converged,not routed,not kept,runs/2026-12-22-top-clock.rst
 cts-top-8,ecmp_top,clock tree (detour buffers; 11927 hold buffers),-36.5,not timed,2.3 (FF),not routed,not routed,not kept,runs/2026-12-22-top-clock.rst
 grt-top-4,ecmp_top,global route (stopped: overflow after 36 of 100 extra iterations),not timed,not timed,not timed,not converged,not routed,not kept,runs/2026-12-22-top-clock.rst
+grt-top-probe-5,ecmp_top,global route probe (3 iterations; lower layer adjustments),not timed,not timed,not timed,6681,not routed,not kept,runs/2026-12-23-top-route.rst
+grt-top-probe-8,ecmp_top,global route probe (3 iterations; detours through two corridors),not timed,not timed,not timed,3280,not routed,not kept,runs/2026-12-23-top-route.rst
+grt-top-probe-9,ecmp_top,global route probe on the placed database (3 iterations; lane 1 split over channels A and B),not timed,not timed,not timed,1259,not routed,not kept,runs/2026-12-23-top-route.rst
+signoff-lane-5,ecmp_lane,sign-off (SIGNOFF PASS; rebuilt),80.0,0.0,9.5 (FF),0,0,8691,runs/2026-12-23-top-route.rst
+signoff-maint-4,ecmp_maint,sign-off (FAIL: clock slew at TT; VSS drop open),17.7,0.0,16.7 (FF),0,0,not kept,runs/2026-12-23-top-route.rst
+cts-top-9,ecmp_top,clock tree (new detours; 11976 hold buffers),-78.9,not timed,3.2 (FF),not routed,not routed,not kept,runs/2026-12-23-top-route.rst
+grt-top-5,ecmp_top,global route (stopped after 46 of 100 extra iterations for the next fixes),not timed,not timed,not timed,not converged,not routed,not kept,runs/2026-12-23-top-route.rst
+grt-top-probe-11,ecmp_top,global route probe on cts-top-10 (3 iterations),not timed,not timed,not timed,1032,not routed,not kept,runs/2026-12-23-top-route.rst
+grt-top-probe-12,ecmp_top,global route probe on cts-top-10 (3 iterations; detour rounds; tie cells per load),not timed,not timed,not timed,314,not routed,not kept,runs/2026-12-23-top-route.rst
+cts-top-10,ecmp_top,clock tree (reset copies; request regions swapped; diagnostic run outside make),-28.8,not timed,2.0 (FF),not routed,not routed,not kept,runs/2026-12-23-top-route.rst
+cts-top-11,ecmp_top,clock tree (detour rounds; maintenance view with split leaves below the leaf),-27.3,not timed,2.8 (FF),not routed,not routed,not kept,runs/2026-12-23-top-route.rst
+grt-top-6,ecmp_top,global route (stopped after 41 of 100 extra iterations for the next fixes),not timed,not timed,not timed,not converged,not routed,not kept,runs/2026-12-23-top-route.rst
