@@ -25,11 +25,11 @@ SIGNOFF_FLAGS   ?=
 $(BUILD_ROOT)/%/4_cts.odb: $(BUILD_ROOT)/%/4_cts.key $(BUILD_ROOT)/%/4_place.odb
 	$(STAGE_ENV) $(OPENROAD) -log $(@D)/4_cts.log $(FLOW)/cts.tcl > $(@D)/4_cts.out || { tail -3 $(@D)/4_cts.out; exit 1; }
 
-# Global route stops the flow on overflow. Its database is judged before
-# the detailed route starts.
+# Global route reports the overflow it leaves (FLW-0061); the detailed
+# route stops the flow on any marker.
 $(BUILD_ROOT)/%/5_1_grt.odb: $(BUILD_ROOT)/%/5_1_grt.key $(BUILD_ROOT)/%/4_cts.odb
 	$(STAGE_ENV) ROUTE_STEP=global $(OPENROAD) -log $(@D)/5_1_grt.log $(FLOW)/route.tcl > $(@D)/5_1_grt.out || { tail -3 $(@D)/5_1_grt.out; exit 1; }
-	@grep -E 'FLW-0050|^Total ' $(@D)/5_1_grt.log
+	@grep -E 'FLW-0050|FLW-0061|^Total ' $(@D)/5_1_grt.log
 
 $(BUILD_ROOT)/%/5_route.odb: $(BUILD_ROOT)/%/5_route.key $(BUILD_ROOT)/%/5_1_grt.odb
 	$(STAGE_ENV) ROUTE_STEP=detail $(OPENROAD) -log $(@D)/5_route.log $(FLOW)/route.tcl > $(@D)/5_route.out || { tail -3 $(@D)/5_route.out; exit 1; }

@@ -38,6 +38,23 @@ foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Total overflow in a congestion report of the global router. The router
+# writes a report only when overflow is left, so a missing one is said so
+# in words rather than as a figure.
+proc route_overflow {report} {
+    if {![file exists $report]} {
+        return "not reported (no congestion report written)"
+    }
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set total 0
+    foreach {match value} [regexp -all -inline {overflow:(\d+)} $text] {
+        incr total $value
+    }
+    return $total
+}
+
 if {$step eq "global"} {
 
     # ----------------------------------------------------------- global route
@@ -47,7 +64,18 @@ if {$step eq "global"} {
     if {[llength [info procs route_before_global]]} {
         route_before_global
     }
-    global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+    # Global routing is the detailed route's guide, and the detailed route
+    # is the judge: it stops the flow on any marker it leaves. The top's
+    # global route did not converge in 100 extra iterations, an hour of
+    # them, while a few hundred units of overflow stayed in gcells of the
+    # west strip that its dense request registers and hold buffers fill
+    # (runs grt-top-5, grt-top-6). Global routing therefore stops after 30
+    # extra iterations with what overflow is left, and the stage reports
+    # that overflow (FLW-0061). The partitions converge within 3.
+    file delete -force $reports/5_1_congestion.rpt $reports/5_1_congestion_repaired.rpt
+    global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_congestion.rpt -verbose \
+        -allow_congestion
+    utl::info FLW 61 "global route overflow [route_overflow $reports/5_1_congestion.rpt]"
     estimate_parasitics -global_routing
     clock_report
     report_worst_slack -max
@@ -82,6 +110,7 @@ if {$step eq "global"} {
     global_route -start_incremental
     detailed_placement -max_displacement $dpl_max_displacement
     global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
+    utl::info FLW 61 "global route overflow after repair [route_overflow $reports/5_1_congestion_repaired.rpt]"
     check_placement -verbose
     global_connect
 
