@@ -191,3 +191,44 @@ for the next fixes:
   of insertion.
 - The top's request groups are padded to 40 ps before the other groups
   (``clock_request_lead``), so that their input hold needs fewer buffers.
+
+6 Runs cts-top-12, grt-top-7 and signoff-maint-5
+================================================
+
+With the sibling leaves in the maintenance partition and the request
+groups clocked 40 ps early, the top's tree stage (cts-top-12) took 10,155
+hold buffers (12,130 before) and gave, on estimated parasitics:
+
+.. code-block:: text
+
+   core_clk   FF     registers    4530    290.7    338.9    394.6     61.0    103.9
+   core_clk   SS     registers    4530    441.3    507.8    591.3     69.9    150.0
+   [INFO FLW-0050] setup SS worst slack -26.959879
+   [INFO FLW-0050] hold FF worst slack 3.841372
+
+Its global route (grt-top-7) ran all 100 extra iterations, about 100
+minutes, and stopped the flow with 86 units of overflow left, 26 of them in
+gcells of the west strip:
+
+.. code-block:: text
+
+   M2             1493873        232221           15.54%             1 /  0 /  6
+   M4             1746625        261547           14.97%             2 /  0 / 73
+   M6             1232956        111732            9.06%             1 /  0 /  7
+   Total          9116856       1212104           13.30%             4 /  0 / 86
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Global routing now stops after 30 extra iterations and reports what is
+left; the detailed route, which stops the flow on any marker, judges.
+
+The rebuilt maintenance partition (signoff-maint-5) passes every item but
+its listed VSS drop; the clock slew item passes:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 252 s
+   PASS  clocks       10 of 10 items passed, 304 s
+   OPEN  ir           1 of 2 items passed, 459 s
+           fail drop/VSS: 0.61829 % (at most 0.6), 4.33 mV at clkbuf_sram_g_pool_0_u_pool_u_macro (119.232, 86.4)
+   SIGNOFF OPEN ecmp_maint (not signed off): 26 passed; open: ir
+   setup_slack_ns=0.026475 hold_slack_ns=0.020898

@@ -37,3 +37,6 @@ grt-top-probe-12,ecmp_top,global route probe on cts-top-10 (3 iterations; detour
 cts-top-10,ecmp_top,clock tree (reset copies; request regions swapped; diagnostic run outside make),-28.8,not timed,2.0 (FF),not routed,not routed,not kept,runs/2026-12-23-top-route.rst
 cts-top-11,ecmp_top,clock tree (detour rounds; maintenance view with split leaves below the leaf),-27.3,not timed,2.8 (FF),not routed,not routed,not kept,runs/2026-12-23-top-route.rst
 grt-top-6,ecmp_top,global route (stopped after 41 of 100 extra iterations for the next fixes),not timed,not timed,not timed,not converged,not routed,not kept,runs/2026-12-23-top-route.rst
+cts-top-12,ecmp_top,clock tree (request groups 40 ps early; 10155 hold buffers),-27.0,not timed,3.8 (FF),not routed,not routed,not kept,runs/2026-12-23-top-route.rst
+grt-top-7,ecmp_top,global route (failed: overflow 86 after 100 extra iterations),not timed,not timed,not timed,86,not routed,not kept,runs/2026-12-23-top-route.rst
+signoff-maint-5,ecmp_maint,sign-off (OPEN: VSS drop 0.618%; clocks pass),26.5,0.0,20.9 (FF),0,0,not kept,runs/2026-12-23-top-route.rst
