@@ -23,18 +23,18 @@ channels. Partitions are shown as blocks, top-level cells in blue.*
 
 **Status: not signed off.** Every level is placed at full size with all
 27 SRAMs. `ecmp_lane` is routed, repaired by a timing ECO on the routed
-database and gives SIGNOFF PASS (run signoff-lane-4, +80.0 ps setup at SS,
+database and gives SIGNOFF PASS (run signoff-lane-5, +80.0 ps setup at SS,
 +9.5 ps hold at FF). The maintenance partition routes clean and passes
-every sign-off item but its static VSS drop, 0.616% against 0.6% (run
-signoff-maint-3). The top's clock tree is built from register groups, a
-trunk along the channels and delay padding (run cts-top-6: registers
-477.3 to 593.3 ps at SS, 36.1 ps of skew), but its global route does not
-converge: nearly all its overflow lies over the lanes, on nets that
-cross a lane row or run along a lane's edge on layers that the lanes
-block (runs grt-top-1 to grt-top-3). The top's routing, GDS and sign-off, flat timing
-across the hierarchy and revision B are open. The RTL is not yet declared
-frozen, since no run has set the top's final outline. The open items are
-listed in `signoff/pending` and below.
+every sign-off item but its static VSS drop, 0.618% against 0.6% (run
+signoff-maint-5). The top's clock tree is built from register groups, a
+trunk along the channels and delay padding (run cts-top-12: registers
+441.3 to 591.3 ps at SS on estimated parasitics). Its global route now
+stops after 30 extra iterations and reports what overflow is left (79,
+in the west strip); the detailed route, which stops the flow on any
+marker, is the judge. The top's detailed route, GDS and sign-off, flat
+timing across the hierarchy and revision B are open. The RTL is not yet
+declared frozen, since no routed run has set the top's final outline.
+The open items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -44,18 +44,18 @@ latest measured figure and the run that measured it. Runs are listed in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz | lane signed off with +80.0 ps setup at SS (extracted); maintenance +5.4 ps (extracted, sign-off); top +11.6 ps after the clock tree | signoff-lane-4, signoff-maint-3, cts-top-6 |
+| Core clock | 1.0 GHz | lane signed off with +80.0 ps setup at SS (extracted); maintenance +26.5 ps (extracted, sign-off); top -27.0 ps after the clock tree (estimated) | signoff-lane-5, signoff-maint-5, cts-top-12 |
 | Throughput | 3,750 lookups/us | 3,750 lookups/us | bench `workload` |
 | Latency | 16 cycles at most | 10 cycles | bench `workload` |
 | Cells | lane 21,000, maintenance 19,000, top 13,000 (estimates) | lane 9,044, maintenance 9,580, top 20,222 placed (PROFILES 8) | place-1 |
 | SRAMs | 27 | 27 | place-1 |
-| Utilization | lane 54%, maintenance 53% | lane 53.4% routed (a miss, listed); maintenance 53.4% routed | signoff-lane-4, signoff-maint-3 |
+| Utilization | lane 54%, maintenance 53% | lane 53.4% routed (a miss, listed); maintenance 53.4% routed | signoff-lane-5, signoff-maint-5 |
 | Channels | 12 um at most | 12 um | place-1, `make check-floorplan` |
 | Outline | 1.5 tall as wide | 309.852 x 464.670 um (1.4997) | place-1 |
 | SLVT share | 32% at most | 0.15% or less a level (`make vt-share`) | place-1 |
-| Clock insertion, skew | 595 ps, 100 ps | at the top's clock tree (estimated, SS): top registers 477.3 to 593.3 ps, 36.1 ps skew, partition pins 276.4 to 361.8 ps; lane alone 149.5 to 238.1 ps, maintenance 159.8 to 264.6 ps; flat timing across the levels not run | cts-top-6, signoff-lane-4, signoff-maint-3 |
-| Static IR drop | 2% a rail (0.6% a partition, 1.4% top) | lane 0.46%; maintenance 0.616% VSS (a miss, listed); top not analysed | signoff-lane-2, signoff-maint-3 |
-| Hold | clean at SS and FF | lane +9.5 ps, maintenance +21.1 ps at FF (extracted, sign-off); top +2.3 ps at FF after the clock tree (estimated) | signoff-lane-4, signoff-maint-3, cts-top-6 |
+| Clock insertion, skew | 595 ps, 100 ps | at the top's clock tree (estimated, SS): top registers 441.3 to 591.3 ps (the request groups 40 ps early by design), partition pins 289.1 to 361.6 ps; lane alone 149.5 to 238.1 ps, maintenance 170.7 to 241.6 ps; flat timing across the levels not run | cts-top-12, signoff-lane-5, signoff-maint-5 |
+| Static IR drop | 2% a rail (0.6% a partition, 1.4% top) | lane 0.46%; maintenance 0.618% VSS (a miss, listed); top not analysed | signoff-lane-2, signoff-maint-5 |
+| Hold | clean at SS and FF | lane +9.5 ps, maintenance +20.9 ps at FF (extracted, sign-off); top +3.8 ps at FF after the clock tree (estimated) | signoff-lane-5, signoff-maint-5, cts-top-12 |
 | Revision B | result pins north, 500 ps out, 520 ps in | not started | none |
 
 ## Building
@@ -98,36 +98,31 @@ folder that outlives the checkout is reused only where nothing changed.
 
 ## Open items
 
-- The maintenance partition misses its static VSS drop, 0.616% against
+- The maintenance partition misses its static VSS drop, 0.618% against
   0.6%, in the top rows beside pool 0's SRAM clock pin (run
-  signoff-maint-3). Halving its M5 strap pitch met the drop (0.32%) but
+  signoff-maint-5). Halving its M5 strap pitch met the drop (0.32%) but
   took M5 tracks from the clock routes, which then broke the 60 ps clock
   slew limit on 26 pins (run signoff-maint-2). Its timing ECO's route once
   left 34 clock-to-rail markers whose cause was not found (run
   route-maint-2); with hold repaired at global route the ECO passes the
-  routed database unchanged.
-- The top: on estimated parasitics at SS its registers' latest clock
-  arrival is 593.3 ps and their skew 36.1 ps (run cts-top-6), but at FF
-  their late arrivals spread over 73 ps, since the padding balances the
-  groups at SS only; across the levels it has not been measured. Its hold repair takes about 12,000 buffers, most of them in
-  the west strip, for the request inputs (whose data may change at the
-  mean reference's early arrival, about 85 ps before their registers'
-  late arrival) and the scan and lane-request paths beside them. Global
-  route then does not converge (runs grt-top-1 to grt-top-3). Nearly all
-  of its overflow lies on cells of zero capacity over the lanes, on nets
-  that cross a lane row between channel B and channel A or the south band
-  (the broadcast to lanes 2 and 3, channel registers' buffers,
-  `test_mode`): the router runs them straight over the lanes, where only
-  M7 is free. A 45 um west strip did not lower the overflow and
-  lengthened the tree (run grt-top-3), so the strip stays at 30 um. The
-  flow now buffers each load whose clear path goes round a partition at
-  that path's last corner, which cut a probe's overflow from 171,054 to
-  34,362 (run cts-top-8); what is left gathers where channel A meets the
-  column channel. The top's routing, GDS and sign-off in
-  both modes, flat timing across the hierarchy
-  (`scripts/flat_timing.tcl`, run so far on the lane alone) and the
-  checks on the final databases (scan shift, floorplan targets, SLVT
-  share) are open.
+  routed database nearly unchanged.
+- The top: the global router gives M7 no capacity over a partition,
+  although the partitions keep it free, so every top net is kept to the
+  strip, the channels and the south band; the flow buffers each net that
+  must go round a partition at the corners of its detour, in up to three
+  rounds, splits lane 1's request over channels A and B, and repeats the
+  reset register and the tie cells per region (runs grt-top-probe-5 to
+  grt-top-probe-12, in `runs/2026-12-23-top-route.rst`). With 100 extra
+  iterations the global route still left 86 units of overflow in the west
+  strip (run grt-top-7); it now stops after 30. Its hold repair takes
+  about 10,000 buffers, most of them in the west strip for the request
+  inputs (whose data may change at the registers' mean clock arrival),
+  although the request groups are clocked 40 ps early for them. At FF the
+  top's registers spread over about 60 ps, since the padding balances at
+  SS only. The top's detailed route, GDS and sign-off in both modes, flat
+  timing across the hierarchy (`scripts/flat_timing.tcl`, run so far on
+  the lane alone) and the checks on the final databases (scan shift,
+  floorplan targets, SLVT share) are open.
 - `make signoff` has not completed in one run, so its duration is not yet
   recorded.
 - Static IR drop has not been analysed on the top.
