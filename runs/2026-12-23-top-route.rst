@@ -232,3 +232,29 @@ its listed VSS drop; the clock slew item passes:
            fail drop/VSS: 0.61829 % (at most 0.6), 4.33 mV at clkbuf_sram_g_pool_0_u_pool_u_macro (119.232, 86.4)
    SIGNOFF OPEN ecmp_maint (not signed off): 26 passed; open: ir
    setup_slack_ns=0.026475 hold_slack_ns=0.020898
+
+7 Run grt-top-8 (the flow with 30 extra iterations)
+===================================================
+
+A full make run of every level in a build folder of its own (the
+partitions from global route on, the top from its floorplan) reproduced
+the partitions' global routes exactly (same slacks, same database sizes)
+and the top's clock tree of cts-top-12. The top's global route stopped
+after its 30 extra iterations with 79 units of overflow:
+
+.. code-block:: text
+
+   [INFO FLW-0061] global route overflow 79
+   worst slack max -689.55
+   worst slack min -57.32
+
+On the global route's parasitics, repair_design buffered 157 nets for slew
+(278 buffers), after which setup repair reached -31.5 ps, at lane 1's
+scan input from ``scan_in[1]`` (the functional mode's 100 ps budget over
+some 400 um), and stopped (RSZ-0062). Hold repair then found 835 endpoints
+short, worst -57.3 ps at a scan input of the command FIFO. The request
+groups' 40 ps lead is a likely cause of part of these, on chain and data
+paths from the request regions into later groups; this was not yet
+checked path by path. The hold repair on global-route parasitics had run
+for more than 25 minutes on one thread without finishing its first
+iteration when this record was written.
