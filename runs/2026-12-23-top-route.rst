@@ -255,6 +255,10 @@ some 400 um), and stopped (RSZ-0062). Hold repair then found 835 endpoints
 short, worst -57.3 ps at a scan input of the command FIFO. The request
 groups' 40 ps lead is a likely cause of part of these, on chain and data
 paths from the request regions into later groups; this was not yet
-checked path by path. The hold repair on global-route parasitics had run
-for more than 25 minutes on one thread without finishing its first
-iteration when this record was written.
+checked path by path. The hold repair on global-route parasitics took about
+25 minutes on one thread and inserted 19 buffers (worst hold then +5.0
+ps, on the stage's estimate). The detour pass after the repair added 80,
+46 and 46 loads in its three rounds; three loads at the die's east edge,
+east of lane 3 (x = 308.2 um), have no clear path (FLW-0081). The
+incremental global route after the repair had run for more than 15
+minutes when this record was written.
