@@ -260,5 +260,8 @@ checked path by path. The hold repair on global-route parasitics took about
 ps, on the stage's estimate). The detour pass after the repair added 80,
 46 and 46 loads in its three rounds; three loads at the die's east edge,
 east of lane 3 (x = 308.2 um), have no clear path (FLW-0081). The
-incremental global route after the repair had run for more than 15
-minutes when this record was written.
+incremental global route after the repair (``global_route
+-end_incremental``) had run for 50 minutes on one thread without output
+when the session ended, so the detailed route was not reached. Whether
+it would end, and why it takes so long (it may repeat the congestion
+iterations over the 79 units of overflow), was not found.

@@ -40,3 +40,4 @@ grt-top-6,ecmp_top,global route (stopped after 41 of 100 extra iterations for th
 cts-top-12,ecmp_top,clock tree (request groups 40 ps early; 10155 hold buffers),-27.0,not timed,3.8 (FF),not routed,not routed,not kept,runs/2026-12-23-top-route.rst
 grt-top-7,ecmp_top,global route (failed: overflow 86 after 100 extra iterations),not timed,not timed,not timed,86,not routed,not kept,runs/2026-12-23-top-route.rst
 signoff-maint-5,ecmp_maint,sign-off (OPEN: VSS drop 0.618%; clocks pass),26.5,0.0,20.9 (FF),0,0,not kept,runs/2026-12-23-top-route.rst
+grt-top-8,ecmp_top,global route (79 overflow after 30 iterations; incremental route after repair unfinished after 50 minutes),-31.5,not timed,5.0 (stage estimate),79,not routed,not kept,runs/2026-12-23-top-route.rst
