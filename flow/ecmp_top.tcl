@@ -441,8 +441,17 @@ set route_layer_adjustments {
 # Synthesis gives the design one tie cell of each kind. The top's tie-high
 # net reached the synchronizers in channel B from channel A, straight over
 # lane 0 (run grt-top-probe-11): each load now gets a tie cell beside it.
+#
+# The global router takes its top layer as blocked wherever a hardened block
+# obstructs the layer below, so M7 had no capacity over any partition (run
+# grt-top-probe-6), though the partitions end at M6. The top's global route
+# therefore runs up to M8 with M8's capacity taken away, which gave M7 over
+# the lanes 5 of its 6 tracks a gcell (run grt-top-probe-13). The detailed
+# route sets M7 as its top layer again.
 proc route_before_global {} {
-    global dpl_max_displacement tie_high_cell tie_low_cell
+    global dpl_max_displacement tie_high_cell tie_low_cell min_signal_layer min_clock_layer
+    set_routing_layers -signal $min_signal_layer-M8 -clock $min_clock_layer-M8
+    set_global_routing_layer_adjustment M8 1.0
     foreach cell [list $tie_high_cell $tie_low_cell] {
         repair_tie_fanout -separation 1.0 [join $cell /]
     }
@@ -451,9 +460,20 @@ proc route_before_global {} {
     detailed_placement -max_displacement $dpl_max_displacement
 }
 
+# The route stage follows the repair with an incremental global route of
+# the nets that repair and legalization touched. Over the overflow that the
+# top keeps in the west strip, that step ran 50 minutes on one thread
+# without ending (run grt-top-8). The top therefore legalizes and routes
+# every net again here, with the same 30-iteration limit as the first pass
+# (13 minutes there); the incremental step that follows then has no net to
+# route.
 proc route_after_repair {} {
+    global dpl_max_displacement reports
     clk_corridors
     top_detour_buffers detour_repair
+    detailed_placement -max_displacement $dpl_max_displacement
+    global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_congestion_rerouted.rpt \
+        -verbose -allow_congestion
 }
 
 # Each clock port's registers into groups, each behind a tap on the port's

@@ -191,7 +191,7 @@ foreach net [$block getNets] {
 }
 utl::info FLW 72 "$added cells added; the wires of $touched nets are routed again"
 
-global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt -allow_congestion
 global_connect
 
 # --------------------------------------------------------------- route

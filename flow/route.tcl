@@ -107,9 +107,13 @@ if {$step eq "global"} {
         route_after_repair
     }
 
+    # The router takes -allow_congestion per call: without it here, the
+    # overflow left by the first pass stops the stage (GRT-0116, run
+    # grt-top-13).
     global_route -start_incremental
     detailed_placement -max_displacement $dpl_max_displacement
-    global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
+    global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt \
+        -allow_congestion
     utl::info FLW 61 "global route overflow after repair [route_overflow $reports/5_1_congestion_repaired.rpt]"
     check_placement -verbose
     global_connect

@@ -265,3 +265,63 @@ incremental global route after the repair (``global_route
 when the session ended, so the detailed route was not reached. Whether
 it would end, and why it takes so long (it may repeat the congestion
 iterations over the 79 units of overflow), was not found.
+
+8 Runs grt-top-13 and grt-top-probe-13
+======================================
+
+Run grt-top-13 replaced the incremental route after the repair by a full
+second global route (30 extra iterations, 10 minutes), in the top's
+``route_after_repair``. That pass left 107 units of overflow in 79 gcells
+of the west strip and 1 in channel B. The incremental step that follows
+in the route stage then stopped the run at once:
+
+.. code-block:: text
+
+   [INFO GRT-0303] Global routing runtime = 00:10:03
+   Error: route.tcl, 176 GRT-0116
+
+The router takes ``-allow_congestion`` per call, and the stage's
+``-end_incremental`` call had none, so any overflow left there is an
+error. The same call is the likely reason why grt-top-8's incremental
+step did not end, since without the flag the router keeps trying to
+remove the overflow; this was not confirmed. The route stage and the ECO
+stage now pass ``-allow_congestion`` to ``-end_incremental`` too. The
+partitions have no overflow there, so the flag leaves them as they were;
+they are rebuilt from global route to check it.
+
+The report of grt-top-probe-6 (M7 fully taken over every partition)
+matches the global router's handling of hardened blocks in its source:
+when a block obstructs the layer just below the top routing layer, the
+top routing layer is obstructed over the same area. With M7 as the top
+layer, the partitions' M6 obstructions therefore took M7 over all of
+them. Probe grt-top-probe-13 ran the global route up to M8 with M8's
+capacity adjusted to zero, on the database of cts-top-12 (3 extra
+iterations):
+
+.. code-block:: text
+
+   M7 y=300: 20:1/6 40:1/6 60:1/6 80:1/6 100:1/6 120:1/5 140:1/6 ...
+   M8             0             0            0.00%             0 /  0 /  0
+   nets with M8 guides: 0
+
+M7 then has 5 of its 6 tracks a gcell free over the lanes, and no guide
+uses M8. The top's global route now sets its layers so in
+``route_before_global``; the detailed route and the ECO keep M7 as the
+top layer. The first pass of the same flow on cts-top-12's database
+(30 extra iterations) compared as follows with grt-top-13:
+
+.. table::
+
+   =====================================  ==============  ==============
+   First global route pass                grt-top-13      M7 over blocks
+   =====================================  ==============  ==============
+   Overflow in the congestion report      79              58
+   Total overflow in the router's table   139             65
+   Setup after repair (SS, estimated)     -31.5 ps        +11.0 ps
+   Hold endpoints short before repair     835             2,197
+   Worst hold before repair               -57.3 ps        -106.5 ps
+   =====================================  ==============  ==============
+
+Shorter routes over the partitions make more hold misses, most of them on
+chain inputs (``SI``) in shift mode. The second column's run was stopped
+in its hold repair to take the ``-allow_congestion`` fix.
