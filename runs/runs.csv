@@ -41,3 +41,5 @@ cts-top-12,ecmp_top,clock tree (request groups 40 ps early; 10155 hold buffers),
 grt-top-7,ecmp_top,global route (failed: overflow 86 after 100 extra iterations),not timed,not timed,not timed,86,not routed,not kept,runs/2026-12-23-top-route.rst
 signoff-maint-5,ecmp_maint,sign-off (OPEN: VSS drop 0.618%; clocks pass),26.5,0.0,20.9 (FF),0,0,not kept,runs/2026-12-23-top-route.rst
 grt-top-8,ecmp_top,global route (79 overflow after 30 iterations; incremental route after repair unfinished after 50 minutes),-31.5,not timed,5.0 (stage estimate),79,not routed,not kept,runs/2026-12-23-top-route.rst
+grt-top-probe-13,ecmp_top,global route probe on cts-top-12 (3 iterations; routing to M8 at zero capacity: M7 free over the partitions),not timed,not timed,not timed,198,not routed,not kept,runs/2026-12-23-top-route.rst
+grt-top-13,ecmp_top,global route (failed: GRT-0116 at the incremental route after a full second pass; 107 overflow in the west strip),-31.5,not timed,5.0 (stage estimate),147,not routed,not kept,runs/2026-12-23-top-route.rst
