@@ -421,6 +421,13 @@ proc top_detour_buffers {prefix} {
     return $total
 }
 
+# Hold repair at global route routes every hold buffer's nets again over
+# the whole gcell grid at once. On the top, 2,197 endpoints short by up to
+# 106 ps kept that repair going for over an hour (run grt-top-14), so the
+# top's hold is repaired after the clock tree, on placement parasitics, and
+# in the ECO on extracted ones.
+set route_hold_repair 0
+
 # The partitions' layer adjustments keep back up to half of a layer's
 # tracks for the pin access of dense standard cells. The top's cells fill
 # only the west strip and the channels, and the 12 um channels were sized

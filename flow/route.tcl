@@ -15,6 +15,10 @@ source $flow_dir/backend.tcl
 if {![info exists hold_repair_options]} {
     set hold_repair_options {}
 }
+# A level may leave hold to the clock tree stage and the ECO.
+if {![info exists route_hold_repair]} {
+    set route_hold_repair 1
+}
 source $flow_dir/../scripts/clock_report.tcl
 set_thread_count $::env(THREADS)
 
@@ -83,6 +87,12 @@ if {$step eq "global"} {
 
     # ----------------------------------------------------------- repair
 
+    # The repair routes each net that it changes again, with the pass's
+    # congestion iterations. Over overflow that stays, every hold buffer
+    # then took all of them, and the top's hold repair ran for over 40
+    # minutes (run grt-top-14). The repair's routes serve its parasitics
+    # only: the incremental route after it sets its own iterations.
+    grt::set_congestion_iterations 0
     repair_design
     repair_timing -setup -setup_margin $repair_setup_margin
 
@@ -90,7 +100,9 @@ if {$step eq "global"} {
     # chain paths of shift mode are repaired with the functional ones.
     set test_controls [get_ports {scan_en test_mode}]
     unset_case_analysis $test_controls
-    repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
+    if {$route_hold_repair} {
+        repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
+    }
 
     # Hold buffers lengthen the nets that they split, and extraction reads
     # slews a few percent over the global route's estimate: slew and
@@ -101,7 +113,9 @@ if {$step eq "global"} {
     # maintenance partition went from +19.7 to -6.7 ps at FF), so hold is
     # repaired once more.
     repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
+    if {$route_hold_repair} {
+        repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
+    }
     set_case_analysis 0 $test_controls
     if {[llength [info procs route_after_repair]]} {
         route_after_repair
