@@ -472,12 +472,12 @@ proc route_before_global {} {
 # top keeps in the west strip, that step ran 50 minutes on one thread
 # without ending (run grt-top-8). The top therefore legalizes and routes
 # every net again here, with the same 30-iteration limit as the first pass
-# (13 minutes there); the incremental step that follows then has no net to
-# route.
+# (10 minutes); the incremental step that follows then has no net to route.
+# No detour buffers are added after the repair: with M7 free over the
+# partitions they sent nets round the lane rows in three rounds of buffers,
+# unrepaired, and left -1003.8 ps at res_next_hop[54] (run grt-top-16).
 proc route_after_repair {} {
     global dpl_max_displacement reports
-    clk_corridors
-    top_detour_buffers detour_repair
     detailed_placement -max_displacement $dpl_max_displacement
     global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_congestion_rerouted.rpt \
         -verbose -allow_congestion

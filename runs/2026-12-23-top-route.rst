@@ -325,3 +325,47 @@ top layer. The first pass of the same flow on cts-top-12's database
 Shorter routes over the partitions make more hold misses, most of them on
 chain inputs (``SI``) in shift mode. The second column's run was stopped
 in its hold repair to take the ``-allow_congestion`` fix.
+
+9 Runs grt-top-14 to grt-top-16 (hold repair and the detours after it)
+=====================================================================
+
+Three runs of the global route stage started from cts-top-12's database,
+outside make, each with the fixes above it.
+
+Run grt-top-14 (M7 over the partitions, ``-allow_congestion`` on the
+incremental route) was still in its first hold repair after more than an
+hour, with no line of progress after its first. A stack trace of the
+running process showed why:
+
+.. code-block:: text
+
+   #1 grt::FastRouteCore::mazeRouteMSMD(...)
+   #2 grt::FastRouteCore::run()
+   #4 grt::GlobalRouter::updateDirtyRoutes(bool)
+   #5 est::EstimateParasitics::updateParasitics()
+   #6 rsz::RepairHold::makeHoldDelay(...)
+
+Each hold buffer is routed at once, and while overflow stays the router
+runs all 30 congestion iterations of the pass over the whole gcell grid
+for it. Run grt-top-15 set the iterations to 0 for the repair; its hold
+repair was still running after 50 minutes, now in the router's overflow
+count over the grid (``getOverflow2Dmaze``) for each buffer. Both were
+stopped. The top now leaves hold to the clock tree stage, which repairs
+it on placement parasitics, and to the ECO on extracted ones.
+
+Run grt-top-16 (no hold repair at global route) met setup after its
+repair (+11.0 ps at SS), but the detour pass after the repair put three
+rounds of buffers on nets that already reached their loads over M7,
+unrepaired, and the stage ended at -1003.8 ps at SS on
+``res_next_hop[54]_reg``:
+
+.. code-block:: text
+
+   detour_repair_1_5222979/Y (BUFx4_ASAP7_75t_L)   207.0  1509.6
+   detour_repair_3_4523118/Y (BUFx4_ASAP7_75t_L)    60.0  1606.2
+   wire22480/Y (BUFx16f_ASAP7_75t_R)               225.1  1831.2
+   detour_repair_3_4323116/Y (BUFx4_ASAP7_75t_L)   201.1  2032.3
+                                                  -1003.8  slack (VIOLATED)
+
+The detour pass after the repair is removed; the pass before global
+routing stays, since repair follows it.
