@@ -369,3 +369,50 @@ unrepaired, and the stage ended at -1003.8 ps at SS on
 
 The detour pass after the repair is removed; the pass before global
 routing stays, since repair follows it.
+
+10 Run grt-top-17 and the top's first detailed routes
+=====================================================
+
+Run grt-top-17 is the committed flow: M7 over the partitions, no hold
+repair and no detours after the repair at global route, a full second
+global route after the repair, ``-allow_congestion`` on the incremental
+route. Its first pass left 58 units of overflow; the second pass, after
+the repair, 125 in the router's table, 93 of them in 64 gcells of the west
+strip by the congestion report. The stage ended as follows (estimated parasitics):
+
+.. code-block:: text
+
+   [INFO FLW-0050] setup SS worst slack -146.536560
+   [INFO FLW-0050] hold SS worst slack -18.855307
+   [INFO FLW-0050] setup FF worst slack 119.989021
+   [INFO FLW-0050] hold FF worst slack -66.765953
+
+The worst setup path runs from ``lane_req_group[43]_reg`` in the strip to
+lane 3, through a buffer that the second slew repair added; the second
+pass routed the buffer's net round channel B, with 501 ps of wire delay
+on one stage. Hold is left to the ECO.
+
+The detailed route of grt-top-16's database (route-top-1) was stopped
+after two iterations (27,126, 13,507 and 12,585 violations). That of
+grt-top-17's database (route-top-2) converges slowly, by about 5% an
+iteration of 8 to 12 minutes on 8 threads:
+
+.. table::
+
+   =========  ======  =====  =====  =====  =====  =====  =====  =====  =====
+   Iteration  0       1      2      3      4      5      6      7      8
+   =========  ======  =====  =====  =====  =====  =====  =====  =====  =====
+   Markers    26,076  13,123 12,254 7,162  6,420  6,042  5,828  5,556  5,274
+   =========  ======  =====  =====  =====  =====  =====  =====  =====  =====
+
+Iteration 0 put the markers on M2 to M5 (spacing, end-of-line and shorts),
+which points at pin access in dense rows rather than at the M7 routes over
+the partitions. The west strip is the densest part of the top: cell area
+(tap cells left out) reaches 60 to 78% of the 10 um bins at x = 0 to 20 um
+and y = 120 to 200 um, and 6,748 of the top's 10,155 hold buffers sit in
+the column x = 10 to 20 um. These are the same gcells where the global
+route keeps its overflow. The route was still running at iteration 9 when
+this record was written, and it will not reach zero markers at this rate;
+the top has therefore no routed database yet. The next fix is fewer cells
+in the strip: fewer hold buffers on the request paths, or more strip width,
+before routing is tried again.

@@ -43,3 +43,9 @@ signoff-maint-5,ecmp_maint,sign-off (OPEN: VSS drop 0.618%; clocks pass),26.5,0.
 grt-top-8,ecmp_top,global route (79 overflow after 30 iterations; incremental route after repair unfinished after 50 minutes),-31.5,not timed,5.0 (stage estimate),79,not routed,not kept,runs/2026-12-23-top-route.rst
 grt-top-probe-13,ecmp_top,global route probe on cts-top-12 (3 iterations; routing to M8 at zero capacity: M7 free over the partitions),not timed,not timed,not timed,198,not routed,not kept,runs/2026-12-23-top-route.rst
 grt-top-13,ecmp_top,global route (failed: GRT-0116 at the incremental route after a full second pass; 107 overflow in the west strip),-31.5,not timed,5.0 (stage estimate),147,not routed,not kept,runs/2026-12-23-top-route.rst
+grt-top-14,ecmp_top,global route (M7 over the partitions; stopped after over an hour in hold repair),11.0 (after setup repair),not timed,-106.5 (before repair),58,not routed,not kept,runs/2026-12-23-top-route.rst
+grt-top-15,ecmp_top,global route (no congestion iterations in the repair; stopped after 50 minutes in hold repair),11.0 (after setup repair),not timed,-106.5 (before repair),58,not routed,not kept,runs/2026-12-23-top-route.rst
+grt-top-16,ecmp_top,global route (no hold repair; detours after repair),-1003.8,-2525.3,-106.6 (FF),95,not routed,not kept,runs/2026-12-23-top-route.rst
+route-top-1,ecmp_top,detailed route of grt-top-16 (stopped after 2 iterations),not timed,not timed,not timed,95,12585,not kept,runs/2026-12-23-top-route.rst
+grt-top-17,ecmp_top,global route (committed flow: no detours after repair),-146.5,not timed,-66.8 (FF),125,not routed,not kept,runs/2026-12-23-top-route.rst
+route-top-2,ecmp_top,detailed route of grt-top-17 (5274 markers after 9 iterations; not converging),not timed,not timed,not timed,125,5274,not kept,runs/2026-12-23-top-route.rst

@@ -26,15 +26,22 @@ channels. Partitions are shown as blocks, top-level cells in blue.*
 database and gives SIGNOFF PASS (run signoff-lane-5, +80.0 ps setup at SS,
 +9.5 ps hold at FF). The maintenance partition routes clean and passes
 every sign-off item but its static VSS drop, 0.618% against 0.6% (run
-signoff-maint-5). The top's clock tree is built from register groups, a
-trunk along the channels and delay padding (run cts-top-12: registers
-441.3 to 591.3 ps at SS on estimated parasitics). Its global route now
-stops after 30 extra iterations and reports what overflow is left (79,
-in the west strip); the detailed route, which stops the flow on any
-marker, is the judge. The top's detailed route, GDS and sign-off, flat
-timing across the hierarchy and revision B are open. The RTL is not yet
-declared frozen, since no routed run has set the top's final outline.
-The open items are listed in `signoff/pending` and below.
+signoff-maint-5). Both were rebuilt from global route with the current
+flow and came out unchanged. The top's clock tree is built from register
+groups, a trunk along the channels and delay padding (run cts-top-12). Its
+global route now uses M7 over the partitions and ends at -146.5 ps setup
+at SS on estimated parasitics, with 125 units of overflow, most in the
+west strip (run grt-top-17). Its detailed route does not converge there
+(5,274 markers after 9 iterations, run route-top-2), so the top has no
+routed database, GDS or sign-off yet, and flat timing across the
+hierarchy and revision B are open. The open items are listed in
+`signoff/pending` and below.
+
+**RTL freeze** is declared from this revision on. The top's die is
+309.852 x 464.670 um (143,979 um2, height 1.4997 times the width), as set
+by the top's floorplan in run cts-top-12 and kept by every run since.
+A later RTL change needs a reason from a report, a review or a failing
+test, given in its commit.
 
 ## Targets and results
 
@@ -106,31 +113,28 @@ folder that outlives the checkout is reused only where nothing changed.
   left 34 clock-to-rail markers whose cause was not found (run
   route-maint-2); with hold repaired at global route the ECO passes the
   routed database nearly unchanged.
-- The top: the global router gives M7 no capacity over a partition,
-  although the partitions keep it free, so every top net is kept to the
-  strip, the channels and the south band; the flow buffers each net that
-  must go round a partition at the corners of its detour, in up to three
-  rounds, splits lane 1's request over channels A and B, and repeats the
-  reset register and the tie cells per region (runs grt-top-probe-5 to
-  grt-top-probe-12, in `runs/2026-12-23-top-route.rst`). With 100 extra
-  iterations the global route still left 86 units of overflow in the west
-  strip (run grt-top-7); it now stops after 30. Its hold repair takes
-  about 10,000 buffers, most of them in the west strip for the request
-  inputs (whose data may change at the registers' mean clock arrival),
-  although the request groups are clocked 40 ps early for them. At FF the
-  top's registers spread over about 60 ps, since the padding balances at
-  SS only. The top's detailed route, GDS and sign-off in both modes, flat
-  timing across the hierarchy (`scripts/flat_timing.tcl`, run so far on
-  the lane alone) and the checks on the final databases (scan shift,
-  floorplan targets, SLVT share) are open.
+- The top: the global router obstructs its top layer wherever a
+  hardened block obstructs the layer below, so with M7 as the top layer it
+  saw no M7 over the partitions. The top's global route therefore runs up
+  to M8 with M8's capacity set to zero, and the detailed route keeps to M7
+  (runs grt-top-probe-13, grt-top-14). Hold repair at global route routed
+  each hold buffer again over the whole gcell grid and ran for over an
+  hour on the top, so the top's hold is left to the clock tree stage and
+  the ECO (runs grt-top-14, grt-top-15). The detailed route of run
+  grt-top-17 fell from 26,076 markers to 5,274 in 9 iterations and was not
+  converging: the west strip holds the request registers and about 6,700
+  of the top's 10,155 hold buffers at up to 78% cell area. The next step is
+  fewer cells there (fewer hold buffers on the request paths, or a wider
+  strip). The top's GDS, its sign-off in both modes, flat timing across
+  the hierarchy (`scripts/flat_timing.tcl`, run so far on the lane alone)
+  and the checks on the final databases (scan shift, floorplan targets,
+  SLVT share) have not run. Records are in `runs/2026-12-23-top-route.rst`.
 - `make signoff` has not completed in one run, so its duration is not yet
   recorded.
 - Static IR drop has not been analysed on the top.
 - The routed lane's utilization is 53.4% against 54% (row in
   `signoff/pending`); the final-database check allows one point under,
   since the outline's height moves in steps of 0.8 points.
-- RTL freeze is not declared: the top's die is set by a run that has not
-  been made on the rebuilt partitions.
 - Revision B (the chip-floorplan ECO) has not been started.
 - The locked cell limits double the specification's estimates (rows in
   `signoff/pending`).
