@@ -428,6 +428,18 @@ proc top_detour_buffers {prefix} {
 # in the ECO on extracted ones.
 set route_hold_repair 0
 
+# The top's first detailed route did not converge: 26,076 markers after
+# its first iteration and still 4,947 after its tenth, each iteration 8 to
+# 12 minutes on 8 threads (run route-top-2). For the first full pass the
+# top's detailed route is bounded at 12 iterations, without tear-up
+# rounds, and whatever markers are left are carried into the database,
+# counted in the stage's log and listed in its report, so that the GDS and
+# sign-off run on it. The partitions keep the full route and stop on any
+# marker.
+set level_route_end_iteration 12
+set route_marker_rounds 0
+set route_markers_allowed 1
+
 # The partitions' layer adjustments keep back up to half of a layer's
 # tracks for the pin access of dense standard cells. The top's cells fill
 # only the west strip and the channels, and the 12 um channels were sized
@@ -767,6 +779,33 @@ proc cts_after_tree {} {
 # -hold_margin wins over the stage's own), which saves about one buffer
 # on each of the 4200 short endpoints.
 set hold_repair_options {-max_buffer_percent 80 -hold_margin 5}
+
+# The platform's dont-use list bars every *xp* cell, and with them the
+# kit's hold buffers HB1xp67 to HB4xp67, so the top's hold repairs took
+# BUFx2 (RVT): 10,155 of them in run grt-top-17, 6,748 in one 10 um column
+# of the west strip, where the detailed route then did not converge (run
+# route-top-2). On the kit's RVT Liberty, driving a BUFx2 from a BUFx2,
+# HB4xp67 gives 43.1 ps at FF and 96.3 ps at SS for an area of 0.102 um2,
+# BUFx2 12.8 ps and 28.0 ps for 0.073 um2. The resizer takes for hold the
+# buffer of the least leaky flavour with the most delay per area, which
+# with the hold buffers free is HB4xp67 (RVT). The top frees them for its
+# hold repairs only; slew and setup repair keep the platform's list.
+set ::top_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# (Synthesis reads this file too, in Yosys, which has no repair_timing.)
+if {[llength [info commands repair_timing]] && ![llength [info commands repair_timing_platform]]} {
+    rename repair_timing repair_timing_platform
+    proc repair_timing {args} {
+        if {"-hold" ni $args} {
+            return [uplevel 1 [list repair_timing_platform {*}$args]]
+        }
+        unset_dont_use $::top_hold_cells
+        try {
+            uplevel 1 [list repair_timing_platform {*}$args]
+        } finally {
+            set_dont_use $::top_hold_cells
+        }
+    }
+}
 
 # Sign-off's size check counts the synthesized netlist's logic cells,
 # buffers aside.

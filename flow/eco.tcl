@@ -17,7 +17,8 @@
 #   incremental global route closed, detailed route, fill again, and a
 #   fresh extraction to report the result.
 #
-# A router marker left at the end stops the stage.
+# A router marker left at the end stops the stage, unless the level
+# carries its markers on (route_markers_allowed).
 
 set level     $::env(LEVEL)
 set build     $::env(BUILD)
@@ -30,6 +31,18 @@ source $flow_dir/backend.tcl
 # buffer limit.
 if {![info exists hold_repair_options]} {
     set hold_repair_options {}
+}
+# As at the detailed route stage, a level may bound the route
+# (level_route_end_iteration), give it fewer tear-up rounds
+# (route_marker_rounds) and carry its markers on (route_markers_allowed).
+if {![info exists route_marker_rounds]} {
+    set route_marker_rounds 2
+}
+if {![info exists route_markers_allowed]} {
+    set route_markers_allowed 0
+}
+if {[info exists level_route_end_iteration]} {
+    set route_end_iteration $level_route_end_iteration
 }
 source $flow_dir/../scripts/clock_report.tcl
 set_thread_count $::env(THREADS)
@@ -261,7 +274,7 @@ while {1} {
     set report [read $file]
     close $file
     set markers [regexp -all {violation type} $report]
-    if {!$markers || [incr marker_rounds] > 2} {
+    if {!$markers || [incr marker_rounds] > $route_marker_rounds} {
         break
     }
     set torn 0
@@ -273,7 +286,9 @@ while {1} {
         break
     }
 }
-if {$markers} {
+if {$markers && $route_markers_allowed} {
+    utl::warn FLW 77 "the ECO's detailed route leaves $markers markers, carried on as the level allows (reports/5_3_eco_drc.rpt)"
+} elseif {$markers} {
     write_db $build/5_3_eco_failed.odb
     error "the ECO's detailed route leaves $markers markers"
 }

@@ -19,6 +19,19 @@ if {![info exists hold_repair_options]} {
 if {![info exists route_hold_repair]} {
     set route_hold_repair 1
 }
+# A level may bound its detailed route (level_route_end_iteration), give
+# it fewer tear-up rounds (route_marker_rounds) and carry the markers that
+# are left into its database (route_markers_allowed), listed in the
+# stage's report, rather than stop the flow. Sign-off then judges them.
+if {![info exists route_marker_rounds]} {
+    set route_marker_rounds 2
+}
+if {![info exists route_markers_allowed]} {
+    set route_markers_allowed 0
+}
+if {[info exists level_route_end_iteration]} {
+    set route_end_iteration $level_route_end_iteration
+}
 source $flow_dir/../scripts/clock_report.tcl
 set_thread_count $::env(THREADS)
 
@@ -150,11 +163,17 @@ if {$step eq "global"} {
     detailed_route {*}$route_args
 
     # Each net that the router's report names has its wires torn up and
-    # routed again, twice at most, which takes a full pass over the design
-    # each time. A marker left after that stops the flow, so no final
-    # database carries one.
+    # routed again, twice at most (a level may set fewer rounds), which
+    # takes a full pass over the design each time. A marker left after
+    # that stops the flow, so no final database carries one, unless the
+    # level carries its markers on (route_markers_allowed): they are then
+    # counted in FLW-0062 and stay listed in the stage's report.
     set block [ord::get_db_block]
-    foreach round {1 2 last} {
+    set rounds {}
+    for {set round 1} {$round <= $route_marker_rounds} {incr round} {
+        lappend rounds $round
+    }
+    foreach round [concat $rounds last] {
         set file [open $reports/5_2_route_drc.rpt]
         set markers [read $file]
         close $file
@@ -163,8 +182,13 @@ if {$step eq "global"} {
             break
         }
         if {$round eq "last"} {
+            set count [regexp -all {violation type} $markers]
+            if {$route_markers_allowed} {
+                utl::warn FLW 62 "detailed route leaves $count markers, carried on as the level allows (reports/5_2_route_drc.rpt)"
+                break
+            }
             write_db $build/5_2_route_failed.odb
-            error "detailed route leaves [regexp -all {violation type} $markers] markers"
+            error "detailed route leaves $count markers"
         }
         foreach item $names {
             set net [$block findNet [string range $item 4 end]]
