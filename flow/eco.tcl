@@ -44,6 +44,12 @@ if {![info exists route_markers_allowed]} {
 if {[info exists level_route_end_iteration]} {
     set route_end_iteration $level_route_end_iteration
 }
+# Over the markers that a bounded route carried on, each of the ECO's
+# route iterations works the whole design again, so a level that carries
+# markers on has its ECO's route bounded at 4 iterations.
+if {$route_markers_allowed} {
+    set route_end_iteration [expr {min($route_end_iteration, 4)}]
+}
 source $flow_dir/../scripts/clock_report.tcl
 set_thread_count $::env(THREADS)
 
