@@ -49,3 +49,6 @@ grt-top-16,ecmp_top,global route (no hold repair; detours after repair),-1003.8,
 route-top-1,ecmp_top,detailed route of grt-top-16 (stopped after 2 iterations),not timed,not timed,not timed,95,12585,not kept,runs/2026-12-23-top-route.rst
 grt-top-17,ecmp_top,global route (committed flow: no detours after repair),-146.5,not timed,-66.8 (FF),125,not routed,not kept,runs/2026-12-23-top-route.rst
 route-top-2,ecmp_top,detailed route of grt-top-17 (5274 markers after 9 iterations; not converging),not timed,not timed,not timed,125,5274,not kept,runs/2026-12-23-top-route.rst
+cts-top-13,ecmp_top,clock tree (hold repair with HB4xp67: 4195 buffers for 3190 endpoints),-27.0,not timed,1.7 (FF),not routed,not routed,89800,runs/2026-12-23-top-first-pass.rst
+grt-top-18,ecmp_top,global route (no overflow in either pass; hold left to the ECO),3.5,not timed,-32.0 (FF),0,not routed,89882,runs/2026-12-23-top-first-pass.rst
+route-top-3,ecmp_top,detailed route of grt-top-18 (bounded at 12 iterations; 176 markers carried on),not timed,not timed,not timed,0,176,not kept,runs/2026-12-23-top-first-pass.rst
