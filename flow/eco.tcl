@@ -70,9 +70,26 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
-set_routing_layers -signal $min_signal_layer-$route_top_layer -clock $min_clock_layer-$route_top_layer
+# The global router takes its top layer as blocked wherever a hardened
+# block obstructs the layer below, so at a level with hardened blocks
+# (the top) the ECO's global route runs one layer higher, with that
+# layer's capacity taken away, as the level's own global route does. With
+# M7 as its top layer, the top's first ECO sent the nets that it routed
+# again into lane 1 round the partitions, and setup at SS fell from -2.7
+# to -677.5 ps (run eco-top-1). The detailed route keeps the level's top
+# layer.
+set eco_global_top_layer $route_top_layer
+if {[llength $hard_blocks]} {
+    set tech [[ord::get_db] getTech]
+    set above [[[$tech findLayer $route_top_layer] getUpperLayer] getUpperLayer]
+    set eco_global_top_layer [$above getName]
+}
+set_routing_layers -signal $min_signal_layer-$eco_global_top_layer -clock $min_clock_layer-$eco_global_top_layer
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
+}
+if {$eco_global_top_layer ne $route_top_layer} {
+    set_global_routing_layer_adjustment $eco_global_top_layer 1.0
 }
 
 set block [ord::get_db_block]
@@ -211,6 +228,7 @@ foreach net [$block getNets] {
 utl::info FLW 72 "$added cells added; the wires of $touched nets are routed again"
 
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt -allow_congestion
+set_routing_layers -signal $min_signal_layer-$route_top_layer -clock $min_clock_layer-$route_top_layer
 global_connect
 
 # --------------------------------------------------------------- route
