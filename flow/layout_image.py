@@ -32,8 +32,9 @@ canvas.shapes(layers["die"]).insert(db.Box(top.bbox()))
 # Anything above 50 um2 is an SRAM or a partition.
 macro_area = 50.0 / (layout.dbu * layout.dbu)
 for inst in top.each_inst():
-    # Taps, end caps and the grid's vias would hide the cells.
-    if inst.cell.name.upper().startswith(("TAPCELL", "VIA")):
+    # Taps, end caps, fillers and the grid's vias would hide the cells: on
+    # a filled database every row would be drawn full.
+    if inst.cell.name.upper().startswith(("TAPCELL", "VIA", "FILLER")):
         continue
     box = inst.bbox()
     kind = "macros" if box.area() > macro_area else "cells"
