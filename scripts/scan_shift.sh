@@ -12,7 +12,7 @@ models=(
     "$cells"/asap7sc7p5t_INVBUF_RVT_TT_201020.v
     "$cells"/asap7sc7p5t_OA_RVT_TT_201020.v
     "$cells"/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
-    "$cells"/asap7sc7p5t_SEQ_RVT_TT_220101.v
+    "$out"/seq_models.v
     "$cells"/empty.v
     rtl/models/fakeram_256x128.v
     rtl/models/fakeram_256x64.v
@@ -51,6 +51,19 @@ table() {
 
 rm -rf "$out"
 mkdir -p "$out"
+
+# The kit's flop and latch models switch their outputs with no delay. In a
+# netlist with a clock tree, a flop whose clock passes more buffers than
+# its chain neighbour's (the top's delay padding, up to six buffers) then
+# takes the neighbour's new value in the same time step, and the pattern
+# comes out early: chains 5 and 6 of the top's final netlist lost 1 and 6
+# bits so (run eco-top-2). A copy of the models made here gives every
+# flop and latch output 100 ps, far more than any chain of zero-delay
+# buffers, and less than the 10 ns shift period; clock gates keep theirs.
+sed -e 's/^\(\s*\)buf (Q, int_fwire_IQ);/\1buf #0.1 (Q, int_fwire_IQ);/' \
+    -e 's/^\(\s*\)buf (QN, int_fwire_IQN);/\1buf #0.1 (QN, int_fwire_IQN);/' \
+    "$cells"/asap7sc7p5t_SEQ_RVT_TT_220101.v > "$out"/seq_models.v
+[ "$(grep -c 'buf #0.1 (Q' "$out"/seq_models.v)" -eq 23 ] || fail "the flop models were not given their output delay"
 run_pair "table ecmp_lane ''" "table ecmp_maint ''" || fail "no chain table for a partition"
 run_pair "table ecmp_lane cut" "table ecmp_lane bypass" || fail "no faulted copy of ecmp_lane"
 table ecmp_top "" || fail "no chain table for ecmp_top"
