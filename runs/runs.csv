@@ -52,3 +52,7 @@ route-top-2,ecmp_top,detailed route of grt-top-17 (5274 markers after 9 iteratio
 cts-top-13,ecmp_top,clock tree (hold repair with HB4xp67: 4195 buffers for 3190 endpoints),-27.0,not timed,1.7 (FF),not routed,not routed,89800,runs/2026-12-23-top-first-pass.rst
 grt-top-18,ecmp_top,global route (no overflow in either pass; hold left to the ECO),3.5,not timed,-32.0 (FF),0,not routed,89882,runs/2026-12-23-top-first-pass.rst
 route-top-3,ecmp_top,detailed route of grt-top-18 (bounded at 12 iterations; 176 markers carried on),not timed,not timed,not timed,0,176,not kept,runs/2026-12-23-top-first-pass.rst
+eco-top-1,ecmp_top,timing ECO on route-top-3 (global route to M7; 170 cells; 155 markers carried on),-677.5,-5291.3,4.6 (FF),0,155,89897,runs/2026-12-23-top-first-pass.rst
+eco-top-2,ecmp_top,timing ECO on route-top-3 (global route one layer higher; 170 cells; 180 markers carried on),-1258.0,-3387.3,2.9 (FF),0,180,89897,runs/2026-12-23-top-first-pass.rst
+signoff-top-1,ecmp_top,sign-off of eco-top-2 in both modes,-1258.0 (SS),not reported,-16.7 (FF),0,routing and drc fail,89897,runs/2026-12-23-top-first-pass.rst
+flat-1,all levels,flat timing of the levels' sign-off netlists and parasitics,-1287.3 (SS),not reported,-13.2 (FF),0,not judged,not reported,runs/2026-12-23-top-first-pass.rst

@@ -126,9 +126,20 @@ if {![regexp {Found (\d+) unannotated drivers} $report -> listed]
         if {![regexp {^ (\S+)$} $line -> name]} {
             continue
         }
-        set net [[get_pins $name] net]
+        # A listed driver is a pin or a port; one found as neither counts as
+        # unannotated.
+        set driver [get_pins -quiet $name]
+        if {![llength $driver]} {
+            set driver [get_ports -quiet $name]
+        }
+        if {![llength $driver]} {
+            incr unannotated
+            puts "no parasitics: $name (found as no pin or port)"
+            continue
+        }
+        set net [get_nets -quiet -of_objects $driver]
         set loads 0
-        if {$net ne "NULL"} {
+        if {[llength $net]} {
             set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
         }
         if {$loads} {

@@ -14,28 +14,31 @@ The design has three levels: `ecmp_lane` (placed four times), `ecmp_maint`
 and `ecmp_top`, with 27 SRAMs in all. The specification is in
 `doc/plan.rst` and `doc/interface.rst`.
 
-![ecmp_top after placement](runs/ecmp_top-place.png)
+![ecmp_top after routing and its ECO](runs/ecmp_top-final.png)
 
-*ecmp_top after placement (run place-1 in `runs/runs.csv`): the four lanes
-in two rows, the maintenance partition at the north, the request registers
-and profile table in the west strip, the transport registers in the
-channels. Partitions are shown as blocks, top-level cells in blue.*
+*ecmp_top routed, after its ECO (run eco-top-2 in `runs/runs.csv`): the
+four lanes in two rows, the maintenance partition at the north, the
+request registers, profile table and hold buffers in the west strip, the
+transport registers in the channels. Partitions are shown as blocks,
+top-level cells in blue, fillers left out. The placed top of run place-1
+is in `runs/ecmp_top-place.png`.*
 
-**Status: not signed off.** Every level is placed at full size with all
-27 SRAMs. `ecmp_lane` is routed, repaired by a timing ECO on the routed
-database and gives SIGNOFF PASS (run signoff-lane-5, +80.0 ps setup at SS,
-+9.5 ps hold at FF). The maintenance partition routes clean and passes
-every sign-off item but its static VSS drop, 0.618% against 0.6% (run
-signoff-maint-5). Both were rebuilt from global route with the current
-flow and came out unchanged. The top's clock tree is built from register
-groups, a trunk along the channels and delay padding (run cts-top-12). Its
-global route now uses M7 over the partitions and ends at -146.5 ps setup
-at SS on estimated parasitics, with 125 units of overflow, most in the
-west strip (run grt-top-17). Its detailed route does not converge there
-(5,274 markers after 9 iterations, run route-top-2), so the top has no
-routed database, GDS or sign-off yet, and flat timing across the
-hierarchy and revision B are open. The open items are listed in
-`signoff/pending` and below.
+**Status: not signed off.** Every level is placed, routed and streamed to
+GDS at full size with all 27 SRAMs, and `signoff run` has run on every
+level in both modes. `ecmp_lane` gives SIGNOFF PASS (run signoff-lane-5,
++80.0 ps setup at SS, +9.5 ps hold at FF). The maintenance partition
+passes every item but its static VSS drop, 0.618% against 0.6% (run
+signoff-maint-5). The top (runs cts-top-13 to eco-top-2) now repairs hold
+with the kit's hold buffers (4,195 HB4xp67 in place of 10,155 BUFx2), and
+its global route ends with no overflow. Its detailed route was bounded at
+12 iterations for this first pass and carries 176 markers on, 162 of them
+in one spot of the west strip; its ECO repaired hold (+2.9 ps at FF) but
+its slew repair and routing of a few long request nets into lane 1 broke
+setup there (-1258.0 ps at SS on 15 endpoints). Sign-off of the top (run
+signoff-top-1) fails on those markers and the shorts they make, on
+setup, slew and capacitance at those nets, and on the clock-domain
+crossings, which its configuration does not yet list; the misses are in
+`signoff/pending` and below. Revision B is open.
 
 **RTL freeze** is declared from this revision on. The top's die is
 309.852 x 464.670 um (143,979 um2, height 1.4997 times the width), as set
@@ -51,7 +54,7 @@ latest measured figure and the run that measured it. Runs are listed in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz | lane signed off with +80.0 ps setup at SS (extracted); maintenance +26.5 ps (extracted, sign-off); top -27.0 ps after the clock tree (estimated) | signoff-lane-5, signoff-maint-5, cts-top-12 |
+| Core clock | 1.0 GHz | lane signed off with +80.0 ps setup at SS (extracted); maintenance +26.5 ps (extracted, sign-off); top -1258.0 ps at SS on 15 endpoints into lane 1 after its ECO, -2.7 ps before it (extracted, sign-off); flat -1287.3 ps (a miss, listed) | signoff-lane-5, signoff-maint-5, eco-top-2, signoff-top-1, flat-1 |
 | Throughput | 3,750 lookups/us | 3,750 lookups/us | bench `workload` |
 | Latency | 16 cycles at most | 10 cycles | bench `workload` |
 | Cells | lane 21,000, maintenance 19,000, top 13,000 (estimates) | lane 9,044, maintenance 9,580, top 20,222 placed (PROFILES 8) | place-1 |
@@ -59,10 +62,10 @@ latest measured figure and the run that measured it. Runs are listed in
 | Utilization | lane 54%, maintenance 53% | lane 53.4% routed (a miss, listed); maintenance 53.4% routed | signoff-lane-5, signoff-maint-5 |
 | Channels | 12 um at most | 12 um | place-1, `make check-floorplan` |
 | Outline | 1.5 tall as wide | 309.852 x 464.670 um (1.4997) | place-1 |
-| SLVT share | 32% at most | 0.15% or less a level (`make vt-share`) | place-1 |
-| Clock insertion, skew | 595 ps, 100 ps | at the top's clock tree (estimated, SS): top registers 441.3 to 591.3 ps (the request groups 40 ps early by design), partition pins 289.1 to 361.6 ps; lane alone 149.5 to 238.1 ps, maintenance 170.7 to 241.6 ps; flat timing across the levels not run | cts-top-12, signoff-lane-5, signoff-maint-5 |
-| Static IR drop | 2% a rail (0.6% a partition, 1.4% top) | lane 0.46%; maintenance 0.618% VSS (a miss, listed); top not analysed | signoff-lane-2, signoff-maint-5 |
-| Hold | clean at SS and FF | lane +9.5 ps, maintenance +20.9 ps at FF (extracted, sign-off); top +3.8 ps at FF after the clock tree (estimated) | signoff-lane-5, signoff-maint-5, cts-top-12 |
+| SLVT share | 32% at most | 0.38% or less a level on the final databases (`make vt-share`) | eco-top-2 |
+| Clock insertion, skew | 595 ps, 100 ps | flat timing across the levels at SS (extracted): 451.4 to 658.7 ps over all 9,774 registers, 122.3 ps of skew (both misses, listed); at FF 455.6 ps and 87.5 ps | flat-1 |
+| Static IR drop | 2% a rail (0.6% a partition, 1.4% top) | lane 0.46%; maintenance 0.618% VSS (a miss, listed); top passes sign-off's item, fed over all its 87 M7 pin shapes a rail (no bump positions given yet) | signoff-lane-2, signoff-maint-5, signoff-top-1 |
+| Hold | clean at SS and FF | lane +9.5 ps, maintenance +20.9 ps at FF (extracted, sign-off); top -16.7 ps at FF on 211 request inputs (sign-off), flat -13.2 ps at FF (misses, listed) | signoff-lane-5, signoff-maint-5, signoff-top-1, flat-1 |
 | Revision B | result pins north, 500 ps out, 520 ps in | not started | none |
 
 ## Building
@@ -113,25 +116,43 @@ folder that outlives the checkout is reused only where nothing changed.
   left 34 clock-to-rail markers whose cause was not found (run
   route-maint-2); with hold repaired at global route the ECO passes the
   routed database nearly unchanged.
-- The top: the global router obstructs its top layer wherever a
-  hardened block obstructs the layer below, so with M7 as the top layer it
-  saw no M7 over the partitions. The top's global route therefore runs up
-  to M8 with M8's capacity set to zero, and the detailed route keeps to M7
-  (runs grt-top-probe-13, grt-top-14). Hold repair at global route routed
-  each hold buffer again over the whole gcell grid and ran for over an
-  hour on the top, so the top's hold is left to the clock tree stage and
-  the ECO (runs grt-top-14, grt-top-15). The detailed route of run
-  grt-top-17 fell from 26,076 markers to 5,274 in 9 iterations and was not
-  converging: the west strip holds the request registers and about 6,700
-  of the top's 10,155 hold buffers at up to 78% cell area. The next step is
-  fewer cells there (fewer hold buffers on the request paths, or a wider
-  strip). The top's GDS, its sign-off in both modes, flat timing across
-  the hierarchy (`scripts/flat_timing.tcl`, run so far on the lane alone)
-  and the checks on the final databases (scan shift, floorplan targets,
-  SLVT share) have not run. Records are in `runs/2026-12-23-top-route.rst`.
+- The top's first full pass (runs cts-top-13 to signoff-top-1, records in
+  `runs/2026-12-23-top-first-pass.rst`). Its detailed route was bounded
+  at 12 iterations and carries 176 markers into the database (FLW-0062),
+  162 of them in one spot of the west strip (x 10 to 20 um, y 130 to
+  160 um) where 1,658 cells fill 60% of the area beside lane 1's request
+  pins; the ECO's route (4 iterations) left 180. Sign-off fails on them
+  (routing, drc, 20 shorts in lvs). The next fix is to spread that spot
+  before routing again.
+- The top's ECO repaired hold but its slew repair put BUFx2 buffers on
+  long request nets from the strip to the detour buffers in channel B,
+  judged on placement estimates; routed, they give 3.3 ns slews and
+  -1258.0 ps setup at SS on 15 endpoints into lane 1 (-2.7 ps before the
+  ECO). Routing the ECO's global route one layer higher did not help (runs
+  eco-top-1, eco-top-2); a probe of the ECO without its slew repair ended
+  at +1.4 ps setup and hold, with the 98 slew misses left. Sign-off also reads -16.7 ps hold at FF on 211
+  request inputs, where the flow's ECO read +2.9 ps with three corners
+  loaded; that difference is not explained yet.
+- The top's configuration lists no clock-domain crossing yet, so sign-off's
+  crossings check fails on 4,652 unlisted ones (the synchronizers are in
+  the RTL and the SDC bounds them).
+- Flat timing across the levels (run flat-1): setup -1287.3 ps at SS,
+  hold -8.1 ps at SS and -13.2 ps at FF, and core_clk reaches the
+  registers at up to 658.7 ps with 122.3 ps of skew at SS, both over the
+  plan's 595 and 100 ps; the top's tree was balanced on estimates. The
+  checks on the final databases (scan shift, floorplan targets, SLVT share,
+  four-state) pass.
+- The top's static drop passes sign-off fed over all its M7 pin shapes;
+  the chip's bump positions are not given to sign-off yet, which reads the
+  drop low.
 - `make signoff` has not completed in one run, so its duration is not yet
   recorded.
-- Static IR drop has not been analysed on the top.
+- The top's stages up to its detailed route (runs cts-top-13 to
+  route-top-3) and its ECO (eco-top-2) ran outside make, from copies of the
+  committed flow, and were taken into the build folder with make's keys.
+  Two runs of the top's placement at 8 threads on byte-identical inputs
+  differed in 6 bytes of the database (identical logs), so the top is not
+  bit-for-bit repeatable from placement on; the cause was not looked for.
 - The routed lane's utilization is 53.4% against 54% (row in
   `signoff/pending`); the final-database check allows one point under,
   since the outline's height moves in steps of 0.8 points.
