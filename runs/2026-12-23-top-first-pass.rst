@@ -316,7 +316,11 @@ failing item is a row of the pending list with its cause.
 Insertion (658.7 ps against 595) and skew over all registers of all
 levels (122.3 ps against 100) miss at SS; the top's tree was balanced on
 estimated parasitics, where its latest register read 591.3 ps (run
-cts-top-13). The run with lane 2's parasitics left out, the check's bad
-input, first crashed on a listed driver that the script looked up as a
-pin without ``-quiet``; the script now counts such a driver as
-unannotated, and the bad input's run then fails as it must.
+cts-top-13). The run with lane 2's parasitics left out, the check's bad input, crashed
+instead of failing by its own verdict: it looks up each driver that has no
+parasitics as a pin, and one of them is not a pin (``Empty command name``).
+Two fixes tried in this session (a quiet lookup; a lookup as pin or port)
+either counted a port as unannotated or crashed on a port in
+``get_nets -of_objects``, and were not kept. ``make flat-timing``
+therefore ends in an error on its bad-input step; the figures above are
+from the good runs of the unchanged script. This is a listed miss.

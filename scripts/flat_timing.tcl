@@ -126,20 +126,9 @@ if {![regexp {Found (\d+) unannotated drivers} $report -> listed]
         if {![regexp {^ (\S+)$} $line -> name]} {
             continue
         }
-        # A listed driver is a pin or a port; one found as neither counts as
-        # unannotated.
-        set driver [get_pins -quiet $name]
-        if {![llength $driver]} {
-            set driver [get_ports -quiet $name]
-        }
-        if {![llength $driver]} {
-            incr unannotated
-            puts "no parasitics: $name (found as no pin or port)"
-            continue
-        }
-        set net [get_nets -quiet -of_objects $driver]
+        set net [[get_pins $name] net]
         set loads 0
-        if {[llength $net]} {
+        if {$net ne "NULL"} {
             set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
         }
         if {$loads} {

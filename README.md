@@ -141,7 +141,8 @@ folder that outlives the checkout is reused only where nothing changed.
   registers at up to 658.7 ps with 122.3 ps of skew at SS, both over the
   plan's 595 and 100 ps; the top's tree was balanced on estimates. The
   checks on the final databases (scan shift, floorplan targets, SLVT share,
-  four-state) pass.
+  four-state) pass. The flat timing script's bad-input run crashes
+  instead of failing by its own verdict (row in `signoff/pending`).
 - The top's static drop passes sign-off fed over all its M7 pin shapes;
   the chip's bump positions are not given to sign-off yet, which reads the
   drop low.
