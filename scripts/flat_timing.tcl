@@ -122,13 +122,33 @@ if {![regexp {Found (\d+) unannotated drivers} $report -> listed]
         fail "$partial drivers are partly annotated"
     }
     set unannotated 0
+    set unresolved 0
     foreach line [split $report \n] {
         if {![regexp {^ (\S+)$} $line -> name]} {
             continue
         }
-        set net [[get_pins $name] net]
+        # A driver is a leaf or hierarchical pin, or a top-level input
+        # port, whose net has the port's name. A name that is neither
+        # counts as a driver with a load, so that it fails the run.
+        set net NULL
+        set pin [lindex [get_pins -quiet $name] 0]
+        if {$pin ne ""} {
+            set net [$pin net]
+        } elseif {[llength [get_ports -quiet $name]]} {
+            set found [lindex [get_nets -quiet $name] 0]
+            if {$found ne ""} {
+                set net $found
+            }
+        } else {
+            incr unresolved
+            if {$unresolved <= 10} {
+                puts "driver not found in the design: $name"
+            }
+        }
         set loads 0
-        if {$net ne "NULL"} {
+        if {$pin eq "" && $net eq "NULL"} {
+            set loads 1
+        } elseif {$net ne "NULL"} {
             set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
         }
         if {$loads} {
@@ -138,7 +158,7 @@ if {![regexp {Found (\d+) unannotated drivers} $report -> listed]
             }
         }
     }
-    puts "drivers without parasitics: $listed listed, $unannotated with a load"
+    puts "drivers without parasitics: $listed listed, $unannotated with a load, $unresolved not found"
     if {$unannotated > 0} {
         fail "$unannotated drivers with a load have no parasitics"
     }
