@@ -71,7 +71,16 @@ set setup_margin      0
 
 set clock_group_size    400
 set clock_group_length  80.0
-set clock_trunk_step    90.0
+# With trunk buffers 90 um apart, the core clock's branches west from the
+# hub shared one BUFx16f (core_clk_trunk_89) whose net ran some 190 um to
+# 20 trunk and pad buffers (80 fF): at global route its loads read 357 ps
+# of slew at SS against the 320 ps limit, its farthest load arrived 117 ps
+# after it at FF on extracted parasitics, and the registers, balanced on
+# placement estimates to 591.3 ps at SS, read 524.7 to 701.0 ps on the
+# global route's (runs cts-top-13, grt-top-18, eco-top-2). The trunk's
+# delay was mostly in such wires, where the estimate is least sure. At
+# 40 um the wire between two trunk buffers holds about a fifth of that RC.
+set clock_trunk_step    40.0
 set clock_trunk_buffer  BUFx16f_ASAP7_75t_L
 set clock_hub_buffer    BUFx16f_ASAP7_75t_L
 set clock_pad_buffer    BUFx2_ASAP7_75t_L
@@ -435,8 +444,11 @@ set route_hold_repair 0
 # rounds, and whatever markers are left are carried into the database,
 # counted in the stage's log and listed in its report, so that the GDS and
 # sign-off run on it. The partitions keep the full route and stop on any
-# marker.
-set level_route_end_iteration 12
+# marker. In run route-top-3 the markers fell from 16,131 after the first
+# iteration to 176 after the twelfth, the last five iterations taking 1.3
+# to 4.2 minutes each on the few places left: the bound is now 20, which
+# costs that much more only where the route has not ended by itself.
+set level_route_end_iteration 20
 set route_marker_rounds 0
 set route_markers_allowed 1
 
@@ -488,11 +500,24 @@ proc route_before_global {} {
 # No detour buffers are added after the repair: with M7 free over the
 # partitions they sent nets round the lane rows in three rounds of buffers,
 # unrepaired, and left -1003.8 ps at res_next_hop[54] (run grt-top-16).
+#
+# The nets that this second route sends another way than the first are
+# not repaired again: 38 pins were over the slew limit at the end of the
+# stage (run grt-top-18), 19 of them on the clock trunk (see
+# clock_trunk_step) and 15 the inputs of detour buffers on request feeds
+# (up to 456 ps against 320), and 97 pins after detailed routing;
+# the ECO's slew repair on them then took setup from -2.7 to -1258.0 ps
+# (run eco-top-2). Slew and capacitance are therefore repaired once more
+# on this route's parasitics, with a margin of 20%, and the repair routes
+# the nets that it changes; the stage's incremental step legalizes the
+# new buffers and routes what that moves.
 proc route_after_repair {} {
     global dpl_max_displacement reports
     detailed_placement -max_displacement $dpl_max_displacement
     global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_congestion_rerouted.rpt \
         -verbose -allow_congestion
+    estimate_parasitics -global_routing
+    repair_design -slew_margin 20 -cap_margin 20
 }
 
 # Each clock port's registers into groups, each behind a tap on the port's
@@ -754,6 +779,11 @@ proc cts_after_tree {} {
         detailed_placement -max_displacement $dpl_max_displacement
         utl::info FLW 83 "round $round: $added delay buffers added"
     }
+    # The clock tree stage reads the SDC again after this, and its port
+    # budgets take as their reference the register nearest the mean clock
+    # arrival at that moment: with parasitics estimated, as sign-off reads
+    # the SDC after its SPEF, rather than with none.
+    estimate_parasitics -placement
 }
 
 # --------------------------------------------------------------- hold repair
@@ -804,6 +834,27 @@ if {[llength [info commands repair_timing]] && ![llength [info commands repair_t
         } finally {
             set_dont_use $::top_hold_cells
         }
+    }
+}
+
+# --------------------------------------------------------------- legalization
+
+# 145 of the 176 markers that the top's detailed route left (run
+# route-top-3) lay at x 11 to 15.5 um, y 136 to 148 um of the west strip:
+# end-of-line keep-outs, shorts and spacing on M2 and M3 between signal
+# wires at the pins, 18 of them against the power vias of the M5 strap at
+# x 11.64 um. In x 10 to 20 um, y 130 to 160 um, 988 logic cells, 283 hold
+# buffers and 201 input buffers stood abutted at 57% of the area: the
+# pins, not the area, were too dense. Every legalization of the top therefore keeps one free site
+# to the right of each cell, which on the clock tree's database moved
+# cells 0.3 um on average (6.1 um at most) for 1% of wire length, and
+# left the fillers and check_placement clean. The partitions keep their
+# cells abutted.
+if {[llength [info commands detailed_placement]] && ![llength [info commands detailed_placement_platform]]} {
+    rename detailed_placement detailed_placement_platform
+    proc detailed_placement {args} {
+        set_placement_padding -global -right 1
+        return [uplevel 1 [list detailed_placement_platform {*}$args]]
     }
 }
 

@@ -64,9 +64,6 @@ set eco_corners      {SS TT FF}
 
 read_corner_views $eco_corners $hard_blocks
 read_db $build/5_route.odb
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
@@ -145,6 +142,16 @@ proc net_pins {net} {
 }
 
 read_extracted 5_3_eco_before
+# The SDC is read once the parasitics are: its port budgets take as their
+# reference the register nearest the mean clock arrival when it is read,
+# and sign-off reads it after its SPEF. Read before them, the top's
+# reference was a register 22.8 ps after the mean of the extracted fast
+# corner, and the ECO read hold on the request inputs that much better
+# than sign-off (+6.1 against -16.7 ps at FF, runs eco-top-2 and
+# signoff-top-1).
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
 clock_report
 timing_summary $eco_corners
 set hold_before  [worst min]
