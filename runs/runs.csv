@@ -56,3 +56,14 @@ eco-top-1,ecmp_top,timing ECO on route-top-3 (global route to M7; 170 cells; 155
 eco-top-2,ecmp_top,timing ECO on route-top-3 (global route one layer higher; 170 cells; 180 markers carried on),-1258.0,-3387.3,2.9 (FF),0,180,89897,runs/2026-12-23-top-first-pass.rst
 signoff-top-1,ecmp_top,sign-off of eco-top-2 in both modes,-1258.0 (SS),not reported,-16.7 (FF),0,routing and drc fail,89897,runs/2026-12-23-top-first-pass.rst
 flat-1,all levels,flat timing of the levels' sign-off netlists and parasitics,-1287.3 (SS),not reported,-13.2 (FF),0,not judged,not reported,runs/2026-12-23-top-first-pass.rst
+signoff-lane-6,ecmp_lane,sign-off after the ECO stage changed (SIGNOFF PASS),80.0 (SS),not reported,9.5 (FF),0,0,1558,runs/2026-12-23-top-second-pass.rst
+signoff-maint-6,ecmp_maint,sign-off after the ECO stage changed (SIGNOFF OPEN: ir),26.5 (SS),not reported,20.9 (FF),0,0,1419,runs/2026-12-23-top-second-pass.rst
+crossings-1,ecmp_top,signoff --only crossings on eco-top-2's netlist,not timed,not timed,not timed,not routed,not judged,not reported,runs/2026-12-23-top-second-pass.rst
+flat-test,all levels,flat timing bad input (lane 2's parasitics left out; FLAT FAIL FF by its verdict),not timed,not reported,-51.6 (FF),0,not judged,not reported,runs/2026-12-23-top-second-pass.rst
+cts-top-14,ecmp_top,clock tree (trunk buffers 40 um apart; 3601 hold buffers),-20.4,not reported,-2.2 (FF),not routed,not routed,not reported,runs/2026-12-23-top-second-pass.rst
+grt-top-19,ecmp_top,global route (slew repair after the second route),17.0,0.0,-27.8 (FF),0,not routed,89909,runs/2026-12-23-top-second-pass.rst
+route-top-4,ecmp_top,detailed route of grt-top-19 (bounded at 20 iterations; 19 markers carried on),not timed,not timed,not timed,0,19,not kept,runs/2026-12-23-top-second-pass.rst
+eco-top-3,ecmp_top,timing ECO on route-top-4 (SDC after SPEF; 532 cells; 125 markers carried on),-693.7,-9343.1,4.1 (FF),0,125,89962,runs/2026-12-23-top-second-pass.rst
+signoff-top-2,ecmp_top,sign-off of eco-top-3 in both modes,-691.7 (SS),not reported,4.7,0,routing and drc open,89962,runs/2026-12-23-top-second-pass.rst
+flat-2,all levels,flat timing of the levels' sign-off netlists and parasitics,-695.6 (SS),not reported,-11.0 (SS),0,not judged,not reported,runs/2026-12-23-top-second-pass.rst
+clean-1,all levels,make -j2 signoff from a clean checkout (301 minutes),-691.7 (SS top),not reported,4.7 (top),0,not judged,not reported,runs/2026-12-23-top-second-pass.rst

@@ -16,7 +16,7 @@ and `ecmp_top`, with 27 SRAMs in all. The specification is in
 
 ![ecmp_top after routing and its ECO](runs/ecmp_top-final.png)
 
-*ecmp_top routed, after its ECO (run eco-top-2 in `runs/runs.csv`): the
+*ecmp_top routed, after its ECO (run eco-top-3 in `runs/runs.csv`): the
 four lanes in two rows, the maintenance partition at the north, the
 request registers, profile table and hold buffers in the west strip, the
 transport registers in the channels. Partitions are shown as blocks,
@@ -25,19 +25,17 @@ is in `runs/ecmp_top-place.png`.*
 
 **Status: not signed off.** Every level is placed, routed and streamed to
 GDS at full size with all 27 SRAMs, and `signoff run` has run on every
-level in both modes. `ecmp_lane` gives SIGNOFF PASS (run signoff-lane-5,
+level in both modes. `ecmp_lane` gives SIGNOFF PASS (run signoff-lane-6,
 +80.0 ps setup at SS, +9.5 ps hold at FF). The maintenance partition
 passes every item but its static VSS drop, 0.618% against 0.6% (run
-signoff-maint-5). The top (runs cts-top-13 to eco-top-2) now repairs hold
-with the kit's hold buffers (4,195 HB4xp67 in place of 10,155 BUFx2), and
-its global route ends with no overflow. Its detailed route was bounded at
-12 iterations for this first pass and carries 176 markers on, 162 of them
-in one spot of the west strip; its ECO repaired hold (+2.9 ps at FF) but
-its slew repair and routing of a few long request nets into lane 1 broke
-setup there (-1258.0 ps at SS on 15 endpoints). Sign-off of the top (run
-signoff-top-1) fails on those markers and the shorts they make, on
-setup, slew and capacitance at those nets, and on the clock-domain
-crossings, which its configuration does not yet list; the misses are in
+signoff-maint-6). The top's second pass (runs cts-top-14 to
+signoff-top-2, record `runs/2026-12-23-top-second-pass.rst`) routed to 19
+markers before its ECO, with +16.2 ps setup at SS; its ECO now reads hold
+as sign-off does and repaired it (sign-off: hold met at every corner, the
+crossings listed and passing), but its 473 hold buffers on request inputs
+in the west strip were routed long, so sign-off fails on setup (-0.692 ns
+at SS on 50 endpoints), slew and capacitance at those buffers, and on the
+125 markers that the ECO's bounded route carried on. The misses are in
 `signoff/pending` and below. Revision B is open.
 
 **RTL freeze** is declared from this revision on. The top's die is
@@ -54,7 +52,7 @@ latest measured figure and the run that measured it. Runs are listed in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz | lane signed off with +80.0 ps setup at SS (extracted); maintenance +26.5 ps (extracted, sign-off); top -1258.0 ps at SS on 15 endpoints into lane 1 after its ECO, -2.7 ps before it (extracted, sign-off); flat -1287.3 ps (a miss, listed) | signoff-lane-5, signoff-maint-5, eco-top-2, signoff-top-1, flat-1 |
+| Core clock | 1.0 GHz | lane signed off with +80.0 ps setup at SS (extracted); maintenance +26.5 ps (extracted, sign-off); top -691.7 ps at SS on 50 request inputs after its ECO, +16.2 ps before it (extracted, sign-off; a miss, listed); flat -695.6 ps (a miss, listed) | signoff-lane-6, signoff-maint-6, eco-top-3, signoff-top-2, flat-2 |
 | Throughput | 3,750 lookups/us | 3,750 lookups/us | bench `workload` |
 | Latency | 16 cycles at most | 10 cycles | bench `workload` |
 | Cells | lane 21,000, maintenance 19,000, top 13,000 (estimates) | lane 9,044, maintenance 9,580, top 20,222 placed (PROFILES 8) | place-1 |
@@ -62,10 +60,10 @@ latest measured figure and the run that measured it. Runs are listed in
 | Utilization | lane 54%, maintenance 53% | lane 53.4% routed (a miss, listed); maintenance 53.4% routed | signoff-lane-5, signoff-maint-5 |
 | Channels | 12 um at most | 12 um | place-1, `make check-floorplan` |
 | Outline | 1.5 tall as wide | 309.852 x 464.670 um (1.4997) | place-1 |
-| SLVT share | 32% at most | 0.38% or less a level on the final databases (`make vt-share`) | eco-top-2 |
-| Clock insertion, skew | 595 ps, 100 ps | flat timing across the levels at SS (extracted): 451.4 to 658.7 ps over all 9,774 registers, 122.3 ps of skew (both misses, listed); at FF 455.6 ps and 87.5 ps | flat-1 |
+| SLVT share | 32% at most | 0.44% or less a level on the final databases (`make vt-share`) | eco-top-3 |
+| Clock insertion, skew | 595 ps, 100 ps | flat timing across the levels at SS (extracted): 525.7 to 726.7 ps over all 9,774 registers, 111.6 ps of skew (both misses, listed); at FF 458.2 ps and 60.3 ps | flat-2 |
 | Static IR drop | 2% a rail (0.6% a partition, 1.4% top) | lane 0.46%; maintenance 0.618% VSS (a miss, listed); top passes sign-off's item, fed over all its 87 M7 pin shapes a rail (no bump positions given yet) | signoff-lane-2, signoff-maint-5, signoff-top-1 |
-| Hold | clean at SS and FF | lane +9.5 ps, maintenance +20.9 ps at FF (extracted, sign-off); top -16.7 ps at FF on 211 request inputs (sign-off), flat -13.2 ps at FF (misses, listed) | signoff-lane-5, signoff-maint-5, signoff-top-1, flat-1 |
+| Hold | clean at SS and FF | lane +9.5 ps, maintenance +20.9 ps at FF (extracted, sign-off); top +4.7 ps (sign-off), flat -11.0 ps at SS, -7.9 ps at FF (misses, listed) | signoff-lane-6, signoff-maint-6, signoff-top-2, flat-2 |
 | Revision B | result pins north, 500 ps out, 520 ps in | not started | none |
 
 ## Building
@@ -83,7 +81,7 @@ KLayout and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 | `make four-state` | Icarus four-state run of the RTL: no control output unknown after reset (also in CI) |
 | `make vt-share` | SLVT share of every level against the 32% limit; a lane swapped to SLVT must fail |
 | `make early` | `signoff --early` on every placed level |
-| `make signoff` | every level to GDS, `signoff run` on each, then flat timing (`make flat-timing`, SS and FF, with a run that leaves one lane's parasitics out and must fail) and the checks on the final databases; writes its wall time to `build/signoff/duration.txt`. It has not yet completed in one run |
+| `make signoff` | every level to GDS, `signoff run` on each, then flat timing (`make flat-timing`, SS and FF, with a run that leaves one lane's parasitics out and must fail) and the checks on the final databases; writes its wall time to `build/signoff/duration.txt`. Run as `make -j2 signoff` from a clean checkout it took 301 minutes (run clean-1, beside other runs on 15 cores, at a lower priority) |
 | `make ecmp_lane-eco` (any level) | the timing ECO on a routed database (stage 5_3_eco) |
 | `make model` | the Murphi model of the table update protocol (needs the Debian package `rumur`; outside CI) |
 
