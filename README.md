@@ -114,38 +114,22 @@ folder that outlives the checkout is reused only where nothing changed.
   left 34 clock-to-rail markers whose cause was not found (run
   route-maint-2); with hold repaired at global route the ECO passes the
   routed database nearly unchanged.
-- The top's first full pass (runs cts-top-13 to signoff-top-1, records in
-  `runs/2026-12-23-top-first-pass.rst`). Its detailed route was bounded
-  at 12 iterations and carries 176 markers into the database (FLW-0062),
-  162 of them in one spot of the west strip (x 10 to 20 um, y 130 to
-  160 um) where 1,658 cells fill 60% of the area beside lane 1's request
-  pins; the ECO's route (4 iterations) left 180. Sign-off fails on them
-  (routing, drc, 20 shorts in lvs). The next fix is to spread that spot
-  before routing again.
-- The top's ECO repaired hold but its slew repair put BUFx2 buffers on
-  long request nets from the strip to the detour buffers in channel B,
-  judged on placement estimates; routed, they give 3.3 ns slews and
-  -1258.0 ps setup at SS on 15 endpoints into lane 1 (-2.7 ps before the
-  ECO). Routing the ECO's global route one layer higher did not help (runs
-  eco-top-1, eco-top-2); a probe of the ECO without its slew repair ended
-  at +1.4 ps setup and hold, with the 98 slew misses left. Sign-off also reads -16.7 ps hold at FF on 211
-  request inputs, where the flow's ECO read +2.9 ps with three corners
-  loaded; that difference is not explained yet.
-- The top's configuration lists no clock-domain crossing yet, so sign-off's
-  crossings check fails on 4,652 unlisted ones (the synchronizers are in
-  the RTL and the SDC bounds them).
-- Flat timing across the levels (run flat-1): setup -1287.3 ps at SS,
-  hold -8.1 ps at SS and -13.2 ps at FF, and core_clk reaches the
-  registers at up to 658.7 ps with 122.3 ps of skew at SS, both over the
-  plan's 595 and 100 ps; the top's tree was balanced on estimates. The
-  checks on the final databases (scan shift, floorplan targets, SLVT share,
-  four-state) pass. The flat timing script's bad-input run crashes
-  instead of failing by its own verdict (row in `signoff/pending`).
+- The top (second pass, runs cts-top-14 to signoff-top-2, record
+  `runs/2026-12-23-top-second-pass.rst`): its ECO's 473 hold buffers on
+  request inputs in the west strip were routed long in a 4-iteration
+  route, giving -0.692 ns setup at SS on 50 endpoints, 108 slew and 9
+  capacitance misses, 125 markers and 18 shorts. The request groups are
+  clocked early at SS but about 85 ps late at FF against the port budgets'
+  reference, since the padding balances them at SS only; the next pass
+  balances them at FF too. Flat timing (run flat-2): setup -695.6 ps, hold
+  -11.0 ps at SS and -7.9 ps at FF, insertion 726.7 ps and skew 111.6 ps at
+  SS (limits 595 and 100).
+- The clock tree, global route and final report stages read the SDC
+  before their parasitics, so their port-path hold figures are not
+  sign-off's; the ECO's are (it reads the SDC after its SPEF).
 - The top's static drop passes sign-off fed over all its M7 pin shapes;
   the chip's bump positions are not given to sign-off yet, which reads the
   drop low.
-- `make signoff` has not completed in one run, so its duration is not yet
-  recorded.
 - The top's stages up to its detailed route (runs cts-top-13 to
   route-top-3) and its ECO (eco-top-2) ran outside make, from copies of the
   committed flow, and were taken into the build folder with make's keys.
