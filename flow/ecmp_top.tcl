@@ -433,9 +433,14 @@ proc top_detour_buffers {prefix} {
 # Hold repair at global route routes every hold buffer's nets again over
 # the whole gcell grid at once. On the top, 2,197 endpoints short by up to
 # 106 ps kept that repair going for over an hour (run grt-top-14), so the
-# top's hold is repaired after the clock tree, on placement parasitics, and
-# in the ECO on extracted ones.
-set route_hold_repair 0
+# top's hold was repaired after the clock tree, on placement parasitics,
+# and in the ECO on extracted ones. The repair now routes with no
+# congestion iterations, and the ECO's 473 hold buffers on request inputs,
+# routed in its 4 bounded iterations far longer than their pins' distance,
+# took setup at SS from +16.2 to -693.7 ps (run eco-top-3): the top's hold
+# is repaired at global route again, so that the main detailed route
+# routes those buffers, and the ECO mends what extraction reads on top.
+set route_hold_repair 1
 
 # The top's first detailed route did not converge: 26,076 markers after
 # its first iteration and still 4,947 after its tenth, each iteration 8 to
@@ -489,6 +494,16 @@ proc route_before_global {} {
     clk_corridors
     top_detour_buffers detour_route
     detailed_placement -max_displacement $dpl_max_displacement
+    # The stage read the SDC before any parasitics, so its port budgets
+    # took as their reference the register nearest a mean arrival of bare
+    # cell delays. Read again on estimated parasitics, as the clock tree
+    # stage and the ECO read it, the budgets that the hold repair below
+    # works to are near sign-off's: the ECO read hold on the request inputs
+    # 22.8 ps better than sign-off with the SDC read before its parasitics
+    # (runs eco-top-2, signoff-top-1).
+    estimate_parasitics -placement
+    read_constraints $::env(SDC_FUNC)
+    set_propagated_clock [all_clocks]
 }
 
 # The route stage follows the repair with an incremental global route of
