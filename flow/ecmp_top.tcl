@@ -63,7 +63,9 @@ set setup_margin      0
 #   2. A trunk of buffers, clock_trunk_step um apart along the channels,
 #      runs from each clock port to every tap and every partition clock pin.
 #      The core clock's trunk runs first to a hub at the crossing of the
-#      column channel and channel B, and fans out from there.
+#      column channel and channel B, and fans out from there to every end
+#      that is nearer the hub than the port; the rest, in the west strip,
+#      are fed from the port.
 #   3. Each branch is padded with delay buffers at its end until every
 #      group's mean arrival, and every partition pin's arrival plus the
 #      partition's own insertion delay (its view's max_clock_tree_path),
@@ -80,9 +82,20 @@ set clock_group_length  80.0
 # global route's (runs cts-top-13, grt-top-18, eco-top-2). The trunk's
 # delay was mostly in such wires, where the estimate is least sure. At
 # 40 um the wire between two trunk buffers holds about a fifth of that RC.
-set clock_trunk_step    40.0
+#
+# At 40 um, though, a BUFx16f stage took about 30 ps at SS, 25 of them the
+# buffer's own delay, and the east lanes' clock pins, 420 um of channel
+# from the core clock's pin, were reached through 14 stages at 441 ps on
+# placement estimates (run cts-top-16). Their pins plus the lane's 208.5
+# ps of insertion set the padding's goal for every register, and the
+# registers' latest arrival was 726.7 ps at SS extracted (run flat-2)
+# against the 595 ps of the specification. The step is 50 um, and the
+# hub is a point, not a buffer: the root's last buffer stood 8 um before
+# a hub buffer, which stood 2 um before each branch's first buffer (two
+# stages, about 55 ps, on every path through the hub). No wire is as long
+# as the 190 um above, since the west strip is now fed from the port.
+set clock_trunk_step    50.0
 set clock_trunk_buffer  BUFx16f_ASAP7_75t_L
-set clock_hub_buffer    BUFx16f_ASAP7_75t_L
 set clock_pad_buffer    BUFx2_ASAP7_75t_L
 set clock_pad_rounds    4
 
@@ -484,8 +497,36 @@ set route_layer_adjustments {
 # therefore runs up to M8 with M8's capacity taken away, which gave M7 over
 # the lanes 5 of its 6 tracks a gcell (run grt-top-probe-13). The detailed
 # route sets M7 as its top layer again.
+#
+# The partitions' M6 supply stripes run across their full width, to the
+# east and west edges of their outlines. The top's detailed route left 12
+# shorts of top nets against those stripe ends at the lanes' edges (x
+# 30.576, 163.829 and 175.824 um, run route-top-4), which sign-off's deck
+# read as bends of M6 (M6.AUX.3, 8 markers at x 175.82 um, run
+# signoff-top-2): the top's M6 keeps clear of a band of
+# partition_m6_clearance um outside each partition's east and west edges.
+set partition_m6_clearance 0.3
+
 proc route_before_global {} {
     global dpl_max_displacement tie_high_cell tie_low_cell min_signal_layer min_clock_layer
+    global partition_m6_clearance
+    set block [ord::get_db_block]
+    set layer [[[ord::get_db] getTech] findLayer M6]
+    set die [$block getDieArea]
+    set band [clk_dbu $partition_m6_clearance]
+    set bands 0
+    foreach inst [instances_of {ecmp_lane ecmp_maint}] {
+        set box [$inst getBBox]
+        foreach {x0 x1} [list [expr {[$box xMin] - $band}] [$box xMin] [$box xMax] [expr {[$box xMax] + $band}]] {
+            set x0 [expr {max($x0, [$die xMin])}]
+            set x1 [expr {min($x1, [$die xMax])}]
+            if {$x1 > $x0} {
+                odb::dbObstruction_create $block $layer $x0 [$box yMin] $x1 [$box yMax]
+                incr bands
+            }
+        }
+    }
+    utl::info FLW 89 "$bands M6 bands kept clear beside the partitions' edges"
     set_routing_layers -signal $min_signal_layer-M8 -clock $min_clock_layer-M8
     set_global_routing_layer_adjustment M8 1.0
     foreach cell [list $tie_high_cell $tie_low_cell] {
@@ -624,7 +665,7 @@ proc clk_midpoint {pin clock} {
 }
 
 proc cts_after_tree {} {
-    global clk_groups clk_corridor_x clk_corridor_y clock_trunk_buffer clock_trunk_step clock_hub_buffer
+    global clk_groups clk_corridor_x clk_corridor_y clock_trunk_buffer clock_trunk_step
     global clk_blocks_pins
     global clock_pad_buffer clock_pad_rounds dpl_max_displacement clock_request_lead
     set block [ord::get_db_block]
@@ -655,27 +696,54 @@ proc cts_after_tree {} {
             lappend ends [list $iterm [list [clk_um $x] [clk_um $y]] [list block $port [clk_insertion [$master getName]]]]
         }
 
-        # The core clock runs to a hub at the crossing of the column
+        # The core clock runs to a hub point at the crossing of the column
         # channel and channel B first.
         set from $net
         set origin $source
         if {$port eq "core_clk"} {
             set hub [list [lindex $clk_corridor_x 1] [lindex $clk_corridor_y 1]]
             set path [clk_path $source $hub]
-            foreach point [clk_points $path 2.0 $clock_trunk_step] {
+            set points [clk_points $path 2.0 $clock_trunk_step]
+            # The root's last buffer drives the branches' first buffers at
+            # the hub: one that would stand within half a step of the hub
+            # is left out.
+            set last [lindex $points end]
+            if {[llength $points] > 1 && [clk_path_length [list $last $hub]] < $clock_trunk_step / 2} {
+                set points [lrange $points 0 end-1]
+            }
+            foreach point $points {
                 lassign [clk_buffer $clock_trunk_buffer {*}$point $from ${port}_root] inst from
             }
-            lassign [clk_buffer $clock_hub_buffer {*}$hub $from ${port}_hub] inst from
             set origin $hub
         }
         # Branches share their buffers as far as their paths run together,
         # so that the trunk is a tree. A partition pin gets a buffer of its
         # own at its end, and its delay buffers go ahead of that one.
+        #
+        # An end nearer the port than the hub is fed from the port. The
+        # core clock's pin is on the west edge at channel B, in the west
+        # strip, and through the hub the strip's request groups were
+        # reached over some 170 um east and as far back west again: their
+        # branches were trunk buffers over wire (11 to 13 stages), whose
+        # delay falls less from SS to FF (SS/FF 1.56) than that of the
+        # delay buffers on the other groups' branches (1.69). Balanced at
+        # SS, they came out 40 to 60 ps early at SS and level with the rest
+        # at FF, where their inputs' hold needs them early (run
+        # cts-top-15). Fed from the port, with delay buffers for the
+        # difference, they read 333 to 357 ps at FF against 359 to 375
+        # (run cts-top-16).
         set shared {}
+        set direct 0
         foreach end $ends {
             lassign $end iterm place kind
-            set path [clk_path $origin $place]
+            set start $origin
             set driver $from
+            if {$port eq "core_clk" && [clk_path_length [clk_path $source $place]] < [clk_path_length [clk_path $origin $place]]} {
+                set start $source
+                set driver $net
+                incr direct
+            }
+            set path [clk_path $start $place]
             foreach point [clk_points $path 2.0 $clock_trunk_step] {
                 set key [list [format %.1f [lindex $point 0]] [format %.1f [lindex $point 1]] [$driver getName]]
                 if {[dict exists $shared $key]} {
@@ -693,6 +761,7 @@ proc cts_after_tree {} {
             $iterm connect $driver
             lappend targets [list $iterm $place $kind $padding]
         }
+        utl::info FLW 88 "$port: $direct of [llength $ends] ends fed from the port, the rest from the hub"
     }
     detailed_placement -max_displacement $dpl_max_displacement
 
