@@ -90,10 +90,9 @@ set clock_group_length  80.0
 # ps of insertion set the padding's goal for every register, and the
 # registers' latest arrival was 726.7 ps at SS extracted (run flat-2)
 # against the 595 ps of the specification. The step is 50 um, and the
-# hub is a point, not a buffer: the root's last buffer stood 8 um before
-# a hub buffer, which stood 2 um before each branch's first buffer (two
-# stages, about 55 ps, on every path through the hub). No wire is as long
-# as the 190 um above, since the west strip is now fed from the port.
+# root's last buffer stands at the hub: it stood 8 um before a hub buffer
+# (a stage of about 25 ps on every path through the hub). No wire is as
+# long as the 190 um above, since the west strip is now fed from the port.
 set clock_trunk_step    50.0
 set clock_trunk_buffer  BUFx16f_ASAP7_75t_L
 set clock_pad_buffer    BUFx2_ASAP7_75t_L
@@ -647,20 +646,20 @@ proc clk_strip {net} {
     }
 }
 
-# Insertion delay of a partition from its slow view
-proc clk_insertion {master} {
-    set file [open [block_view $master lib SS]]
+# Insertion delay of a partition from its view at a corner
+proc clk_insertion {master corner} {
+    set file [open [block_view $master lib $corner]]
     set text [read $file]
     close $file
     if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
-        error "no max_clock_tree_path in the slow view of $master"
+        error "no max_clock_tree_path in the $corner view of $master"
     }
     return $value
 }
 
-# Midpoint of the early and late arrival at SS, in ps
-proc clk_midpoint {pin clock} {
-    set times [dict get [clock_pin_arrivals $pin] [list $clock SS]]
+# Midpoint of the early and late arrival at a corner, in ps
+proc clk_midpoint {pin clock corner} {
+    set times [dict get [clock_pin_arrivals $pin] [list $clock $corner]]
     return [expr {([dict get $times min] + [dict get $times max]) / 2 * 1e12}]
 }
 
@@ -693,7 +692,7 @@ proc cts_after_tree {} {
         foreach iterm $blocks {
             lassign [$iterm getAvgXY] found x y
             set master [[$iterm getInst] getMaster]
-            lappend ends [list $iterm [list [clk_um $x] [clk_um $y]] [list block $port [clk_insertion [$master getName]]]]
+            lappend ends [list $iterm [list [clk_um $x] [clk_um $y]] [list block $port [list [clk_insertion [$master getName] SS] [clk_insertion [$master getName] FF]]]]
         }
 
         # The core clock runs to a hub point at the crossing of the column
@@ -704,13 +703,17 @@ proc cts_after_tree {} {
             set hub [list [lindex $clk_corridor_x 1] [lindex $clk_corridor_y 1]]
             set path [clk_path $source $hub]
             set points [clk_points $path 2.0 $clock_trunk_step]
-            # The root's last buffer drives the branches' first buffers at
-            # the hub: one that would stand within half a step of the hub
-            # is left out.
+            # The root ends in a buffer at the hub, which drives the
+            # branches' first buffers: a root buffer that would stand
+            # within half a step of the hub stands at the hub instead. With
+            # that buffer left out altogether, the root's last buffer drove
+            # 67 um of wire to ten loads, a 77.5 ps stage at SS (run
+            # cts-top-17).
             set last [lindex $points end]
             if {[llength $points] > 1 && [clk_path_length [list $last $hub]] < $clock_trunk_step / 2} {
                 set points [lrange $points 0 end-1]
             }
+            lappend points $hub
             foreach point $points {
                 lassign [clk_buffer $clock_trunk_buffer {*}$point $from ${port}_root] inst from
             }
@@ -780,23 +783,28 @@ proc cts_after_tree {} {
     set pad_delay 18.0
     set padded {}
     set goal {}
+    set corner_ratio {}
     for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
         estimate_parasitics -placement
         sta::worst_slack_cmd max
-        set values {}
+        # Each target's arrival at SS and FF: a group's mean over its
+        # registers, a partition pin's arrival plus the partition's
+        # insertion delay at that corner.
+        set arrivals {}
         foreach target $targets {
             lassign $target iterm place kind padding
             lassign $kind what port extra
+            set request 0
             if {$what eq "group"} {
                 set registers [lindex [dict get $clk_groups $port $extra] 1]
-                set sum 0.0
-                foreach register $registers {
-                    set sum [expr {$sum + [clk_midpoint [dict get $pins [[$register getInst] getName]/[[$register getMTerm] getName]] $port]}]
+                set times {}
+                foreach corner {SS FF} {
+                    set sum 0.0
+                    foreach register $registers {
+                        set sum [expr {$sum + [clk_midpoint [dict get $pins [[$register getInst] getName]/[[$register getMTerm] getName]] $port $corner]}]
+                    }
+                    lappend times [expr {$sum / [llength $registers]}]
                 }
-                set value [expr {$sum / [llength $registers]}]
-                # A group of the request regions is clocked early by
-                # clock_request_lead: it is padded as if it arrived that
-                # much later.
                 set in_request 0
                 foreach register $registers {
                     set group [[$register getInst] getGroup]
@@ -804,15 +812,43 @@ proc cts_after_tree {} {
                         incr in_request
                     }
                 }
-                if {2 * $in_request > [llength $registers]} {
-                    set value [expr {$value + $clock_request_lead}]
-                }
+                set request [expr {2 * $in_request > [llength $registers]}]
             } else {
-                set value [expr {[clk_midpoint [dict get $pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $port] + $extra}]
+                set pin [dict get $pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set times [list [expr {[clk_midpoint $pin $port SS] + [lindex $extra 0]}] \
+                    [expr {[clk_midpoint $pin $port FF] + [lindex $extra 1]}]]
             }
-            dict lappend values $port [list $padding $value $kind]
+            dict lappend arrivals $port [list $target {*}$times $request]
+        }
+        # The padding balances each target's mean of its SS arrival and
+        # its FF arrival scaled to SS (by the ratio of the two corners'
+        # sums over all targets of the clock in the first round). Trunk
+        # branches, wire and BUFx16f stages, fall less from SS to FF than
+        # the delay buffers' chains (SS/FF 1.56 against 1.70, run
+        # cts-top-15): balanced at SS alone, the top's registers spread
+        # 95 ps at FF on placement estimates, 65 at SS (run cts-top-17).
+        # A group of the request regions is clocked early by
+        # clock_request_lead: it is padded as if it arrived that much
+        # later.
+        set values {}
+        dict for {port list} $arrivals {
             if {$round == 1} {
-                utl::info FLW 85 [format "%s %s %s at (%.1f, %.1f): %.1f ps" $port $what $extra {*}$place $value]
+                set ss [tcl::mathop::+ {*}[lmap a $list {lindex $a 1}]]
+                set ff [tcl::mathop::+ {*}[lmap a $list {lindex $a 2}]]
+                dict set corner_ratio $port [expr {$ss / $ff}]
+                utl::info FLW 90 [format "%s: arrivals at SS are %.3f times those at FF" $port [dict get $corner_ratio $port]]
+            }
+            set ratio [dict get $corner_ratio $port]
+            foreach a $list {
+                lassign $a target ss ff request
+                lassign $target iterm place kind padding
+                lassign $kind what port extra
+                set value [expr {($ss + $ratio * $ff) / 2 + ($request ? $clock_request_lead : 0.0)}]
+                dict lappend values $port [list $padding $value $kind]
+                if {$round == 1} {
+                    utl::info FLW 85 [format "%s %s %s at (%.1f, %.1f): SS %.1f FF %.1f, balanced as %.1f ps" \
+                        $port $what $extra {*}$place $ss $ff $value]
+                }
             }
         }
         set gains {}
