@@ -63,9 +63,7 @@ set setup_margin      0
 #   2. A trunk of buffers, clock_trunk_step um apart along the channels,
 #      runs from each clock port to every tap and every partition clock pin.
 #      The core clock's trunk runs first to a hub at the crossing of the
-#      column channel and channel B, and fans out from there to every end
-#      that is nearer the hub than the port; the rest, in the west strip,
-#      are fed from the port.
+#      column channel and channel B, and fans out from there.
 #   3. Each branch is padded with delay buffers at its end until every
 #      group's mean arrival, and every partition pin's arrival plus the
 #      partition's own insertion delay (its view's max_clock_tree_path),
@@ -91,8 +89,18 @@ set clock_group_length  80.0
 # registers' latest arrival was 726.7 ps at SS extracted (run flat-2)
 # against the 595 ps of the specification. The step is 50 um, and the
 # root's last buffer stands at the hub: it stood 8 um before a hub buffer
-# (a stage of about 25 ps on every path through the hub). No wire is as
-# long as the 190 um above, since the west strip is now fed from the port.
+# (a stage of about 25 ps on every path through the hub). The partitions'
+# pins then read 516 to 586 ps with their insertion at SS, on placement
+# estimates, against 543 to 612 ps (runs cts-top-18 and cts-top-15).
+#
+# Feeding the west strip's groups from the port, not through the hub,
+# was tried and left: their branches became chains of 19 to 23 delay
+# buffers, whose delay falls more from SS to FF (SS/FF 1.70) than the
+# trunk's (1.56) and the partitions' (1.53). Balanced at SS, the top's
+# registers then spread 95 ps at FF (38 through the hub), and balanced on
+# the mean of SS and scaled FF, their latest arrival at SS rose 22 ps and
+# hold repair took 3,931 buffers against 3,601 (runs cts-top-15 to
+# cts-top-18).
 set clock_trunk_step    50.0
 set clock_trunk_buffer  BUFx16f_ASAP7_75t_L
 set clock_pad_buffer    BUFx2_ASAP7_75t_L
@@ -646,20 +654,20 @@ proc clk_strip {net} {
     }
 }
 
-# Insertion delay of a partition from its view at a corner
-proc clk_insertion {master corner} {
-    set file [open [block_view $master lib $corner]]
+# Insertion delay of a partition from its slow view
+proc clk_insertion {master} {
+    set file [open [block_view $master lib SS]]
     set text [read $file]
     close $file
     if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
-        error "no max_clock_tree_path in the $corner view of $master"
+        error "no max_clock_tree_path in the slow view of $master"
     }
     return $value
 }
 
-# Midpoint of the early and late arrival at a corner, in ps
-proc clk_midpoint {pin clock corner} {
-    set times [dict get [clock_pin_arrivals $pin] [list $clock $corner]]
+# Midpoint of the early and late arrival at SS, in ps
+proc clk_midpoint {pin clock} {
+    set times [dict get [clock_pin_arrivals $pin] [list $clock SS]]
     return [expr {([dict get $times min] + [dict get $times max]) / 2 * 1e12}]
 }
 
@@ -692,7 +700,7 @@ proc cts_after_tree {} {
         foreach iterm $blocks {
             lassign [$iterm getAvgXY] found x y
             set master [[$iterm getInst] getMaster]
-            lappend ends [list $iterm [list [clk_um $x] [clk_um $y]] [list block $port [list [clk_insertion [$master getName] SS] [clk_insertion [$master getName] FF]]]]
+            lappend ends [list $iterm [list [clk_um $x] [clk_um $y]] [list block $port [clk_insertion [$master getName]]]]
         }
 
         # The core clock runs to a hub point at the crossing of the column
@@ -722,31 +730,11 @@ proc cts_after_tree {} {
         # Branches share their buffers as far as their paths run together,
         # so that the trunk is a tree. A partition pin gets a buffer of its
         # own at its end, and its delay buffers go ahead of that one.
-        #
-        # An end nearer the port than the hub is fed from the port. The
-        # core clock's pin is on the west edge at channel B, in the west
-        # strip, and through the hub the strip's request groups were
-        # reached over some 170 um east and as far back west again: their
-        # branches were trunk buffers over wire (11 to 13 stages), whose
-        # delay falls less from SS to FF (SS/FF 1.56) than that of the
-        # delay buffers on the other groups' branches (1.69). Balanced at
-        # SS, they came out 40 to 60 ps early at SS and level with the rest
-        # at FF, where their inputs' hold needs them early (run
-        # cts-top-15). Fed from the port, with delay buffers for the
-        # difference, they read 333 to 357 ps at FF against 359 to 375
-        # (run cts-top-16).
         set shared {}
-        set direct 0
         foreach end $ends {
             lassign $end iterm place kind
-            set start $origin
+            set path [clk_path $origin $place]
             set driver $from
-            if {$port eq "core_clk" && [clk_path_length [clk_path $source $place]] < [clk_path_length [clk_path $origin $place]]} {
-                set start $source
-                set driver $net
-                incr direct
-            }
-            set path [clk_path $start $place]
             foreach point [clk_points $path 2.0 $clock_trunk_step] {
                 set key [list [format %.1f [lindex $point 0]] [format %.1f [lindex $point 1]] [$driver getName]]
                 if {[dict exists $shared $key]} {
@@ -764,7 +752,6 @@ proc cts_after_tree {} {
             $iterm connect $driver
             lappend targets [list $iterm $place $kind $padding]
         }
-        utl::info FLW 88 "$port: $direct of [llength $ends] ends fed from the port, the rest from the hub"
     }
     detailed_placement -max_displacement $dpl_max_displacement
 
@@ -783,28 +770,23 @@ proc cts_after_tree {} {
     set pad_delay 18.0
     set padded {}
     set goal {}
-    set corner_ratio {}
     for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
         estimate_parasitics -placement
         sta::worst_slack_cmd max
-        # Each target's arrival at SS and FF: a group's mean over its
-        # registers, a partition pin's arrival plus the partition's
-        # insertion delay at that corner.
-        set arrivals {}
+        set values {}
         foreach target $targets {
             lassign $target iterm place kind padding
             lassign $kind what port extra
-            set request 0
             if {$what eq "group"} {
                 set registers [lindex [dict get $clk_groups $port $extra] 1]
-                set times {}
-                foreach corner {SS FF} {
-                    set sum 0.0
-                    foreach register $registers {
-                        set sum [expr {$sum + [clk_midpoint [dict get $pins [[$register getInst] getName]/[[$register getMTerm] getName]] $port $corner]}]
-                    }
-                    lappend times [expr {$sum / [llength $registers]}]
+                set sum 0.0
+                foreach register $registers {
+                    set sum [expr {$sum + [clk_midpoint [dict get $pins [[$register getInst] getName]/[[$register getMTerm] getName]] $port]}]
                 }
+                set value [expr {$sum / [llength $registers]}]
+                # A group of the request regions is clocked early by
+                # clock_request_lead: it is padded as if it arrived that
+                # much later.
                 set in_request 0
                 foreach register $registers {
                     set group [[$register getInst] getGroup]
@@ -812,43 +794,15 @@ proc cts_after_tree {} {
                         incr in_request
                     }
                 }
-                set request [expr {2 * $in_request > [llength $registers]}]
-            } else {
-                set pin [dict get $pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-                set times [list [expr {[clk_midpoint $pin $port SS] + [lindex $extra 0]}] \
-                    [expr {[clk_midpoint $pin $port FF] + [lindex $extra 1]}]]
-            }
-            dict lappend arrivals $port [list $target {*}$times $request]
-        }
-        # The padding balances each target's mean of its SS arrival and
-        # its FF arrival scaled to SS (by the ratio of the two corners'
-        # sums over all targets of the clock in the first round). Trunk
-        # branches, wire and BUFx16f stages, fall less from SS to FF than
-        # the delay buffers' chains (SS/FF 1.56 against 1.70, run
-        # cts-top-15): balanced at SS alone, the top's registers spread
-        # 95 ps at FF on placement estimates, 65 at SS (run cts-top-17).
-        # A group of the request regions is clocked early by
-        # clock_request_lead: it is padded as if it arrived that much
-        # later.
-        set values {}
-        dict for {port list} $arrivals {
-            if {$round == 1} {
-                set ss [tcl::mathop::+ {*}[lmap a $list {lindex $a 1}]]
-                set ff [tcl::mathop::+ {*}[lmap a $list {lindex $a 2}]]
-                dict set corner_ratio $port [expr {$ss / $ff}]
-                utl::info FLW 90 [format "%s: arrivals at SS are %.3f times those at FF" $port [dict get $corner_ratio $port]]
-            }
-            set ratio [dict get $corner_ratio $port]
-            foreach a $list {
-                lassign $a target ss ff request
-                lassign $target iterm place kind padding
-                lassign $kind what port extra
-                set value [expr {($ss + $ratio * $ff) / 2 + ($request ? $clock_request_lead : 0.0)}]
-                dict lappend values $port [list $padding $value $kind]
-                if {$round == 1} {
-                    utl::info FLW 85 [format "%s %s %s at (%.1f, %.1f): SS %.1f FF %.1f, balanced as %.1f ps" \
-                        $port $what $extra {*}$place $ss $ff $value]
+                if {2 * $in_request > [llength $registers]} {
+                    set value [expr {$value + $clock_request_lead}]
                 }
+            } else {
+                set value [expr {[clk_midpoint [dict get $pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $port] + $extra}]
+            }
+            dict lappend values $port [list $padding $value $kind]
+            if {$round == 1} {
+                utl::info FLW 85 [format "%s %s %s at (%.1f, %.1f): %.1f ps" $port $what $extra {*}$place $value]
             }
         }
         set gains {}
