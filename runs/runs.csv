@@ -67,3 +67,12 @@ eco-top-3,ecmp_top,timing ECO on route-top-4 (SDC after SPEF; 532 cells; 125 mar
 signoff-top-2,ecmp_top,sign-off of eco-top-3 in both modes,-691.7 (SS),not reported,4.7,0,routing and drc open,89962,runs/2026-12-23-top-second-pass.rst
 flat-2,all levels,flat timing of the levels' sign-off netlists and parasitics,-695.6 (SS),not reported,-11.0 (SS),0,not judged,not reported,runs/2026-12-23-top-second-pass.rst
 clean-1,all levels,make -j2 signoff from a clean checkout (301 minutes),-691.7 (SS top),not reported,4.7 (top),0,not judged,not reported,runs/2026-12-23-top-second-pass.rst
+ci-5,all,.ci/run on a fresh clone with an empty HOME (passed; about 6 minutes),not timed,not timed,not timed,not routed,not routed,not reported,runs/2026-12-24-top-third-pass.rst
+rebuild-2,partitions,both partitions rebuilt from an empty build folder to their views,not reported,not reported,not reported,0,0,not reported,runs/2026-12-24-top-third-pass.rst
+signoff-lane-7,ecmp_lane,sign-off of the rebuilt lane (SIGNOFF PASS),80.0 (SS),not reported,9.5 (FF),0,0,1558,runs/2026-12-24-top-third-pass.rst
+signoff-maint-7,ecmp_maint,sign-off of the rebuilt maintenance partition (SIGNOFF OPEN: ir),26.5 (SS),not reported,20.9 (FF),0,0,1419,runs/2026-12-24-top-third-pass.rst
+cts-top-15,ecmp_top,clock tree stage as cts-top-14 (trial checkout; 3601 hold buffers),-20.4,not reported,-2.2 (FF),not routed,not routed,not reported,runs/2026-12-24-top-third-pass.rst
+cts-top-16,ecmp_top,clock tree trial: west strip fed from the port (padding goal 622.3 ps),not reported,not reported,not reported,not routed,not routed,not kept,runs/2026-12-24-top-third-pass.rst
+cts-top-17,ecmp_top,clock tree trial: port feed and 50 um step without hub buffer (3741 hold buffers; stopped),-22.6,not reported,-1.8 (FF),not routed,not routed,not kept,runs/2026-12-24-top-third-pass.rst
+cts-top-18,ecmp_top,clock tree trial: padding on SS and scaled FF (3931 hold buffers; stopped),-28.7,not reported,-3.0 (FF),not routed,not routed,not kept,runs/2026-12-24-top-third-pass.rst
+cts-top-19,ecmp_top,clock tree: hub feed and 50 um step with the root ending at the hub (3634 hold buffers),-25.9,not reported,-0.6 (FF),not routed,not routed,not reported,runs/2026-12-24-top-third-pass.rst

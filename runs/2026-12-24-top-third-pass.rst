@@ -1,0 +1,155 @@
+.. ===========================================================================
+.. 2026-12-24-top-third-pass.rst -- the top's third pass: the clock trunk,
+.. hold repair at global route, M6 beside the partitions
+.. ===========================================================================
+
+=====================================================================
+The top's third pass: clock trunk, hold at global route, M6 bands
+=====================================================================
+
+1 Runs
+======
+
+The build folder was empty at the start of these runs (a new machine), so
+every level was built again from the repository by make: the partitions at
+4 threads, the top at 8. Trial runs of the top's clock tree stage ran in a
+second checkout with the same partitions' results copied in (run
+cts-top-15, at 4 threads).
+
+========================  ==========  ===========================================
+Run                       Level       What
+========================  ==========  ===========================================
+ci-5                      all         ``.ci/run`` on a fresh clone, empty HOME
+rebuild-2                 partitions  both partitions from an empty build folder
+                                      to their views (``make``)
+signoff-lane-7            ecmp_lane   sign-off of the rebuilt lane
+signoff-maint-7           ecmp_maint  sign-off of the rebuilt maintenance
+                                      partition
+cts-top-15                ecmp_top    clock tree stage as in cts-top-14 (trial
+                                      checkout, 4 threads)
+cts-top-16                ecmp_top    west strip fed from the port, trunk step
+                                      40 um (trial)
+cts-top-17                ecmp_top    as cts-top-16 with a 50 um step and no
+                                      hub buffer (stopped after the stage)
+cts-top-18                ecmp_top    as cts-top-17, root ending at the hub,
+                                      padding on SS and scaled FF (stopped)
+cts-top-19                ecmp_top    hub feed and SS padding again, 50 um
+                                      step, root ending at the hub
+========================  ==========  ===========================================
+
+2 The rebuild (runs ci-5, rebuild-2, signoff-lane-7, signoff-maint-7)
+=====================================================================
+
+``.ci/run`` on a fresh clone with an empty HOME passed in about 6 minutes.
+The partitions were built again from an empty build folder and signed off:
+
+.. code-block:: text
+
+   SIGNOFF PASS ecmp_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   OPEN  ir           1 of 2 items passed, 587 s
+   SIGNOFF OPEN ecmp_maint (not signed off): 27 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+These are the verdicts of signoff-lane-6 and signoff-maint-6; the
+maintenance partition's static VSS drop stays open (0.618% against 0.6%).
+
+3 Where the top's clock latency goes (runs cts-top-15, cts-top-16)
+=================================================================
+
+The padding pads every branch up to the latest target. On the rebuilt
+clock tree stage of cts-top-14 (cts-top-15), the latest targets were the
+partitions' clock pins plus their views' insertion (FLW-0085, SS,
+placement estimates):
+
+.. code-block:: text
+
+   core_clk block 208.54480 at (289.3, 364.5): 612.0 ps      (lane 1)
+   core_clk block 208.54480 at (289.3, 104.3): 606.7 ps      (lane 3)
+   core_clk block 218.30116 at (98.4, 376.5): 599.8 ps       (maintenance)
+   core_clk group 0 at (4.0, 129.2): 579.4 ps                (west strip)
+
+The lanes' clock pins stand on their outer edges about 20 um from their
+east side, some 420 um of channel from the core clock's pin on the west
+edge. The path to lane 1's pin, traced stage by stage (late arrival at the
+input of each, SS):
+
+.. code-block:: text
+
+   core_clk_root_85     BUFx16f    13.0   (2.0, 239.6)
+   core_clk_root_89     BUFx16f   134.0   (161.5, 239.1)
+   core_clk_hub_90      BUFx16f   158.6   (169.3, 234.5)
+   core_clk_trunk_149   BUFx16f   188.8   (169.3, 236.7)   fanout 11
+   ...
+   core_clk_trunk_176   BUFx16f   392.5   (281.2, 366.0)
+   core_clk_end_177     BUFx16f   416.3   (288.7, 366.0)
+   u_lane1                        441.0   (289.3, 364.5)
+
+Fourteen BUFx16f stages of about 30 ps each, of which some 25 ps is the
+buffer's own delay: the trunk's step of 40 um makes stages, not wire, the
+cost. Swapping every trunk buffer for another size on this database moved
+lane 1's pin from 441.0 ps to 415.7 (BUFx12f), 450.8 (BUFx6f), 471.7
+(BUFx10) and 501.8 ps (BUFx24), so the size is not the lever.
+
+Per group (the leaf buffers' registers, placement estimates), the request
+groups of the west strip, reached through the hub over 11 to 13 trunk
+stages, scale from SS to FF by 1.55 to 1.58, the groups behind 15 to 18
+delay buffers by 1.68 to 1.70, the partitions' pins with their views by
+1.53. Balanced at SS, the request groups therefore read 566 to 588 ps at
+SS against 600 to 635 for the others, but 359 to 376 ps at FF, level with
+the rest: their inputs' hold, which wants them early at FF, took the
+buffers that crowd the strip.
+
+4 Trials (runs cts-top-16 to cts-top-18)
+========================================
+
+.. code-block:: text
+
+   run         change                                 goal   SS skew  FF skew  SS max   hold buffers
+   cts-top-15  as cts-top-14                          612.0   74.1     37.7    683.2    3,601
+   cts-top-16  west strip fed from the port           622.3
+   cts-top-17  and 50 um step, no hub buffer          586.2   65.3     95.0    648.4    3,741
+   cts-top-18  root ends at the hub, SS+FF padding    594.8   78.6     60.5    705.5    3,931
+
+(goal: the padding's target in ps; skew and max: registers at the end of
+the stage, placement estimates.)
+
+- Fed from the port, the west strip's groups became chains of 19 to 23
+  delay buffers: their request groups then led at FF (333 to 357 ps
+  against 359 to 389) but the top's registers spread 95 ps at FF.
+- In cts-top-17 the root's last buffer, 67 um before the hub, drove ten
+  branch buffers: a 77.5 ps stage.
+- Balancing the mean of SS and scaled FF (cts-top-18) brought FF skew to
+  60.5 ps but raised the latest SS arrival by 22 ps and the hold buffers
+  to 3,931.
+
+The pass keeps the 50 um step and a root that ends in a buffer at the
+hub, and goes back to the hub feed and SS padding (cts-top-19).
+
+5 Clock tree stage (run cts-top-19)
+===================================
+
+The padding's goal fell from 612.0 to 576.0 ps (maintenance pin with its
+insertion; lane 1 561.1, the west strip's latest group 535.3). At the end
+of the stage, on placement estimates, against cts-top-15:
+
+.. code-block:: text
+
+   cts-top-19
+   core_clk   FF     registers    4530    312.4    350.3    407.2     48.5     94.8
+   core_clk   SS     registers    4530    490.6    552.9    636.2     61.0    145.6
+   [INFO RSZ-0046] Found 2715 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 3634 hold buffers.
+   [INFO FLW-0050] setup SS worst slack -25.877411
+   [INFO FLW-0050] hold FF worst slack -0.615480
+
+   cts-top-15
+   core_clk   FF     registers    4530    328.8    369.0    417.5     37.7     88.7
+   core_clk   SS     registers    4530    521.5    589.2    683.2     74.1    161.8
+   [INFO RSZ-0032] Inserted 3601 hold buffers.
+   [INFO FLW-0050] setup SS worst slack -20.355495
+   [INFO FLW-0050] hold FF worst slack -2.248313
+
+The registers' latest arrival at SS fell by 47 ps and their skew by 13 ps;
+skew at FF rose by 11 ps. The setup misses at the stage's end (-25.9 ps,
+res_next_hop outputs from u_result's stage registers) were of the same
+kind in cts-top-17: launch and capture hang on different branches, each
+some 550 ps long, so the 5% derates alone part them by about 55 ps.
