@@ -35,6 +35,8 @@ cts-top-18                ecmp_top    as cts-top-17, root ending at the hub,
                                       padding on SS and scaled FF (stopped)
 cts-top-19                ecmp_top    hub feed and SS padding again, 50 um
                                       step, root ending at the hub
+grt-top-20                ecmp_top    global route with hold repair, the SDC
+                                      read on estimated parasitics, M6 bands
 ========================  ==========  ===========================================
 
 2 The rebuild (runs ci-5, rebuild-2, signoff-lane-7, signoff-maint-7)
@@ -153,3 +155,44 @@ skew at FF rose by 11 ps. The setup misses at the stage's end (-25.9 ps,
 res_next_hop outputs from u_result's stage registers) were of the same
 kind in cts-top-17: launch and capture hang on different branches, each
 some 550 ps long, so the 5% derates alone part them by about 55 ps.
+
+6 Global route (run grt-top-20)
+===============================
+
+Two changes meet the top's global route in this pass:
+
+- Hold is repaired here again (the top had left it to the clock tree
+  stage and the ECO since run grt-top-14), so that the detailed route
+  routes whatever buffers it needs; in run eco-top-3 the ECO's 473 hold
+  buffers, routed in its 4 bounded iterations, took setup from +16.2 to
+  -693.7 ps. The SDC is read again on placement estimates before the
+  repair, so that the port budgets' reference is not chosen on bare cell
+  delays.
+- Top M6 keeps clear of a 0.3 um band outside each partition's east and
+  west edges, where the partitions' M6 supply stripes end (10 bands,
+  FLW-0089).
+
+.. code-block:: text
+
+   [INFO FLW-0089] 10 M6 bands kept clear beside the partitions' edges
+   [INFO FLW-0061] global route overflow not reported (no congestion report written)
+   worst slack max -73.46
+   worst slack min -29.49
+   [INFO RSZ-0046] Found 506 endpoints with hold violations.
+       final |       6 |       0 |            0 |    +0.1% |   4.306 |   0.000 | lane_req_seed[17]_reg/SI
+   [INFO FLW-0061] global route overflow after repair not reported (no congestion report written)
+   core_clk   FF     registers    4530    344.0    411.1    477.3     83.8    133.3
+   core_clk   SS     registers    4530    566.2    626.9    725.3     68.0    159.1
+   [INFO FLW-0050] setup SS worst slack -33.806290
+   [INFO FLW-0050] hold SS worst slack 5.811685
+   [INFO FLW-0050] hold FF worst slack -7.248063
+   8 pins over the slew limit (worst place8903/A 365.86 ps)
+
+The global router wrote no congestion report, so no overflow was left
+after either route. The hold repair resized 6 cells and added no buffer:
+on the SDC read on estimated parasitics the request inputs were short by
+less than the margin. Against grt-top-19 the registers' latest arrival at
+SS fell from 744.2 to 725.3 ps and their skew from 80.6 to 68.0 ps, while
+skew at FF rose from 57.6 to 83.8 ps and setup at SS fell from +17.0 to
+-33.8 ps (TNS -180 ps). Detailed routing was started on this database,
+setup being left to the ECO on extracted parasitics.

@@ -76,3 +76,4 @@ cts-top-16,ecmp_top,clock tree trial: west strip fed from the port (padding goal
 cts-top-17,ecmp_top,clock tree trial: port feed and 50 um step without hub buffer (3741 hold buffers; stopped),-22.6,not reported,-1.8 (FF),not routed,not routed,not kept,runs/2026-12-24-top-third-pass.rst
 cts-top-18,ecmp_top,clock tree trial: padding on SS and scaled FF (3931 hold buffers; stopped),-28.7,not reported,-3.0 (FF),not routed,not routed,not kept,runs/2026-12-24-top-third-pass.rst
 cts-top-19,ecmp_top,clock tree: hub feed and 50 um step with the root ending at the hub (3634 hold buffers),-25.9,not reported,-0.6 (FF),not routed,not routed,not reported,runs/2026-12-24-top-third-pass.rst
+grt-top-20,ecmp_top,global route of cts-top-19 with hold repair and M6 bands (8 slew pins),-33.8,-180.0,-7.2 (FF),0,not routed,89940,runs/2026-12-24-top-third-pass.rst
