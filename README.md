@@ -38,6 +38,17 @@ at SS on 50 endpoints), slew and capacitance at those buffers, and on the
 125 markers that the ECO's bounded route carried on. The misses are in
 `signoff/pending` and below. Revision B is open.
 
+A third pass of the top is under way (record
+`runs/2026-12-24-top-third-pass.rst`): on a build folder rebuilt from the
+repository (partitions signed off again with the same verdicts, runs
+signoff-lane-7 and signoff-maint-7), the clock trunk's stages were traced
+and cut (trunk buffers 50 um apart, the root ending in a buffer at the
+hub), which lowered the registers' latest clock arrival at SS by 47 ps at
+the clock tree stage (run cts-top-19); hold is repaired at global route
+again, and top M6 keeps clear of the partitions' edges (run grt-top-20: no
+overflow, setup -33.8 ps at SS on estimates). Until its sign-off has run,
+the figures below are the second pass's.
+
 **RTL freeze** is declared from this revision on. The top's die is
 309.852 x 464.670 um (143,979 um2, height 1.4997 times the width), as set
 by the top's floorplan in run cts-top-12 and kept by every run since.
@@ -126,7 +137,13 @@ folder that outlives the checkout is reused only where nothing changed.
   SS (limits 595 and 100).
 - The clock tree, global route and final report stages read the SDC
   before their parasitics, so their port-path hold figures are not
-  sign-off's; the ECO's are (it reads the SDC after its SPEF).
+  sign-off's; the ECO's are (it reads the SDC after its SPEF). The top's
+  global route reads it again on placement estimates before its repair
+  (since run grt-top-20); the partitions' stages are unchanged.
+- The maintenance partition's drop could be lowered without new straps
+  by a smaller SRAM clock buffer at pool 0 or by keeping that buffer out
+  of the rows that its nearest strap does not reach; neither was tried,
+  since a change to the partition sends the top back to its floorplan.
 - The top's static drop passes sign-off fed over all its M7 pin shapes;
   the chip's bump positions are not given to sign-off yet, which reads the
   drop low.
