@@ -37,6 +37,10 @@ cts-top-19                ecmp_top    hub feed and SS padding again, 50 um
                                       step, root ending at the hub
 grt-top-20                ecmp_top    global route with hold repair, the SDC
                                       read on estimated parasitics, M6 bands
+route-top-5               ecmp_top    detailed route of grt-top-20, bounded at
+                                      20 iterations (running when recorded)
+ci-6                      all         ``.ci/run`` on a fresh clone of the
+                                      commit "README and pending: ..."
 ========================  ==========  ===========================================
 
 2 The rebuild (runs ci-5, rebuild-2, signoff-lane-7, signoff-maint-7)
@@ -196,3 +200,30 @@ SS fell from 744.2 to 725.3 ps and their skew from 80.6 to 68.0 ps, while
 skew at FF rose from 57.6 to 83.8 ps and setup at SS fell from +17.0 to
 -33.8 ps (TNS -180 ps). Detailed routing was started on this database,
 setup being left to the ECO on extracted parasitics.
+
+7 Detailed route (run route-top-5, still running when this was written)
+======================================================================
+
+Markers after each iteration (DRT-0199), about 30 minutes for each of the
+first two and 5 to 11 for the later ones, on 8 threads:
+
+.. code-block:: text
+
+   0: 17084  1: 5628  2: 4650  3: 2035  4: 1561  5: 1332  6: 1166
+   7: 1041   8: 987   9: 792  10: 535  11: 466  12: 406
+
+route-top-4 had 15,655 markers after its first iteration, 1,196 after its
+fourth and 19 after its twentieth: this route converges more slowly, and
+at 406 after its thirteenth it will end with many more markers than that
+one. Where they lie, and whether the M6 bands, the hold repair at global
+route or the changed clock trunk cause them, is not known: the router
+writes its marker report only when it ends. The ECO, the final stage and
+the top's sign-off of this pass have not run, so sign-off's figures for
+the top are still those of signoff-top-2.
+
+8 CI (run ci-6)
+===============
+
+``.ci/run`` passed (exit 0) on a fresh clone of the commit that lists the
+third pass in the README, with an empty HOME, in about 12 minutes beside
+the detailed route.
