@@ -211,6 +211,7 @@ first two and 5 to 11 for the later ones, on 8 threads:
 
    0: 17084  1: 5628  2: 4650  3: 2035  4: 1561  5: 1332  6: 1166
    7: 1041   8: 987   9: 792  10: 535  11: 466  12: 406
+   13: 378  14: 300   (later iterations about 15 minutes each)
 
 route-top-4 had 15,655 markers after its first iteration, 1,196 after its
 fourth and 19 after its twentieth: this route converges more slowly, and

@@ -78,4 +78,4 @@ cts-top-18,ecmp_top,clock tree trial: padding on SS and scaled FF (3931 hold buf
 cts-top-19,ecmp_top,clock tree: hub feed and 50 um step with the root ending at the hub (3634 hold buffers),-25.9,not reported,-0.6 (FF),not routed,not routed,not reported,runs/2026-12-24-top-third-pass.rst
 grt-top-20,ecmp_top,global route of cts-top-19 with hold repair and M6 bands (8 slew pins),-33.8,-180.0,-7.2 (FF),0,not routed,89940,runs/2026-12-24-top-third-pass.rst
 ci-6,all,.ci/run on a fresh clone with an empty HOME (passed; about 12 minutes beside the detailed route),not timed,not timed,not timed,not routed,not routed,not reported,runs/2026-12-24-top-third-pass.rst
-route-top-5,ecmp_top,detailed route of grt-top-20 (406 markers after 13 of 20 iterations; running when recorded),not timed,not timed,not timed,0,406 (iteration 12),not kept,runs/2026-12-24-top-third-pass.rst
+route-top-5,ecmp_top,detailed route of grt-top-20 (300 markers after 15 of 20 iterations; running when recorded),not timed,not timed,not timed,0,300 (iteration 14),not kept,runs/2026-12-24-top-third-pass.rst
