@@ -513,8 +513,11 @@ scan_*, test_mode             south                               south
 
 The 672 request pins of lanes 0 and 1 lie in the 146 um beside lane row 1, one
 pin in 0.22 um, which is every fourth or fifth M4 track. In revision B the 136
-result pins stand on the 30 um north edge of the north-east region, which has
-625 M5 tracks, so one pin in four or five tracks.
+result pins stand on the north edge of the north-east region. On the routed
+top that edge is 60 um long between the maintenance partition and the east
+edge, with about 1,250 M5 tracks, so one pin in 0.44 um. The maintenance
+partition ends 0.73 um below the north edge, so no result net can run along
+the edge above it.
 
 9.4 Channel tracks
 ------------------
@@ -697,14 +700,27 @@ tightens the request input delay to 520 ps. Both revisions are delivered.
 
 The ECO is a script on the routed revision A database. The clock tree cells
 and both partitions stay frozen, and at most 5% of the top's instances are
-added or moved, about 650 of 13,000 own cells (estimate, to be counted on the
-routed database). Revision A is built to keep the change small. The request
-input registers have no logic in front, and the result output registers
-already sit in the north-east region with their own clock leaves. The ECO
-moves the result pins, reroutes the result nets, and resizes, clones or moves
-the output registers. New flops join existing clock leaves and scan chains.
+added, moved or removed. The routed third pass holds 29,513 instances besides
+fill and taps, so the limit is about 1,470 there. Revision A is built to keep
+the change small. The request input registers have no logic in front, and the
+result output registers already sit in the north-east region with their own
+clock leaves.
+
+The result paths keep about 300 ps of their 470 ps on revision A (third pass,
+extracted), so the ECO only moves the result pins and routes the result nets
+again. The request paths are the tight ones. Their registers are clocked
+about 90 ps before the ports' reference at SS and about 70 ps after it at FF,
+so each request input carries hold buffers for FF, and these cost two to
+three times their delay at SS. With 520 ps outside, 179 request inputs of the
+third pass miss setup at SS, by up to 63.5 ps. On each of them the ECO swaps
+the hold buffers for the smallest of the kit's hold buffers that keeps hold
+at TT and FF. A smaller hold buffer is narrower, so no cell moves. The timing
+ECO of revision A then runs with the revision B budgets. No register is
+cloned or moved, so no flop joins a clock leaf or a scan chain.
+
 The ECO netlist is proved equivalent to the frozen RTL, and revision B has its
-own sign-off configuration with the same limits and its own port budgets.
+own sign-off configuration with the same limits, its own port budgets, and
+the clock tree, ports, logic and outline held to revision A's routed top.
 
 14 Verification
 ===============

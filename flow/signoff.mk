@@ -2,14 +2,15 @@
 # signoff.mk -- one command from a clean checkout to sign-off
 # ==========================================================================
 
-# make signoff builds every level to GDS, runs the machine's signoff command
-# on each (the partitions first, since the top's levels check reads their
-# runs), then the project's own checks on the final databases: flat timing
-# across the hierarchy at SS and FF, the floorplan and scan targets, the
-# SLVT share, the scan shift simulation and the four-state simulation. It
-# goes on past a failing level or check, so that every result is written,
-# and fails at the end if any failed. Its wall time is written to
-# build/signoff/duration.txt.
+# make signoff builds every level to GDS, and the top's revision B by its
+# ECO, and runs the machine's signoff command on each (the partitions
+# first, since the top's levels check reads their runs). The project's
+# own checks then run on the final databases: flat timing across the
+# hierarchy at SS and FF, the floorplan and scan targets, the SLVT share,
+# the scan shift simulation, the four-state simulation and revision B's
+# ECO limits. It goes on past a failing level or check, so that every
+# result is written, and fails at the end if any failed. Its wall time is
+# written to build/signoff/duration.txt.
 
 SIGNOFF_ROOT  := $(BUILD_ROOT)/signoff
 FLAT_ROOT     := $(BUILD_ROOT)/flat
@@ -25,7 +26,7 @@ signoff:
 	@echo "make signoff: $$(( ($$(date +%s) - $$(cat $(SIGNOFF_ROOT)/start)) / 60 )) minutes at THREADS=$(THREADS), SIGNOFF_JOBS=$(SIGNOFF_JOBS)" \
 	    | tee $(SIGNOFF_ROOT)/duration.txt
 	@failed=0; \
-	for level in $(LEVELS); do \
+	for level in $(SIGNED); do \
 	    grep -q 'SIGNOFF PASS' $(SIGNOFF_ROOT)/$$level.log 2>/dev/null \
 	        && echo "$$level: SIGNOFF PASS" || { echo "$$level: not signed off"; failed=1; }; \
 	done; \
@@ -41,7 +42,8 @@ signoff:
 # committed after a change that moves the figures; by default the run is
 # held to the committed figures.
 # The log is kept whether the run passes or not; the verdict is read from it.
-signoff-levels: $(LEVELS:%=$(SIGNOFF_ROOT)/%.log)
+SIGNED := $(LEVELS) ecmp_top_revb
+signoff-levels: $(SIGNED:%=$(SIGNOFF_ROOT)/%.log)
 
 $(SIGNOFF_ROOT)/%.log: $(BUILD_ROOT)/%/6_final.done
 	@mkdir -p $(@D)
@@ -51,10 +53,11 @@ $(SIGNOFF_ROOT)/%.log: $(BUILD_ROOT)/%/6_final.done
 
 $(foreach part,$(PARTITIONS),$(eval $(SIGNOFF_ROOT)/$(part).log: $(BUILD_ROOT)/$(part)/7_views.done))
 $(SIGNOFF_ROOT)/ecmp_top.log: $(SIGNOFF_ROOT)/ecmp_lane.log $(SIGNOFF_ROOT)/ecmp_maint.log
+$(SIGNOFF_ROOT)/ecmp_top_revb.log: $(SIGNOFF_ROOT)/ecmp_top.log
 
 # --------------------------------------------------------------- own checks
 
-FINAL_CHECKS := flat-timing check-final vt-final scan-final four-state-final
+FINAL_CHECKS := flat-timing check-final vt-final scan-final four-state-final check-revb
 final-checks: $(FINAL_CHECKS:%=$(SIGNOFF_ROOT)/%.pass)
 
 $(SIGNOFF_ROOT)/flat-timing.pass: $(LEVELS:%=$(SIGNOFF_ROOT)/%.log)
@@ -68,6 +71,9 @@ $(SIGNOFF_ROOT)/vt-final.pass: $(LEVELS:%=$(BUILD_ROOT)/%/6_final.done)
 
 $(SIGNOFF_ROOT)/scan-final.pass: $(LEVELS:%=$(BUILD_ROOT)/%/6_final.done)
 	$(MAKE) --no-print-directory scan-shift $(foreach level,$(LEVELS),SCAN_DB_$(level)=$(call FINAL_DB,$(level))) && touch $@
+
+$(SIGNOFF_ROOT)/check-revb.pass: $(REVB)/6_final.done
+	$(MAKE) --no-print-directory check-revb && touch $@
 
 $(SIGNOFF_ROOT)/four-state-final.pass: $(RTL_FILES) tb/four_state_tb.sv
 	$(MAKE) --no-print-directory four-state && touch $@

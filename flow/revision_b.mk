@@ -1,0 +1,70 @@
+# ==========================================================================
+# revision_b.mk -- chip-floorplan ECO of the top (revision B)
+# ==========================================================================
+
+# Revision B starts from revision A's final top database and has a build
+# folder of its own. Its constraints are the functional SDC with the
+# revision B budgets read after it, joined into one file for the flow;
+# sign-off reads the two files as a list. The joined file, like the
+# stages' keys, is rewritten only when its content changes.
+
+REVB           := $(BUILD_ROOT)/ecmp_top_revb
+REVB_SDC       := $(REVB)/ecmp_top_revb.func.sdc
+REVB_THREADS   := $(THREADS_ecmp_top)
+REVB_ENV        = LEVEL=ecmp_top THREADS=$(REVB_THREADS) BUILD=$(REVB) SDC_FUNC=$(REVB_SDC) \
+                  SDC_SHIFT=$(CURDIR)/constraints/ecmp_top.shift.sdc
+REVB_OPENROAD   = openroad -no_init -exit -threads $(REVB_THREADS)
+REVB_COMMON    := $(FLOW)/platform.tcl $(FLOW)/plan.tcl $(FLOW)/ecmp_top.tcl $(FLOW)/backend.tcl \
+                  scripts/clock_report.tcl constraints/ecmp_top.func.sdc constraints/ecmp_top_revb.func.sdc
+
+revb_inputs_5_route = $(REVB_COMMON) $(FLOW)/revision_b.tcl
+revb_inputs_5_3_eco = $(REVB_COMMON) $(FLOW)/eco.tcl
+revb_inputs_6_final = $(REVB_COMMON) $(FLOW)/finish.tcl $(FLOW)/stream_gds.py $(FLOW)/layout_image.py
+
+$(REVB)/%.key: FORCE
+	@mkdir -p $(@D)
+	@{ sha1sum $(sort $(revb_inputs_$*)) || exit 1; } | { sed 's|$(CURDIR)/||'; echo "threads $(REVB_THREADS)"; } | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(REVB_SDC): FORCE
+	@mkdir -p $(@D)
+	@cat constraints/ecmp_top.func.sdc constraints/ecmp_top_revb.func.sdc > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ================================================================ stages
+
+$(REVB)/5_route.odb: $(REVB)/5_route.key $(REVB_SDC) $(BUILD_ROOT)/ecmp_top/6_final.done
+	$(REVB_ENV) $(REVB_OPENROAD) -log $(@D)/5_route.log $(FLOW)/revision_b.tcl > $(@D)/5_route.out || { tail -3 $(@D)/5_route.out; exit 1; }
+	@grep -E 'FLW-009[0-4]' $(@D)/5_route.log
+
+$(REVB)/5_3_eco.odb: $(REVB)/5_3_eco.key $(REVB)/5_route.odb
+	$(REVB_ENV) ECO_STEP=extract $(REVB_OPENROAD) -log $(@D)/5_3_eco_extract.log $(FLOW)/eco.tcl > $(@D)/5_3_eco_extract.out || { tail -3 $(@D)/5_3_eco_extract.out; exit 1; }
+	$(REVB_ENV) $(REVB_OPENROAD) -log $(@D)/5_3_eco.log $(FLOW)/eco.tcl > $(@D)/5_3_eco.out || { tail -3 $(@D)/5_3_eco.out; exit 1; }
+	@grep -E 'FLW-007[0-3]' $(@D)/5_3_eco.log
+
+$(REVB)/6_final.done: $(REVB)/6_final.key $(REVB)/5_3_eco.odb
+	$(REVB_ENV) $(REVB_OPENROAD) -log $(@D)/6_final.log $(FLOW)/finish.tcl > $(@D)/6_final.out || { tail -3 $(@D)/6_final.out; exit 1; }
+	@cat $(@D)/reports/final.summary
+	@touch $@
+
+# ================================================================ targets
+
+.PHONY: revb-route revb-eco revb-final signoff-revb check-revb
+revb-route: $(REVB)/5_route.odb
+revb-eco:   $(REVB)/5_3_eco.odb
+revb-final: $(REVB)/6_final.done
+signoff-revb: $(REVB)/6_final.done
+	signoff run signoff/ecmp_top_revb.toml -j $(SIGNOFF_JOBS) --out $(BUILD_ROOT)/signoff/ecmp_top_revb
+
+# The ECO's own limits: share of instances changed, partitions in place,
+# result pins on the north edge of the north-east region. Held against the
+# revision A top's placed database, to which the whole tree and every
+# repair were added, the same check must fail.
+check-revb: $(REVB)/6_final.done
+	BASE_DB=$(BUILD_ROOT)/ecmp_top/final/ecmp_top.odb ECO_DB=$(REVB)/final/ecmp_top.odb \
+	    $(REVB_OPENROAD) -log $(REVB)/check_revision_b.log scripts/check_revision_b.tcl > /dev/null \
+	    || { grep FAIL $(REVB)/check_revision_b.log; exit 1; }
+	grep -h '^instances\|result pins\|check_revision_b' $(REVB)/check_revision_b.log
+	! BASE_DB=$(BUILD_ROOT)/ecmp_top/4_place.odb ECO_DB=$(REVB)/final/ecmp_top.odb \
+	    $(REVB_OPENROAD) -log $(REVB)/check_revision_b.bad.log scripts/check_revision_b.tcl > /dev/null
+	grep -q 'FAIL .* over 5.0%' $(REVB)/check_revision_b.bad.log
