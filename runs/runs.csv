@@ -129,3 +129,8 @@ grt-diag-3,ecmp_top,scratch: the core clock on placement estimates against a glo
 grt-trial-5a,ecmp_top,scratch: first global route of cts-top-26 with the flow's clock layer range M4 to M8 (repeats grt-top-26's first route; registers 484.5 to 653.6 ps at SS),-110.3,not reported,-26.1,0,not routed,not reported,runs/2026-12-25-top-fifth-pass.rst
 grt-trial-5b,ecmp_top,scratch: as grt-trial-5a with the clock layer range M5 to M8 (registers 480.9 to 658.9 ps at SS; left),-244.5,not reported,-53.3,190,not routed,not reported,runs/2026-12-25-top-fifth-pass.rst
 cts-top-26,ecmp_top,make: the sixth pass again from its floorplan to the clock tree stage on lane-slvt-4's views (the same figures as cts-top-25; lane insertion 193.743 ps),-26.4 (SS),not reported,-5.6 (SS),not routed,not routed,not reported,runs/2026-12-25-top-fifth-pass.rst
+route-top-7,ecmp_top,make: the sixth pass's detailed route from grt-top-26 (2 h 12 min at 8 threads; 64 markers carried on; 31 of them M6 shorts at the lanes' edges),-72.0 (SS extracted),not reported,-29.4 (SS extracted),0,64,not reported,runs/2026-12-25-top-sixth-pass.rst
+eco-top-5,ecmp_top,make: the sixth pass's ECO on route-top-7 (84 repair and 7 slew buffers and 44 hold buffers; 48 markers carried on; 10 slew or capacitance misses; registers 478.6 to 631.0 ps at SS),-79.8 (SS extracted),-79.8,4.1 (FF extracted),0,48,89918,runs/2026-12-25-top-sixth-pass.rst
+revb-dev-1,ecmp_top,scratch build of the revision B stage on eco-top-4's final top with the result pins over the east half of the north edge (first route iteration 47269 violations; stopped),not timed,not timed,not timed,not reported,not routed,not reported,runs/2026-12-25-top-sixth-pass.rst
+revb-dev-2,ecmp_top,the same with the result pins east of the maintenance partition (request inputs -63.5 ps to +10.0 ps at SS with 179 hold buffers made smaller; first route iteration 3675 violations; stopped for memory when eco-top-5 started),10.0 (SS request inputs; before routing),not reported,not timed,not reported,not routed,not reported,runs/2026-12-25-top-sixth-pass.rst
+ci-10,all,.ci/run on a fresh clone with an empty HOME after the revision B stage was added (passed),not timed,not timed,not timed,not routed,not routed,not reported,runs/2026-12-25-top-sixth-pass.rst

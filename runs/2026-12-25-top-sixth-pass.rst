@@ -1,0 +1,166 @@
+.. ===========================================================================
+.. 2026-12-25-top-sixth-pass.rst -- the sixth pass routed, and revision B
+.. ===========================================================================
+
+==============================================
+The top's sixth pass routed, and revision B
+==============================================
+
+1 Runs
+======
+
+The sixth pass's build folder (SLVT clock trees at every level, record
+``runs/2026-12-25-top-fifth-pass.rst``) had kept its global route
+database, and make took the top on from there at the flow's 8 threads.
+Revision B was written in the same session and tried on the third pass's
+routed top, the one that sign-off had last read (signoff-top-4), at 6
+threads beside the sixth pass.
+
+========================  ==========  ===========================================
+Run                       Level       What
+========================  ==========  ===========================================
+route-top-7               ecmp_top    make, the sixth pass's detailed route
+                                      from grt-top-26
+revb-dev-1                ecmp_top    revision B stage on the third pass's
+                                      final top, result pins over the whole
+                                      east half of the north edge; stopped
+revb-dev-2                ecmp_top    the same with the pins east of the
+                                      maintenance partition; stopped
+eco-top-5                 ecmp_top    make, the sixth pass's timing ECO
+ci-10                     all         .ci/run on a fresh clone, empty HOME
+========================  ==========  ===========================================
+
+2 Sixth pass: detailed route
+============================
+
+The detailed route took 2 h 12 min at 8 threads and stopped at its bound
+of 20 iterations with 64 markers, against 130 in the third pass
+(route-top-6)::
+
+   [INFO DRT-0199]   Number of violations = 17163.
+   [INFO DRT-0199]   Number of violations = 934.
+   [INFO DRT-0199]   Number of violations = 64.
+   [WARNING FLW-0062] detailed route leaves 64 markers, carried on as the level allows
+
+The west strip, where 84 of the third pass's markers lay at the M5 strap
+pair beside the request inputs, has none. 31 of the 64 markers are M6
+shorts at the lanes' edges (x 150 to 200 um and 25 to 50 um), 36 of them
+on three request nets into the lanes (``lane_req_key[163]``, ``[481]``,
+``[543]``); the M6 bands beside the partitions' edges have not stopped
+this class of short.
+
+3 Sixth pass: timing ECO
+========================
+
+Extracted before the ECO, the top reads::
+
+   core_clk   SS     registers    4530    477.9    536.4    630.3     75.0    152.4
+   [INFO FLW-0070] before the ECO: worst hold -29.4 ps, worst setup -72.0 ps, 177 slew or capacitance violations
+
+The top's own registers get the core clock 477.9 to 630.3 ps after the
+pin at SS, against 540.6 to 701.8 ps in the third pass at the same
+point (eco-top-4), so the SLVT trees gained 71.5 ps at the latest
+register. The top's own registers are not all the registers: the
+partitions' own insertion (193.7 ps in the lane, 206.5 ps in the
+maintenance partition) adds to their clock pins' arrivals, and only flat
+timing gives the latest register of all levels.
+
+The ECO repaired 103 nets for slew on estimated wires (84 buffers), put
+7 buffers beside drivers still over their limit on extracted parasitics
+(FLW-0078) and 44 hold buffers, and repaired setup on the two endpoints
+that missed (+16.9 ps on its own parasitics). Its route took four
+iterations and carried 48 markers on::
+
+   [INFO DRT-0199]   Number of violations = 6866.
+   [INFO DRT-0199]   Number of violations = 48.
+   [WARNING FLW-0077] the ECO's detailed route leaves 48 markers, carried on as the level allows
+   [INFO FLW-0073] after the ECO: worst hold 4.1 ps, worst setup -79.8 ps, 10 slew or capacitance violations
+
+The following table gives the top before and after the ECO, extracted.
+
+=====================  ===============  ===============
+Figure                 route-top-7      eco-top-5
+=====================  ===============  ===============
+Setup, SS              -72.0 ps         -79.8 ps
+Hold, SS / TT / FF     -29.4 / -17.5 /  +15.9 / +11.4 /
+                       -13.3 ps         +4.1 ps
+Slew or capacitance    177              10
+Router markers         64               48
+Registers at SS        477.9 to 630.3   478.6 to 631.0
+=====================  ===============  ===============
+
+After the route, one endpoint misses setup at SS, and it was not one of
+the two that the ECO repaired::
+
+   u_result.stage_hash[112]_reg/CLK    614.4
+   wire16455/Y (BUFx2_ASAP7_75t_L)    38.3 fF  255.9 slew  80.0   1278.5
+   detour_1_22210523/Y (BUFx4)        22.1 fF   93.1 slew 183.8   1462.4
+   res_hash[48]_reg/D                                             1538.7
+                                                  slack   -79.8
+
+The data path takes 924 ps through repair and detour buffers, one BUFx2
+driving 38 fF. The ECO's legalization moved one cell by 31.9 um, and its
+route tears up and reroutes the nets that it touched and their
+neighbours, so that path's wires differ from those that the repair was
+timed on. Which cell moved, and why the BUFx2 was not resized, was not
+traced.
+
+4 Revision B
+============
+
+Revision B is a stage of its own (``flow/revision_b.tcl``, make target
+``revb-final``) on the final top database, in ``build/ecmp_top_revb``.
+It reads the revision A top with its extracted parasitics, times it with
+the revision B budgets (the functional SDC followed by
+``constraints/ecmp_top_revb.func.sdc``), swaps hold buffers on the request
+inputs that miss setup, places the result pins again and routes what
+changed. The top's timing ECO (``flow/eco.tcl``) and final stage then run
+in that folder with the revision B budgets.
+
+On the revision A tops the revision B budgets read:
+
+===============================  ==================  ==================
+Figure, SS                       third pass          sixth pass
+===============================  ==================  ==================
+Request inputs, before           -63.5 ps            -31.7 ps
+Hold buffers made smaller        179                 33
+Request inputs, after swaps      +10.0 ps            +10.4 ps
+Result outputs                   +303.3 ps           +297.7 ps
+===============================  ==================  ==================
+
+The request input registers are clocked before the ports' reference at
+SS (559.7 against 653.6 ps in the third pass) and after it at FF (433.6
+against 363.9 ps). Each input therefore carries hold buffers for FF, and
+their delay at SS is two to three times that at FF. Hold repair at global
+route, on estimated parasitics, left many inputs with two HB4xp67 where
+FF needs one: ``req_key[721]`` read 79.3 ps of hold slack at FF and
+-63.5 ps of setup at SS. The stage swaps each such buffer for the
+smallest hold buffer that keeps 12 ps of hold at TT and FF. The smaller
+buffers are narrower than HB4xp67, so the swap leaves every cell in
+place.
+
+The first placement of the result pins spread them over the whole east
+half of the north edge (revb-dev-1). The maintenance partition ends
+0.73 um below the north edge, so the 83 nets whose pins stood above it had to run along
+that gap or over the partition on M7, and the route's first iteration
+read 47,269 violations, against 3,940 in the third pass's ECO. It was
+stopped. The pins now stand on the north edge of the north-east region,
+x 248.98 to 309.28 um, as the specification's plan puts them, and the
+first iteration read 3,675 (revb-dev-2). That run was stopped at its
+second iteration, since with the sixth pass's ECO beside it the machine
+had 2 GB of memory left. The sixth pass's revision B (revb-6) was
+started once its revision A final stage had ended.
+
+The stage's own check (``make check-revb``, ``scripts/check_revision_b.tcl``)
+counts the instances that the ECO added, moved or removed against 5% of
+the revision A top's own instances (29,513 in the third pass, fill and
+taps aside), and checks that the partitions are in place and the result
+pins are on the north edge of the north-east region. Against the third
+pass's placed top it fails, as it must::
+
+   instances 21029: 8485 added, 11923 moved, 1 removed, 13 resized; 97.05% changed (limit 5.0%)
+   FAIL 97.05% of the top's instances added, moved or removed, over 5.0%
+
+Held against the revision A top itself, it failed on all 136 result pins,
+which are then still on the east edge. It has not run on a finished
+revision B.
