@@ -16,10 +16,11 @@ and `ecmp_top`, with 27 SRAMs in all. The specification is in
 
 ![ecmp_top after routing and its ECO](runs/ecmp_top-final.png)
 
-*ecmp_top routed, after its ECO (run eco-top-4 in `runs/runs.csv`, the third pass's final stage): the
+*ecmp_top routed, after its ECO (run eco-top-5 in `runs/runs.csv`, the sixth pass's final stage): the
 four lanes in two rows, the maintenance partition at the north, the
-request registers, profile table and hold buffers in the west strip, the
-transport registers in the channels. Partitions are shown as blocks,
+request registers and hold buffers in the west strip, the transport
+registers in the channels and the result output registers along the
+east edge of the north-east region. Partitions are shown as blocks,
 top-level cells in blue, fillers left out. The placed top of run place-1
 is in `runs/ecmp_top-place.png`.*
 
