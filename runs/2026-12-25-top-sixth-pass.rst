@@ -98,12 +98,19 @@ the two that the ECO repaired::
    res_hash[48]_reg/D                                             1538.7
                                                   slack   -79.8
 
-The data path takes 924 ps through repair and detour buffers, one BUFx2
-driving 38 fF. The ECO's legalization moved one cell by 31.9 um, and its
-route tears up and reroutes the nets that it touched and their
-neighbours, so that path's wires differ from those that the repair was
-timed on. Which cell moved, and why the BUFx2 was not resized, was not
-traced.
+The data path takes 924 ps. It leaves a NOR2 at x 305, y 235 um, runs
+west along channel A to ``wire11361`` at x 249 um, north through the
+column channel to ``detour_1_22210523`` at x 170, y 367 um, and east again
+below the maintenance partition to the result output register, about
+400 um in all. ``wire16455`` is new: the ECO's slew repair put it after
+``wire11361``. The ECO times the nets that its repairs create without
+parasitics, as its log says::
+
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+so its setup repair saw a BUFx2 with no wire behind it. The next step is a
+second ECO round, sizing only, on the ECO's own extracted parasitics; it
+has not been written or run.
 
 4 Revision B
 ============

@@ -114,11 +114,15 @@ folder that outlives the checkout is reused only where nothing changed.
 
 - The top is not signed off. The sixth pass's ECO (run eco-top-5) fixed
   setup on the two endpoints that missed before it, but after its route
-  `res_hash[48]_reg` misses by 79.8 ps at SS: the path from
-  `u_result.stage_hash[112]_reg` runs through repair and detour buffers
-  (one BUFx2 drives 38 fF at 256 ps of slew), and the ECO's legalization
-  moved one cell 31.9 um. Its cause was not traced further. 10 pins are
-  over their slew or capacitance limit after the ECO, and its route
+  `res_hash[48]_reg` misses by 79.8 ps at SS. Its path from a NOR2 at the
+  east edge runs west along channel A, north through the column channel
+  and east again below the maintenance partition, about 400 um, and the
+  ECO's slew repair put a BUFx2 (`wire16455`) into it, which drives 38 fF
+  at 256 ps of slew once routed. The ECO times the nets that its repairs
+  create without parasitics (EST-0027, wire load models), so its setup
+  repair saw no fault there. A second, sizing-only round on the ECO's
+  extracted parasitics is the next step; it has not been written. 10 pins
+  are over their slew or capacitance limit after the ECO, and its route
   leaves 48 markers.
 - The top's router markers: 31 of the sixth pass's 64 are M6 shorts at
   the lanes' edges on three request nets, which the M6 bands beside the
