@@ -26,7 +26,12 @@ revb-dev-1                ecmp_top    revision B stage on the third pass's
                                       east half of the north edge; stopped
 revb-dev-2                ecmp_top    the same with the pins east of the
                                       maintenance partition; stopped
-eco-top-5                 ecmp_top    make, the sixth pass's timing ECO
+eco-top-5                 ecmp_top    make, the sixth pass's timing ECO and
+                                      final stage
+signoff-top-5             ecmp_top    full sign-off of eco-top-5 at 6 jobs
+flat-4                    all         make flat-timing on signoff-lane-9,
+                                      signoff-maint-11 and signoff-top-5
+revb-6                    ecmp_top    make, revision B on eco-top-5
 ci-10                     all         .ci/run on a fresh clone, empty HOME
 ========================  ==========  ===========================================
 
@@ -112,7 +117,46 @@ so its setup repair saw a BUFx2 with no wire behind it. The next step is a
 second ECO round, sizing only, on the ECO's own extracted parasitics; it
 has not been written or run.
 
-4 Revision B
+4 Flat timing of the sixth pass
+===============================
+
+``make flat-timing`` read the partitions' signed-off runs and the top's
+netlist and parasitics from its sign-off run (signoff-top-5, read while
+that run went on to its later checks). It took 28 minutes beside two
+other runs::
+
+   FIGURE setup_wns_ps -79.8
+   FIGURE hold_wns_ps -5.7
+   FIGURE core_clk_insertion_max_ps 631.0
+   FIGURE core_clk_skew_ps 114.7
+   FLAT FAIL SS: 4 failures
+   FIGURE hold_wns_ps -3.3
+   FLAT FAIL FF: 1 failures
+
+The run that leaves one lane's parasitics out failed, as it must. The
+core clock at SS, by level:
+
+=========  =====  =======  =======  =======
+Level      Pins   Early    Mean     Late
+=========  =====  =======  =======  =======
+all        9774   436.6    530.8    631.0
+top        4530   478.6    537.5    631.0
+u_lane0    1052   453.0    521.7    576.2
+u_lane1    1052   472.2    541.2    596.1
+u_lane2    1052   462.0    530.0    583.7
+u_lane3    1052   471.6    541.0    596.2
+u_maint    1036   436.6    490.4    569.1
+=========  =====  =======  =======  =======
+
+Against the third pass (flat-3: 505.9 to 702.8 ps, 106.6 ps of skew) the
+latest register is 71.8 ps sooner, but the spread between the
+maintenance partition's earliest register and the top's latest is wider,
+so the skew grew by 8.1 ps. Both targets stay missed. The setup miss is
+the top's own (section 3). The hold misses run from lane result registers
+(``u_lane2/res_hash[13]_reg``) into ``u_result.stage_hash[45]_reg``,
+which the top reads as met on the lanes' timing views.
+
+5 Revision B
 ============
 
 Revision B is a stage of its own (``flow/revision_b.tcl``, make target

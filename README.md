@@ -56,7 +56,7 @@ latest measured figure and the run that measured it. Runs are listed in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz | lane signed off with +37.2 ps setup at SS (extracted, SLVT clock trees, signoff-lane-9); maintenance +29.9 ps (extracted, sign-off, SLVT clock trees, signoff-maint-11); top -79.8 ps at SS on 1 endpoint (sixth pass after its ECO, extracted, flow timing; a miss, listed), third pass -13.6 ps at SS in sign-off; flat -13.6 ps (third pass, a miss, listed) | signoff-lane-9, signoff-maint-11, eco-top-5, signoff-top-4, flat-3 |
+| Core clock | 1.0 GHz | lane signed off with +37.2 ps setup at SS (extracted, SLVT clock trees, signoff-lane-9); maintenance +29.9 ps (extracted, sign-off, SLVT clock trees, signoff-maint-11); top -79.8 ps at SS on 1 endpoint (sixth pass after its ECO, extracted, flow timing; a miss, listed), third pass -13.6 ps at SS in sign-off; flat -79.8 ps (sixth pass, a miss, listed) | signoff-lane-9, signoff-maint-11, eco-top-5, signoff-top-4, flat-4 |
 | Throughput | 3,750 lookups/us | 3,750 lookups/us | bench `workload` |
 | Latency | 16 cycles at most | 10 cycles | bench `workload` |
 | Cells | lane 21,000, maintenance 19,000, top 13,000 (estimates) | lane 9,044, maintenance 9,580, top 20,222 placed (PROFILES 8) | place-1 |
@@ -65,9 +65,9 @@ latest measured figure and the run that measured it. Runs are listed in
 | Channels | 12 um at most | 12 um | place-1, `make check-floorplan` |
 | Outline | 1.5 tall as wide | 309.852 x 464.670 um (1.4997) | place-1 |
 | SLVT share | 32% at most | 0.44% or less a level on the third pass's final databases (`make vt-share`); the sixth pass's top has 984 SLVT cells of 29,414 (3.3%, its final report; `make vt-share` not run on it) | eco-top-3, eco-top-5 |
-| Clock insertion, skew | 595 ps, 100 ps | flat timing across the levels at SS (extracted, third pass): 505.9 to 702.8 ps over all 9,774 registers, 106.6 ps of skew (both misses after three attempts, listed); sixth pass, the top's own registers 478.6 to 631.0 ps at SS (extracted, before the partitions' own insertion is added) | flat-3, eco-top-5 |
+| Clock insertion, skew | 595 ps, 100 ps | flat timing across the levels at SS (extracted): sixth pass 436.6 to 631.0 ps over all 9,774 registers, 114.7 ps of skew; third pass 505.9 to 702.8 ps, 106.6 ps (misses after three attempts, listed) | flat-4, flat-3 |
 | Static IR drop | 2% a rail (0.6% a partition, 1.4% top) | lane 0.46%; maintenance 0.46% VSS (signoff-maint-9); top passes sign-off's item (third pass), fed over all its 87 M7 pin shapes a rail (no bump positions given yet) | signoff-lane-2, signoff-maint-9, signoff-top-4 |
-| Hold | clean at SS and FF | lane +15.4 ps, maintenance +17.0 ps (extracted, sign-off, signoff-lane-9, signoff-maint-11); top +4.1 ps at FF (sixth pass after its ECO, extracted, flow timing), +3.7 ps (third pass, sign-off); flat +0.9 ps at SS, -3.2 ps at FF (third pass, a miss, listed) | signoff-lane-9, signoff-maint-11, eco-top-5, signoff-top-4, flat-3 |
+| Hold | clean at SS and FF | lane +15.4 ps, maintenance +17.0 ps (extracted, sign-off, signoff-lane-9, signoff-maint-11); top +4.1 ps at FF (sixth pass after its ECO, extracted, flow timing), +3.7 ps (third pass, sign-off); flat -5.7 ps at SS, -3.3 ps at FF on lane result pins into the top (sixth pass, a miss, listed) | signoff-lane-9, signoff-maint-11, eco-top-5, signoff-top-4, flat-4 |
 | Revision B | result pins north, 500 ps out, 520 ps in | on the sixth pass the request inputs read -31.7 ps at SS with the revision B budgets and +10.4 ps after 33 hold buffers were made smaller, before routing; the result outputs +297.7 ps; not yet routed to the end or signed off | revb-6 |
 
 ## Building
@@ -131,14 +131,18 @@ folder that outlives the checkout is reused only where nothing changed.
 - Clock insertion and skew (595 ps, 100 ps over all registers) are missed
   after three different attempts: trunk buffers 50 um apart with the root
   ending at the hub (third pass, built: flat timing 702.8 ps and 106.6 ps
-  at SS, run flat-3, the best figure measured across the levels), 100 um
-  stages and higher clock layers (runs grt-trial-4 and grt-trial-5b, no
-  faster), and SLVT clock buffers at every level (sixth pass, built: the
-  top's own registers at 478.6 to 631.0 ps at SS, extracted, run
-  eco-top-5). Most of what is left lies in the trunk from the west-edge
-  pin and its padding chains, which arrive 29.5 to 49.1 ps later on
-  routed wires than on the placement estimates that the padding balances
-  (run grt-diag-3). Flat timing of the sixth pass has not been run.
+  at SS, run flat-3), 100 um stages and higher clock layers (runs
+  grt-trial-4 and grt-trial-5b, no faster), and SLVT clock buffers at every
+  level (sixth pass, built: flat timing 436.6 to 631.0 ps with 114.7 ps of
+  skew at SS, run flat-4, the earliest register in the maintenance
+  partition and the latest in the top). Most of what is left lies in the
+  trunk from the west-edge pin and its padding chains, which arrive 29.5
+  to 49.1 ps later on routed wires than on the placement estimates that
+  the padding balances (run grt-diag-3).
+- Flat timing of the sixth pass (run flat-4) reads hold -5.7 ps at SS and
+  -3.3 ps at FF from lane result registers into the top's
+  `u_result.stage_*` registers, which the top alone, on the lanes' timing
+  views, reads as met.
 - Revision B has not been signed off. Its stage swaps hold buffers on the
   request inputs that miss the 520 ps budget and moves the result pins,
   then runs the top's timing ECO with the revision B budgets; it inherits
