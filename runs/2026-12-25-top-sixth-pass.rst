@@ -28,7 +28,11 @@ revb-dev-2                ecmp_top    the same with the pins east of the
                                       maintenance partition; stopped
 eco-top-5                 ecmp_top    make, the sixth pass's timing ECO and
                                       final stage
-signoff-top-5             ecmp_top    full sign-off of eco-top-5 at 6 jobs
+signoff-top-5             ecmp_top    full sign-off of eco-top-5 at 6 jobs;
+                                      killed by the kernel for memory in
+                                      its DRC check
+signoff-top-5p            ecmp_top    sign-off of eco-top-5, timing and
+                                      layout groups only, at 4 jobs
 flat-4                    all         make flat-timing on signoff-lane-9,
                                       signoff-maint-11 and signoff-top-5
 revb-6                    ecmp_top    make, revision B on eco-top-5
@@ -116,6 +120,17 @@ parasitics, as its log says::
 so its setup repair saw a BUFx2 with no wire behind it. The next step is a
 second ECO round, sizing only, on the ECO's own extracted parasitics; it
 has not been written or run.
+
+Sign-off of the sixth pass (signoff-top-5) passed lock, size, design,
+structure, equiv, bench, coverage, rtl, gatesim, crossings, mutants,
+placement and power, and wrote the parasitics. In its DRC check, with
+flat timing and revision B's route beside it, the kernel ended it for
+memory::
+
+   Out of memory: Killed process 17150 (python3) total-vm:26743868kB, anon-rss:22100444kB
+
+It gave no verdict. The timing and layout groups were started again on
+their own (signoff-top-5p); DRC and LVS of the sixth pass have not run.
 
 4 Flat timing of the sixth pass
 ===============================
