@@ -214,8 +214,17 @@ stopped. The pins now stand on the north edge of the north-east region,
 x 248.98 to 309.28 um, as the specification's plan puts them, and the
 first iteration read 3,675 (revb-dev-2). That run was stopped at its
 second iteration, since with the sixth pass's ECO beside it the machine
-had 2 GB of memory left. The sixth pass's revision B (revb-6) was
-started once its revision A final stage had ended.
+had 2 GB of memory left.
+
+The sixth pass's revision B (revb-6) was started once its revision A
+final stage had ended. Its route of the 202 nets that changed took four
+iterations and left 52 markers, 19 of them M6 shorts, against 48 on
+revision A. Extracted before its timing ECO it reads::
+
+   [INFO FLW-0070] before the ECO: worst hold 3.4 ps, worst setup -80.4 ps, 10 slew or capacitance violations
+
+The setup miss and the 10 pins are revision A's (section 3). The timing
+ECO of revision B had not ended when this was written.
 
 The stage's own check (``make check-revb``, ``scripts/check_revision_b.tcl``)
 counts the instances that the ECO added, moved or removed against 5% of
