@@ -130,7 +130,9 @@ memory::
    Out of memory: Killed process 17150 (python3) total-vm:26743868kB, anon-rss:22100444kB
 
 It gave no verdict. The timing and layout groups were started again on
-their own (signoff-top-5p); DRC and LVS of the sixth pass have not run.
+their own (signoff-top-5p). When this record was written that run had
+passed placement, power and grid and was still timing; DRC and LVS of the
+sixth pass have not run.
 
 4 Flat timing of the sixth pass
 ===============================

@@ -34,8 +34,11 @@ full is the third pass (run signoff-top-4, SIGNOFF FAIL on routing, DRC,
 LVS, slew and one setup endpoint). The sixth pass, built on the signed-off
 partitions, is routed with 64 router markers carried on (run route-top-7),
 and its ECO (run eco-top-5) leaves 48 markers, hold met at every corner,
-one endpoint 79.8 ps short of setup at SS and 10 slew or capacitance pins;
-its sign-off run had not ended when this was written. The clock insertion
+one endpoint 79.8 ps short of setup at SS and 10 slew or capacitance pins.
+Its full sign-off run (signoff-top-5) passed the function and logic groups
+and was then ended by the kernel for memory in its DRC check; a run of the
+timing and layout groups alone had passed placement, power and grid when
+this was written. The clock insertion
 and skew targets are missed after three different attempts and stay
 listed with their best figure. Revision B is built by an ECO script on
 the routed top (`make revb-final`) and has not been signed off. Each miss
