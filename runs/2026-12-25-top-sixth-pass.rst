@@ -130,9 +130,15 @@ memory::
    Out of memory: Killed process 17150 (python3) total-vm:26743868kB, anon-rss:22100444kB
 
 It gave no verdict. The timing and layout groups were started again on
-their own (signoff-top-5p). When this record was written that run had
-passed placement, power and grid and was still timing; DRC and LVS of the
-sixth pass have not run.
+their own (signoff-top-5p). When this record was last written that run
+had passed placement, power, grid, macros, ir, parasitics, corners,
+constrained, exceptions and sdc, and failed clocks on one clock pin::
+
+   FAIL  clocks       14 of 16 items passed, 6150 s
+           fail slew/func/TT: 61.494 ps (at most 60), u_request.profile_table[81]_reg/CLK; 1 of 4937 pins over
+
+Its slack, electrical, routing and levels checks had not ended. DRC and
+LVS of the sixth pass have not run.
 
 4 Flat timing of the sixth pass
 ===============================
@@ -225,8 +231,13 @@ revision A. Extracted before its timing ECO it reads::
 
    [INFO FLW-0070] before the ECO: worst hold 3.4 ps, worst setup -80.4 ps, 10 slew or capacitance violations
 
-The setup miss and the 10 pins are revision A's (section 3). The timing
-ECO of revision B had not ended when this was written.
+The setup miss and the 10 pins are revision A's (section 3). Its timing
+ECO added 29 cells, routed 56 nets again and left 39 markers::
+
+   [INFO FLW-0073] after the ECO: worst hold 3.6 ps, worst setup -61.3 ps, 0 slew or capacitance violations
+
+Its final stage, ``make check-revb`` and its sign-off had not run when
+this was written.
 
 The stage's own check (``make check-revb``, ``scripts/check_revision_b.tcl``)
 counts the instances that the ECO added, moved or removed against 5% of
