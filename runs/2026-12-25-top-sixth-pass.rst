@@ -130,15 +130,27 @@ memory::
    Out of memory: Killed process 17150 (python3) total-vm:26743868kB, anon-rss:22100444kB
 
 It gave no verdict. The timing and layout groups were started again on
-their own (signoff-top-5p). When this record was last written that run
-had passed placement, power, grid, macros, ir, parasitics, corners,
-constrained, exceptions and sdc, and failed clocks on one clock pin::
+their own (signoff-top-5p), at 4 jobs in 115 minutes::
 
-   FAIL  clocks       14 of 16 items passed, 6150 s
-           fail slew/func/TT: 61.494 ps (at most 60), u_request.profile_table[81]_reg/CLK; 1 of 4937 pins over
+   SIGNOFF FAIL ecmp_top (not signed off): 10 passed; failed: clocks; open: routing, slack, electrical
 
-Its slack, electrical, routing and levels checks had not ended. DRC and
-LVS of the sixth pass have not run.
+The following table gives its misses against the third pass's full run.
+
+===================  ==========================  ==========================
+Check                signoff-top-4 (third)       signoff-top-5p (sixth)
+===================  ==========================  ==========================
+Setup, SS            -13.6 ps, 1 endpoint        -79.8 ps, 1 endpoint
+Slew pins, SS        15 (worst 0.806 ns)         10 (worst 0.428 ns)
+Router markers       231, 50 shorts              48, 6 shorts
+Clock pin slew       met                         61.5 ps at TT, limit 60
+DRC, LVS             failed                      not run
+===================  ==========================  ==========================
+
+The one clock pin over its limit, ``u_request.profile_table[81]_reg/CLK``,
+is new with the SLVT trees and was not traced; it is now a pending row.
+The shorts lie at the lanes' edges (M6 and V6, most of them to VDD or VSS) and
+one in the west strip (M3, VDD at x 11.8, y 138.5 um). The other misses
+are in sections 2 and 3.
 
 4 Flat timing of the sixth pass
 ===============================

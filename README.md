@@ -36,9 +36,11 @@ partitions, is routed with 64 router markers carried on (run route-top-7),
 and its ECO (run eco-top-5) leaves 48 markers, hold met at every corner,
 one endpoint 79.8 ps short of setup at SS and 10 slew or capacitance pins.
 Its full sign-off run (signoff-top-5) passed the function and logic groups
-and was then ended by the kernel for memory in its DRC check; a run of the
-timing and layout groups alone had passed ten checks and failed clocks
-(one clock pin at 61.5 ps of slew at TT, limit 60) when this was written. The clock insertion
+and was then ended by the kernel for memory in its DRC check; the timing and
+layout groups run alone (signoff-top-5p) read SIGNOFF FAIL on one clock pin
+at 61.5 ps of slew at TT (limit 60), and the listed routing (48 markers, 6
+shorts), slew (10 pins) and setup misses. DRC and LVS of the sixth pass have
+not run. The clock insertion
 and skew targets are missed after three different attempts and stay
 listed with their best figure. Revision B is built by an ECO script on
 the routed top (`make revb-final`) and has not been signed off. Each miss
