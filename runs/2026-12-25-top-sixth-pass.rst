@@ -227,14 +227,27 @@ place.
 
 The first placement of the result pins spread them over the whole east
 half of the north edge (revb-dev-1). The maintenance partition ends
-0.73 um below the north edge, so the 83 nets whose pins stood above it had to run along
-that gap or over the partition on M7, and the route's first iteration
+0.73 um below the north edge, so the 83 nets whose pins stood above it
+had to run along that gap or over the partition on M7, and the route's first iteration
 read 47,269 violations, against 3,940 in the third pass's ECO. It was
 stopped. The pins now stand on the north edge of the north-east region,
 x 248.98 to 309.28 um, as the specification's plan puts them, and the
 first iteration read 3,675 (revb-dev-2). That run was stopped at its
 second iteration, since with the sixth pass's ECO beside it the machine
 had 2 GB of memory left.
+
+The stage's own check (``make check-revb``, ``scripts/check_revision_b.tcl``)
+counts the instances that the ECO added, moved or removed against 5% of
+the revision A top's own instances (29,513 in the third pass, fill and
+taps aside), and checks that the partitions are in place and the result
+pins are on the north edge of the north-east region. Against the third
+pass's placed top it fails, as it must::
+
+   instances 21029: 8485 added, 11923 moved, 1 removed, 13 resized; 97.05% changed (limit 5.0%)
+   FAIL 97.05% of the top's instances added, moved or removed, over 5.0%
+
+Held against the revision A top itself, it failed on all 136 result pins,
+which are then still on the east edge.
 
 The sixth pass's revision B (revb-6) was started once its revision A
 final stage had ended. Its route of the 202 nets that changed took four
@@ -248,19 +261,16 @@ ECO added 29 cells, routed 56 nets again and left 39 markers::
 
    [INFO FLW-0073] after the ECO: worst hold 3.6 ps, worst setup -61.3 ps, 0 slew or capacitance violations
 
-Its final stage, ``make check-revb`` and its sign-off had not run when
-this was written.
+Its final stage reads -61.3 ps of setup at SS (TNS -71.2 ps), hold
++4.9 ps at FF, and the top's own registers at 479.3 to 632.6 ps at SS
+against 478.6 to 631.0 ps on revision A: the clock tree's cells stay, but
+the ECO's detailed route lays every wire again, the clock nets' too.
 
-The stage's own check (``make check-revb``, ``scripts/check_revision_b.tcl``)
-counts the instances that the ECO added, moved or removed against 5% of
-the revision A top's own instances (29,513 in the third pass, fill and
-taps aside), and checks that the partitions are in place and the result
-pins are on the north edge of the north-east region. Against the third
-pass's placed top it fails, as it must::
+On it, ``make check-revb`` reads::
 
-   instances 21029: 8485 added, 11923 moved, 1 removed, 13 resized; 97.05% changed (limit 5.0%)
-   FAIL 97.05% of the top's instances added, moved or removed, over 5.0%
+   instances 29419: 29 added, 0 moved, 0 removed, 35 resized; 0.10% changed (limit 5.0%)
+   136 result pins checked
+   check_revision_b: PASS
 
-Held against the revision A top itself, it failed on all 136 result pins,
-which are then still on the east edge. It has not run on a finished
-revision B.
+and the same check against the revision A top's placed database failed,
+as it must.

@@ -135,6 +135,6 @@ revb-dev-1,ecmp_top,scratch build of the revision B stage on eco-top-4's final t
 revb-dev-2,ecmp_top,the same with the result pins east of the maintenance partition (request inputs -63.5 ps to +10.0 ps at SS with 179 hold buffers made smaller; first route iteration 3675 violations; stopped for memory when eco-top-5 started),10.0 (SS request inputs; before routing),not reported,not timed,not reported,not routed,not reported,runs/2026-12-25-top-sixth-pass.rst
 ci-10,all,.ci/run on a fresh clone with an empty HOME after the revision B stage was added (passed),not timed,not timed,not timed,not routed,not routed,not reported,runs/2026-12-25-top-sixth-pass.rst
 flat-4,all,flat timing of the sixth pass on signoff-lane-9 signoff-maint-11 and the parasitics of signoff-top-5 (insertion 631.0 ps and skew 114.7 ps at SS; hold misses on lane result pins into u_result),-79.8 (SS),not reported,-5.7 (SS) -3.3 (FF),not routed,not routed,not reported,runs/2026-12-25-top-sixth-pass.rst
-revb-6,ecmp_top,make: revision B on eco-top-5 (33 hold buffers made smaller; request inputs -31.7 to +10.4 ps at SS before routing; route of 202 nets left 52 markers; its timing ECO added 29 cells and left 39 markers and no slew or capacitance pin),-61.3 (SS extracted; after its timing ECO),not reported,3.6 (FF extracted),0,39,not reported,runs/2026-12-25-top-sixth-pass.rst
+revb-6,ecmp_top,make: revision B on eco-top-5 to its final stage (33 hold buffers made smaller; request inputs -31.7 to +10.4 ps at SS before routing; route of 202 nets left 52 markers; its timing ECO added 29 cells and left 39 markers and no slew or capacitance pin; make check-revb passed with 0.10% of instances changed),-61.3 (SS extracted; after its timing ECO),not reported,3.6 (FF extracted),0,39,not reported,runs/2026-12-25-top-sixth-pass.rst
 signoff-top-5,ecmp_top,full sign-off of eco-top-5 at 6 jobs (function and logic groups passed; ended by the kernel for memory in its DRC check; no verdict),not reported,not reported,not reported,not reported,not reported,not reported,runs/2026-12-25-top-sixth-pass.rst
 signoff-top-5p,ecmp_top,sign-off of eco-top-5 with --only timing and layout at 4 jobs (SIGNOFF FAIL: clocks failed on one clock pin at TT; routing 48 markers and 6 shorts; 10 slew pins at SS; 1 setup endpoint),-79.8 (SS),-79.8,not reported,0,48,not reported,runs/2026-12-25-top-sixth-pass.rst
