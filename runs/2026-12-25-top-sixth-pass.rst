@@ -36,6 +36,8 @@ signoff-top-5p            ecmp_top    sign-off of eco-top-5, timing and
 flat-4                    all         make flat-timing on signoff-lane-9,
                                       signoff-maint-11 and signoff-top-5
 revb-6                    ecmp_top    make, revision B on eco-top-5
+signoff-revb-1            ecmp_top    sign-off of revb-6, logic group only,
+                                      at 8 jobs
 ci-10                     all         .ci/run on a fresh clone, empty HOME
 ========================  ==========  ===========================================
 
@@ -274,3 +276,14 @@ On it, ``make check-revb`` reads::
 
 and the same check against the revision A top's placed database failed,
 as it must.
+
+Sign-off's logic group on revision B (signoff-revb-1) proves its netlist
+equivalent to the synthesized netlist and to the RTL, and holds it to
+revision A's routed top in ports, clock tree, logic and outline::
+
+   PASS  equiv        6 of 6 items passed, 82 s
+   PASS  rtl          6 of 6 items passed, 104 s
+   PASS  frozen       4 of 4 items passed, 334 s
+   SIGNOFF PARTIAL ecmp_top_revb (not signed off): 6 passed
+
+The other groups have not run on revision B.
