@@ -38,6 +38,8 @@ flat-4                    all         make flat-timing on signoff-lane-9,
 revb-6                    ecmp_top    make, revision B on eco-top-5
 signoff-revb-1            ecmp_top    sign-off of revb-6, logic group only,
                                       at 8 jobs
+signoff-revb-2            ecmp_top    sign-off of revb-6, timing group only,
+                                      at 8 jobs; not ended
 ci-10                     all         .ci/run on a fresh clone, empty HOME
 ========================  ==========  ===========================================
 
@@ -286,4 +288,19 @@ revision A's routed top in ports, clock tree, logic and outline::
    PASS  frozen       4 of 4 items passed, 334 s
    SIGNOFF PARTIAL ecmp_top_revb (not signed off): 6 passed
 
-The other groups have not run on revision B.
+Its timing group (signoff-revb-2) had read four checks when this record
+was written. No pin is over its slew or capacitance limit, and setup
+misses on revision A's path and on three request inputs::
+
+   PASS  electrical   13 of 13 items passed, 1340 s
+   FAIL  slack        35 of 36 items passed, 1340 s
+           fail setup/func/SS: -0.061339 ns (at least 0), u_result.stage_hash[112]_reg/QN to res_hash[48]_reg/D; 4 of 11453 endpoints miss
+
+Three of the four endpoints are request input registers, which miss the
+revision B input budget at SS: ``u_request.input_key[64]_reg`` by
+14.8 ps, ``[71]`` by 2.1 ps and ``[359]`` by 1.4 ps. The stage had read
+them at +10.4 ps or better on revision A's parasitics, with 12 ps of hold
+kept at TT and FF; the timing ECO's hold repair and its route, or
+sign-off's reference register, moved them. Which of these it was has not
+been traced. Both misses are pending rows of revision B. The layout,
+function and deck groups have not run on revision B.

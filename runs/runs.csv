@@ -139,3 +139,4 @@ revb-6,ecmp_top,make: revision B on eco-top-5 to its final stage (33 hold buffer
 signoff-top-5,ecmp_top,full sign-off of eco-top-5 at 6 jobs (function and logic groups passed; ended by the kernel for memory in its DRC check; no verdict),not reported,not reported,not reported,not reported,not reported,not reported,runs/2026-12-25-top-sixth-pass.rst
 signoff-top-5p,ecmp_top,sign-off of eco-top-5 with --only timing and layout at 4 jobs (SIGNOFF FAIL: clocks failed on one clock pin at TT; routing 48 markers and 6 shorts; 10 slew pins at SS; 1 setup endpoint),-79.8 (SS),-79.8,not reported,0,48,not reported,runs/2026-12-25-top-sixth-pass.rst
 signoff-revb-1,ecmp_top,sign-off of revb-6 with --only logic at 8 jobs (SIGNOFF PARTIAL: size equiv structure rtl crossings and frozen pass),not timed,not timed,not timed,not reported,not reported,not reported,runs/2026-12-25-top-sixth-pass.rst
+signoff-revb-2,ecmp_top,sign-off of revb-6 with --only timing at 8 jobs (electrical passes; slack fails at SS on revision A's setup path and on three request inputs by up to 14.8 ps; not ended when recorded),-61.3 (SS),-79.6,not reported,not reported,not reported,not reported,runs/2026-12-25-top-sixth-pass.rst

@@ -74,7 +74,7 @@ latest measured figure and the run that measured it. Runs are listed in
 | Clock insertion, skew | 595 ps, 100 ps | flat timing across the levels at SS (extracted): sixth pass 436.6 to 631.0 ps over all 9,774 registers, 114.7 ps of skew; third pass 505.9 to 702.8 ps, 106.6 ps (misses after three attempts, listed) | flat-4, flat-3 |
 | Static IR drop | 2% a rail (0.6% a partition, 1.4% top) | lane 0.46%; maintenance 0.46% VSS (signoff-maint-9); top passes sign-off's item (third pass), fed over all its 87 M7 pin shapes a rail (no bump positions given yet) | signoff-lane-2, signoff-maint-9, signoff-top-4 |
 | Hold | clean at SS and FF | lane +15.4 ps, maintenance +17.0 ps (extracted, sign-off, signoff-lane-9, signoff-maint-11); top +4.1 ps at FF (sixth pass after its ECO, extracted, flow timing), +3.7 ps (third pass, sign-off); flat -5.7 ps at SS, -3.3 ps at FF on lane result pins into the top (sixth pass, a miss, listed) | signoff-lane-9, signoff-maint-11, eco-top-5, signoff-top-4, flat-4 |
-| Revision B | result pins north, 500 ps out, 520 ps in | sixth pass: request inputs -31.7 ps at SS with the revision B budgets, +10.4 ps after 33 hold buffers were made smaller; result outputs +297.7 ps; final database: -61.3 ps setup at SS (revision A's miss), hold +4.9 ps at FF, 39 markers; 0.10% of the top's instances changed (`make check-revb` passed); sign-off's logic group passes (equivalence with the RTL, frozen clock tree, ports, logic and outline); not signed off | revb-6, signoff-revb-1 |
+| Revision B | result pins north, 500 ps out, 520 ps in | sixth pass: request inputs -31.7 ps at SS with the revision B budgets, +10.4 ps after 33 hold buffers were made smaller; result outputs +297.7 ps; final database: -61.3 ps setup at SS (revision A's miss), hold +4.9 ps at FF, 39 markers; 0.10% of the top's instances changed (`make check-revb` passed); sign-off's logic group passes (equivalence with the RTL, frozen clock tree, ports, logic and outline); its timing group reads no slew miss and three request inputs up to 14.8 ps short of the 520 ps budget at SS (a miss, listed); not signed off | revb-6, signoff-revb-1, signoff-revb-2 |
 
 ## Building
 
@@ -152,7 +152,10 @@ folder that outlives the checkout is reused only where nothing changed.
 - Revision B has not been signed off. Its stage swaps hold buffers on the
   request inputs that miss the 520 ps budget and moves the result pins,
   then runs the top's timing ECO with the revision B budgets; it inherits
-  the revision A top's misses.
+  the revision A top's misses. In sign-off three request inputs still miss
+  the 520 ps budget at SS, by up to 14.8 ps (run signoff-revb-2), which the
+  stage had read at +10.4 ps or better before its route; the cause was not
+  traced. Its layout, function and deck groups have not run.
 - The partitions' timing ECO routes leave clock-to-rail markers on M1 and
   M2 at the trees' root nets, whose cause was not found (runs route-maint-2
   and lane-slvt-1). Both partitions repair hold at global route with a
