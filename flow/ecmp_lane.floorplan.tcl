@@ -7,9 +7,11 @@
 
 # --------------------------------------------------------------- outline
 
-set width  [lane_width]
+# The height moves in steps of 2.16 um (0.8 points of utilization), so it
+# is rounded down and the width, in steps of one site, takes up the rest.
 set area   [expr {($cell_area * (1 + $growth_allowance) + $macro_area) / $core_utilization}]
-set height [snap_up [expr {$area / $width}] $plan_row_grid]
+set height [snap_down [expr {$area / [lane_width]}] $plan_row_grid]
+set width  [snap_up [expr {$area / $height}] $plan_grid_x]
 utl::info FLW 3 [format "lane outline %.3f x %.3f um" $width $height]
 make_outline $width $height
 
@@ -19,7 +21,7 @@ make_outline $width $height
 # each with its pin channel on its left.
 set srams [order_by_patterns [instances_of fakeram_256x128] $sram_order]
 lassign [sram_size fakeram_256x128] sram_width sram_height
-lassign [sram_row [llength $srams] $sram_width] edges row_width
+lassign [sram_row [llength $srams] $sram_width $plan_lane_channel] edges row_width
 set y [snap_up $plan_margin $plan_grid_y]
 foreach sram $srams x $edges {
     place_macro -macro_name [$sram getName] -location [list [expr {$x + $plan_margin}] $y] -orientation R0

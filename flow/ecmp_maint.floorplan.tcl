@@ -28,7 +28,7 @@ make_outline $width $height
 lassign [sram_size fakeram_256x64] narrow_width narrow_height
 set tables [order_by_patterns [instances_of fakeram_256x128] $sram_order]
 set lists  [order_by_patterns [instances_of fakeram_256x64] {*live* *state*}]
-lassign [sram_row [expr {1 + [llength $tables]}] $wide_width] edges row_width
+lassign [sram_row [expr {1 + [llength $tables]}] $wide_width $plan_maint_channel] edges row_width
 set shift [expr {$width - $row_width}]
 set top [snap_down [expr {$plan_margin + $height - $wide_height}] $plan_grid_y]
 

@@ -9,8 +9,14 @@ set plan_northeast_width  30.0
 set plan_south_band_min   15.0
 set plan_aspect           1.5
 
-# SRAM rows (um), each SRAM with its pin channel on its left
-set plan_sram_channel     9.72
+# SRAM rows (um), each SRAM with its pin channel on its left. The routed
+# lane of the sixth pass used at most 22% of the area of its 9.72 um
+# channels, its hold buffers within 5 um of the SRAM; 7 um leaves the SRAM
+# pins' nets M5 over the SRAM, which blocks only M1 to M4. The maintenance
+# partition keeps its 9.72 um channels, since its row is not what sets its
+# width.
+set plan_lane_channel     7.0
+set plan_maint_channel    9.72
 set plan_lane_columns     5
 set plan_maint_columns    6
 
@@ -38,24 +44,24 @@ proc sram_size {master_name} {
 
 # West edges of a row of SRAM columns, each column after its pin channel,
 # and the width that the row needs
-proc sram_row {columns column_width} {
-    global plan_sram_channel plan_grid_x
+proc sram_row {columns column_width channel} {
+    global plan_grid_x
     set edges {}
     set x 0.0
     for {set column 0} {$column < $columns} {incr column} {
-        set x [snap_up [expr {$x + $plan_sram_channel}] $plan_grid_x]
+        set x [snap_up [expr {$x + $channel}] $plan_grid_x]
         lappend edges $x
         set x [expr {$x + $column_width}]
     }
     return [list $edges [snap_up $x $plan_grid_x]]
 }
 
-# The lane is as wide as its SRAM row. Maintenance is at most as wide as
-# the north row between the west strip and the north-east region.
+# The lane is at least as wide as its SRAM row. Maintenance is at most as
+# wide as the north row between the west strip and the north-east region.
 proc lane_width {} {
-    global plan_lane_columns
+    global plan_lane_columns plan_lane_channel
     lassign [sram_size fakeram_256x128] width height
-    return [lindex [sram_row $plan_lane_columns $width] 1]
+    return [lindex [sram_row $plan_lane_columns $width $plan_lane_channel] 1]
 }
 
 proc maint_width {} {

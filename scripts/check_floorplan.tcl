@@ -63,6 +63,7 @@ set final [expr {[info exists ::env(CHECK_FINAL)] && $::env(CHECK_FINAL)}]
 set utilization_margin [expr {$final ? 1.0 : 8}]
 set channel_limit      12.0
 set aspect_target      1.5
+set die_area_limit     125000.0
 
 # A pin moved by hand shows that the pin-side check fails.
 if {[info exists ::env(CHECK_MOVE_PIN)]} {
@@ -144,7 +145,7 @@ foreach inst [$block getInsts] {
 if {$intruders > 5} {
     fail "[expr {$intruders - 5}] more cells lie in macro keep-outs"
 }
-set channel [expr {round($plan_sram_channel * $dbu)}]
+set channel [expr {round(($level eq "ecmp_maint" ? $plan_maint_channel : $plan_lane_channel) * $dbu)}]
 foreach sram $macros {
     if {[[$sram getMaster] getName] ni $ram_masters} {
         continue
@@ -186,6 +187,10 @@ if {$level eq "ecmp_top"} {
     set ratio [expr {double([$die dy]) / [$die dx]}]
     if {abs($ratio - $aspect_target) > 0.005} {
         fail [format "outline ratio %.3f, target %.1f" $ratio $aspect_target]
+    }
+    set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+    if {$die_area > $die_area_limit} {
+        fail [format "die area %.0f um2, limit %.0f um2" $die_area $die_area_limit]
     }
     foreach first $macros {
         set a [$first getBBox]
