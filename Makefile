@@ -84,8 +84,9 @@ $(BUILD_ROOT)/%/4_report.done: $(BUILD_ROOT)/%/4_report.key $(BUILD_ROOT)/%/4_pl
 	@touch $@
 
 # The top reads the routed partitions' abstracts and timing views from the
-# floorplan on (the views stage in flow/backend.mk).
-$(BUILD_ROOT)/ecmp_top/2_floorplan.odb: $(foreach part,$(PARTITIONS),$(BUILD_ROOT)/$(part)/7_views.done)
+# floorplan on, and follows them by content (the views' digest in
+# flow/backend.mk).
+$(BUILD_ROOT)/ecmp_top/2_floorplan.odb: $(foreach part,$(PARTITIONS),$(BUILD_ROOT)/$(part)/views.digest)
 
 # ================================================================ targets
 

@@ -411,12 +411,12 @@ the following table gives, with a west strip 30 um wide over its full height.
 =============  ==========  ==================================================================
 Row            Height      Contents
 =============  ==========  ==================================================================
-South band     20 um       ring node, crossings, dispatcher, feed of lane 3, results of lanes 2 and 3
-Lane row 2     146 um      u_lane2 (west) and u_lane3 (east), mirrored in y, outer edge south
-Channel B      12 um       clock trunk, broadcast and result registers of lanes 2 and 3
-Lane row 1     146 um      u_lane0 (west) and u_lane1 (east), R0, outer edge north
+South band     45 um       ring node, crossings, dispatcher, feed of lane 3, results of lanes 2 and 3
+Lane row 2     135 um      u_lane2 (west) and u_lane3 (east), mirrored in y, outer edge south
+Channel B      12 um       clock trunk and hub, broadcast and result registers of lanes 2 and 3
+Lane row 1     135 um      u_lane0 (west) and u_lane1 (east), R0, outer edge north
 Channel A      12 um       feed of lane 1, results of lanes 0 and 1, broadcast to lanes 0 and 1
-North row      90 um       u_maint (west, 224 um wide), north-east region (30 um wide)
+North row      87.5 um     u_maint (west, 217 um wide), north-east region (37 um wide)
 =============  ==========  ==================================================================
 
 The west strip holds the request input registers beside their pins and the
@@ -432,8 +432,10 @@ the south band, beside the ring pins.
 
 A lane takes its request on its west edge near its outer edge. Its five SRAMs
 stand in a row along its inner edge, beside channel B, each with a channel of
-about 7 um on its west side for its pins (M4, west edge) and about five hold
-buffers for each of its 138 inputs. Its other pins (result, broadcast, clock,
+7 um on its west side for its 267 signal pins (M4, west edge, 0.288 um
+apart) and the hold buffers of its inputs. The SRAM obstructs only M1 to M4,
+so the pins' nets leave the channel on M5 over the SRAM; the channel's own
+vertical tracks would otherwise be about 79% used. Its other pins (result, broadcast, clock,
 reset, scan) are on its outer edge. The maintenance partition holds its seven
 SRAMs in a row, the two 256x64 stacked in one column, the upper one mirrored
 (MX) so that no pin lies within 0.3 um of the joint. Its link pins lie on
@@ -471,23 +473,40 @@ lane width of 121 um is the one at which the height comes to 1.5 times the
 width. The die is 284 x 426 um, 0.121 mm2 (estimate). The maintenance partition and the
 north-east region fill the north row beside the strip (224 + 30 = 254 um).
 
-The outlines were sized again from the first synthesis by the floorplan
-script, which takes each partition's synthesized cell area, adds 45% for the
-clock tree, hold buffers and repair still to come, and divides by the
-utilization target. The SRAM row then sets the lane's width and the
-maintenance partition's height. The following table gives the result (run
-place-1).
+The outlines were first sized from the first synthesis with 9.72 um SRAM
+channels (run place-1): the lane at 133.38 x 126.36 um and the die at
+309.852 x 464.670 um (143,979 um2). With lanes at half their estimated size,
+the 1.5 outline then left a south band of 99 um, mostly empty. The lane's
+channels were therefore cut to 7 um, which the routed lane of the sixth pass
+supports: its channels held at most 22% of their area in cells, with the
+SRAM inputs' hold buffers within 5 um of the SRAM (run signoff-lane-9). Its
+SRAM row then needs 5 x 23.76 = 118.8 um.
+
+The floorplan script takes each partition's scan netlist cell area, adds the
+growth still to come (25% in the lane, 27% in the maintenance partition,
+measured on the routed partitions) and the SRAM area, and divides by the
+utilization target. The lane's height is that area over its SRAM row's
+width, rounded down to 2.16 um (8 rows, 0.8 points of utilization), and its
+width takes up the rest in steps of one site, so that the routed lane lands
+within half a point of 54%. The maintenance partition's height is its SRAM
+row with its keep-outs, and its width the rest of its area, at most the room
+between the west strip and a north-east region of 30 um. The top's width is
+the strip, two lanes and the column channel, and its height 1.5 times that.
+The following table gives the result of the seventh pass.
 
 =====================  ====================  ====================  ====================
 Figure                 ecmp_lane             ecmp_maint            ecmp_top
 =====================  ====================  ====================  ====================
-Die                    133.38 x 126.36 um    221.99 x 87.48 um     309.852 x 464.670 um
-Utilization, placed    51%                   51%                   no target
+Cell area with scan    1,321 um2             1,164 um2             not sized by area
+SRAM area              7,022 um2             8,427 um2             none
+Core                   119.988 x 133.920 um  216.324 x 86.400 um   284.136 x 426.600 um
+Die                    121.068 x 135.000 um  217.404 x 87.480 um   285.216 x 427.680 um
+Die area               16,344 um2            19,018 um2            121,981 um2 (goal 125,000)
 =====================  ====================  ====================  ====================
 
-The top's width is the strip, two lanes and the column channel, and its
-height is 1.5 times that. With the smaller lanes the rows need 363 um of the
-465 um, so the south band is 99 um tall instead of 20 and mostly empty.
+The die is 1.4995 times as tall as it is wide. The rows take 381.5 um of the
+core's 426.6 um, so the south band is 45.1 um tall. The north row holds the
+maintenance partition (217.4 um) and leaves 36.7 um to the north-east region.
 
 The top's own cells were first estimated at about 2,700 um2, from about 5,300 flops
 (section 11) at 0.36 um2 and 7,700 other cells at 0.1 um2. They spread over

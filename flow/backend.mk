@@ -56,8 +56,15 @@ $(BUILD_ROOT)/%/7_views.done: $(BUILD_ROOT)/%/7_views.key $(BUILD_ROOT)/%/6_fina
 	done
 	@touch $@
 
+# A partition's views and GDS as the top reads them. The digest is
+# rewritten only when their content changes, so a partition rebuilt to the
+# same views leaves the top as it is.
+$(BUILD_ROOT)/%/views.digest: $(BUILD_ROOT)/%/7_views.done
+	@cd $(@D)/final && sha1sum $*.lef $*.gds $(foreach corner,$(VIEW_CORNERS),$*.$(corner).lib) > $(@F).new
+	@if cmp -s $(@D)/final/$(@F).new $@; then rm $(@D)/final/$(@F).new; else mv $(@D)/final/$(@F).new $@; fi
+
 # The top's final stage streams the partitions' GDS into its own.
-$(BUILD_ROOT)/ecmp_top/6_final.done: $(foreach part,$(PARTITIONS),$(BUILD_ROOT)/$(part)/7_views.done)
+$(BUILD_ROOT)/ecmp_top/6_final.done: $(foreach part,$(PARTITIONS),$(BUILD_ROOT)/$(part)/views.digest)
 
 # ================================================================ targets
 

@@ -564,6 +564,15 @@ set route_layer_adjustments {
 # partition_m6_clearance um outside each partition's east and west edges.
 set partition_m6_clearance 0.3
 
+proc top_global_route_layers {} {
+    global min_signal_layer min_clock_layer route_layer_adjustments
+    set_routing_layers -signal $min_signal_layer-M8 -clock $min_clock_layer-M8
+    foreach {layer adjustment} $route_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    set_global_routing_layer_adjustment M8 1.0
+}
+
 proc route_before_global {} {
     global dpl_max_displacement tie_high_cell tie_low_cell min_signal_layer min_clock_layer
     global partition_m6_clearance
@@ -584,8 +593,7 @@ proc route_before_global {} {
         }
     }
     utl::info FLW 89 "$bands M6 bands kept clear beside the partitions' edges"
-    set_routing_layers -signal $min_signal_layer-M8 -clock $min_clock_layer-M8
-    set_global_routing_layer_adjustment M8 1.0
+    top_global_route_layers
     foreach cell [list $tie_high_cell $tie_low_cell] {
         repair_tie_fanout -separation 1.0 [join $cell /]
     }
@@ -721,6 +729,35 @@ proc clk_midpoint {pin clock} {
     return [expr {([dict get $times min] + [dict get $times max]) / 2 * 1e12}]
 }
 
+# Mean arrival at SS of a target's registers, or of a partition pin plus
+# the partition's insertion delay, in ps
+proc clk_arrival {target pins} {
+    global clk_groups
+    lassign $target iterm place kind padding
+    lassign $kind what port extra
+    if {$what eq "group"} {
+        set registers [lindex [dict get $clk_groups $port $extra] 1]
+        set sum 0.0
+        foreach register $registers {
+            set sum [expr {$sum + [clk_midpoint [dict get $pins [[$register getInst] getName]/[[$register getMTerm] getName]] $port]}]
+        }
+        return [expr {$sum / [llength $registers]}]
+    }
+    return [expr {[clk_midpoint [dict get $pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $port] + $extra}]
+}
+
+# Whether most of a group's registers lie in the request regions
+proc clk_in_request {registers} {
+    set in_request 0
+    foreach register $registers {
+        set group [[$register getInst] getGroup]
+        if {$group ne "NULL" && [string match request_* [$group getName]]} {
+            incr in_request
+        }
+    }
+    return [expr {2 * $in_request > [llength $registers]}]
+}
+
 proc cts_after_tree {} {
     global clk_groups clk_corridor_x clk_corridor_y clock_trunk_buffer clock_trunk_step
     global clk_blocks_pins
@@ -814,6 +851,30 @@ proc cts_after_tree {} {
         set iterm [sta::sta_to_db_pin $pin]
         dict set pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $pin
     }
+    # The padding was balanced on placement estimates, and on routed wires
+    # the trunk and its padding arrived 29.5 to 49.1 ps later than planned,
+    # by branch (run grt-diag-3). Each target's arrival is therefore read
+    # once on a global route of the whole design as well, and the rounds
+    # below balance the placement estimate plus that difference.
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set placed {}
+    foreach target $targets {
+        dict set placed [lindex $target 3] [clk_arrival $target $pins]
+    }
+    top_global_route_layers
+    global_route -congestion_iterations 10 -allow_congestion
+    estimate_parasitics -global_routing
+    sta::worst_slack_cmd max
+    set offsets {}
+    foreach target $targets {
+        lassign $target iterm place kind padding
+        set offset [expr {[clk_arrival $target $pins] - [dict get $placed $padding]}]
+        dict set offsets $padding $offset
+        utl::info FLW 96 [format "%s %s %s at (%.1f, %.1f): %+.1f ps on the global route" \
+            [lindex $kind 1] [lindex $kind 0] [lindex $kind 2] {*}$place $offset]
+    }
+
     # The first round pads nine tenths of each branch's shortfall, later
     # rounds all of it, at the delay that a pad buffer gave in the round
     # before.
@@ -827,28 +888,12 @@ proc cts_after_tree {} {
         foreach target $targets {
             lassign $target iterm place kind padding
             lassign $kind what port extra
-            if {$what eq "group"} {
-                set registers [lindex [dict get $clk_groups $port $extra] 1]
-                set sum 0.0
-                foreach register $registers {
-                    set sum [expr {$sum + [clk_midpoint [dict get $pins [[$register getInst] getName]/[[$register getMTerm] getName]] $port]}]
-                }
-                set value [expr {$sum / [llength $registers]}]
-                # A group of the request regions is clocked early by
-                # clock_request_lead: it is padded as if it arrived that
-                # much later.
-                set in_request 0
-                foreach register $registers {
-                    set group [[$register getInst] getGroup]
-                    if {$group ne "NULL" && [string match request_* [$group getName]]} {
-                        incr in_request
-                    }
-                }
-                if {2 * $in_request > [llength $registers]} {
-                    set value [expr {$value + $clock_request_lead}]
-                }
-            } else {
-                set value [expr {[clk_midpoint [dict get $pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $port] + $extra}]
+            set value [expr {[clk_arrival $target $pins] + [dict get $offsets $padding]}]
+            # A group of the request regions is clocked early by
+            # clock_request_lead: it is padded as if it arrived that much
+            # later.
+            if {$what eq "group" && [clk_in_request [lindex [dict get $clk_groups $port $extra] 1]]} {
+                set value [expr {$value + $clock_request_lead}]
             }
             dict lappend values $port [list $padding $value $kind]
             if {$round == 1} {
@@ -958,6 +1003,53 @@ if {[llength [info commands repair_timing]] && ![llength [info commands repair_t
         } finally {
             set_dont_use $::top_hold_cells
         }
+    }
+}
+
+# --------------------------------------------------------------- partition outputs
+
+# Flat timing of the sixth pass read hold -5.7 ps at SS and -3.3 ps at FF
+# from lane result registers into u_result (run flat-4), where the top on
+# the lanes' timing views read +4.1 ps or better after its ECO (run
+# eco-top-5), so the views read such paths at least 9.8 ps short of flat
+# timing. Registers that a partition output feeds get this much more hold
+# uncertainty in every stage of the flow; sign-off reads the SDC as it is.
+set partition_hold_extra 15.0
+
+proc partition_output_clock_pins {} {
+    set outputs {}
+    foreach inst [instances_of {ecmp_lane ecmp_maint}] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend outputs {*}[get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    set clock_pins {}
+    foreach pin [sta::get_fanout -from $outputs -endpoints_only -flat] {
+        lappend clock_pins {*}[get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+    }
+    return [lsort -unique $clock_pins]
+}
+
+if {[llength [info commands read_constraints]] && ![llength [info commands read_constraints_platform]]} {
+    rename read_constraints read_constraints_platform
+    proc read_constraints {sdc} {
+        read_constraints_platform $sdc
+        if {![llength [instances_of {ecmp_lane ecmp_maint}]]} {
+            return
+        }
+        # A pin's uncertainty replaces its clock's, so the clock's is added.
+        set file [open $sdc]
+        set text [read $file]
+        close $file
+        if {![regexp {set_clock_uncertainty -hold ([0-9.]+) \[get_clocks core_clk\]} $text -> base]} {
+            error "$sdc gives core_clk no hold uncertainty"
+        }
+        set pins [partition_output_clock_pins]
+        set_clock_uncertainty -hold [expr {$base + $::partition_hold_extra}] $pins
+        utl::info FLW 95 [format "%d registers fed by partition outputs get %.1f ps more hold uncertainty" \
+            [llength $pins] $::partition_hold_extra]
     }
 }
 

@@ -167,216 +167,302 @@ if {$hold_before >= $eco_hold_margin && $setup_before >= $eco_setup_margin && $e
     exit
 }
 
-# --------------------------------------------------------------- repair
-
-set before {}
-foreach net [$block getNets] {
-    dict set before [$net getName] [net_pins $net]
-}
-set masters {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
-remove_fillers
-global_route -start_incremental
-
-if {$electrical_before} {
-    repair_design -slew_margin 5 -cap_margin 5
-}
-
-# repair_design judges a net on estimated wires and left alone nets that
-# extraction read far over the slew limit: scan flops' QN into 28 fF of
-# detoured wire read 460 ps at SS in the lane (run lane-slvt-2), and scan
-# flops are not resized. Each net that still has a pin over its slew or
-# capacitance limit on the extracted parasitics gets a buffer beside its
-# driver, which then drives only that buffer.
-set eco_slew_buffer BUFx4_ASAP7_75t_L
-utl::redirectStringBegin
-report_check_types -max_slew -max_capacitance -violators
-set violators [utl::redirectStringEnd]
-set slew_nets {}
-foreach line [split $violators \n] {
-    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-        continue
+# Signal nets that have a pin over its slew or capacitance limit at any
+# corner, by name
+proc over_limit_nets {} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    set violators [utl::redirectStringEnd]
+    set nets {}
+    foreach line [split $violators \n] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        if {[[sta::sta_to_db_net $net] getSigType] eq "SIGNAL"} {
+            dict set nets [get_full_name $net] $net
+        }
     }
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-        continue
-    }
-    set net [get_nets -of_objects $pin]
-    if {[[sta::sta_to_db_net $net] getSigType] eq "SIGNAL"} {
-        dict set slew_nets [get_full_name $net] $net
-    }
-}
-set slew_buffered {}
-dict for {name net} $slew_nets {
-    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
-    if {$driver eq ""} {
-        continue
-    }
-    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
-    set units [$block getDbUnitsPerMicron]
-    # Without -buffer_name and -net_name, insert_buffer crashed naming the
-    # new cell (segmentation fault in makeNewInstName).
-    set index [dict size $slew_buffered]
-    dict set slew_buffered $name eco_slew_$index
-    insert_buffer -buffer_cell $eco_slew_buffer -net $net -buffer_name eco_slew_$index \
-        -net_name eco_slew_${index}_net \
-        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
-    utl::info FLW 78 "$name buffered beside its driver [get_full_name $driver] for slew"
+    return $nets
 }
 
-# Scan enable and test mode are freed for hold repair, as at global route.
-set test_controls [get_ports {scan_en test_mode}]
-unset_case_analysis $test_controls
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
-    {*}$hold_repair_options
-set_case_analysis 0 $test_controls
-if {[worst max] < 0} {
-    repair_timing -setup -setup_margin $eco_setup_margin
+proc over_limit_drivers {} {
+    set drivers {}
+    dict for {name net} [over_limit_nets] {
+        set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+        if {$driver ne ""} {
+            lappend drivers [get_full_name [get_cells -of_objects $driver]]
+        }
+    }
+    return [lsort -unique $drivers]
 }
 
-# Only new and resized cells move in legalization.
-set statuses {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend statuses $inst
+# Drive strength in a cell name (x2, x1p5, xp67), or -1
+proc drive_strength {name} {
+    if {![regexp {x(\d*)(p(\d+))?f?_ASAP7} $name -> whole fraction digits]} {
+        return -1
     }
+    return [expr {($whole eq "" ? 0 : $whole) + ($digits eq "" ? 0 : double("0.$digits"))}]
 }
-detailed_placement -max_displacement $dpl_max_displacement
-foreach inst $statuses {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-set touched 0
-set added 0
-foreach inst [$block getInsts] {
-    if {![dict exists $masters [$inst getName]]} {
-        incr added
+# Swaps a cell for the next stronger one of the same function and flavour
+# that is not barred
+proc upsize_cell {name} {
+    global dont_use_cells
+    set cell [get_cells $name]
+    set master [get_name [get_lib_cells -of_objects $cell]]
+    set flavour [lindex [split $master _] end]
+    set strength [drive_strength $master]
+    set best ""
+    foreach candidate [sta::equiv_cells [get_lib_cells */$master]] {
+        set candidate_name [get_name $candidate]
+        set barred 0
+        foreach pattern $dont_use_cells {
+            if {[string match $pattern $candidate_name]} {
+                set barred 1
+            }
+        }
+        set candidate_strength [drive_strength $candidate_name]
+        if {$barred || [lindex [split $candidate_name _] end] ne $flavour || $candidate_strength <= $strength} {
+            continue
+        }
+        if {$best eq "" || $candidate_strength < [drive_strength $best]} {
+            set best $candidate_name
+        }
     }
-}
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} {
-        continue
-    }
-    if {[$net isSpecial]} {
-        continue
-    }
-    incr touched
-    utl::info FLW 74 "routed again: $name"
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-utl::info FLW 72 "$added cells added; the wires of $touched nets are routed again"
-
-global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt -allow_congestion
-set_routing_layers -signal $min_signal_layer-$route_top_layer -clock $min_clock_layer-$route_top_layer
-global_connect
-
-# --------------------------------------------------------------- route
-
-# The router can stop on a pin that it finds no access point for
-# (DRT-1231), on a net that the ECO did not touch. The wires of that pin's
-# net are then torn up too and the route is run again, three times at most.
-# The router's messages are caught as a string, since its log file is not
-# yet written out when the error returns. Markers left after a full route
-# are treated as at the detailed route stage: the wires of every signal
-# and clock net that they name are torn up and routed again, twice at most.
-# A marker left after that stops the stage.
-proc tear_up {net reason} {
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+    if {$best eq ""} {
         return 0
     }
-    utl::info FLW 75 "$reason; the wires of [$net getName] are routed again"
-    odb::dbWire_destroy [$net getWire]
+    replace_cell $name $best
+    utl::info FLW 98 "$name sized up from $master to $best"
     return 1
 }
-set handled {}
-set access_retries 0
-set marker_rounds 0
-while {1} {
-    utl::redirectStringBegin
-    set failed [catch {detailed_route -output_drc $reports/5_3_eco_drc.rpt -output_maze $build/5_3_maze.log \
-        -droute_end_iter $route_end_iteration -verbose 1} message]
-    set output [utl::redirectStringEnd]
-    puts -nonewline $output
-    if {$failed} {
-        if {![string match *DRT-1231* $message] || [incr access_retries] > 3} {
-            error $message
+
+# --------------------------------------------------------------- repair
+
+for {set round 1} {$round <= 2} {incr round} {
+    set before {}
+    foreach net [$block getNets] {
+        dict set before [$net getName] [net_pins $net]
+    }
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+
+    remove_fillers
+    set_routing_layers -signal $min_signal_layer-$eco_global_top_layer -clock $min_clock_layer-$eco_global_top_layer
+    global_route -start_incremental
+
+    if {$round == 1} {
+        if {$electrical_before} {
+            repair_design -slew_margin 5 -cap_margin 5
         }
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-        if {![llength $pins]} {
-            error "DRT-1231 without a pin name in the router's output"
-        }
-        foreach {line pin} $pins {
-            if {$pin in $handled} {
+
+        # repair_design judges a net on estimated wires and left alone nets that
+        # extraction read far over the slew limit: scan flops' QN into 28 fF of
+        # detoured wire read 460 ps at SS in the lane (run lane-slvt-2), and scan
+        # flops are not resized. Each net that still has a pin over its slew or
+        # capacitance limit on the extracted parasitics gets a buffer beside its
+        # driver, which then drives only that buffer.
+        set eco_slew_buffer BUFx4_ASAP7_75t_L
+        set slew_buffered {}
+        dict for {name net} [over_limit_nets] {
+            set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+            if {$driver eq ""} {
                 continue
             }
-            lappend handled $pin
-            # The router prints the database's name, brackets escaped; the
-            # name without the escapes is tried as well.
-            set split [string last / $pin]
-            set iname [string range $pin 0 [expr {$split - 1}]]
-            set mterm [string range $pin [expr {$split + 1}] end]
-            set inst NULL
-            foreach candidate [list $iname [string map {\\ ""} $iname]] {
-                set inst [$block findInst $candidate]
-                if {$inst ne "NULL"} {
-                    break
-                }
-            }
-            if {$inst eq "NULL"} {
-                error "DRT-1231 names pin $pin, whose instance is not in the database"
-            }
-            set iterm [$inst findITerm $mterm]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-                error "DRT-1231 names pin $pin, which has no net in the database"
-            }
-            tear_up [$iterm getNet] "no access point at [$inst getName]/$mterm (retry $access_retries)"
+            lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+            set units [$block getDbUnitsPerMicron]
+            # Without -buffer_name and -net_name, insert_buffer crashed naming the
+            # new cell (segmentation fault in makeNewInstName).
+            set index [dict size $slew_buffered]
+            dict set slew_buffered $name eco_slew_$index
+            insert_buffer -buffer_cell $eco_slew_buffer -net $net -buffer_name eco_slew_$index \
+                -net_name eco_slew_${index}_net \
+                -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+            utl::info FLW 78 "$name buffered beside its driver [get_full_name $driver] for slew"
         }
-        continue
+
+        # Scan enable and test mode are freed for hold repair, as at global route.
+        set test_controls [get_ports {scan_en test_mode}]
+        unset_case_analysis $test_controls
+        repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
+            {*}$hold_repair_options
+        set_case_analysis 0 $test_controls
+        if {[worst max] < 0} {
+            repair_timing -setup -setup_margin $eco_setup_margin
+        }
+
+    } else {
+        # A cell that the first round added was timed without parasitics on its
+        # nets (EST-0027): on the sixth pass a slew repair buffer that it put into
+        # a 400 um detour drove 38 fF at 256 ps once routed, and setup at SS fell
+        # to -79.8 ps (run eco-top-5). The second round reads the first round's
+        # extraction and only sizes cells, so every net it judges is extracted.
+        set upsized 0
+        foreach name [over_limit_drivers] {
+            if {[upsize_cell $name]} {
+                incr upsized
+            }
+        }
+        utl::info FLW 97 "$upsized drivers of nets over their slew or capacitance limit sized up"
+        if {[worst max] < $eco_setup_margin} {
+            repair_timing -setup -setup_margin $eco_setup_margin -sequence sizeup,swap
+        }
     }
-    set file [open $reports/5_3_eco_drc.rpt]
-    set report [read $file]
-    close $file
-    set markers [regexp -all {violation type} $report]
-    if {!$markers || [incr marker_rounds] > $route_marker_rounds} {
+
+    # Only new and resized cells move in legalization.
+    set statuses {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend statuses $inst
+        }
+    }
+    detailed_placement -max_displacement $dpl_max_displacement
+    foreach inst $statuses {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    set touched 0
+    set added 0
+    foreach inst [$block getInsts] {
+        if {![dict exists $masters [$inst getName]]} {
+            incr added
+        }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} {
+            continue
+        }
+        if {[$net isSpecial]} {
+            continue
+        }
+        incr touched
+        utl::info FLW 74 "routed again: $name"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    utl::info FLW 72 "$added cells added; the wires of $touched nets are routed again"
+
+    global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt -allow_congestion
+    set_routing_layers -signal $min_signal_layer-$route_top_layer -clock $min_clock_layer-$route_top_layer
+    global_connect
+
+    # --------------------------------------------------------------- route
+
+    # The router can stop on a pin that it finds no access point for
+    # (DRT-1231), on a net that the ECO did not touch. The wires of that pin's
+    # net are then torn up too and the route is run again, three times at most.
+    # The router's messages are caught as a string, since its log file is not
+    # yet written out when the error returns. Markers left after a full route
+    # are treated as at the detailed route stage: the wires of every signal
+    # and clock net that they name are torn up and routed again, twice at most.
+    # A marker left after that stops the stage.
+    proc tear_up {net reason} {
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+            return 0
+        }
+        utl::info FLW 75 "$reason; the wires of [$net getName] are routed again"
+        odb::dbWire_destroy [$net getWire]
+        return 1
+    }
+    set handled {}
+    set access_retries 0
+    set marker_rounds 0
+    while {1} {
+        utl::redirectStringBegin
+        set failed [catch {detailed_route -output_drc $reports/5_3_eco_drc.rpt -output_maze $build/5_3_maze.log \
+            -droute_end_iter $route_end_iteration -verbose 1} message]
+        set output [utl::redirectStringEnd]
+        puts -nonewline $output
+        if {$failed} {
+            if {![string match *DRT-1231* $message] || [incr access_retries] > 3} {
+                error $message
+            }
+            set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+            if {![llength $pins]} {
+                error "DRT-1231 without a pin name in the router's output"
+            }
+            foreach {line pin} $pins {
+                if {$pin in $handled} {
+                    continue
+                }
+                lappend handled $pin
+                # The router prints the database's name, brackets escaped; the
+                # name without the escapes is tried as well.
+                set split [string last / $pin]
+                set iname [string range $pin 0 [expr {$split - 1}]]
+                set mterm [string range $pin [expr {$split + 1}] end]
+                set inst NULL
+                foreach candidate [list $iname [string map {\\ ""} $iname]] {
+                    set inst [$block findInst $candidate]
+                    if {$inst ne "NULL"} {
+                        break
+                    }
+                }
+                if {$inst eq "NULL"} {
+                    error "DRT-1231 names pin $pin, whose instance is not in the database"
+                }
+                set iterm [$inst findITerm $mterm]
+                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                    error "DRT-1231 names pin $pin, which has no net in the database"
+                }
+                tear_up [$iterm getNet] "no access point at [$inst getName]/$mterm (retry $access_retries)"
+            }
+            continue
+        }
+        set file [open $reports/5_3_eco_drc.rpt]
+        set report [read $file]
+        close $file
+        set markers [regexp -all {violation type} $report]
+        if {!$markers || [incr marker_rounds] > $route_marker_rounds} {
+            break
+        }
+        set torn 0
+        foreach item [lsort -unique [regexp -all -inline {net:\S+} $report]] {
+            incr torn [tear_up [$block findNet [string range $item 4 end]] "marker round $marker_rounds"]
+        }
+        utl::info FLW 76 "marker round $marker_rounds: $markers markers, the wires of $torn nets are routed again"
+        if {!$torn} {
+            break
+        }
+    }
+    if {$markers && $route_markers_allowed} {
+        utl::warn FLW 77 "the ECO's detailed route leaves $markers markers, carried on as the level allows (reports/5_3_eco_drc.rpt)"
+    } elseif {$markers} {
+        write_db $build/5_3_eco_failed.odb
+        error "the ECO's detailed route leaves $markers markers"
+    }
+
+    filler_placement $fill_cells
+    check_placement -verbose
+    global_connect
+
+    # --------------------------------------------------------------- result
+
+    report_design_area
+    write_stage $build 5_3_eco
+    extract_to 5_3_eco_after
+    read_extracted 5_3_eco_after
+    clock_report
+    timing_summary $eco_corners
+    utl::info FLW 73 [format "after the ECO: worst hold %.1f ps, worst setup %.1f ps, %d slew or capacitance violations" \
+        [worst min] [worst max] [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
+
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    if {$round == 2 || ([worst max] >= $eco_setup_margin && !$electrical)} {
         break
     }
-    set torn 0
-    foreach item [lsort -unique [regexp -all -inline {net:\S+} $report]] {
-        incr torn [tear_up [$block findNet [string range $item 4 end]] "marker round $marker_rounds"]
-    }
-    utl::info FLW 76 "marker round $marker_rounds: $markers markers, the wires of $torn nets are routed again"
-    if {!$torn} {
-        break
-    }
+    utl::info FLW 79 [format "second round, sizing only: worst setup %.1f ps, %d slew or capacitance violations" [worst max] $electrical]
 }
-if {$markers && $route_markers_allowed} {
-    utl::warn FLW 77 "the ECO's detailed route leaves $markers markers, carried on as the level allows (reports/5_3_eco_drc.rpt)"
-} elseif {$markers} {
-    write_db $build/5_3_eco_failed.odb
-    error "the ECO's detailed route leaves $markers markers"
-}
-
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-
-# --------------------------------------------------------------- result
-
-report_design_area
-write_stage $build 5_3_eco
-extract_to 5_3_eco_after
-read_extracted 5_3_eco_after
-clock_report
-timing_summary $eco_corners
-utl::info FLW 73 [format "after the ECO: worst hold %.1f ps, worst setup %.1f ps, %d slew or capacitance violations" \
-    [worst min] [worst max] [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
