@@ -223,9 +223,15 @@ proc clk_clear_point {x y} {
     return [list $x $y]
 }
 
-# Whether a horizontal or vertical segment stays out of every partition
+# Whether a horizontal or vertical segment stays out of every partition.
+# Signal nets may cross a partition north to south on M7 (clk_cross_vertical),
+# the clock's trunk, whose buffers stand along its path, may not.
+set clk_cross_vertical 0
 proc clk_segment_clear {x0 y0 x1 y1} {
-    global clk_blocks
+    global clk_blocks clk_cross_vertical
+    if {$clk_cross_vertical && $x0 == $x1} {
+        return 1
+    }
     set lx [expr {min($x0, $x1)}]
     set hx [expr {max($x0, $x1)}]
     set ly [expr {min($y0, $y1)}]
@@ -371,13 +377,14 @@ proc clk_split {items} {
 # of a path through one corridor, or the crossing of the two corridors of
 # a path through two. Each of its two parts then has a clear L.
 #
-# The global router also gives M7 no room over a partition (its capacity
-# there reads zero, although the partitions keep M7 free), so nets that
-# cross a lane row north to south, such as lane 3's result on its way to
-# the north-east region, go round through the column channel as well. The
-# buffers that timing repair adds later in straight lines are treated the
-# same way before global routing and again after its repair (procs
-# route_before_global and route_after_repair).
+# Over a partition only M7 is free, and it runs north to south, so only
+# east-west runs need the detour; a net that crosses a lane row north to
+# south, such as lane 3's result on its way to the north-east region, runs
+# straight over it on M7. Until the seventh pass the detour also took those:
+# 222 of the 970 loads that the first round buffered on the sixth pass's
+# placed top (run m7-diag-1). The buffers that timing repair adds later
+# in straight lines are treated the same way before global routing (proc
+# route_before_global).
 set detour_buffer     BUFx4_ASAP7_75t_L
 
 # Sends a detour {iterm path} of the list through the row corridor at the
@@ -395,6 +402,7 @@ proc clk_set_corridor {list_name index corridor_y} {
 
 proc top_detour_round {prefix} {
     global detour_buffer clk_corridor_x clk_corridor_y
+    set ::clk_cross_vertical 1
     set block [ord::get_db_block]
     set detours {}
     foreach net [$block getNets] {
@@ -483,6 +491,7 @@ proc top_detour_round {prefix} {
         insert_buffer -buffer_cell $detour_buffer -load_pins $pins \
             -location [list $cx $cy] -buffer_name $name -net_name ${name}_net
     }
+    set ::clk_cross_vertical 0
     return [llength $detours]
 }
 
@@ -548,12 +557,16 @@ set route_layer_adjustments {
 # net reached the synchronizers in channel B from channel A, straight over
 # lane 0 (run grt-top-probe-11): each load now gets a tie cell beside it.
 #
-# The global router takes its top layer as blocked wherever a hardened block
-# obstructs the layer below, so M7 had no capacity over any partition (run
-# grt-top-probe-6), though the partitions end at M6. The top's global route
-# therefore runs up to M8 with M8's capacity taken away, which gave M7 over
-# the lanes 5 of its 6 tracks a gcell (run grt-top-probe-13). The detailed
-# route sets M7 as its top layer again.
+# The global router blocks its top routing layer wherever a hardened block
+# obstructs the layer just below it (extendObstructions in its source), so
+# with M7 on top, M7 had no capacity over any partition, though the
+# partitions end at M6 (run grt-top-probe-6): 0 free tracks a gcell over
+# u_lane0 (run m7-diag-1). With M8 in the layer range at zero capacity the
+# rule moves to M8, and M7 over the lane has 4.82 of its 5.94 tracks a gcell
+# free, as in the south band (4.83). Neither the M7 straps, the two M7
+# track patterns nor the abstract's bloated obstructions took M7 away. The
+# top's global routes therefore run up to M8, and the detailed route sets
+# M7 as its top layer again.
 #
 # The partitions' M6 supply stripes run across their full width, to the
 # east and west edges of their outlines. The top's detailed route left 12

@@ -136,8 +136,52 @@ foreach pin $pins {
         }
     }
 }
-utl::info FLW 91 [format "%d hold buffers on %d request inputs made smaller; request inputs %.1f ps at SS" \
-    [llength $resized] [llength $pins] [worst_slack max SS -from $request]]
+set smaller [llength $resized]
+
+# Inputs short of hold
+# Revision A leaves request inputs with 3 to 5 ps of hold at FF, under the
+# top's 5 ps hold repair margin. The timing ECO put an HB4xp67 before each,
+# timed at about 108 ps at SS without its new net's wire. Routed, it cost
+# about 160 ps, and three inputs missed the budget by up to 14.8 ps (runs
+# revb-6, signoff-revb-2). Instead, the input buffer of each input short of
+# the hold margin at TT or FF is swapped here for the smallest hold buffer,
+# no wider than it, that keeps both margins.
+set short {}
+foreach corner {TT FF} {
+    foreach end [find_timing_paths -path_delay min -corner $corner -from $request -slack_max $hold_margin \
+        -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [get_property $end endpoint]
+        dict set short [get_full_name $pin] $pin
+    }
+}
+set still_short 0
+dict for {name pin} $short {
+    foreach inst [request_buffers $pin] {
+        set original [$inst getMaster]
+        if {![string match BUF* [$original getName]]} {
+            continue
+        }
+        foreach size $hold_sizes {
+            set master [[ord::get_db] findMaster $size]
+            if {[$master getWidth] > [$original getWidth]} {
+                break
+            }
+            $inst swapMaster $master
+            if {[hold_kept $pin] && [worst_slack max SS -to $pin] >= $setup_margin} {
+                lappend resized [$inst getName]
+                break
+            }
+            $inst swapMaster $original
+        }
+        break
+    }
+    if {![hold_kept $pin]} {
+        incr still_short
+    }
+}
+utl::info FLW 91 [format "%d hold buffers on %d request inputs made smaller, %d input buffers made hold buffers on %d inputs short of hold (%d left short); request inputs %.1f ps at SS, %.1f ps of hold at FF" \
+    $smaller [llength $pins] [expr {[llength $resized] - $smaller}] [dict size $short] $still_short \
+    [worst_slack max SS -from $request] [worst_slack min FF -from $request]]
 
 # --------------------------------------------------------------- result pins
 

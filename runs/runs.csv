@@ -140,3 +140,4 @@ signoff-top-5,ecmp_top,full sign-off of eco-top-5 at 6 jobs (function and logic 
 signoff-top-5p,ecmp_top,sign-off of eco-top-5 with --only timing and layout at 4 jobs (SIGNOFF FAIL: clocks failed on one clock pin at TT; routing 48 markers and 6 shorts; 10 slew pins at SS; 1 setup endpoint),-79.8 (SS),-79.8,not reported,0,48,not reported,runs/2026-12-25-top-sixth-pass.rst
 signoff-revb-1,ecmp_top,sign-off of revb-6 with --only logic at 8 jobs (SIGNOFF PARTIAL: size equiv structure rtl crossings and frozen pass),not timed,not timed,not timed,not reported,not reported,not reported,runs/2026-12-25-top-sixth-pass.rst
 signoff-revb-2,ecmp_top,sign-off of revb-6 with --only timing at 8 jobs (electrical passes; slack fails at SS on revision A's setup path and on three request inputs by up to 14.8 ps; not ended when recorded),-61.3 (SS),-79.6,not reported,not reported,not reported,not reported,runs/2026-12-25-top-sixth-pass.rst
+m7-diag-1,ecmp_top,scratch: the global router's M7 capacity over u_lane0 on the sixth pass's clock tree database (0.00 free tracks a gcell with M7 as the top layer; 4.82 with M8 in range at zero capacity),not timed,not timed,not timed,not routed,not routed,not reported,runs/2026-12-25-top-seventh-pass.rst

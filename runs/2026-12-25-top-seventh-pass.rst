@@ -1,0 +1,84 @@
+.. ===========================================================================
+.. 2026-12-25-top-seventh-pass.rst -- the die resized, M7 over the partitions
+.. ===========================================================================
+
+=====================================================
+Seventh pass: the die from its rows, M7 over partitions
+=====================================================
+
+1 Floorplan
+===========
+
+The sixth pass's die (309.852 x 464.670 um, 143,979 um2) missed the goal of
+125,000 um2, and its south band of 99 um was mostly empty. The lane's width
+was set by its row of five SRAMs with 9.72 um pin channels. On the routed
+lane of the sixth pass (run signoff-lane-9) those channels held the
+following share of their area in cells, read from its final database.
+
+=========  ======  ========  ==========  ======================================
+Channel    Cells   Buffers   Area used   Cells by distance from the SRAM (um)
+=========  ======  ========  ==========  ======================================
+1 (west)   1,379   895       19%         spread over all 9.7 um
+2          982     281       14%         530 within 2 um
+3          1,723   1,095     22%         1,129 within 3 um
+4          328     73        3%          250 within 2 um
+5          251     11        3%          232 within 2 um
+=========  ======  ========  ==========  ======================================
+
+The lane's channels are now 7 um, its height is rounded down to 2.16 um and
+its width takes up the rest of its area (plan section 9.2). The floorplan
+stage gave the following outlines (run pass7-parts).
+
+::
+
+    [INFO FLW-0003] lane outline 119.988 x 133.920 um
+    [INFO FLW-0003] maintenance outline 216.324 x 86.400 um
+
+``make check-floorplan`` now holds the top's die to 125,000 um2. On the
+sixth pass's placed top it fails, as it must::
+
+    FAIL die area 143979 um2, limit 125000 um2
+    check_floorplan: ecmp_top 4_place FAILED with 1 faults
+
+2 M7 over the partitions
+========================
+
+Plan section 9.5 recorded that the global router gave M7 no capacity over a
+partition. The cause was read in the router's source (GlobalRouter.cpp,
+``extendObstructions`` and ``layerIsBlocked``): when a block obstructs the
+layer just below the maximum routing layer, the router copies that
+obstruction onto the maximum layer, since it takes a layer with no layer
+above it in range as unreachable. The partitions' abstracts obstruct M6 over
+their whole outline, so with M7 on top, M7 was blocked over every partition.
+
+Run m7-diag-1 read the free tracks a gcell from the router's gcell grid
+after ``global_route -congestion_iterations 0`` on the sixth pass's clock
+tree database, over the 50,561 gcells of ``u_lane0`` and over the whole die
+(GRT-0053, original and derated), with the top's layer adjustments. A probe
+net crossed ``u_lane0`` from channel A to channel B.
+
+==========================================  =======  =======  =======  ======================  =================
+Setting                                     Lane M6  Lane M7  Band M7  Die M7                  Probe net
+==========================================  =======  =======  =======  ======================  =================
+M2 to M7                                    0.00     0.00     4.83     1,049,916 / 868,885     M3 over the lane
+M2 to M8, M8 at zero capacity               0.00     4.82     4.83     2,576,310 / 2,134,308   M7 over the lane
+M2 to M7, one M7 track pattern (64 nm)      0.00     0.00     7.79     1,581,591 / 1,400,767   M3
+M2 to M7, M7 straps removed                 0.00     0.00     4.94     1,071,237 / 890,206     M3
+M2 to M7, abstracts without M6 obstruction  2.41     4.82     4.83     2,576,310 / 2,134,308   M7
+M2 to M7, lane abstract not bloated         3.15     2.32     4.83     1,625,556 / 1,345,891   M7 in part
+==========================================  =======  =======  =======  ======================  =================
+
+Neither the M7 straps, the two M7 track patterns (which the router reads as
+one 96 nm pitch) nor the bloated abstract took M7 away; only the maximum
+routing layer did. The top's global routes already ran to M8 at zero
+capacity since run grt-top-probe-13, and with all 29,393 nets routed that
+way 136 nets used M7 over a partition. What still sent nets round the lanes
+was the flow's own detour pass, which took every partition as a wall for
+vertical runs too: on the sixth pass's placed top its first round buffered
+970 loads, 222 of them only for a north-south crossing. From the seventh pass
+the detour pass lets signal nets cross a partition north to south, and
+buffers only east-west crossings, which no free layer serves. The clock's
+trunk keeps to the channels, since its buffers stand along its path.
+
+Not measured in this run: timing, slew and the detailed route with either
+setting, and the gcells of lanes 1 to 3 one by one.
