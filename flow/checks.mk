@@ -55,3 +55,19 @@ vt-share:
 	    openroad -no_init -exit -threads 1 scripts/check_vt.tcl > $(BUILD_ROOT)/vt_all_slvt.log 2>&1
 	grep '^VT' $(BUILD_ROOT)/vt_all_slvt.log
 	grep -q '^VT FAIL' $(BUILD_ROOT)/vt_all_slvt.log
+
+# --------------------------------------------------------------- channel cuts
+
+# Nets that cross each named cut of the top's channels on its global
+# route, against the cut's routable tracks (plan section 9.4). With every
+# cut shrunk to a fifth, the same database must fail.
+CHANNEL_DB ?= $(BUILD_ROOT)/ecmp_top/5_1_grt.odb
+
+.PHONY: check-channels
+check-channels: $(CHANNEL_DB)
+	FLOW_DIR=$(FLOW_DIR) DATABASE=$(CHANNEL_DB) openroad -no_init -exit -threads 1 \
+	    scripts/check_channels.tcl > $(BUILD_ROOT)/check_channels.log 2>&1 || { grep FAIL $(BUILD_ROOT)/check_channels.log; exit 1; }
+	sed -n '/^cut /,$$p' $(BUILD_ROOT)/check_channels.log
+	! FLOW_DIR=$(FLOW_DIR) DATABASE=$(CHANNEL_DB) CHECK_CAPACITY_SCALE=0.2 openroad -no_init -exit -threads 1 \
+	    scripts/check_channels.tcl > $(BUILD_ROOT)/check_channels.shrunk.log 2>&1
+	grep -q '^FAIL .* routable tracks' $(BUILD_ROOT)/check_channels.shrunk.log

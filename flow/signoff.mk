@@ -57,7 +57,7 @@ $(SIGNOFF_ROOT)/ecmp_top_revb.log: $(SIGNOFF_ROOT)/ecmp_top.log
 
 # --------------------------------------------------------------- own checks
 
-FINAL_CHECKS := flat-timing check-final vt-final scan-final four-state-final check-revb
+FINAL_CHECKS := flat-timing check-final check-channels vt-final scan-final four-state-final check-revb
 final-checks: $(FINAL_CHECKS:%=$(SIGNOFF_ROOT)/%.pass)
 
 $(SIGNOFF_ROOT)/flat-timing.pass: $(LEVELS:%=$(SIGNOFF_ROOT)/%.log)
@@ -65,6 +65,9 @@ $(SIGNOFF_ROOT)/flat-timing.pass: $(LEVELS:%=$(SIGNOFF_ROOT)/%.log)
 
 $(SIGNOFF_ROOT)/check-final.pass: $(LEVELS:%=$(BUILD_ROOT)/%/6_final.done)
 	$(MAKE) --no-print-directory check-final && touch $@
+
+$(SIGNOFF_ROOT)/check-channels.pass: $(BUILD_ROOT)/ecmp_top/6_final.done
+	$(MAKE) --no-print-directory check-channels && touch $@
 
 $(SIGNOFF_ROOT)/vt-final.pass: $(LEVELS:%=$(BUILD_ROOT)/%/6_final.done)
 	$(MAKE) --no-print-directory vt-share $(foreach level,$(LEVELS),VT_DB_$(level)=$(call FINAL_DB,$(level))) && touch $@
@@ -98,7 +101,7 @@ flat-timing:
 	grep -q '^FLAT PASS FF' $(FLAT_ROOT)/FF.log
 
 # The floorplan and scan targets on every final database, with utilization
-# held to one point under and half a point over its target.
+# held to half a point either side of its target.
 check-final:
 	for level in $(LEVELS); do \
 	    LEVEL=$$level BUILD=$(BUILD_ROOT)/$$level/final STAGE=$$level CHECK_FINAL=1 \

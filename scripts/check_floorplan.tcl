@@ -56,11 +56,9 @@ set target [dict get $targets $level]
 
 # At placement the repair and clock buffers of later stages are still
 # missing, so utilization may lie up to this many points under its target.
-# The final database (CHECK_FINAL=1) is held to one point under and half
-# a point over: an outline's height moves in steps of 2.16 um (8 rows),
-# which is 0.8 points of the lane's utilization.
+# The final database (CHECK_FINAL=1) is held to half a point either side.
 set final [expr {[info exists ::env(CHECK_FINAL)] && $::env(CHECK_FINAL)}]
-set utilization_margin [expr {$final ? 1.0 : 8}]
+set utilization_margin [expr {$final ? 0.5 : 8}]
 set channel_limit      12.0
 set aspect_target      1.5
 set die_area_limit     125000.0
@@ -109,7 +107,7 @@ puts [format "utilization %.1f%%" $utilization]
 if {[dict get $target utilization] ne ""} {
     set goal [dict get $target utilization]
     if {$utilization > $goal + 0.5 || $utilization < $goal - $utilization_margin} {
-        fail [format "utilization %.1f%% outside %d%% less %d points" $utilization $goal $utilization_margin]
+        fail [format "utilization %.1f%% outside %d%% less %.1f points" $utilization $goal $utilization_margin]
     }
 }
 
