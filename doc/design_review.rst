@@ -15,7 +15,9 @@ review covered area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's own
 hazards. It reports only faults that a failing case shows. Cases R1 to R10
 come from that review. Cases S1 to S6 come from a second review of the changes
-made while the specification and the interface were written.
+made while the specification and the interface were written. Cases T1 to T5
+come from a third review, of the floorplan section as revised for the seventh
+pass, made against the requirements and that section alone.
 
 Severity is high where the design would give a wrong answer or miss a target,
 medium where it would fail under a rare sequence or leave no margin, and low
@@ -180,6 +182,51 @@ reason for none, and the test or run that covers it.
        (polypore-ECMP interface, section 7.1). Channel A's fullest cut then
        uses 388 of 563 tracks (polypore-ECMP specification, section 9.4).
      - Global route congestion of ecmp_top and ``+test=workload``
+   * - T1
+     - The south end of the column channel would carry lane 3's feed (372),
+       its clock (6) and the 140 nets that the sixth pass sent round the lane
+       rows (broadcast to lanes 2 and 3, commands and responses, results of
+       lanes 2 and 3): 518 of 566 routable tracks, 91.5%.
+     - medium
+     - The detour pass lets nets cross a lane row north to south on M7, as
+       the plan intended, so those 140 nets leave the column channel and the
+       cut carries 378 (67%) (polypore-ECMP specification, section 9.5).
+     - ``make check-channels`` on the seventh pass's global route
+   * - T2
+     - The pin figures were those of the sixth pass's outline: revision B's
+       result edge is 37.3 um (776 M5 tracks, one pin in 0.27 um), not 60
+       um, and lane row 1's request pins get 0.20 um each, not 0.22 um.
+     - low
+     - Restated from the seventh pass's outline (polypore-ECMP
+       specification, section 9.3). Every group still fits.
+     - Pin sides by ``make check-floorplan``; the pin pitch of each group is
+       not checked by a script
+   * - T3
+     - The outline section kept the first estimate (lane 121 x 146 um, a 20
+       um south band), and the top's regions were summed as 30,200 um2
+       without the column channel; they are 36,817 um2.
+     - low
+     - Only the derivation of the seventh pass is kept, with the regions'
+       areas (polypore-ECMP specification, section 9.2).
+     - Die area and outline ratio by ``make check-floorplan``
+   * - T4
+     - The cut table predated the move of the nets off the column channel
+       and the 45 um south band: the band's cut has 1,817 routable tracks,
+       not 805, and channel B carries the lower half of lane 1's feed.
+     - low
+     - Every cut recounted with all its nets (polypore-ECMP specification,
+       section 9.4); every cut is under 70%.
+     - ``make check-channels`` on the seventh pass's global route
+   * - T5
+     - A 7 um channel has 194 M3 and 145 M5 tracks, so the SRAM's 267 pins
+       would use 98.5% of its routable vertical tracks, not 79%. The nets
+       must step east on M6 and run on M5 over the SRAM (348 tracks), where
+       channel and SRAM together are 49% used.
+     - low
+     - Stated in the polypore-ECMP specification, section 9.1; the lane
+       routes to M6 over its SRAM row.
+     - Detailed route of the seventh pass's lane with no marker, and its
+       hold at FF in sign-off; M3 and M5 use in one channel was not counted
 
 3 Figures recomputed
 ====================

@@ -433,9 +433,10 @@ the south band, beside the ring pins.
 A lane takes its request on its west edge near its outer edge. Its five SRAMs
 stand in a row along its inner edge, beside channel B, each with a channel of
 7 um on its west side for its 267 signal pins (M4, west edge, 0.288 um
-apart) and the hold buffers of its inputs. The SRAM obstructs only M1 to M4,
-so the pins' nets leave the channel on M5 over the SRAM; the channel's own
-vertical tracks would otherwise be about 79% used. Its other pins (result, broadcast, clock,
+apart) and the hold buffers of its inputs. The channel's own vertical tracks
+(194 on M3 and 145 on M5) would be 98.5% used at 80% routable. The SRAM
+obstructs only M1 to M4, so the pins' nets also step east on M6 and run on
+the 348 M5 tracks over the SRAM; channel and SRAM together are 49% used. Its other pins (result, broadcast, clock,
 reset, scan) are on its outer edge. The maintenance partition holds its seven
 SRAMs in a row, the two 256x64 stacked in one column, the upper one mirrored
 (MX) so that no pin lies within 0.3 um of the joint. Its link pins lie on
@@ -450,28 +451,9 @@ than about 330 um.
 9.2 Outline
 -----------
 
-The outline is a first estimate, to be resized from the first synthesis. The
-cell area is taken as 0.12 um2 a cell (estimate), which puts a lane at
-2,520 um2 of cells, inside the range that review found realistic
-(polypore-ECMP design review, R3). Utilization counts cells, taps and macros over the core
-area. The following table derives the partitions.
-
-============================  ===================================  ===================================
-Figure                        ecmp_lane                            ecmp_maint
-============================  ===================================  ===================================
-SRAM area                     5 x 16.72 x 84 = 7,022 um2           7,022 + 2 x 16.72 x 42 = 8,427 um2
-Cell area, estimate           21,000 x 0.12 = 2,520 um2            19,000 x 0.12 = 2,280 um2
-Core area                     9,542 / 0.54 = 17,671 um2            10,707 / 0.53 = 20,202 um2
-Outline                       121 x 146 um (54.0%)                 224 x 90 um (53.1%)
-============================  ===================================  ===================================
-
-The SRAM row of a lane needs 5 x (16.72 + 7) = 119 um of its 121 um width and
-84 um of its 146 um height. The die width is the strip, two lanes and the
-column channel, 30 + 121 + 12 + 121 = 284 um. The height is
-20 + 146 + 12 + 146 + 12 + 90 = 426 um, which is 1.5 times the width. The
-lane width of 121 um is the one at which the height comes to 1.5 times the
-width. The die is 284 x 426 um, 0.121 mm2 (estimate). The maintenance partition and the
-north-east region fill the north row beside the strip (224 + 30 = 254 um).
+Utilization counts cells, taps and macros over the core area. The first
+outline was estimated at 0.12 um2 a cell (a lane of 121 x 146 um and a die of
+284 x 426 um), before any synthesis.
 
 The outlines were first sized from the first synthesis with 9.72 um SRAM
 channels (run place-1): the lane at 133.38 x 126.36 um and the die at
@@ -480,7 +462,8 @@ the 1.5 outline then left a south band of 99 um, mostly empty. The lane's
 channels were therefore cut to 7 um, which the routed lane of the sixth pass
 supports: its channels held at most 22% of their area in cells, with the
 SRAM inputs' hold buffers within 5 um of the SRAM (run signoff-lane-9). Its
-SRAM row then needs 5 x 23.76 = 118.8 um.
+SRAM row then needs 118.8 um (five columns of 7.02 um of channel and
+16.72 um of SRAM, each snapped to the site grid).
 
 The floorplan script takes each partition's scan netlist cell area, adds the
 growth still to come (25% in the lane, 27% in the maintenance partition,
@@ -508,11 +491,10 @@ The die is 1.4995 times as tall as it is wide. The rows take 381.5 um of the
 core's 426.6 um, so the south band is 45.1 um tall. The north row holds the
 maintenance partition (217.4 um) and leaves 36.7 um to the north-east region.
 
-The top's own cells were first estimated at about 2,700 um2, from about 5,300 flops
-(section 11) at 0.36 um2 and 7,700 other cells at 0.1 um2. They spread over
-the strip, the band, the channels and the north-east region, about 30,200 um2
-(12,780 + 5,080 + 2 x 3,048 + 3,504 + 2,700), and the top has no utilization
-target.
+The top's own cells (about 2,800 um2 with scan at synthesis) spread over the
+west strip (12,798 um2), the south band (11,467 um2), channels A and B
+(6,099 um2), the column channel (3,240 um2) and the north-east region
+(3,213 um2), 36,817 um2 in all, and the top has no utilization target.
 
 9.3 Pins
 --------
@@ -530,12 +512,13 @@ ring_*, ring_clk, ring_rst_n  south                               south
 scan_*, test_mode             south                               south
 ============================  ==================================  ==================================
 
-The 672 request pins of lanes 0 and 1 lie in the 146 um beside lane row 1, one
-pin in 0.22 um, which is every fourth or fifth M4 track. In revision B the 136
-result pins stand on the north edge of the north-east region. On the routed
-top that edge is 60 um long between the maintenance partition and the east
-edge, with about 1,250 M5 tracks, so one pin in 0.44 um. The maintenance
-partition ends 0.73 um below the north edge, so no result net can run along
+The 672 request pins of lanes 0 and 1 lie in the 135 um beside lane row 1, one
+pin in 0.20 um, which is every fourth M4 track. In revision A the 136 result
+pins stand on the east edge beside the north row and channel A (99.5 um, one
+pin in 0.73 um). In revision B they stand on the north edge of the north-east
+region, which is 37.3 um long between the maintenance partition and the east
+edge, with 776 M5 tracks, so one pin in 0.27 um (5.7 tracks). The maintenance
+partition ends 0.54 um below the north edge, so no result net can run along
 the edge above it.
 
 9.4 Channel tracks
@@ -555,41 +538,45 @@ Cut                         Tracks                                              
 ==========================  ======================================================  ==========
 12 um, horizontal           M2 12/0.27 x 6 = 266, M4 250, M6 187                    563
 12 um, vertical (column)    M3 333, M5 250, M7 187 x 2/3 = 125                      566
-South band, 20 um           M2 444 (at 50%), M4 416, M6 312                         805
+South band, 45 um           M2 501 (at 50%), M4 752, M6 564                         1,817
 ==========================  ======================================================  ==========
 
 Every net that crosses a cut is counted. A request feed is 372 bits, a result
-34 bits a lane and a broadcast 18 bits a lane. A clock branch with double
-width and spacing takes 3 tracks. The following table gives the loaded cuts.
+34 bits a lane, a broadcast 18 bits a lane and the commands and responses 36
+bits. A clock branch with double width and spacing takes 3 tracks. Nets that
+cross a lane row north to south do so on M7 and cross no channel cut. Lane 1's
+feed comes in two halves by pin height, the upper through channel A and the
+lower through channel B and up the column channel (section 9.5). The following
+table gives the loaded cuts of the seventh pass's outline.
 
 ================================  =====================================================  ======  =====
 Cut                               Nets                                                   Tracks  Use
 ================================  =====================================================  ======  =====
-Channel A, west of the column     feed of lane 1 372, clock of lanes 0 and 1 6,          388     69%
-                                  resets 2, scan chains 4, scan_en and test_mode 2,
-                                  upd_slot and init_done 2
-Channel A, east of the column     result of lane 0 34, clock 6, reset and scan of        43      8%
-                                  u_maint 3
-Column channel, north end         feed of lane 1 372, clock of lane 1 6                  378     67%
+Channel A, west of the column     upper half of lane 1's feed 186, clock of lanes 0      202     36%
+                                  and 1 6, resets 2, scan chains 4, scan_en and
+                                  test_mode 2, upd_slot and init_done 2
+Channel A, east of the column     results of lanes 0 and 1 68, broadcast to lane 1 18,   95      17%
+                                  clock 6, reset and scan of u_maint 3
+Channel B, west of the column     lower half of lane 1's feed 186, clock trunk 3         189     34%
+Column channel, north end         upper half of lane 1's feed 186, clock of lane 1 6     192     34%
 Column channel, south end         feed of lane 3 372, clock of lane 3 6                  378     67%
-South band, west of the column    feed of lane 3 372, result of lane 2 34, clock of      498     62%
+South band, west of the column    feed of lane 3 372, result of lane 2 34, clock of      498     27%
                                   lanes 2 and 3 6, resets 2, profile write and read 84
-Channel B                         clock trunk 3                                          3       0.5%
 ================================  =====================================================  ======  =====
 
 Resets, scan and the slot nets are counted where they would run if they were
 brought from the west strip, which is the worst case. The profile path runs
-from the dispatcher to the profile table in the strip. Every other net crosses
-channel B from north to south, and the commands, responses, counter reads and
-the broadcast to lanes 2 and 3 cross the lane rows on M7.
+from the dispatcher to the profile table in the strip. The commands,
+responses, counter reads and the broadcast to lanes 2 and 3 cross the lane
+rows on M7. Channel A's west cut would take the command and response pins of
+the maintenance partition and its reset and scan (39 wires) if they were west
+of the column channel, so they are placed east of it. With the plan's first
+140-bit broadcast bus, the two buses to lanes 0 and 1 would have added up to
+280 wires to channel A, which the serial broadcast of 18 wires a lane avoids.
 
-Channel A's west cut is the fullest. If the command and response pins of the
-maintenance partition were placed west of the column channel, their 36 wires
-and its reset and scan would raise that cut to 427 tracks (76%), so they are
-placed east of it. With the plan's first 140-bit broadcast bus, the two buses
-to lanes 0 and 1 would have added up to 280 wires to channel A, which the
-serial broadcast of 18 wires a lane avoids. These counts are estimates, to be
-checked against the global route of the top.
+These counts are estimates. ``make check-channels`` counts the nets that cross
+each cut on the top's global route, repair buffers, hold buffers and detours
+included, and fails where they exceed the routable tracks.
 
 9.5 What the top's global route changed
 ---------------------------------------
@@ -597,11 +584,13 @@ checked against the global route of the top.
 Probes of the global router on the top's clock-tree database (runs
 grt-top-probe-5 to grt-top-probe-9) changed three parts of this plan:
 
-1. The global router gives M7 no capacity over a partition, although the
-   partitions keep M7 free. Nets that the plan sends over the lane rows on M7
-   (the broadcast to lanes 2 and 3, the commands and responses, the results
-   of lanes 2 and 3 on their way north) therefore run through the column
-   channel: the flow buffers each such net at the corners of its detour.
+1. The global router blocks its top routing layer over a block that
+   obstructs the layer below, so with M7 on top it gave M7 no capacity over
+   a partition. The top's global routes run to M8 at zero capacity, which
+   leaves M7 over a lane 4.82 of its 5.94 tracks a gcell (run m7-diag-1).
+   Nets cross the lane rows north to south on M7 as planned; only nets that
+   would cross a partition east to west are buffered at the corners of a
+   detour through the channels.
 2. Channel A at the column channel and the column channel below it each
    carried about 500 nets in the probe, against about 570 routable tracks,
    since the repair buffers' nets and the detoured nets join the feed of
