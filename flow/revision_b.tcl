@@ -64,8 +64,14 @@ utl::info FLW 90 [format "revision B budgets on revision A: request inputs %.1f 
 # smallest of the kit's hold buffers with which hold at TT and FF keeps
 # its margin. The swap keeps the cell's origin, and each smaller buffer is
 # narrower, so no cell moves.
+#
+# Hold keeps 7 ps over the top's hold repair margin for the route. The
+# route moved the setup of the swapped inputs by up to 6.1 ps at SS, and
+# sign-off, which times each corner alone, took its reference register
+# 3.4 ps later than this session does (run revb-diag-1), so setup keeps
+# 15 ps.
 set hold_margin  12
-set setup_margin 10
+set setup_margin 15
 set hold_sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 proc hold_kept {pin} {
@@ -142,10 +148,10 @@ set smaller [llength $resized]
 # Revision A leaves request inputs with 3 to 5 ps of hold at FF, under the
 # top's 5 ps hold repair margin. The timing ECO put an HB4xp67 before each,
 # timed at about 108 ps at SS without its new net's wire. Routed, it cost
-# about 160 ps, and three inputs missed the budget by up to 14.8 ps (runs
-# revb-6, signoff-revb-2). Instead, the input buffer of each input short of
-# the hold margin at TT or FF is swapped here for the smallest hold buffer,
-# no wider than it, that keeps both margins.
+# 145 to 160 ps, and three inputs missed the budget by up to 14.8 ps (runs
+# revb-6, signoff-revb-2, revb-diag-1). Instead, the input buffer of each
+# input short of the hold margin at TT or FF is swapped here for the
+# smallest hold buffer, no wider than it, that keeps both margins.
 set short {}
 foreach corner {TT FF} {
     foreach end [find_timing_paths -path_delay min -corner $corner -from $request -slack_max $hold_margin \

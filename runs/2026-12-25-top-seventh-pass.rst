@@ -82,3 +82,38 @@ trunk keeps to the channels, since its buffers stand along its path.
 
 Not measured in this run: timing, slew and the detailed route with either
 setting, and the gcells of lanes 1 to 3 one by one.
+
+3 Revision B's request inputs
+=============================
+
+Three request inputs missed revision B's 520 ps budget at SS in sign-off
+(run signoff-revb-2), by 14.8, 2.1 and 1.4 ps, though the revision B stage
+had read every request input at +10.4 ps or better. Run revb-diag-1 timed
+the three paths in each database of run revb-6 on its extracted
+parasitics. The stage's route changed nothing on them: they had +146 to
++155 ps of setup before and after it, and their nets were not routed again.
+Their hold at FF was 3.7 to 4.4 ps, under the top's hold repair margin of 5
+ps, so the timing ECO put a whole HB4xp67 in front of each, where each
+needed about 1 ps. It timed the new cell without the wire of its new net
+(EST-0027) at 107 ps; routed, each cost 145 to 160 ps.
+
+=================  ================  ===========  ===============  ===========  ========
+Input              Revision A        Route        ECO, as judged   ECO, routed  Sign-off
+=================  ================  ===========  ===============  ===========  ========
+``req_key[64]``    +147.6 / 3.85     +147.8       +39.7            -11.4        -14.8
+``req_key[71]``    +146.3 / 3.92     +146.5       +38.1            +1.3         -2.1
+``req_key[359]``   +155.3 / 4.38     +155.4       +47.1            +2.0         -1.4
+=================  ================  ===========  ===============  ===========  ========
+
+Setup at SS and, for revision A, hold at FF, in ps. Sign-off reads 3.4 ps
+less than the flow because, timing each corner alone, it takes a reference
+register whose clock arrives 3.4 ps later (579.0 against 575.6 ps).
+
+The stage now swaps the input buffer (BUFx2) of each request input short of
+12 ps of hold at TT or FF for the smallest hold buffer no wider than it
+that keeps both margins, so the ECO has no hold to repair there, and its
+setup margin for the hold buffers it makes smaller is 15 ps. Run on
+revision A's database and timed on the route's extraction, that code made
+128 input buffers HB1xp67 and 2 HB2xp67, and left every request input at
++16.7 ps or more at SS with 11.8 ps or more of hold at FF. The stage itself,
+its route and sign-off were not run with the change.

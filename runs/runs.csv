@@ -141,3 +141,4 @@ signoff-top-5p,ecmp_top,sign-off of eco-top-5 with --only timing and layout at 4
 signoff-revb-1,ecmp_top,sign-off of revb-6 with --only logic at 8 jobs (SIGNOFF PARTIAL: size equiv structure rtl crossings and frozen pass),not timed,not timed,not timed,not reported,not reported,not reported,runs/2026-12-25-top-sixth-pass.rst
 signoff-revb-2,ecmp_top,sign-off of revb-6 with --only timing at 8 jobs (electrical passes; slack fails at SS on revision A's setup path and on three request inputs by up to 14.8 ps; not ended when recorded),-61.3 (SS),-79.6,not reported,not reported,not reported,not reported,runs/2026-12-25-top-sixth-pass.rst
 m7-diag-1,ecmp_top,scratch: the global router's M7 capacity over u_lane0 on the sixth pass's clock tree database (0.00 free tracks a gcell with M7 as the top layer; 4.82 with M8 in range at zero capacity),not timed,not timed,not timed,not routed,not routed,not reported,runs/2026-12-25-top-seventh-pass.rst
+revb-diag-1,ecmp_top,scratch: the three request inputs that missed revision B's budget timed in every database of revb-6 (the timing ECO's HB4xp67 on each, judged without its wire at 107 ps and routed at 145 to 160 ps),-14.8 (SS),not reported,3.7 (FF before the ECO),not reported,not reported,not reported,runs/2026-12-25-top-seventh-pass.rst
