@@ -117,3 +117,47 @@ revision A's database and timed on the route's extraction, that code made
 128 input buffers HB1xp67 and 2 HB2xp67, and left every request input at
 +16.7 ps or more at SS with 11.8 ps or more of hold at FF. The stage itself,
 its route and sign-off were not run with the change.
+
+4 Hand-off views of the sixth pass
+==================================
+
+``make handoff`` (run handoff-1, 9 min 47 s at 4 threads, one OpenROAD
+session at a time) wrote the views of both revisions from the sixth pass's
+final databases, ``ecmp_top/final/ecmp_top.odb`` (revision A, run eco-top-5)
+and ``ecmp_top_revb/final/ecmp_top.odb`` (revision B, run revb-6), before
+the revision B stage's change of section 3. The abstract is written twice,
+with whole-layer obstructions and with none bloated, and its M7 obstruction
+is the second's exact M7 shapes.
+
+==============================  =====================================  =====================================
+Figure                          Revision A                             Revision B
+==============================  =====================================  =====================================
+LEF pins                        1,556 (1,554 signal, VDD, VSS)         1,556
+M7 obstructions, pin shapes     1,546, 174                             1,590, 174
+Abstract check                  ABSTRACT PASS (1,614 chip tracks       ABSTRACT PASS, results on the
+                                free, results on the east edge)        north edge
+Whole-layer abstract            FAIL, blocks 1,614 chip tracks         FAIL, blocks 1,614 chip tracks
+==============================  =====================================  =====================================
+
+The following table gives the worst arc of each timing model, in ps, read
+at the smallest load (1.44 fF). The clock's insertion delay is inside every
+arc.
+
+=========  ==================================  ===================================  ================================
+Corner     Setup                               Hold                                 Clock to output
+=========  ==================================  ===================================  ================================
+A, SS      797.0, ring_clk to ring_in_frame    431.3, core_clk to scan_in[6]        1,249.1, core_clk to scan_out[0]
+A, TT      577.7, ring_clk to ring_in_frame    337.8, core_clk to req_key[1145]     995.6, core_clk to scan_out[0]
+A, FF      451.9, ring_clk to ring_in_frame    304.3, core_clk to req_key[761]      846.6, core_clk to scan_out[0]
+B, SS      797.1, ring_clk to ring_in_frame    432.2, core_clk to scan_in[6]        1,249.1, core_clk to scan_out[0]
+B, TT      577.8, ring_clk to ring_in_frame    336.7, core_clk to req_key[1146]     995.6, core_clk to scan_out[0]
+B, FF      452.0, ring_clk to ring_in_frame    302.2, core_clk to req_key[493]      846.6, core_clk to scan_out[0]
+=========  ==================================  ===================================  ================================
+
+Found and not traced: the FF models give a min_clock_tree_path of 325 and
+340 ps (rise, fall), above their max_clock_tree_path of 279 and 302 ps,
+while report_clock_latency in the same session reads 308.9 to 429.8 ps.
+The SDC files handed off source the sign-off command's helper for
+``at_mean_arrival``. The kit has one extraction rules file, so one SPEF
+serves every corner. The GDS and netlist are the final stage's, with no
+DRC or LVS run on the copies; no shift-mode timing model is written.

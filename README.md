@@ -95,6 +95,7 @@ KLayout and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 | `make ecmp_lane-eco` (any level) | the timing ECO on a routed database (stage 5_3_eco) |
 | `make revb-final` | revision B: the chip-floorplan ECO on the top's final database (`flow/revision_b.tcl`), the timing ECO with the revision B budgets, and the final stage, in `build/ecmp_top_revb` |
 | `make signoff-revb`, `make check-revb` | `signoff run` on revision B (`signoff/ecmp_top_revb.toml`, with the frozen table), and the ECO's own limits (5% of the top's instances, partitions in place, result pins on the north edge of the north-east region), which must fail against the top's placed database |
+| `make handoff` | the top's hand-off views of both revisions in `build/handoff` (GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode, with a record of their sources); the abstract must keep the chip's M7 tracks free and its pins on their sides, and the whole-layer abstract that it is made from must fail that check |
 | `make model` | the Murphi model of the table update protocol (needs the Debian package `rumur`; outside CI) |
 
 Stages follow the content of their inputs, not their dates, so a build
