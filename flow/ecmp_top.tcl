@@ -24,12 +24,33 @@ set region_fill       0.4
 
 set pdn_pin_layer     M7
 set pdn_m5_pitch      5.4
-set pdn_m5_offset     0.3
+set pdn_m5_offset     0.297
+set pdn_m5_spacing    0.096
 set pdn_m6_pitch      5.4
 set pdn_m6_offset     0.513
 set pdn_m7_pitch      10.752
 set pdn_m7_offset     0.064
 set macro_halo_grid   {1.08 1.08 1.08 1.08}
+
+# Both M5 straps of a pair are centred on M3 tracks (0.009 um plus
+# multiples of 0.036 um from the die's edge), so that the 0.09 um M3 pads
+# of their M2 to M5 via stacks block three M3 tracks each and leave the
+# tracks beside them legal. With a 0.3 um offset and 0.072 um spacing, as
+# in the partitions, the VDD pads covered 3 nm of the wire on the next
+# track: one free M3 track was left between the straps, and the detailed
+# route shorted a west-strip net to a VDD pad there (M3 at x 11.788, y
+# 138.510 um, run signoff-top-5p; traced in run edge-diag-1).
+if {[llength [info commands add_pdn_stripe]] && ![llength [info commands add_pdn_stripe_platform]]} {
+    rename add_pdn_stripe add_pdn_stripe_platform
+    proc add_pdn_stripe {args} {
+        set layer [lindex $args [expr {[lsearch -exact $args -layer] + 1}]]
+        set spacing [lsearch -exact $args -spacing]
+        if {$layer eq "M5" && $spacing >= 0} {
+            lset args [expr {$spacing + 1}] $::pdn_m5_spacing
+        }
+        return [uplevel 1 [list add_pdn_stripe_platform {*}$args]]
+    }
+}
 
 # The kit's LEF gives V6 cuts 34 nm of spacing, and the power grid's M6 to
 # M7 via arrays were generated at that spacing; sign-off's deck asks 45
@@ -577,6 +598,22 @@ set route_layer_adjustments {
 # partition_m6_clearance um outside each partition's east and west edges.
 set partition_m6_clearance 0.3
 
+# Neither the band nor a partition leaves room for an M6 to M7 via, whose
+# M6 pad would touch the band or the partition's M6 obstruction. The
+# global router still counts M7 in the gcell column that holds a
+# partition's east or west edge and drops its M6 to M7 vias there, and
+# the detailed route left each such via as a short against the
+# partition's M6 supply stripe and obstruction: all 47 markers at the
+# lanes' edges in the sixth pass (12 vias on 8 nets, run signoff-top-5p).
+# The top's M7 tracks are kept out of a strip from 0.1 um beyond the band
+# to partition_m7_reach um inside each east and west edge, at least one
+# gcell, except under the top's own M7 straps. Each keep-out covers one of
+# the top's tracks only, since the top's abstract carries its block
+# obstructions and the chip's M7 tracks must stay free. A global route of
+# the sixth pass's database then put none of its M6 to M7 vias in such a
+# column, against 82 gcells without the keep-outs (run edge-diag-1).
+set partition_m7_reach 1.2
+
 proc top_global_route_layers {} {
     global min_signal_layer min_clock_layer route_layer_adjustments
     set_routing_layers -signal $min_signal_layer-M8 -clock $min_clock_layer-M8
@@ -588,7 +625,7 @@ proc top_global_route_layers {} {
 
 proc route_before_global {} {
     global dpl_max_displacement tie_high_cell tie_low_cell min_signal_layer min_clock_layer
-    global partition_m6_clearance
+    global partition_m6_clearance partition_m7_reach
     set block [ord::get_db_block]
     set layer [[[ord::get_db] getTech] findLayer M6]
     set die [$block getDieArea]
@@ -606,6 +643,51 @@ proc route_before_global {} {
         }
     }
     utl::info FLW 89 "$bands M6 bands kept clear beside the partitions' edges"
+
+    # M7 keep-outs beside the partitions' edges
+    set m7 [[[ord::get_db] getTech] findLayer M7]
+    set half [expr {[$m7 getWidth] / 2}]
+    set tracks [[$block findTrackGrid $m7] getGridX]
+    set straps {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [$box getTechLayer] eq $m7} {
+                    lappend straps [list [$box xMin] [$box xMax]]
+                }
+            }
+        }
+    }
+    set outside [clk_dbu [expr {$partition_m6_clearance + 0.1}]]
+    set inside [clk_dbu $partition_m7_reach]
+    set keepouts 0
+    foreach inst [instances_of {ecmp_lane ecmp_maint}] {
+        set box [$inst getBBox]
+        foreach {x0 x1} [list [expr {[$box xMin] - $outside}] [expr {[$box xMin] + $inside}] \
+            [expr {[$box xMax] - $inside}] [expr {[$box xMax] + $outside}]] {
+            foreach x $tracks {
+                if {$x < $x0 || $x > $x1 || $x - $half < [$die xMin] || $x + $half > [$die xMax]} {
+                    continue
+                }
+                set free 1
+                foreach strap $straps {
+                    lassign $strap s0 s1
+                    if {$x + $half > $s0 && $x - $half < $s1} {
+                        set free 0
+                        break
+                    }
+                }
+                if {$free} {
+                    odb::dbObstruction_create $block $m7 [expr {$x - $half}] [$box yMin] [expr {$x + $half}] [$box yMax]
+                    incr keepouts
+                }
+            }
+        }
+    }
+    utl::info FLW 88 "$keepouts M7 keep-outs beside the partitions' east and west edges"
     top_global_route_layers
     foreach cell [list $tie_high_cell $tie_low_cell] {
         repair_tie_fanout -separation 1.0 [join $cell /]

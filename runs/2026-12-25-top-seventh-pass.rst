@@ -161,3 +161,33 @@ The SDC files handed off source the sign-off command's helper for
 ``at_mean_arrival``. The kit has one extraction rules file, so one SPEF
 serves every corner. The GDS and netlist are the final stage's, with no
 DRC or LVS run on the copies; no shift-mode timing model is written.
+
+5 Shorts at the lanes' edges
+============================
+
+Sign-off of the sixth pass (run signoff-top-5p) read 47 markers at the
+lanes' east and west edges, M6 shorts to VDD and VSS among them, and one M3
+short of VDD in the west strip. Run edge-diag-1 read the shapes in the
+routed database. Every marker at the edges is one of 12 M6 to M7 via stacks
+on 8 nets, at the lower end of an M7 wire that the global router put in the
+gcell column holding a lane's edge. In that column the lane's M6
+obstruction and the top's 0.3 um M6 band leave no legal site for the via's
+M6 pad, which then lands on the lane's M6 supply stripe. The lane's pins
+were not involved: the two request nets among them reach their pins on
+plain M4, 6 to 13 um from their markers, and no top strap lies within
+1.5 um of a marker. In the final database 55 nets had guides in such
+columns, and the detailed route rescued all but 12 vias.
+
+The top now keeps its own M7 tracks (not the chip's) out of a strip from
+0.1 um beyond the band to 1.2 um inside each partition's east and west
+edge. A global route of the sixth pass's database with these keep-outs put
+no via in such a column, against 82 gcells without them, for 8 units of
+overflow and 1.9% more wire; the detailed route was not run with them.
+
+The M3 short was a net's jog on the M3 track at x 11.781 um, 3 nm into the
+M3 pad of the top's VDD via stack under its M5 strap at x 11.640 um. The
+top's M5 strap pairs stood off the M3 track grid, so each stack's 0.09 um
+pad clipped a neighbouring track and left one free track between the
+straps. The top's M5 straps now sit at an offset of 0.297 um with 0.096 um
+between the pair, both centred on M3 tracks. The partitions keep their
+grid. IR drop was not run again with the moved straps before this pass.
