@@ -475,21 +475,23 @@ within half a point of 54%. The maintenance partition's height is its SRAM
 row with its keep-outs, and its width the rest of its area, at most the room
 between the west strip and a north-east region of 30 um. The top's width is
 the strip, two lanes and the column channel, and its height 1.5 times that.
-The following table gives the result of the seventh pass.
+The following table gives the result of the seventh pass (runs pass7-parts
+and pass7-top).
 
 =====================  ====================  ====================  ====================
 Figure                 ecmp_lane             ecmp_maint            ecmp_top
 =====================  ====================  ====================  ====================
 Cell area with scan    1,321 um2             1,164 um2             not sized by area
 SRAM area              7,022 um2             8,427 um2             none
-Core                   119.988 x 133.920 um  216.324 x 86.400 um   284.136 x 426.600 um
-Die                    121.068 x 135.000 um  217.404 x 87.480 um   285.216 x 427.680 um
-Die area               16,344 um2            19,018 um2            121,981 um2 (goal 125,000)
+Core                   119.988 x 133.920 um  216.324 x 86.400 um   284.148 x 426.600 um
+Die                    121.068 x 135.000 um  217.404 x 87.480 um   285.228 x 427.680 um
+Die area               16,344 um2            19,018 um2            121,986 um2 (goal 125,000)
 =====================  ====================  ====================  ====================
 
-The die is 1.4995 times as tall as it is wide. The rows take 381.5 um of the
+The die is 1.4994 times as tall as it is wide. The rows take 381.5 um of the
 core's 426.6 um, so the south band is 45.1 um tall. The north row holds the
-maintenance partition (217.4 um) and leaves 36.7 um to the north-east region.
+maintenance partition (217.4 um) and leaves 36.7 um to the north-east region
+(run pass7-top, floorplan stage).
 
 The top's own cells (about 2,800 um2 with scan at synthesis) spread over the
 west strip (12,798 um2), the south band (11,467 um2), channels A and B

@@ -122,6 +122,13 @@ set setup_margin      0
 
 set clock_group_size    400
 set clock_group_length  80.0
+# The tree builder clusters the sinks of a net only above 200 sinks, so a
+# smaller group's leaf nets may span the whole group: one placement left a
+# west-strip register 95.8 um from its leaf buffer in a channel group of 17,
+# 61.5 ps of clock slew at TT against 60 (runs signoff-top-5p and
+# clock-slew-1). Such groups are split until width plus height is at most
+# this many um.
+set clock_group_span    40.0
 # With trunk buffers 90 um apart, the core clock's branches west from the
 # hub shared one BUFx16f (core_clk_trunk_89) whose net ran some 190 um to
 # 20 trunk and pad buffers (80 fF): at global route its loads read 357 ps
@@ -371,12 +378,14 @@ proc clk_buffer {master_name x y net_in prefix} {
 # Registers split at the median along the longer side until each group is
 # small enough. Items are {iterm x y}.
 proc clk_split {items} {
-    global clock_group_size clock_group_length
+    global clock_group_size clock_group_length clock_group_span
     set xs [lmap item $items {lindex $item 1}]
     set ys [lmap item $items {lindex $item 2}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $items] <= $clock_group_size && $width <= $clock_group_length && $height <= $clock_group_length} {
+    set count [llength $items]
+    if {$count <= $clock_group_size && $width <= $clock_group_length && $height <= $clock_group_length
+        && ($count > 200 || $width + $height <= $clock_group_span)} {
         return [list $items]
     }
     set axis [expr {$width >= $height ? 1 : 2}]

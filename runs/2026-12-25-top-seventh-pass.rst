@@ -191,3 +191,26 @@ pad clipped a neighbouring track and left one free track between the
 straps. The top's M5 straps now sit at an offset of 0.297 um with 0.096 um
 between the pair, both centred on M3 tracks. The partitions keep their
 grid. IR drop was not run again with the moved straps before this pass.
+
+6 The clock pin over its slew limit
+===================================
+
+Sign-off of the sixth pass failed ``clocks`` on one pin,
+``u_request.profile_table[81]_reg/CLK``, at 61.5 ps of slew at TT against
+60 ps (run signoff-top-5p). Run clock-slew-1 timed every register clock pin
+at each corner on the flow's extraction and ran the top's grouping
+procedure again on the placed database. The top's grouping had cut the
+registers at their median by count and left that register, the
+easternmost of the profile table's column, in a group of 17 with 16
+registers in channel B (79.7 x 35.9 um, inside the 80 um limit). The tree
+builder clusters the sinks of a net only above 200 sinks, so the group's
+leaf buffer (BUFx12, SLVT) drove it over 102 um of M4 and M5; its own
+output edge was 17.4 ps at TT and the wire made the rest. No other clock
+pin was within 5 ps of the limit; the 2,830 pins of the clustered groups
+read 25.0 ps at most.
+
+Groups of 200 registers or fewer are now split until their width plus
+height is at most 40 um. On the sixth pass's placement that gives 171
+groups instead of 107 and leaves the ten groups of 283 registers as they
+were. Its effect on the trunk, insertion and hold was not measured before
+the seventh pass.

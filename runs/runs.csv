@@ -144,3 +144,4 @@ m7-diag-1,ecmp_top,scratch: the global router's M7 capacity over u_lane0 on the 
 revb-diag-1,ecmp_top,scratch: the three request inputs that missed revision B's budget timed in every database of revb-6 (the timing ECO's HB4xp67 on each, judged without its wire at 107 ps and routed at 145 to 160 ps),-14.8 (SS),not reported,3.7 (FF before the ECO),not reported,not reported,not reported,runs/2026-12-25-top-seventh-pass.rst
 handoff-1,ecmp_top,make handoff on the sixth pass (eco-top-5 and revb-6): abstract with the chip M7 tracks free (check passes; the whole-layer abstract fails) and timing models at SS TT and FF for both revisions (9 min 47 s at 4 threads),not timed,not timed,not timed,not routed,not routed,not reported,runs/2026-12-25-top-seventh-pass.rst
 edge-diag-1,ecmp_top,scratch: the shapes of the sixth pass's shorts at the lanes' edges (12 M6 to M7 via stacks on 8 nets in the edge gcell columns) and the west-strip M3 short (a via pad of an off-grid M5 strap); global route with M7 keep-outs put no via in an edge column,not timed,not timed,not timed,8,not routed,not reported,runs/2026-12-25-top-seventh-pass.rst
+clock-slew-1,ecmp_top,scratch: the clock pin slews of the sixth pass at SS TT and FF (one pin 61.5 ps at TT through a 102 um leaf wire of a 17-register group that the tree builder did not cluster),not timed,not timed,not timed,not routed,not routed,not reported,runs/2026-12-25-top-seventh-pass.rst

@@ -1,0 +1,512 @@
+.. ===========================================================================
+.. integration.rst -- chip integration of ecmp_top
+.. ===========================================================================
+
+==================================
+polypore-ECMP chip integration
+==================================
+
+1 Design and hand-off views
+===========================
+
+``ecmp_top`` resolves an ECMP next-hop group to one next hop for four request
+lanes in every cycle at 1.0 GHz, in ASAP7. It holds four lane partitions
+(``u_lane0`` to ``u_lane3``) and one maintenance partition (``u_maint``) as
+hardened macros, 27 SRAMs in all, and its own logic in the strips and
+channels between them. A request is answered exactly 10 cycles after it is
+sampled (polypore-ECMP interface, section 2.3). Tables are changed over a
+16-bit register ring at 250 MHz and written into the lanes in the update slot,
+one cycle in every 16. The chip carries two instances, one for each half of
+the switch, and each is a separate ring node with its own update slot.
+
+Two revisions are delivered. Revision A has its result pins on the east edge.
+Revision B, for the chip floorplan that moves the next-hop consumer and the L3
+stage's launch registers, has them on the north edge with a 500 ps output
+budget and a 520 ps request budget. Revision B is made by an ECO on the routed
+revision A top and keeps its clock tree, partitions, ports and outline
+(polypore-ECMP specification, section 13).
+
+``make handoff`` writes the views of both revisions from their final
+databases, revision A to ``build/handoff/ecmp_top`` and revision B to
+``build/handoff/ecmp_top_revb``. Every file is named ``ecmp_top.*`` in both
+folders. The views of the sixth pass were written by run handoff-1 from the
+final databases of runs eco-top-5 (revision A) and revb-6 (revision B). The
+following table gives each view and its use.
+
+========================  ==========================================================================
+View                      Use
+========================  ==========================================================================
+``ecmp_top.gds``          layout with both partitions merged, for the chip's stream-out, DRC and LVS
+``ecmp_top.lef``          abstract for chip placement and routing: M1 to M6 blocked over the
+                          whole outline, M7 blocked shape by shape so that the chip's tracks
+                          stay free, signal pins on M4 and M5, supply pins on M7
+``ecmp_top.SS.lib``       timing model at SS (0.63 V, 100 C), functional mode, for chip setup
+``ecmp_top.TT.lib``       timing model at TT, functional mode
+``ecmp_top.FF.lib``       timing model at FF, functional mode, for chip hold
+``ecmp_top.v``            final netlist of the top without fillers, the partitions as instances
+``ecmp_top.spef``         extracted parasitics of the top, one file for every corner
+``ecmp_top.func.sdc``     functional constraints (in revision B, the revision A file followed
+                          by the revision B budgets)
+``ecmp_top.shift.sdc``    scan shift constraints
+``views.txt``             the database and files that each view was made from, with checksums
+========================  ==========================================================================
+
+The timing models carry the clock insertion delay inside every arc and leave
+out the port driver of the functional constraints. No shift-mode model is
+written. The kit has one set of extraction rules, so one SPEF serves SS, TT and
+FF. The netlist holds the top only, and the partitions' own netlists and
+parasitics stay in their final builds and are not copied to the hand-off. Both
+SDC files source the sign-off command's helper for ``at_mean_arrival``
+(section 4), so a chip flow that reads them needs that helper. The GDS and the
+netlist are copies of the final stage's files, and neither has been through
+DRC or LVS (section 7).
+
+Run handoff-1 found one fault in the models, which has not been traced. In the
+FF models the minimum clock tree path (325 ps rise, 340 ps fall) is larger
+than the maximum (279 ps rise, 302 ps fall). A chip flow that takes the
+models' clock tree paths for its own latency at FF should use the figures of
+section 3 instead.
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The last top that was built and measured is the sixth pass (runs eco-top-5
+and revb-6). Its die is 309.852 x 464.670 um (143,979 um2), as sign-off read
+it (run signoff-top-5p) and as both abstracts of run handoff-1 give it. Both
+revisions have the same outline.
+
+The seventh pass narrows the lanes and derives the die from its rows. Its
+outline is planned at 285.216 x 427.680 um (121,981 um2, height 1.4995 times
+the width), with the core at 284.136 x 426.600 um (polypore-ECMP
+specification, section 9.2). No top of this outline has been placed, routed
+or measured, and no view of it exists. Every pin position and every figure of
+the following sections is of the sixth pass and will change with the seventh.
+
+The following table gives the two outlines.
+
+======================  ======================  ======================
+Figure                  Sixth pass, built       Seventh pass, planned
+======================  ======================  ======================
+Die                     309.852 x 464.670 um    285.216 x 427.680 um
+Die area                143,979 um2             121,981 um2
+Core                    308.772 x 463.590 um    284.136 x 426.600 um
+Measured by             signoff-top-5p          not measured
+======================  ======================  ======================
+
+The die area goal of the top is 125,000 um2 at most, with height over width
+between 1.49 and 1.51. The sixth pass misses the area goal.
+
+2.2 Pin sides and layers
+------------------------
+
+Signal pins on the west and east edges are on M4, which runs horizontally,
+and those on the north and south edges on M5, which runs vertically. Each pin
+is 0.024 x 0.084 um. The supply pins ``VDD`` and ``VSS`` are the top's M7
+straps (section 5.2). Nothing of the block is on M8 or above (sign-off's wire
+lengths, run signoff-top-5p). The following table gives the pin sides and
+their span along the edge, read from the abstracts of run handoff-1 (pin
+centres from the die's south-west corner). Only the result pins differ
+between the revisions.
+
+==================================  ===========  ====================
+Ports                               Edge, layer  Span (um)
+==================================  ===========  ====================
+``req_*`` inputs (1,344)            west, M4     y 134.17 to 334.62
+``req_hold``                        west, M4     y 232.38
+``core_clk``                        west, M4     y 240.35
+``core_rst_n``                      west, M4     y 232.28
+``res_*`` (136), revision A         east, M4     y 376.48 to 389.44
+``res_*`` (136), revision B         north, M5    x 249.76 to 309.28
+``link_*`` (17)                     north, M5    x 28.00 to 29.53
+``ring_in_*``, ``ring_out_*`` (34)  south, M5    x 154.33 to 158.17
+``ring_clk``                        south, M5    x 158.27
+``ring_rst_n``                      south, M5    x 155.96
+``scan_en``, ``test_mode``          south, M5    x 96.73 and 96.83
+``scan_in`` (8)                     south, M5    x 31.26 to 308.51
+``scan_out`` (8)                    south, M5    x 99.42 to 244.76
+==================================  ===========  ====================
+
+In revision A the result pins stand on the east edge of the north-east region,
+at its south end beside channel A. In revision B they stand on the north edge
+above the north-east region, east of the maintenance partition. Both
+abstracts passed the project's abstract check in run handoff-1, which holds
+every signal pin to its side and every chip M7 track free.
+
+The abstracts were checked in the R0 orientation only. The chip's M7 tracks
+are counted from the block's west edge (section 5.1), so an instance that is
+mirrored about the y axis (MY or R180) puts them over the block's own M7
+tracks and its straps, and it also swaps the west and east pin sides.
+Mirroring about the x axis (MX) keeps every M7 track in place. No run has
+covered an orientation other than R0.
+
+3 Clocks
+========
+
+3.1 Clock pins
+--------------
+
+The block has two clocks, asynchronous to each other. The following table
+gives them (polypore-ECMP specification, section 8).
+
+============  ==========  ===========  ============================  ======
+Clock         Functional  Scan shift   Uncertainty (setup, hold)     Pin
+============  ==========  ===========  ============================  ======
+core_clk      1.0 GHz     100 MHz      30 ps, 10 ps                  west
+ring_clk      250 MHz     100 MHz      120 ps, 10 ps                 south
+============  ==========  ===========  ============================  ======
+
+``core_clk`` feeds a trunk from its west-edge pin to a hub in channel B, and
+from there the partitions' clock pins and the top's register groups, each
+branch padded toward the latest. ``ring_clk`` serves only the south band.
+The insertion delay target is 595 ps from ``core_clk`` to any register of any
+level, with 100 ps of skew, and both are missed (section 7). Flat timing of
+the sixth pass reads the registers of all levels 436.6 to 631.0 ps after the
+``core_clk`` pin at SS, with 114.7 ps of skew (run flat-4).
+
+3.2 Insertion delay to the port registers
+-----------------------------------------
+
+The port registers are the registers that the input ports feed and those that
+drive the output ports, found as the endpoints of each input's fanout and the
+startpoints of each output's fanin. Their clock arrival was measured in run
+integ-1 on the sixth pass's final database of revision A (the database of run
+eco-top-5, the one that run signoff-top-5p read) with its extracted
+parasitics. Each corner was read in a session of its own with the functional
+constraints, read after the parasitics with the clock tree taken as built and
+the clocks propagated, as the timing ECO reads them. These are flow
+measurements. Sign-off's report gives the mean over all registers and the
+port register farthest from it (run signoff-top-5p), and both agree with
+integ-1 to 0.1 ps at every corner, but it gives neither the port registers'
+mean nor their earliest and latest arrival.
+
+A register's arrival is taken midway between its early and its late arrival,
+as the constraints' reference takes it. The following table gives the mean,
+earliest and latest of these arrivals, in ps from the clock pin.
+
+=====================================  =====  =======  ========  ======  =======  ========  ======
+Registers                              Count  SS mean  earliest  latest  FF mean  earliest  latest
+=====================================  =====  =======  ========  ======  =======  ========  ======
+core_clk, request inputs               1,344  527.2    518.7     537.1   366.2    354.0     375.5
+core_clk, ``req_hold``                 1      524.9                      356.7
+core_clk, result outputs               136    534.4    532.4     535.7   372.5    370.5     374.1
+core_clk, ``link_ready`` (reset)       1      539.5                      372.7
+core_clk, all functional ports         1,482  527.8    518.7     539.5   366.8    354.0     375.5
+core_clk, reference (all 4,530)               537.5                      365.2
+ring_clk, ring inputs                  394    319.7    297.1     337.8   229.8    177.1     240.7
+ring_clk, ring outputs                 17     305.9    297.1     307.4   182.7    177.1     185.7
+ring_clk, reference (all 407)                 320.2                      230.0
+=====================================  =====  =======  ========  ======  =======  ========  ======
+
+The ring inputs reach 394 registers, the 17 ring output registers among them,
+because the node compares and stores each word as it passes. The ``link_ready``
+register is the core reset synchronizer, whose output gates the ready. With the
+5% OCV derates the functional core_clk port registers span 479.8 to 580.0 ps
+at SS and 328.4 to 403.5 ps at FF, and the ring_clk port registers 274.8 to
+364.1 ps at SS and 164.5 to 258.9 ps at FF (run integ-1). Sign-off also
+counts the registers at the scan ports, three more on core_clk, which gives
+1,485. The farthest of these from the mean at SS is one of the three, 24.4 ps
+after it, against the 50 ps allowed (run signoff-top-5p). At TT the
+references are 425.6 ps (core_clk) and 260.5 ps (ring_clk) in both runs.
+
+The link inputs are registered inside the maintenance partition. Its clock
+pin sees ``core_clk`` 304.1 to 355.2 ps after the block's pin at SS and 230.3
+to 268.9 ps at FF, early and late (run integ-1). The partition's own tree adds
+137.4 to 206.5 ps at SS and 89.1 to 142.2 ps at FF, as its timing views give
+it (run maint-slvt-1), and flat timing puts its registers at 436.6 to 569.1 ps
+at SS (run flat-4). The chip reaches them only through the block's timing
+model, whose arcs include all of this.
+
+Revision B keeps the clock tree cells, but its ECO routed every wire again.
+Its own registers read 479.3 to 632.6 ps at SS against 478.6 to 631.0 ps in
+revision A (run revb-6). Its port registers were not measured.
+
+The commands of run integ-1, one OpenROAD session a corner at 4 threads
+(CORNER=SS, then FF and TT), were:
+
+.. code-block:: tcl
+
+   # BUILD_ROOT: the sixth pass's build folder
+   set ::env(LEVEL) ecmp_top
+   source flow/platform.tcl
+   source flow/plan.tcl
+   source flow/ecmp_top.tcl
+   source flow/backend.tcl
+   read_corner_views [list $corner] $hard_blocks
+   read_db $::env(BUILD_ROOT)/ecmp_top/final/ecmp_top.odb
+   read_spef $::env(BUILD_ROOT)/ecmp_top/final/ecmp_top.spef
+   set ::clock_tree_built 1
+   read_constraints constraints/ecmp_top.func.sdc
+   set_propagated_clock [all_clocks]
+   # registers: sta::get_fanout -from INPUTS -endpoints_only -flat
+   #            sta::get_fanin -to OUTPUTS -startpoints_only -flat
+   # arrivals:  ::clock_arrival::measure and ::clock_arrival::edges
+
+4 Port budgets
+==============
+
+Every input and output delay counts from the mean clock arrival at the
+block's registers (polypore-ECMP interface, section 2.6). The constraints
+express this with ``at_mean_arrival``, which names as the reference pin the
+register whose clock arrives nearest the mean over all the top's registers of
+that clock, at every corner. The partitions' registers are not in that mean.
+Read one corner at a time, as sign-off reads them, the constraints name
+``lane_req_key[205]_reg`` at SS, ``u_request.profile_table[61]_reg`` at TT and
+``lane_req_key[598]_reg`` at FF for core_clk, and
+``u_command_fifo.storage[265]_reg``, ``u_ring.position[0]_reg`` and
+``u_ring.node[3]_reg`` for ring_clk (run integ-1).
+The chip must therefore clock its launching and capturing registers for these
+ports at the arrival of the reference (section 3.2), not at the block's clock
+pin. Each input budget gives the time the chip takes before the block's pin,
+and each output budget the time the chip needs after it.
+
+The following table gives the budgets of the functional mode, in ps. The
+minimum delay is 0 on every port, so the chip must hold every input until the
+reference edge and must accept every output changing right after it. The
+last column gives the time left inside the block (polypore-ECMP specification,
+section 12).
+
+==============================  =========  ==========  ==========  ========================
+Ports                           Clock      Revision A  Revision B  Left in the block (A, B)
+==============================  =========  ==========  ==========  ========================
+Request inputs (``req_*``)      core_clk   400         520         570, 450
+``req_hold`` output             core_clk   380         380         590, 590
+Result outputs (``res_*``)      core_clk   380         500         590, 470
+Link inputs (``link_*``)        core_clk   450         450         520, 520
+``link_ready`` output           core_clk   450         450         520, 520
+Ring inputs (``ring_in_*``)     ring_clk   1,600       1,600       2,280, 2,280
+Ring outputs (``ring_out_*``)   ring_clk   1,600       1,600       2,280, 2,280
+==============================  =========  ==========  ==========  ========================
+
+Sign-off holds the constraints to these budgets through its port entries
+(the top's locked limits, and revision B's own entries of 520 ps in and
+500 ps out), and to a BUFx4_ASAP7_75t_L driver and a 5 fF load on every port.
+The scan ports are held to 100 ps of their own clock in the functional mode,
+only so that no path is left unconstrained. In the shift mode they get 3,000
+ps in and out at the 10 ns period, and the functional ports keep their
+functional budgets.
+
+The request inputs have the least hold margin. Sign-off reads 3.3 ps at FF
+on ``req_key[491]`` (run signoff-top-5p), so the chip's request data must not
+change before the reference edge.
+
+5 Power grid
+============
+
+5.1 M7 tracks left to the chip
+------------------------------
+
+The chip takes every third M7 track over the whole outline for its
+MAC-to-traffic-manager buses. Its tracks lie at x = 0.016 + 0.192k um from the
+block's west edge, one in three of M7's 0.064 um pitch, for a wire of M7's
+minimum width (0.032 um) at its minimum spacing. The block's own M7 tracks lie
+at 0.080 + 0.192k and 0.144 + 0.192k um, and nothing of the block is drawn
+within reach of a chip track. The chip must place each instance so that its
+own M7 track grid falls on these positions. Over the sixth pass's width this
+leaves 1,614 chip tracks, all free in both abstracts (run handoff-1). The
+seventh pass's width gives 1,486 by the same rule, which has not been checked
+on a layout.
+
+5.2 Supply straps
+-----------------
+
+The block's supply pins are its vertical M7 straps, one track (0.032 um) wide,
+a VSS and a VDD strap in each 10.752 um of width, set at a pitch of 10.752 um
+and an offset of 0.064 um and snapped to the block's own tracks. They run the
+full height of the outline. In the sixth pass's abstracts (run handoff-1)
+there are 29 straps a rail, VSS centred at x = 0.656 + 10.752k um and VDD at
+x = 0.720 + 10.752k um, k from 0 to 28. Each strap is one pin shape along its
+length and one at each end of it, 87 shapes a rail. Below M7 the block joins
+the partitions' M6 supply pins and its own M5 and M6 straps.
+
+The chip's grid must connect to every one of these straps, from above or at
+their ends, since sign-off's drop assumes that each is fed along its whole
+length (section 5.3). The straps of the seventh pass's outline have not been
+built.
+
+5.3 IR drop
+-----------
+
+The static drop is at most 2% of the supply on each rail. Because the drops of
+the levels add, it is shared as 1.4% for the top and 0.6% inside each
+partition (polypore-ECMP specification, section 10), that is 9.8 mV and 4.2 mV
+at the typical supply of 0.7 V. The following table gives the measured drops.
+
+============  =====  ==================  ==================  ================
+Level         Limit  VDD                 VSS                 Run
+============  =====  ==================  ==================  ================
+ecmp_top      1.4%   0.883% (6.18 mV)    0.875% (6.12 mV)    signoff-top-5p
+ecmp_lane     0.6%   0.422% (2.95 mV)    0.464% (3.25 mV)    signoff-lane-9
+ecmp_maint    0.6%   0.496% (3.47 mV)    0.520% (3.64 mV)    signoff-maint-11
+============  =====  ==================  ==================  ================
+
+The worst sum of the top and a partition is 1.38% on VDD and 1.39% on VSS,
+both with the maintenance partition. Sign-off computed the drop at the power
+of the testbench's workload run on the final netlist, 181.2 mW at TT, of
+which 147.7 mW is in the partitions and their SRAMs (run signoff-top-5p).
+
+The top's sign-off configuration names no source points, so sign-off fed each
+rail with ideal supplies over all its 87 M7 pin shapes (run signoff-top-5p),
+and each partition likewise over its M6 pins. The chip's bump positions have
+not been given to sign-off. A grid that reaches the straps at fewer points
+will give the block a larger drop than these figures, and that drop has not
+been measured. The seventh pass also moves the top's M5 straps, and its drop
+has not been computed.
+
+6 Resets, test, ring and update slot
+====================================
+
+6.1 Resets
+----------
+
+Each domain has an active-low reset, ``core_rst_n`` on the west edge and
+``ring_rst_n`` on the south edge. Each is asserted asynchronously and
+released through a two-flop synchronizer in its own domain, so its clock must
+run for the release to take effect. The core domain adds one register stage
+before the partitions. The polypore-ECMP interface, section 2.7, sets no
+order between the two resets and gives what a reset of either domain alone
+does at the pins. The following table gives the timing
+at the pins, in edges of the clock named.
+
+=========================  ==============================================================
+Event                      At the pins
+=========================  ==============================================================
+``core_rst_n`` falls       ``link_ready`` 0 at once, ``res_valid`` and ``req_hold`` 0
+                           within 2 core edges
+``core_rst_n`` rises       requests taken from the 3rd core edge, answered NOT_READY until
+                           table initialization ends; commands NACKed until 2 ring edges
+                           after the partitions leave reset
+``ring_rst_n`` falls       ``ring_out_data`` and ``ring_out_frame`` 0 from the next ring edge,
+                           the node forgets its number
+=========================  ==============================================================
+
+After ``core_rst_n`` is released the maintenance partition clears every table.
+The four replicas take 256 update slots, 4,096 cycles or 4.1 us at 1.0 GHz
+(polypore-ECMP specification, section 5.6), and ``READ_STATUS`` reports when
+initialization has ended. Every next hop is then live, so the ring master must
+rebuild the groups and rewrite the liveness of next hops whose links are down.
+A start-up that follows from this is: both clocks running, both resets
+released, an ENUM slot to number the nodes (section 6.3), ``READ_STATUS``
+until initialization has ended, then the profiles, groups and liveness.
+
+6.2 Test mode and scan chains
+-----------------------------
+
+Scan is full, with the kit's SDFH scan flops, and every clock gate opens while
+``scan_en`` is 1. The design has two modes. In the functional mode
+``scan_en`` and ``test_mode`` are 0, and in the shift mode the tester holds
+both at 1 and runs both clocks at 100 MHz. No capture mode is constrained
+apart from the functional mode. The synchronizer flops, which have an
+asynchronous reset, are kept out of the chains. The following table gives the
+eight chains (polypore-ECMP interface, section 8).
+
+======  ==========================  ========  ========================
+Chain   Flops                       Clock     Length
+======  ==========================  ========  ========================
+0 to 3  ``u_lane0`` to ``u_lane3``  core_clk  1,052 each (run place-1)
+4       ``u_maint``                 core_clk  not given
+5       top                         core_clk  2,254 (run place-1)
+6       top                         core_clk  not given
+7       top                         ring_clk  395 (run place-1)
+======  ==========================  ========  ========================
+
+Chain lengths were counted by the scan shift simulation on the placed
+databases of run place-1. On the first pass's final netlists chains 5 to 7
+held 4,913 flops together. The chains of the sixth pass were not counted. The
+scan flops have an inverted output only, so a chain with an odd number of
+flops inverts from ``scan_in[i]`` to ``scan_out[i]``. The tester takes 3,000
+ps on each side of a chain at the 10 ns shift period.
+
+6.3 Ring node and enumeration
+-----------------------------
+
+Each instance holds one node of the chip's 16-bit register ring. The chip
+joins ``ring_out_data`` and ``ring_out_frame`` of one node to ``ring_in_data``
+and ``ring_in_frame`` of the next, on ``ring_clk``. The node registers every
+word and forwards it one ring cycle later (polypore-ECMP interface, section
+4.1). A node has no strap pins for its number. It leaves ring reset without a
+number and takes one from payload word 1 bits 3:0 of the next ENUM slot, which
+it forwards with word 1 incremented by one, so the two instances take
+consecutive numbers in ring order (polypore-ECMP interface, section 4.2). A
+node that has no number forwards every command unchanged. After any ring
+reset the ring master must enumerate again.
+
+6.4 ``req_hold`` and the update slot
+------------------------------------
+
+A 4-bit slot counter starts when the core domain leaves reset. ``req_hold`` is
+1 in exactly one cycle of every 16, and the cycle after it is the update slot.
+A request presented in the update slot is not looked up and is answered
+DROPPED at the normal latency (polypore-ECMP interface, section 2.2). The L3
+stage should therefore leave that cycle empty. ``req_hold`` is 0 while the
+core domain is in reset. Each instance has its own counter, started by its own
+core reset, so the L3 stage of each half must follow the ``req_hold`` of its
+own instance. ``req_hold`` is a registered output on the west edge with the
+380 ps output budget in both revisions.
+
+7 Status
+========
+
+The top is not signed off, in either revision. Both partitions are signed
+off. The following table gives the latest verdict of each level and the run
+that gave it.
+
+=====================  ==========================================  ================
+Level                  Latest sign-off                             Run
+=====================  ==========================================  ================
+ecmp_lane              SIGNOFF PASS                                signoff-lane-9
+ecmp_maint             SIGNOFF PASS                                signoff-maint-11
+ecmp_top, third pass   SIGNOFF FAIL (full run)                     signoff-top-4
+ecmp_top, sixth pass   no verdict (ended for memory in its DRC)    signoff-top-5
+ecmp_top, sixth pass   SIGNOFF FAIL (timing and layout only)       signoff-top-5p
+revision B, sixth      SIGNOFF PARTIAL (logic only, passed)        signoff-revb-1
+revision B, sixth      setup misses (timing only, not ended)       signoff-revb-2
+=====================  ==========================================  ================
+
+On the sixth pass, run signoff-top-5 passed the function and logic checks
+(equivalence, testbench, coverage, mutants, gate-level simulation, crossings
+among them) and was then ended by the kernel for memory. Run signoff-top-5p
+passed placement, macros, supply grid, power, IR drop, corners, parasitics,
+constraints and exceptions. On revision B, run signoff-revb-1 proved the
+netlist equivalent to the RTL and held the clock tree, ports, logic and
+outline to revision A. Its layout, function and deck checks have not run.
+
+The following items are open, each a row of the sign-off pending list.
+
+===============================  ===========================================================
+Pending row                      Figure and run
+===============================  ===========================================================
+``ecmp_top:clocks``              one clock pin at 61.5 ps of slew at TT, limit 60
+                                 (signoff-top-5p)
+``ecmp_top:slack:setup/*``       -79.8 ps at SS on one endpoint, ``res_hash[48]_reg``
+                                 (signoff-top-5p)
+``ecmp_top:electrical``          10 pins over the slew limit at SS, worst 0.428 ns against
+                                 0.32 (signoff-top-5p)
+``ecmp_top:routing``             48 router markers, 6 of them shorts (signoff-top-5p)
+``ecmp_top:drc``                 3,142 deck markers in the third pass (signoff-top-4); DRC of
+                                 the sixth pass has not run
+``ecmp_top:lvs:shorts``          15 shorts in the third pass's GDS (signoff-top-4); LVS of
+                                 the sixth pass has not run
+``top_clock_tree``               latest register 631.0 ps at SS against 595, skew 114.7 ps
+                                 against 100 (flat-4), missed after three attempts
+``flat_timing``                  hold -5.7 ps at SS and -3.3 ps at FF from lane results into
+                                 the top (flat-4)
+``ecmp_top_revb:slack:setup/*``  -61.3 ps at SS on revision A's path, and three request
+                                 inputs up to 14.8 ps short of 520 ps (signoff-revb-2)
+``revision_b``                   not signed off, and inherits the revision A top's misses
+                                 (revb-6)
+===============================  ===========================================================
+
+The revision A GDS handed off carries the 48 router markers and 6 shorts
+that sign-off reads in its database, and revision B's final database has 39
+markers (run revb-6). The flow changes of the seventh
+pass (the outline of section 2.1, M7 crossings over the partitions, M7
+keep-outs at the lanes' edges, the moved M5 straps and revision B's request
+input buffers) have not been built, and the ECO's sizing round has no
+recorded run. Every view of section 1 is of the sixth pass.
+
+Not measured for this document: the port registers of revision B, the chain
+lengths of the sixth pass, the drop with the chip's own source points, and
+any instance orientation other than R0.
