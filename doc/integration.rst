@@ -56,8 +56,9 @@ out the port driver of the functional constraints. No shift-mode model is
 written. The kit has one set of extraction rules, so one SPEF serves SS, TT and
 FF. The netlist holds the top only, and the partitions' own netlists and
 parasitics stay in their final builds and are not copied to the hand-off. Both
-SDC files source the sign-off command's helper for ``at_mean_arrival``
-(section 4), so a chip flow that reads them needs that helper. The GDS and the
+SDC files source the sign-off command's SDC procedures for
+``at_mean_arrival`` (section 4), so a chip flow that reads them needs those
+procedures. The GDS and the
 netlist are copies of the final stage's files, and neither has been through
 DRC or LVS (section 7).
 
@@ -79,10 +80,10 @@ it (run signoff-top-5p) and as both abstracts of run handoff-1 give it. Both
 revisions have the same outline.
 
 The seventh pass narrows the lanes and derives the die from its rows. Its
-outline is planned at 285.216 x 427.680 um (121,981 um2, height 1.4995 times
-the width), with the core at 284.136 x 426.600 um (polypore-ECMP
-specification, section 9.2). No top of this outline has been placed, routed
-or measured, and no view of it exists. Every pin position and every figure of
+outline is planned at 285.228 x 427.680 um (121,986 um2, height 1.4994 times
+the width), with the core at 284.148 x 426.600 um, as the floorplan stage of
+run pass7-top gave it (polypore-ECMP specification, section 9.2). No top of
+this outline has been placed, routed or measured, and no view of it exists. Every pin position and every figure of
 the following sections is of the sixth pass and will change with the seventh.
 
 The following table gives the two outlines.
@@ -90,10 +91,10 @@ The following table gives the two outlines.
 ======================  ======================  ======================
 Figure                  Sixth pass, built       Seventh pass, planned
 ======================  ======================  ======================
-Die                     309.852 x 464.670 um    285.216 x 427.680 um
-Die area                143,979 um2             121,981 um2
-Core                    308.772 x 463.590 um    284.136 x 426.600 um
-Measured by             signoff-top-5p          not measured
+Die                     309.852 x 464.670 um    285.228 x 427.680 um
+Die area                143,979 um2             121,986 um2
+Core                    308.772 x 463.590 um    284.148 x 426.600 um
+Run                     signoff-top-5p          pass7-top, floorplan only
 ======================  ======================  ======================
 
 The die area goal of the top is 125,000 um2 at most, with height over width
@@ -503,8 +504,8 @@ The revision A GDS handed off carries the 48 router markers and 6 shorts
 that sign-off reads in its database, and revision B's final database has 39
 markers (run revb-6). The flow changes of the seventh
 pass (the outline of section 2.1, M7 crossings over the partitions, M7
-keep-outs at the lanes' edges, the moved M5 straps and revision B's request
-input buffers) have not been built, and the ECO's sizing round has no
+keep-outs at the lanes' edges, the moved M5 straps, the smaller clock
+groups and revision B's request input buffers) have not been built, and the ECO's sizing round has no
 recorded run. Every view of section 1 is of the sixth pass.
 
 Not measured for this document: the port registers of revision B, the chain

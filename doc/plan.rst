@@ -516,8 +516,9 @@ scan_*, test_mode             south                               south
 
 The 672 request pins of lanes 0 and 1 lie in the 135 um beside lane row 1, one
 pin in 0.20 um, which is every fourth M4 track. In revision A the 136 result
-pins stand on the east edge beside the north row and channel A (99.5 um, one
-pin in 0.73 um). In revision B they stand on the north edge of the north-east
+pins may stand anywhere on the east edge beside the north row (87.5 um); the
+pin placer packs them two M4 tracks apart into about 13 um at the height of
+the result registers (run handoff-1). In revision B they stand on the north edge of the north-east
 region, which is 37.3 um long between the maintenance partition and the east
 edge, with 776 M5 tracks, so one pin in 0.27 um (5.7 tracks). The maintenance
 partition ends 0.54 um below the north edge, so no result net can run along

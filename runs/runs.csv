@@ -145,3 +145,5 @@ revb-diag-1,ecmp_top,scratch: the three request inputs that missed revision B's 
 handoff-1,ecmp_top,make handoff on the sixth pass (eco-top-5 and revb-6): abstract with the chip M7 tracks free (check passes; the whole-layer abstract fails) and timing models at SS TT and FF for both revisions (9 min 47 s at 4 threads),not timed,not timed,not timed,not routed,not routed,not reported,runs/2026-12-25-top-seventh-pass.rst
 edge-diag-1,ecmp_top,scratch: the shapes of the sixth pass's shorts at the lanes' edges (12 M6 to M7 via stacks on 8 nets in the edge gcell columns) and the west-strip M3 short (a via pad of an off-grid M5 strap); global route with M7 keep-outs put no via in an edge column,not timed,not timed,not timed,8,not routed,not reported,runs/2026-12-25-top-seventh-pass.rst
 clock-slew-1,ecmp_top,scratch: the clock pin slews of the sixth pass at SS TT and FF (one pin 61.5 ps at TT through a 102 um leaf wire of a 17-register group that the tree builder did not cluster),not timed,not timed,not timed,not routed,not routed,not reported,runs/2026-12-25-top-seventh-pass.rst
+pass7-parts,partitions,make: the lane (7 um SRAM channels 119.988 x 133.920 um core) and the maintenance partition from synthesis to their views (lane ECO from -6.2 to +10.7 ps setup at SS by sizing; maintenance passed unchanged),10.7 (lane SS) 29.9 (maint SS),0.0,14.2 (lane FF) 17.0 (maint FF),0,0,not reported,runs/2026-12-25-top-seventh-pass.rst
+integ-1,ecmp_top,scratch: clock arrival at the port registers of the sixth pass's final top at SS and FF (one corner a session; core_clk reference 537.5 ps at SS and 365.2 ps at FF),not timed,not timed,not timed,not routed,not routed,not reported,runs/2026-12-25-top-seventh-pass.rst
