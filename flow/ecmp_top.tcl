@@ -1120,9 +1120,23 @@ if {[llength [info commands repair_timing]] && ![llength [info commands repair_t
 # uncertainty in every stage of the flow; sign-off reads the SDC as it is.
 set partition_hold_extra 15.0
 
+# Not every stage sources plan.tcl, so the partitions are found here.
+proc partition_instances {} {
+    set found {}
+    if {[ord::get_db_block] eq "NULL"} {
+        return $found
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in {ecmp_lane ecmp_maint}} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
 proc partition_output_clock_pins {} {
     set outputs {}
-    foreach inst [instances_of {ecmp_lane ecmp_maint}] {
+    foreach inst [partition_instances] {
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
                 lappend outputs {*}[get_pins [$inst getName]/[[$iterm getMTerm] getName]]
@@ -1140,7 +1154,7 @@ if {[llength [info commands read_constraints]] && ![llength [info commands read_
     rename read_constraints read_constraints_platform
     proc read_constraints {sdc} {
         read_constraints_platform $sdc
-        if {![llength [instances_of {ecmp_lane ecmp_maint}]]} {
+        if {![llength [partition_instances]]} {
             return
         }
         # A pin's uncertainty replaces its clock's, so the clock's is added.
