@@ -32,9 +32,14 @@ set scan_band         10.0
 
 # --------------------------------------------------------------- power grid
 
+# With 7 um SRAM channels, a 5.4 um pitch left some channels without a
+# strap pair clear of the SRAM keep-outs, and a leaf clock buffer in the
+# first channel dropped 1.05% of VDD against the partition's 0.6% (run
+# signoff-lane-10). The pitch is a quarter of the SRAM columns' period
+# (23.76 um), and the offset centres a pair in every channel.
 set pdn_pin_layer     M6
-set pdn_m5_pitch      5.4
-set pdn_m5_offset     0.3
+set pdn_m5_pitch      5.94
+set pdn_m5_offset     3.36
 set pdn_m6_pitch      5.4
 set pdn_m6_offset     0.513
 set macro_halo_grid   {1.08 1.08 1.08 1.08}

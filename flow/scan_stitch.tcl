@@ -88,6 +88,8 @@ proc connect_scan_out {port net} {
 }
 
 set band_dbu [expr {int($scan_band * [[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+set units [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set scan_input_buffer BUFx2_ASAP7_75t_L
 dict for {clock ports} $scan_chains {
     if {![dict exists $domains $clock]} {
         utl::error FLW 11 "no scan flops on $clock"
@@ -112,6 +114,15 @@ dict for {clock ports} $scan_chains {
             set previous [net_of_output $flop QN]
         }
         connect_scan_out $scan_out $previous
+        # buffer_ports ran before the chains existed, so the scan input
+        # meets its first flop directly (sign-off's port_buffers failed the
+        # seventh pass's lane, whose hold repair left it unbuffered).
+        set port [$block findBTerm $scan_in]
+        lassign [$port getFirstPinLocation] found x y
+        set name scan_input_[regsub -all {[^A-Za-z0-9]+} $scan_in _]
+        insert_buffer -buffer_cell $scan_input_buffer -net [get_nets [[$port getNet] getName]] \
+            -buffer_name $name -net_name ${name}_net \
+            -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
         utl::info FLW 12 "chain $scan_in to $scan_out on $clock: [llength $chain] flops"
     }
     dict unset domains $clock

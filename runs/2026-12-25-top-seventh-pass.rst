@@ -214,3 +214,37 @@ height is at most 40 um. On the sixth pass's placement that gives 171
 groups instead of 107 and leaves the ten groups of 283 registers as they
 were. Its effect on the trunk, insertion and hold was not measured before
 the seventh pass.
+
+7 The partitions on their new outlines
+======================================
+
+Both partitions were built again from synthesis (run pass7-parts). The lane
+is now 119.988 x 133.920 um (core). Its timing ECO found -6.2 ps of setup
+at SS on the route's extraction and sized two cells, which left +10.7 ps;
+the maintenance partition passed its ECO unchanged, with the figures of
+run maint-slvt-1. The following lines are from the final stage's summaries.
+
+::
+
+    ecmp_lane   setup SS 10.7  hold FF 14.2  utilization 54.4%  latest clock arrival at SS 212.9 ps
+    ecmp_maint  setup SS 29.9  hold FF 17.0  utilization 53.3%  latest clock arrival at SS 237.7 ps
+
+Sign-off passed the maintenance partition (run signoff-maint-12) and
+failed the lane (run signoff-lane-10) on three items::
+
+    ir          drop/VDD 1.0481 % (at most 0.6), 7.34 mV at clkbuf_leaf_4_core_clk_regs (5.94, 83.43)
+    electrical  port_buffers: 1 ports meet logic with no buffer or pad between: scan_in
+    record      setup_slack_ns 0.010708, recorded as 0.037178 (within 0.02)
+
+The drop came from the 7 um channels. The lane's M5 straps stood every
+5.4 um, and the strap pairs that fell within a channel's SRAM keep-outs
+were left out, so the first channel's cells were fed over up to 5 um of
+rail. The lane's M5 pitch is now 5.94 um, a quarter of the SRAM columns'
+period of 23.76 um, with an offset that centres one pair in each channel
+(VSS at 3.84 um and VDD at 4.032 um in the first channel of the rebuilt
+lane's grid, whose channel runs from 0.54 to 7.56 um). The scan input had
+met its first flop through a hold buffer on the sixth pass; on the seventh
+no hold repair was needed there. The chains are stitched after the ports
+are buffered, so the stitching now puts a buffer after each scan input,
+at every level. Both partitions were built again with these changes (run
+pass7-parts-2), and the record figures are renewed from its sign-off.

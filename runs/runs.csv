@@ -147,3 +147,5 @@ edge-diag-1,ecmp_top,scratch: the shapes of the sixth pass's shorts at the lanes
 clock-slew-1,ecmp_top,scratch: the clock pin slews of the sixth pass at SS TT and FF (one pin 61.5 ps at TT through a 102 um leaf wire of a 17-register group that the tree builder did not cluster),not timed,not timed,not timed,not routed,not routed,not reported,runs/2026-12-25-top-seventh-pass.rst
 pass7-parts,partitions,make: the lane (7 um SRAM channels 119.988 x 133.920 um core) and the maintenance partition from synthesis to their views (lane ECO from -6.2 to +10.7 ps setup at SS by sizing; maintenance passed unchanged),10.7 (lane SS) 29.9 (maint SS),0.0,14.2 (lane FF) 17.0 (maint FF),0,0,not reported,runs/2026-12-25-top-seventh-pass.rst
 integ-1,ecmp_top,scratch: clock arrival at the port registers of the sixth pass's final top at SS and FF (one corner a session; core_clk reference 537.5 ps at SS and 365.2 ps at FF),not timed,not timed,not timed,not routed,not routed,not reported,runs/2026-12-25-top-seventh-pass.rst
+signoff-lane-10,ecmp_lane,full sign-off of pass7-parts at 3 jobs (SIGNOFF FAIL: static VDD drop 1.05% at a leaf clock buffer in the first SRAM channel; scan_in meets its first flop unbuffered; recorded setup and wire length moved),10.7 (SS),0.0,14.2 (FF),0,0,not reported,runs/2026-12-25-top-seventh-pass.rst
+signoff-maint-12,ecmp_maint,full sign-off of pass7-parts at 3 jobs (SIGNOFF PASS),29.9 (SS),0.0,17.0 (FF),0,0,not reported,runs/2026-12-25-top-seventh-pass.rst
