@@ -9,9 +9,9 @@ SHELL       := /bin/bash
 
 THREADS     ?= 4
 # The top's stages run after both partitions' and wait for nothing else,
-# so they get twice the threads. A level's thread count is part of each of
-# its stages' keys.
-THREADS_ecmp_top ?= 8
+# so they get three times the threads. A level's thread count is part of
+# each of its stages' keys.
+THREADS_ecmp_top ?= 12
 PARTITIONS  := ecmp_lane ecmp_maint
 LEVELS      := $(PARTITIONS) ecmp_top
 BUILD_ROOT  := $(CURDIR)/build
