@@ -391,9 +391,12 @@ shared as about 300 ps in the top, from the pin to a partition's clock pin,
 and 250 ps inside the partition, which leaves 45 ps of margin. The skew over all
 registers of all levels is at most 100 ps, counted in flat timing.
 ``core_clk`` enters at the west edge beside channel B, and its trunk runs east
-along channel B. The trunk is equally far from channel A and from the south
-band, beside which the lanes' clock pins lie. SRAM clock pins are hung on the
-register tree after clock tree synthesis. ``ring_clk`` enters at the south
+along channel B to a hub where channel B meets the column channel, about 31 um
+from the die's centre. The lanes' clock pins lie on their inner edges, in the
+middle SRAM channel, so each lane's branch runs at most about 75 um along
+channel B from the hub; the maintenance partition's branch runs north through
+the column channel. The top's own register groups are fed from the hub. SRAM
+clock pins are hung on the register tree after clock tree synthesis. ``ring_clk`` enters at the south
 edge beside the ring pins and serves only the south band.
 
 9 Floorplan
@@ -436,8 +439,9 @@ stand in a row along its inner edge, beside channel B, each with a channel of
 apart) and the hold buffers of its inputs. The channel's own vertical tracks
 (194 on M3 and 145 on M5) would be 98.5% used at 80% routable. The SRAM
 obstructs only M1 to M4, so the pins' nets also step east on M6 and run on
-the 348 M5 tracks over the SRAM; channel and SRAM together are 49% used. Its other pins (result, broadcast, clock,
-reset, scan) are on its outer edge. The maintenance partition holds its seven
+the 348 M5 tracks over the SRAM; channel and SRAM together are 49% used. Its clock pin is on its inner edge, in the
+middle SRAM channel, facing channel B and the top's clock hub (section 8).
+Its other pins (result, broadcast, reset, scan) are on its outer edge. The maintenance partition holds its seven
 SRAMs in a row, the two 256x64 stacked in one column, the upper one mirrored
 (MX) so that no pin lies within 0.3 um of the joint. Its link pins lie on
 its west edge at the north end, beside the top's link ports above the west

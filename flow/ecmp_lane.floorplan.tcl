@@ -30,17 +30,29 @@ foreach sram $srams x $edges {
 # --------------------------------------------------------------- pins
 
 # Request on the west edge next to the outer corner. Result, broadcast,
-# clock, reset and scan on the outer edge.
+# reset and scan on the outer edge.
+#
+# The clock enters on the inner edge, in the middle SRAM channel, which
+# faces channel B and the top's clock hub at the column channel. From
+# pins on the outer edge the top's branches ran 140 to 250 um through
+# the channels to the lanes, and the lanes' pins read 331 to 409 ps at
+# SS on the seventh pass's first global route, the latest of any
+# partition (run grt-top-27). From the inner edge every lane's pin is at
+# most about 75 um from the hub.
 set request [port_names req_*]
 set others  {}
 foreach port [get_ports *] {
     set name [get_full_name $port]
-    if {$name ni $request} {
+    if {$name ni $request && $name ne "core_clk"} {
         lappend others $name
     }
 }
 set die_height [expr {$height + 2 * $plan_margin}]
 set request_low [expr {$die_height - $request_span}]
+set middle [lindex $edges 2]
+set clock_low  [expr {$middle + $plan_margin - $plan_lane_channel + 1.5}]
+set clock_high [expr {$middle + $plan_margin - 1.5}]
 set_io_pin_constraint -pin_names $request -region left:$request_low-$die_height
+set_io_pin_constraint -pin_names core_clk -region bottom:$clock_low-$clock_high
 set_io_pin_constraint -pin_names $others -region top:*
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks

@@ -35,7 +35,7 @@ set targets {
     ecmp_lane {
         utilization 54
         layer       M6
-        pins        {req_* west * north}
+        pins        {req_* west core_clk south * north}
         orient      {fakeram_256x128 R0}
     }
     ecmp_maint {
