@@ -248,3 +248,59 @@ no hold repair was needed there. The chains are stitched after the ports
 are buffered, so the stitching now puts a buffer after each scan input,
 at every level. Both partitions were built again with these changes (run
 pass7-parts-2), and the record figures are renewed from its sign-off.
+
+8 First global route of the seventh pass's top
+==============================================
+
+Run grt-top-27 took the top from synthesis to global route on the views of
+run pass7-parts (before the lane's changes of section 7), at 8 threads. It
+was run to judge the floorplan, the M7 change and the clock before the
+top's own run, and its results are not carried on. The die came out at
+285.228 x 427.680 um (121,986 um2, 1.4994). The detour pass buffered 192,
+102 and 97 loads in its three rounds, against 970 in its first round on
+the sixth pass. Global route left 1 unit of overflow and none after its
+repair. The stage's own timing summary, on the global route's parasitics::
+
+    setup SS worst slack 63.8 ps     hold SS worst slack 8.9 ps
+    setup FF worst slack 319.3 ps    hold FF worst slack -10.0 ps
+
+The sixth pass read -87.5 ps of setup at SS at the same point (run
+grt-top-26). The clock, from the stage's clock report at SS (ps)::
+
+    core_clk  SS  partition pins   5     331.7  369.2  409.0  skew 15.9
+    core_clk  SS  registers     4530     462.0  535.8  634.1  skew 85.4
+    ring_clk  SS  registers      407     265.1  300.6  337.0  skew 25.8
+
+The clock tree stage read each branch's arrival on a global route of the
+whole design as well as on placement estimates. The 123 branches arrived
+1.4 to 59.9 ps later on the route (median 11.6 ps), and the padding
+balanced them to 551.5 ps on that basis. The lanes' clock pins, on their
+outer edges, were the latest targets: 331.7 to 409.0 ps at SS before the
+lanes' own 190 to 213 ps. Their branches ran 140 to 250 um from the hub.
+The lane's clock pin has therefore been moved to its inner edge, facing
+the hub (section 9 of this record).
+
+``make check-channels`` on this global route counted every net across
+each cut (repair, hold and detour buffers' nets included).
+
+::
+
+    cut                                   width     nets routable    use
+    channel A, west of the column         11.93      246      594    41%
+    channel A, east of the column         11.93      141      594    24%
+    channel B, west of the column         11.88      364      592    61%
+    channel B, east of the column         11.88      179      592    30%
+    column channel, north end             11.89      258      560    46%
+    column channel, south end             11.89      459      560    82%
+    south band, west of the column        45.16      458     1901    24%
+    south band, east of the column        45.16      195     1901    10%
+
+Every cut is within its routable tracks. The south end of the column
+channel carries 459 nets against the plan's count of 378, the most of any
+cut: lane 3's feed with its hold buffers' nets.
+
+The clock tree stage inserted 4,427 hold buffers (4,425 counted by
+``scripts/hold_buffers.tcl``), against 3,152 on the sixth pass's clock tree
+database (run cts-top-25). By interface, the request inputs (ports to the
+request regions) took 2,532 against 1,777, and paths inside the request
+regions 899 against 561; the rest were under 130 an interface.
