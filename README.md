@@ -85,8 +85,9 @@ KLayout and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 | Command | Does |
 |---|---|
 | `make ci` | the test command (about 6 minutes on 15 cores): reference model tests, signoff's lock, design, bench, coverage and mutants at every level, the lane through global placement with the flow and floorplan checks, `signoff --early` on every level, and the four-state simulation |
-| `make place` | every level through placement (`THREADS` pins the thread count, default 4) |
-| `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
+| `make place` | every level through placement (`THREADS` pins the partitions' thread count, default 4; the top's stages run at `THREADS_ecmp_top`, 12) |
+| `make check-floorplan` | holds the placed levels to the floorplan and scan targets, the top's die to 125,000 um2 and its height to 1.5 times its width |
+| `make check-channels` | counts the nets that cross each named channel cut on the top's global route against the cut's routable tracks (plan, section 9.4); with every cut shrunk to a fifth it must fail |
 | `make scan-shift` | flushes a pattern through every scan chain of the placed netlists; a cut and a bypassed lane chain must fail |
 | `make four-state` | Icarus four-state run of the RTL: no control output unknown after reset (also in CI) |
 | `make vt-share` | SLVT share of every level against the 32% limit; a lane swapped to SLVT must fail |
@@ -100,6 +101,10 @@ KLayout and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 
 Stages follow the content of their inputs, not their dates, so a build
 folder that outlives the checkout is reused only where nothing changed.
+The top follows its partitions' views and GDS by content too: each
+partition's `views.digest` is rewritten only when they change.
+`scripts/hold_buffers.tcl` counts a top database's hold buffers by the
+source and loads of their chains (a report, not a check).
 
 ## Repository
 
