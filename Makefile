@@ -106,13 +106,13 @@ $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 place: $(foreach level,$(LEVELS),$(level)-place)
 early: $(foreach level,$(LEVELS),$(level)-early)
 
-# CI: the lane through global placement, held to its constraints, macros,
+# CI: the lane through placement, held to its constraints, macros,
 # supplies, floorplan and scan targets. Each check then meets a bad input
 # (constraints with an unconstrained output and a name that matches
 # nothing, and a pin moved off its edge) and must fail on it.
-LANE_CHECK  = LEVEL=ecmp_lane BUILD=$(BUILD_ROOT)/ecmp_lane STAGE=4_1_global
+LANE_CHECK  = LEVEL=ecmp_lane BUILD=$(BUILD_ROOT)/ecmp_lane STAGE=4_place
 
-ci-flow: $(BUILD_ROOT)/ecmp_lane/4_1_global.odb
+ci-flow: $(BUILD_ROOT)/ecmp_lane/4_place.odb
 	$(LANE_CHECK) SDC_FUNC=$(CURDIR)/constraints/ecmp_lane.func.sdc \
 	    $(OPENROAD) -log $(BUILD_ROOT)/ecmp_lane/check_flow.log scripts/check_flow.tcl > /dev/null
 	$(LANE_CHECK) $(OPENROAD) -log $(BUILD_ROOT)/ecmp_lane/check_floorplan.log scripts/check_floorplan.tcl > /dev/null

@@ -27,7 +27,7 @@ $(LEVELS:%=ci-bench-%): ci-bench-%:
 # their synthesized netlists.
 ci-early: $(LEVELS:%=ci-early-%)
 
-ci-early-ecmp_lane: $(BUILD_ROOT)/ecmp_lane/4_1_global.odb
+ci-early-ecmp_lane: $(BUILD_ROOT)/ecmp_lane/4_place.odb
 	signoff run signoff/ecmp_lane.toml -j $(THREADS) --early $< --out $(CI_OUT)/ecmp_lane.early
 
 ci-early-ecmp_maint: $(BUILD_ROOT)/ecmp_maint/1_synth.v

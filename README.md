@@ -84,7 +84,7 @@ KLayout and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command (about 6 minutes on 15 cores): reference model tests, signoff's lock, design, bench, coverage and mutants at every level, the lane through global placement with the flow and floorplan checks, `signoff --early` on every level, and the four-state simulation |
+| `make ci` | the test command (about 6 minutes on 15 cores): reference model tests, signoff's lock, design, bench, coverage and mutants at every level, the lane through placement with the flow and floorplan checks, `signoff --early` on every level, and the four-state simulation |
 | `make place` | every level through placement (`THREADS` pins the partitions' thread count, default 4; the top's stages run at `THREADS_ecmp_top`, 12) |
 | `make check-floorplan` | holds the placed levels to the floorplan and scan targets, the top's die to 125,000 um2 and its height to 1.5 times its width |
 | `make check-channels` | counts the nets that cross each named channel cut on the top's global route against the cut's routable tracks (plan, section 9.4); with every cut shrunk to a fifth it must fail |
