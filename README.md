@@ -24,35 +24,32 @@ east edge of the north-east region. Partitions are shown as blocks,
 top-level cells in blue, fillers left out. The placed top of run place-1
 is in `runs/ecmp_top-place.png`.*
 
-**Status: not signed off.** Every level is placed, routed and streamed to
-GDS at full size with all 27 SRAMs, and `signoff run` has run on every level
-in both modes. Both partitions give SIGNOFF PASS with SLVT clock trees:
-`ecmp_lane` (run signoff-lane-9, +37.2 ps setup at SS, +15.4 ps hold) and
-`ecmp_maint` (run signoff-maint-11, +29.9 ps setup at SS, +17.0 ps hold at
-FF). The top is not signed off. The latest top that sign-off has read in
-full is the third pass (run signoff-top-4, SIGNOFF FAIL on routing, DRC,
-LVS, slew and one setup endpoint). The sixth pass, built on the signed-off
-partitions, is routed with 64 router markers carried on (run route-top-7),
-and its ECO (run eco-top-5) leaves 48 markers, hold met at every corner,
-one endpoint 79.8 ps short of setup at SS and 10 slew or capacitance pins.
-Its full sign-off run (signoff-top-5) passed the function and logic groups
-and was then ended by the kernel for memory in its DRC check; the timing and
-layout groups run alone (signoff-top-5p) read SIGNOFF FAIL on one clock pin
-at 61.5 ps of slew at TT (limit 60), and the listed routing (48 markers, 6
-shorts), slew (10 pins) and setup misses. DRC and LVS of the sixth pass have
-not run. The clock insertion
-and skew targets are missed after three different attempts and stay
-listed with their best figure. Revision B is built by an ECO script on
-the routed top (`make revb-final`), changes 0.10% of the top's instances
-(run revb-6), and has not been signed off. Each miss
-stands in `signoff/pending` and under Open items, and the passes are
-recorded in `runs/`, the latest in `runs/2026-12-25-top-sixth-pass.rst`.
+**Status: not signed off.** Every level has been placed, routed and
+streamed to GDS at full size with all 27 SRAMs, and `signoff run` has run
+on every level in both modes. The seventh pass, now under way, redraws the
+floorplan to meet the die area goal of 125,000 um2: the lane's SRAM pin
+channels are 7 um, the lane is 121.068 x 135.000 um and the die
+285.228 x 427.680 um (121,986 um2, height 1.4994 times the width, plan
+section 9.2). Its first global route of the top (run grt-top-27) left no
+overflow and +63.8 ps of setup at SS, with every channel cut within its
+tracks (`make check-channels`). The lane's clock pin then moved to its
+inner edge, facing the top's clock hub, and both partitions were built
+again; the top is being built on them. The records of this pass are in
+`runs/2026-12-25-top-seventh-pass.rst`.
 
-**RTL freeze** is declared from this revision on. The top's die is
-309.852 x 464.670 um (143,979 um2, height 1.4997 times the width), as set
-by the top's floorplan in run cts-top-12 and kept by every run since.
-A later RTL change needs a reason from a report, a review or a failing
-test, given in its commit.
+The latest top that has been routed is the sixth pass (309.852 x 464.670
+um). Its ECO (run eco-top-5) left 48 router markers, one endpoint 79.8 ps
+short of setup at SS and 10 slew or capacitance pins; sign-off's timing and
+layout groups (run signoff-top-5p) read SIGNOFF FAIL, and its DRC and LVS
+have not run. Revision B is built by an ECO script on the routed top
+(`make revb-final`); on the sixth pass it changed 0.10% of the top's
+instances (run revb-6) and was not signed off. The clock insertion and skew
+targets are missed after three different attempts, and a fourth is built
+into the seventh pass. Each miss stands in `signoff/pending` and under Open
+items.
+
+**RTL freeze** is declared from this revision on. A later RTL change needs
+a reason from a report, a review or a failing test, given in its commit.
 
 ## Targets and results
 
