@@ -9,9 +9,11 @@ SHELL       := /bin/bash
 
 THREADS     ?= 4
 # The top's stages run after both partitions' and wait for nothing else,
-# so they get three times the threads. A level's thread count is part of
-# each of its stages' keys.
+# so they get three times the threads, and the lane, which takes longer to
+# route than the maintenance partition, twice. A level's thread count is
+# part of each of its stages' keys.
 THREADS_ecmp_top ?= 12
+THREADS_ecmp_lane ?= 8
 PARTITIONS  := ecmp_lane ecmp_maint
 LEVELS      := $(PARTITIONS) ecmp_top
 BUILD_ROOT  := $(CURDIR)/build

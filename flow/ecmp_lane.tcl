@@ -36,10 +36,26 @@ set scan_band         10.0
 # strap pair clear of the SRAM keep-outs, and a leaf clock buffer in the
 # first channel dropped 1.05% of VDD against the partition's 0.6% (run
 # signoff-lane-10). The pitch is a quarter of the SRAM columns' period
-# (23.76 um), and the offset centres a pair in every channel.
+# (23.76 um), and the offset centres a pair in every channel. Both straps
+# of a pair are centred on M3 tracks (0.009 um plus multiples of 0.036
+# um), as at the top: off the grid, their via stacks' M3 pads clipped the
+# neighbouring tracks, and the ECO's route left M3 shorts to VDD there
+# among the SRAM pin nets of the first channel (run lane-7um-2).
 set pdn_pin_layer     M6
 set pdn_m5_pitch      5.94
-set pdn_m5_offset     3.36
+set pdn_m5_offset     3.357
+set pdn_m5_spacing    0.096
+if {[llength [info commands add_pdn_stripe]] && ![llength [info commands add_pdn_stripe_platform]]} {
+    rename add_pdn_stripe add_pdn_stripe_platform
+    proc add_pdn_stripe {args} {
+        set layer [lindex $args [expr {[lsearch -exact $args -layer] + 1}]]
+        set spacing [lsearch -exact $args -spacing]
+        if {$layer eq "M5" && $spacing >= 0} {
+            lset args [expr {$spacing + 1}] $::pdn_m5_spacing
+        }
+        return [uplevel 1 [list add_pdn_stripe_platform {*}$args]]
+    }
+}
 set pdn_m6_pitch      5.4
 set pdn_m6_offset     0.513
 set macro_halo_grid   {1.08 1.08 1.08 1.08}
@@ -63,3 +79,18 @@ set setup_margin      0
 # maintenance partition. The margin keeps the ECO from touching the routed
 # database.
 set route_hold_margin 25
+
+# The timing ECO's route on the rebuilt lane left markers it could not
+# clear, on the tree's root nets against the rails and at the M5 straps of
+# the first SRAM channel, after it buffered 11 scan outputs over their slew
+# limit (run lane-7um-2). Slew and capacitance are therefore repaired with
+# a margin of 15% before the ECO, so that it has nothing to route.
+if {[llength [info commands repair_design]] && ![llength [info commands repair_design_platform]]} {
+    rename repair_design repair_design_platform
+    proc repair_design {args} {
+        if {"-slew_margin" ni $args} {
+            lappend args -slew_margin 15 -cap_margin 15
+        }
+        return [uplevel 1 [list repair_design_platform {*}$args]]
+    }
+}

@@ -152,3 +152,4 @@ signoff-maint-12,ecmp_maint,full sign-off of pass7-parts at 3 jobs (SIGNOFF PASS
 grt-top-27,ecmp_top,make: the seventh pass's top from synthesis to global route on pass7-parts (285.228 x 427.680 um; detours 192/102/97 loads; registers 462.0 to 634.1 ps at SS with 85.4 ps of skew; lanes' clock pins 331.7 to 409.0 ps; 4427 hold buffers at the clock tree stage),63.8 (SS),not reported,-10.0 (FF),0,not routed,not reported,runs/2026-12-25-top-seventh-pass.rst
 ci-12,all,.ci/run on a fresh clone with an empty HOME after the seventh pass's flow changes (passed; 9.5 minutes beside the partitions' builds); ci-11 before it failed the grid check on the scan input buffer at global placement,not timed,not timed,not timed,not routed,not routed,not reported,runs/2026-12-25-top-seventh-pass.rst
 signoff-maint-13,ecmp_maint,full sign-off of pass7-parts-2 (scan input buffered; ECO added 1 hold buffer) at 3 jobs (SIGNOFF PASS),31.9 (SS),0.0,17.3,0,0,not reported,runs/2026-12-25-top-seventh-pass.rst
+lane-7um-2,ecmp_lane,make: the lane with its clock pin on the inner edge (route clean; ECO buffered 11 scan outputs over their slew limit and its route left 26 markers after two tear-up rounds: clock root nets against the rails on M1/M2 and M3 shorts at the first channel's M5 straps; stage failed),9.0 (SS before the ECO),not reported,17.0 (before the ECO),0,26,not reported,runs/2026-12-25-top-seventh-pass.rst
