@@ -304,3 +304,33 @@ The clock tree stage inserted 4,427 hold buffers (4,425 counted by
 database (run cts-top-25). By interface, the request inputs (ports to the
 request regions) took 2,532 against 1,777, and paths inside the request
 regions 899 against 561; the rest were under 130 an interface.
+
+9 The lane's clock pin, and its ECO
+===================================
+
+The lane's clock pin now stands on its inner edge, in the middle SRAM
+channel (49.6 to 53.6 um from its west edge), which faces channel B and the
+top's hub in every lane, mirrored or not. From there each lane's branch
+runs at most about 75 um along channel B, against 140 to 250 um from the
+outer edge. The lane was built again with it (run lane-7um-2). Its route
+was clean, but before its ECO it read +9.0 ps of setup at SS and 11 pins
+over their slew limit, scan outputs into the first SRAM channel. The ECO
+buffered them, and its route left 26 markers that two tear-up rounds did
+not clear::
+
+    Metal Spacing  M1, M2  clknet_0_core_clk, core_clk_regs, delaynet_0_core_clk,
+                           clknet_0_norm_clk, clknet_0_u_update.u_word_gate.gated_clk
+                           against VDD or VSS rails (17 markers)
+    Short          M3      _00988_ to VDD at x 4.047 um, y 88.8 and 89.4 um
+    Short          M2, M3  _00990_ and _00988_ to other nets at x 3.4 to 4.5 um
+
+The first class is the clock-to-rail marker on the trees' root nets that
+earlier ECO routes of both partitions left too (runs route-maint-2 and
+lane-slvt-1), whose cause is still not found. The second lay at the M5
+strap pair of the first channel (VSS at 3.84 to 3.96 um, VDD at 4.032 to
+4.152 um), whose via stacks' M3 pads, off the M3 track grid, clipped the
+neighbouring tracks among the channel's SRAM pin nets. The lane's strap
+pairs are now centred on M3 tracks (3.897 and 4.113 um in the first
+channel), and its slew and capacitance repairs before the ECO keep a margin
+of 15%, so that the ECO has nothing to route. The lane is built again with
+both (run lane-7um-3).
