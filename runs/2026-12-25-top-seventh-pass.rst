@@ -334,3 +334,66 @@ pairs are now centred on M3 tracks (3.897 and 4.113 um in the first
 channel), and its slew and capacitance repairs before the ECO keep a margin
 of 15%, so that the ECO has nothing to route. The lane is built again with
 both (run lane-7um-3).
+
+10 The top on the rebuilt partitions
+====================================
+
+Run grt-top-28 took the top from its floorplan to global route at 12
+threads on the views of run lane-7um-3 (the lane whose ECO added one slew
+buffer and routed clean, +15.4 ps of setup at SS) and run pass7-parts-2
+(the maintenance partition, signed off in run signoff-maint-13). Global
+route left 1 unit of overflow and none after its repair, and the detour
+pass buffered 196, 99 and 96 loads. Its timing summary on the global
+route's parasitics::
+
+    setup SS worst slack 68.3 ps     hold SS worst slack -6.5 ps
+    setup FF worst slack 340.4 ps    hold FF worst slack -1.9 ps
+
+The hold misses are left to the ECO, which reads the constraints after its
+extracted parasitics. make check-channels passed, every cut as in
+section 8 within 15 nets; the south end of the column channel carries 460
+nets against 560 routable tracks (82%).
+
+The clock is the fourth attempt at the insertion and skew targets: the lanes'
+pins on their inner edges facing the hub, and the padding balanced on a
+global route of the whole design. Each target's arrival as the padding
+read it, with the routed difference added and the request regions' 40 ps
+lead included, is given by region in the following table (SS, ps).
+
+::
+
+    Region                Groups  Registers      Arrival read (ps)
+    West strip                33       3328        382.5 to  585.9
+    Channel B                 18        459        225.7 to  383.9
+    Column channel            20        278        160.2 to  279.4
+    Channel A                 14        192        304.1 to  365.3
+    North-east region          3        160        390.5 to  414.2
+    South band                13        113        277.4 to  360.4
+
+    partition pins (with their insertion delay):
+    lanes       388.1 to 434.5 (+10.7 to +21.9 on the route)
+    maintenance 522.5 (+12.3 on the route)
+
+The lanes' pins are no longer the latest targets: they came 100 to 170 ps
+earlier than in run grt-top-27. The west strip's groups now are. The trunk
+runs from the pin on the west edge east to the hub at the column channel
+and back west to the strip, up to about 400 um, and the request regions'
+registers must stand 40 ps before the rest for the request inputs' hold.
+The latest request group at 545.9 ps thus set the padding's goal at 585.9
+ps for every other target. On the global route's parasitics::
+
+    core_clk  SS  partition pins   5     362.4  424.4  481.0  skew 54.4
+    core_clk  SS  registers     4530     486.1  569.6  671.0  skew 96.2
+
+Against run grt-top-27 the top's registers came 35 ps later and spread as
+much. Feeding the west strip's groups from the root near the pin, rather
+than through the hub, is the next step: it was left in the third pass,
+when the lanes' pins set the goal and the strip's groups needed chains of
+19 to 23 delay buffers; with the lanes now early, they would need about
+ten. It has not been tried.
+
+The clock tree stage inserted 4,421 hold buffers; the request inputs took
+2,399 of them and the paths inside the request regions 967, both from the
+spread of the request registers' clock, which the strip's long branches
+set. The detailed route of this database was started at 12 threads (run
+route-top-8).
