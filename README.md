@@ -64,11 +64,11 @@ latest measured figure and the run that measured it. Runs are listed in
 | Latency | 16 cycles at most | 10 cycles | bench `workload` |
 | Cells | lane 21,000, maintenance 19,000, top 13,000 (estimates) | lane 9,044, maintenance 9,580, top 20,222 placed (PROFILES 8) | place-1 |
 | SRAMs | 27 | 27 | place-1 |
-| Utilization | lane 54%, maintenance 53% | lane 53.4% routed (a miss, listed); maintenance 53.4% routed | signoff-lane-5, signoff-maint-5 |
-| Channels | 12 um at most | 12 um | place-1, `make check-floorplan` |
-| Outline | 1.5 tall as wide | 309.852 x 464.670 um (1.4997) | place-1 |
+| Utilization | lane 54%, maintenance 53% (half a point either side) | seventh pass, routed, by sign-off: lane 54.54% (0.04 points over, `make check-final` fails it; listed), maintenance 53.3% | signoff-lane-11, signoff-maint-13 |
+| Channels | 12 um at most | 12 um; every cut within its routable tracks on the seventh pass's global route, the fullest the south end of the column channel (460 nets, 82% of 560) | grt-top-28, `make check-floorplan`, `make check-channels` |
+| Outline | 1.5 tall as wide, die at most 125,000 um2 | seventh pass 285.228 x 427.680 um (1.4994, 121,986 um2); sixth pass 309.852 x 464.670 um (143,979 um2, which `make check-floorplan` now fails) | grt-top-28, place-1 |
 | SLVT share | 32% at most | 0.44% or less a level on the third pass's final databases (`make vt-share`); the sixth pass's top has 984 SLVT cells of 29,414 (3.3%, its final report; `make vt-share` not run on it) | eco-top-3, eco-top-5 |
-| Clock insertion, skew | 595 ps, 100 ps | flat timing across the levels at SS (extracted): sixth pass 436.6 to 631.0 ps over all 9,774 registers, 114.7 ps of skew; third pass 505.9 to 702.8 ps, 106.6 ps (misses after three attempts, listed) | flat-4, flat-3 |
+| Clock insertion, skew | 595 ps, 100 ps | flat timing across the levels at SS (extracted): sixth pass 436.6 to 631.0 ps over all 9,774 registers, 114.7 ps of skew; third pass 505.9 to 702.8 ps, 106.6 ps (misses after three attempts, listed). Seventh pass (fourth attempt), the top's registers on the global route's parasitics: 486.1 to 671.0 ps, 96.2 ps of skew (not yet routed or timed flat) | flat-4, flat-3, grt-top-28 |
 | Static IR drop | 2% a rail (0.6% a partition, 1.4% top) | lane 0.46%; maintenance 0.46% VSS (signoff-maint-9); top passes sign-off's item (third pass), fed over all its 87 M7 pin shapes a rail (no bump positions given yet) | signoff-lane-2, signoff-maint-9, signoff-top-4 |
 | Hold | clean at SS and FF | lane +15.4 ps, maintenance +17.0 ps (extracted, sign-off, signoff-lane-9, signoff-maint-11); top +4.1 ps at FF (sixth pass after its ECO, extracted, flow timing), +3.7 ps (third pass, sign-off); flat -5.7 ps at SS, -3.3 ps at FF on lane result pins into the top (sixth pass, a miss, listed) | signoff-lane-9, signoff-maint-11, eco-top-5, signoff-top-4, flat-4 |
 | Revision B | result pins north, 500 ps out, 520 ps in | sixth pass: request inputs -31.7 ps at SS with the revision B budgets, +10.4 ps after 33 hold buffers were made smaller; result outputs +297.7 ps; final database: -61.3 ps setup at SS (revision A's miss), hold +4.9 ps at FF, 39 markers; 0.10% of the top's instances changed (`make check-revb` passed); sign-off's logic group passes (equivalence with the RTL, frozen clock tree, ports, logic and outline); its timing group reads no slew miss and three request inputs up to 14.8 ps short of the 520 ps budget at SS (a miss, listed); not signed off | revb-6, signoff-revb-1, signoff-revb-2 |
@@ -121,49 +121,42 @@ source and loads of their chains (a report, not a check).
 
 ## Open items
 
-- The top is not signed off. The sixth pass's ECO (run eco-top-5) fixed
-  setup on the two endpoints that missed before it, but after its route
-  `res_hash[48]_reg` misses by 79.8 ps at SS. Its path from a NOR2 at the
-  east edge runs west along channel A, north through the column channel
-  and east again below the maintenance partition, about 400 um, and the
-  ECO's slew repair put a BUFx2 (`wire16455`) into it, which drives 38 fF
-  at 256 ps of slew once routed. The ECO times the nets that its repairs
-  create without parasitics (EST-0027, wire load models), so its setup
-  repair saw no fault there. A second, sizing-only round on the ECO's
-  extracted parasitics is the next step; it has not been written. 10 pins
-  are over their slew or capacitance limit after the ECO, and its route
-  leaves 48 markers.
-- The top's router markers: 31 of the sixth pass's 64 are M6 shorts at
-  the lanes' edges on three request nets, which the M6 bands beside the
-  partitions have not prevented. The third pass's west-strip markers are
-  gone in the sixth pass.
-- Clock insertion and skew (595 ps, 100 ps over all registers) are missed
-  after three different attempts: trunk buffers 50 um apart with the root
-  ending at the hub (third pass, built: flat timing 702.8 ps and 106.6 ps
-  at SS, run flat-3), 100 um stages and higher clock layers (runs
-  grt-trial-4 and grt-trial-5b, no faster), and SLVT clock buffers at every
-  level (sixth pass, built: flat timing 436.6 to 631.0 ps with 114.7 ps of
-  skew at SS, run flat-4, the earliest register in the maintenance
-  partition and the latest in the top). Most of what is left lies in the
-  trunk from the west-edge pin and its padding chains, which arrive 29.5
-  to 49.1 ps later on routed wires than on the placement estimates that
-  the padding balances (run grt-diag-3).
-- Flat timing of the sixth pass (run flat-4) reads hold -5.7 ps at SS and
-  -3.3 ps at FF from lane result registers into the top's
-  `u_result.stage_*` registers, which the top alone, on the lanes' timing
-  views, reads as met.
-- Revision B has not been signed off. Its stage swaps hold buffers on the
-  request inputs that miss the 520 ps budget and moves the result pins,
-  then runs the top's timing ECO with the revision B budgets; it inherits
-  the revision A top's misses. In sign-off three request inputs still miss
-  the 520 ps budget at SS, by up to 14.8 ps (run signoff-revb-2), which the
-  stage had read at +10.4 ps or better before its route; the cause was not
-  traced. Its layout, function and deck groups have not run.
-- The partitions' timing ECO routes leave clock-to-rail markers on M1 and
-  M2 at the trees' root nets, whose cause was not found (runs route-maint-2
-  and lane-slvt-1). Both partitions repair hold at global route with a
-  margin, so that their ECO leaves the routed database unchanged or routes
-  clean.
+- The seventh pass's top is not yet routed: its detailed route (run
+  route-top-8) was started on the global route of run grt-top-28. Its ECO,
+  final stage, sign-off, flat timing and revision B on it have not run. The
+  figures of the sixth pass below stand until they do.
+- Clock insertion and skew: the fourth attempt (lanes' clock pins facing
+  the hub, padding balanced on a global route) moved the lanes' pins 100
+  to 170 ps earlier, but the west strip's request groups, fed from the pin
+  through the hub and back, now set the padding's goal (585.9 ps), and the
+  top's registers read up to 671.0 ps at SS on global route parasitics.
+  Feeding the strip from the root near the pin is the next step; it was
+  not tried.
+- The clock tree stage inserts about 4,400 hold buffers, 2,399 of them on
+  the request inputs and 967 inside the request regions (run grt-top-28,
+  `scripts/hold_buffers.tcl`); they follow from the spread of the request
+  registers' clock and have not been cut.
+- The routed lane reads 54.54% utilization in sign-off, 0.04 points over
+  the half-point band that `make check-final` now holds it to (run
+  signoff-lane-11); a width some five sites wider would bring it within.
+- The lane's and the maintenance partition's ECO routes leave
+  clock-to-rail markers on M1 and M2 at their trees' root nets whenever
+  they route (runs route-maint-2, lane-slvt-1, lane-7um-2), whose cause was
+  not found. Both partitions repair slew and hold with a margin before the
+  ECO, so that it routes little or nothing.
+- The sixth pass's top (the latest routed): 48 router markers after its ECO
+  (the edge shorts were traced to M6 to M7 vias in the partitions' edge
+  gcell columns and to an off-grid M5 strap, both fixed in the seventh
+  pass, run edge-diag-1, not yet confirmed by a route), one endpoint 79.8
+  ps short of setup at SS through an ECO buffer timed without parasitics
+  (the ECO now has a second, sizing-only round on its extraction), 10 slew
+  pins, one clock pin at 61.5 ps at TT (the clock grouping is fixed, run
+  clock-slew-1), and no DRC or LVS run.
+- Revision B's request-input misses were traced to the timing ECO's hold
+  buffers (run revb-diag-1); the stage now makes the input buffers hold
+  buffers itself. It has not been run on the seventh pass.
+- The hand-off timing models at FF give a min_clock_tree_path above their
+  max_clock_tree_path (run handoff-1); not traced.
 - The clock tree, global route and final report stages read the SDC
   before their parasitics, so their port-path hold figures are not
   sign-off's; the ECO's are (it reads the SDC after its SPEF).
@@ -173,14 +166,5 @@ source and loads of their chains (a report, not a check).
 - Two runs of the top's placement at 8 threads on byte-identical inputs
   differed in 6 bytes of the database (identical logs), so the top is not
   bit-for-bit repeatable from placement on; the cause was not looked for.
-- make builds the top again from its floorplan when a partition's views
-  are newer than the top's databases (by date, not by content).
-- The routed lane's utilization is 53.4% against 54% (row in
-  `signoff/pending`); the final-database check allows one point under,
-  since the outline's height moves in steps of 0.8 points.
-- The locked cell limits double the specification's estimates (rows in
-  `signoff/pending`).
-- The lane and maintenance partitions came out at about half their size
-  estimates and the top at about 17,000 cells; the estimates are corrected
-  in `doc/plan.rst`. With small lanes, the 1.5 outline leaves a south band
-  of about 99 um that is mostly empty.
+- The locked cell limits double the specification's estimates; they are
+  ceilings, and the planned and corrected sizes are in `doc/plan.rst`.
