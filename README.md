@@ -152,6 +152,10 @@ source and loads of their chains (a report, not a check).
   (the ECO now has a second, sizing-only round on its extraction), 10 slew
   pins, one clock pin at 61.5 ps at TT (the clock grouping is fixed, run
   clock-slew-1), and no DRC or LVS run.
+- Flat timing of the sixth pass read hold -5.7 ps at SS and -3.3 ps at FF
+  from lane result registers into `u_result` (run flat-4). The top's flow
+  now gives the 174 registers that partition outputs feed 15 ps more hold
+  uncertainty; flat timing has not confirmed it yet.
 - Revision B's request-input misses were traced to the timing ECO's hold
   buffers (run revb-diag-1); the stage now makes the input buffers hold
   buffers itself. It has not been run on the seventh pass.
