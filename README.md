@@ -21,8 +21,10 @@ four lanes in two rows, the maintenance partition at the north, the
 request registers and hold buffers in the west strip, the transport
 registers in the channels and the result output registers along the
 east edge of the north-east region. Partitions are shown as blocks,
-top-level cells in blue, fillers left out. The placed top of run place-1
-is in `runs/ecmp_top-place.png`.*
+top-level cells in blue, fillers left out. The placed top of the seventh
+pass, on its 285.228 x 427.680 um die (placement stage of run grt-top-28),
+is in `runs/ecmp_top-place-7.png`, and that of run place-1 in
+`runs/ecmp_top-place.png`.*
 
 **Status: not signed off.** Every level has been placed, routed and
 streamed to GDS at full size with all 27 SRAMs, and `signoff run` has run
