@@ -3,18 +3,18 @@ ecmp_lane,bench_init_cycles,4122
 ecmp_lane,bench_latency_cycles,10
 ecmp_lane,bench_lookups_per_us,3750
 ecmp_lane,bench_response_ring_words,25
-ecmp_lane,cell_area_um2,1624.4
-ecmp_lane,core_area_um2,16288.8
-ecmp_lane,die_area_um2,16565.8
+ecmp_lane,cell_area_um2,1628.91
+ecmp_lane,core_area_um2,16068.8
+ecmp_lane,die_area_um2,16344.2
 ecmp_lane,excepted_endpoints,0
 ecmp_lane,exceptions,4
-ecmp_lane,hold_slack_ns,0.015371
+ecmp_lane,hold_slack_ns,0.017455
 ecmp_lane,period_ns,1
-ecmp_lane,power_mw,36.9249
-ecmp_lane,setup_slack_ns,0.037178
+ecmp_lane,power_mw,36.9643
+ecmp_lane,setup_slack_ns,0.015432
 ecmp_lane,synth_cells,8585
 ecmp_lane,timed_endpoints,5662
-ecmp_lane,wire_length_um,108716
+ecmp_lane,wire_length_um,105955
 ecmp_maint,bench_init_cycles,4122
 ecmp_maint,bench_latency_cycles,10
 ecmp_maint,bench_lookups_per_us,3750

@@ -36,7 +36,11 @@ section 9.2). Its first global route of the top (run grt-top-27) left no
 overflow and +63.8 ps of setup at SS, with every channel cut within its
 tracks (`make check-channels`). The lane's clock pin then moved to its
 inner edge, facing the top's clock hub, and both partitions were built
-again; the top is being built on them. The records of this pass are in
+again and give SIGNOFF PASS: `ecmp_lane` (run signoff-lane-12, +15.4 ps
+setup at SS, +17.5 ps hold) and `ecmp_maint` (run signoff-maint-13,
++31.9 ps, +17.3 ps). The top is being built on them; its global route
+(run grt-top-28) left no overflow and +68.3 ps of setup at SS, and its
+detailed route is under way. The records of this pass are in
 `runs/2026-12-25-top-seventh-pass.rst`.
 
 The latest top that has been routed is the sixth pass (309.852 x 464.670
@@ -61,12 +65,12 @@ latest measured figure and the run that measured it. Runs are listed in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz | lane signed off with +37.2 ps setup at SS (extracted, SLVT clock trees, signoff-lane-9); maintenance +29.9 ps (extracted, sign-off, SLVT clock trees, signoff-maint-11); top -79.8 ps at SS on 1 endpoint (sixth pass after its ECO, extracted, flow timing; a miss, listed), third pass -13.6 ps at SS in sign-off; flat -79.8 ps (sixth pass, a miss, listed) | signoff-lane-9, signoff-maint-11, eco-top-5, signoff-top-4, flat-4 |
+| Core clock | 1.0 GHz | seventh pass: lane signed off with +15.4 ps setup at SS (signoff-lane-12), maintenance +31.9 ps (signoff-maint-13), top +68.3 ps at global route (grt-top-28); sixth pass: top -79.8 ps at SS on 1 endpoint (sixth pass after its ECO, extracted, flow timing; a miss, listed), third pass -13.6 ps at SS in sign-off; flat -79.8 ps (sixth pass, a miss, listed) | signoff-lane-12, signoff-maint-13, grt-top-28, eco-top-5, signoff-top-4, flat-4 |
 | Throughput | 3,750 lookups/us | 3,750 lookups/us | bench `workload` |
 | Latency | 16 cycles at most | 10 cycles | bench `workload` |
 | Cells | lane 21,000, maintenance 19,000, top 13,000 (estimates) | lane 9,044, maintenance 9,580, top 20,222 placed (PROFILES 8) | place-1 |
 | SRAMs | 27 | 27 | place-1 |
-| Utilization | lane 54%, maintenance 53% (half a point either side) | seventh pass, routed, by sign-off: lane 54.54% (0.04 points over, `make check-final` fails it; listed), maintenance 53.3% | signoff-lane-11, signoff-maint-13 |
+| Utilization | lane 54%, maintenance 53% (half a point either side) | seventh pass, routed, by sign-off: lane 54.54% (0.04 points over, `make check-final` fails it; listed), maintenance 53.3% | signoff-lane-12, signoff-maint-13 |
 | Channels | 12 um at most | 12 um; every cut within its routable tracks on the seventh pass's global route, the fullest the south end of the column channel (460 nets, 82% of 560) | grt-top-28, `make check-floorplan`, `make check-channels` |
 | Outline | 1.5 tall as wide, die at most 125,000 um2 | seventh pass 285.228 x 427.680 um (1.4994, 121,986 um2); sixth pass 309.852 x 464.670 um (143,979 um2, which `make check-floorplan` now fails) | grt-top-28, place-1 |
 | SLVT share | 32% at most | 0.44% or less a level on the third pass's final databases (`make vt-share`); the sixth pass's top has 984 SLVT cells of 29,414 (3.3%, its final report; `make vt-share` not run on it) | eco-top-3, eco-top-5 |
