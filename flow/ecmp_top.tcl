@@ -864,6 +864,7 @@ proc clk_in_request {registers} {
 
 proc cts_after_tree {} {
     global clk_groups clk_corridor_x clk_corridor_y clock_trunk_buffer clock_trunk_step
+    global plan_margin plan_strip_width
     global clk_blocks_pins
     global clock_pad_buffer clock_pad_rounds dpl_max_displacement clock_request_lead
     set block [ord::get_db_block]
@@ -913,8 +914,12 @@ proc cts_after_tree {} {
                 set points [lrange $points 0 end-1]
             }
             lappend points $hub
+            set root_first {}
             foreach point $points {
                 lassign [clk_buffer $clock_trunk_buffer {*}$point $from ${port}_root] inst from
+                if {![llength $root_first]} {
+                    set root_first [list $point $from]
+                }
             }
             set origin $hub
         }
@@ -926,6 +931,18 @@ proc cts_after_tree {} {
             lassign $end iterm place kind
             set path [clk_path $origin $place]
             set driver $from
+            # The west strip's groups branch off the root's first buffer,
+            # beside the pin, rather than at the hub. Fed through the hub,
+            # up to about 400 um of trunk, they were the latest targets
+            # once the lanes' pins faced the hub, and with the request
+            # regions' lead they set the padding's goal at 585.9 ps (run
+            # grt-top-28); from the pin the goal was 538.9 ps, set by the
+            # maintenance partition (run clk-exp-1).
+            if {$port eq "core_clk" && [lindex $kind 0] eq "group"
+                && [lindex $place 0] < $plan_margin + $plan_strip_width} {
+                set path [clk_path [lindex $root_first 0] $place]
+                set driver [lindex $root_first 1]
+            }
             foreach point [clk_points $path 2.0 $clock_trunk_step] {
                 set key [list [format %.1f [lindex $point 0]] [format %.1f [lindex $point 1]] [$driver getName]]
                 if {[dict exists $shared $key]} {

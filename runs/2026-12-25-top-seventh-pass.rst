@@ -397,3 +397,26 @@ The clock tree stage inserted 4,421 hold buffers; the request inputs took
 spread of the request registers' clock, which the strip's long branches
 set. The detailed route of this database was started at 12 threads (run
 route-top-8).
+
+11 The west strip fed from the pin
+==================================
+
+Run clk-exp-1 ran the clock tree stage again on the placed database of run
+grt-top-28 in a scratch folder, with the west strip's groups branching off
+the root's first buffer beside the pin instead of at the hub. The padding's
+goal fell from 585.9 to 538.9 ps, now set by the maintenance partition
+(534.8 ps with its insertion and routed difference). The stage's clock
+report at the end, on placement estimates (ps)::
+
+    grt-top-28  core_clk  SS  registers 4530   455.2  531.7  628.7  skew 89.5
+    clk-exp-1   core_clk  SS  registers 4530   448.1  508.8  584.3  skew 63.3
+    grt-top-28  core_clk  FF  registers 4530   320.4  365.3  417.7  skew 51.7
+    clk-exp-1   core_clk  FF  registers 4530   271.4  313.1  380.5  skew 71.4
+
+Hold repair inserted 3,602 buffers against 4,421, and setup read +79.7 ps
+at SS. The strip's groups now need chains of padding (1,407 delay buffers
+in the first round against 1,258), whose delay falls more from SS to FF
+than the trunk's, so the skew at FF rose by 19.7 ps while that at SS fell
+by 26.2 ps. The flow now feeds the strip this way. The detailed route of
+run route-top-8 was started before this change, on the hub-fed tree, so
+the top is to be built again from its clock tree stage.
