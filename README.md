@@ -74,7 +74,7 @@ latest measured figure and the run that measured it. Runs are listed in
 | Channels | 12 um at most | 12 um; every cut within its routable tracks on the seventh pass's global route, the fullest the south end of the column channel (460 nets, 82% of 560) | grt-top-28, `make check-floorplan`, `make check-channels` |
 | Outline | 1.5 tall as wide, die at most 125,000 um2 | seventh pass 285.228 x 427.680 um (1.4994, 121,986 um2); sixth pass 309.852 x 464.670 um (143,979 um2, which `make check-floorplan` now fails) | grt-top-28, place-1 |
 | SLVT share | 32% at most | 0.44% or less a level on the third pass's final databases (`make vt-share`); the sixth pass's top has 984 SLVT cells of 29,414 (3.3%, its final report; `make vt-share` not run on it) | eco-top-3, eco-top-5 |
-| Clock insertion, skew | 595 ps, 100 ps | flat timing across the levels at SS (extracted): sixth pass 436.6 to 631.0 ps over all 9,774 registers, 114.7 ps of skew; third pass 505.9 to 702.8 ps, 106.6 ps (misses after three attempts, listed). Seventh pass (fourth attempt), the top's registers on the global route's parasitics: 486.1 to 671.0 ps, 96.2 ps of skew (not yet routed or timed flat) | flat-4, flat-3, grt-top-28 |
+| Clock insertion, skew | 595 ps, 100 ps | flat timing across the levels at SS (extracted): sixth pass 436.6 to 631.0 ps over all 9,774 registers, 114.7 ps of skew; third pass 505.9 to 702.8 ps, 106.6 ps (misses after three attempts, listed). Seventh pass (fourth attempt), the top's registers on the global route's parasitics: 486.1 to 671.0 ps, 96.2 ps of skew; with the west strip fed from the pin, 448.1 to 584.3 ps and 63.3 ps of skew on placement estimates (not yet routed or timed flat) | flat-4, flat-3, grt-top-28, clk-exp-1 |
 | Static IR drop | 2% a rail (0.6% a partition, 1.4% top) | lane 0.46%; maintenance 0.46% VSS (signoff-maint-9); top passes sign-off's item (third pass), fed over all its 87 M7 pin shapes a rail (no bump positions given yet) | signoff-lane-2, signoff-maint-9, signoff-top-4 |
 | Hold | clean at SS and FF | lane +15.4 ps, maintenance +17.0 ps (extracted, sign-off, signoff-lane-9, signoff-maint-11); top +4.1 ps at FF (sixth pass after its ECO, extracted, flow timing), +3.7 ps (third pass, sign-off); flat -5.7 ps at SS, -3.3 ps at FF on lane result pins into the top (sixth pass, a miss, listed) | signoff-lane-9, signoff-maint-11, eco-top-5, signoff-top-4, flat-4 |
 | Revision B | result pins north, 500 ps out, 520 ps in | sixth pass: request inputs -31.7 ps at SS with the revision B budgets, +10.4 ps after 33 hold buffers were made smaller; result outputs +297.7 ps; final database: -61.3 ps setup at SS (revision A's miss), hold +4.9 ps at FF, 39 markers; 0.10% of the top's instances changed (`make check-revb` passed); sign-off's logic group passes (equivalence with the RTL, frozen clock tree, ports, logic and outline); its timing group reads no slew miss and three request inputs up to 14.8 ps short of the 520 ps budget at SS (a miss, listed); not signed off | revb-6, signoff-revb-1, signoff-revb-2 |
@@ -128,20 +128,24 @@ source and loads of their chains (a report, not a check).
 ## Open items
 
 - The seventh pass's top is not yet routed: its detailed route (run
-  route-top-8) was started on the global route of run grt-top-28. Its ECO,
-  final stage, sign-off, flat timing and revision B on it have not run. The
-  figures of the sixth pass below stand until they do.
+  route-top-8) was started on the global route of run grt-top-28, before
+  the clock change of run clk-exp-1. Its ECO, final stage, sign-off, flat
+  timing and revision B on it have not run. The figures of the sixth pass
+  below stand until they do.
 - Clock insertion and skew: the fourth attempt (lanes' clock pins facing
   the hub, padding balanced on a global route) moved the lanes' pins 100
-  to 170 ps earlier, but the west strip's request groups, fed from the pin
-  through the hub and back, now set the padding's goal (585.9 ps), and the
-  top's registers read up to 671.0 ps at SS on global route parasitics.
-  Feeding the strip from the root near the pin is the next step; it was
-  not tried.
-- The clock tree stage inserts about 4,400 hold buffers, 2,399 of them on
-  the request inputs and 967 inside the request regions (run grt-top-28,
-  `scripts/hold_buffers.tcl`); they follow from the spread of the request
-  registers' clock and have not been cut.
+  to 170 ps earlier, and the west strip's request groups, fed through the
+  hub, then set the padding's goal (585.9 ps, run grt-top-28). The flow now
+  feeds the strip from the root beside the pin: on the clock tree stage's
+  placement estimates the goal fell to 538.9 ps and the top's registers
+  read 448.1 to 584.3 ps at SS with 63.3 ps of skew, but 71.4 ps at FF
+  (run clk-exp-1). It has not been routed or timed flat; the detailed
+  route under way (run route-top-8) predates it, and the top is to be
+  built again from its clock tree stage.
+- The clock tree stage inserts 3,602 hold buffers with the strip fed from
+  the pin (4,421 before, 2,399 of them on the request inputs, run
+  grt-top-28, `scripts/hold_buffers.tcl`); they follow from the spread of
+  the request registers' clock.
 - The routed lane reads 54.54% utilization in sign-off, 0.04 points over
   the half-point band that `make check-final` now holds it to (run
   signoff-lane-11); a width some five sites wider would bring it within.
