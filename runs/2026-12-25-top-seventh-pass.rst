@@ -420,3 +420,21 @@ than the trunk's, so the skew at FF rose by 19.7 ps while that at SS fell
 by 26.2 ps. The flow now feeds the strip this way. The detailed route of
 run route-top-8 was started before this change, on the hub-fed tree, so
 the top is to be built again from its clock tree stage.
+
+12 The seventh pass's detailed route
+====================================
+
+Run route-top-8 routed the global route of run grt-top-28 at 12 threads in
+54 min 15 s (peak 19.0 GB). It ended with no marker, the first top route
+of the project to do so; the sixth pass's route carried 64 markers on
+after 20 iterations (run route-top-7). The router's violations by
+iteration::
+
+    12154  3114  1824  99  5  2  2  0
+
+The edge keep-outs on M7, the M5 straps on M3 tracks and the detour pass's
+north-south crossings (sections 2 and 5) are therefore confirmed by this
+route: no marker at the partitions' edges and none in the west strip. The
+route predates the clock change of section 11. The timing ECO was started
+on this database by hand, with the stage's own script and environment
+(run eco-top-6), since the top's stage keys had moved with that change.

@@ -158,5 +158,6 @@ signoff-lane-11,ecmp_lane,full sign-off of lane-7um-3 at 3 jobs (SIGNOFF FAIL on
 grt-top-28,ecmp_top,make: the seventh pass's top from its floorplan to global route on lane-7um-3 and pass7-parts-2 at 12 threads (0 overflow; registers 486.1 to 671.0 ps at SS with 96.2 ps of skew; west-strip groups set the padding goal at 585.9 ps; 4421 hold buffers),68.3 (SS),not reported,-6.5 (SS) -1.9 (FF),0,not routed,not reported,runs/2026-12-25-top-seventh-pass.rst
 signoff-lane-12,ecmp_lane,full sign-off of lane-7um-3 at 3 jobs with --record (SIGNOFF PASS; runs/signoff.csv renewed from it),15.4 (SS),0.0,17.5 (FF),0,0,not reported,runs/2026-12-25-top-seventh-pass.rst
 ci-13,all,.ci/run on a fresh clone with an empty HOME at the seventh pass's records (passed; 22 minutes beside the top's detailed route),not timed,not timed,not timed,not routed,not routed,not reported,runs/2026-12-25-top-seventh-pass.rst
-route-top-8,ecmp_top,make: the seventh pass's detailed route from grt-top-28 at 12 threads (first iteration 12154 violations; running when recorded),not timed,not timed,not timed,0,not reported,not reported,runs/2026-12-25-top-seventh-pass.rst
+route-top-8,ecmp_top,make: the seventh pass's detailed route from grt-top-28 at 12 threads (0 markers after 8 iterations in 54 min; peak 19.0 GB),not timed,not timed,not timed,0,0,not reported,runs/2026-12-25-top-seventh-pass.rst
 clk-exp-1,ecmp_top,scratch: the clock tree stage on grt-top-28's placement with the west strip fed from the root's first buffer (goal 538.9 ps against 585.9; registers 448.1 to 584.3 ps at SS with 63.3 ps of skew on placement estimates; 3602 hold buffers),79.7 (SS),not reported,-3.4 (SS) -3.3 (FF),not routed,not routed,not reported,runs/2026-12-25-top-seventh-pass.rst
+ci-14,all,.ci/run on a fresh clone with an empty HOME after the clock change of clk-exp-1 (passed; 10 minutes beside the top's detailed route),not timed,not timed,not timed,not routed,not routed,not reported,runs/2026-12-25-top-seventh-pass.rst

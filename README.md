@@ -40,7 +40,8 @@ again and give SIGNOFF PASS: `ecmp_lane` (run signoff-lane-12, +15.4 ps
 setup at SS, +17.5 ps hold) and `ecmp_maint` (run signoff-maint-13,
 +31.9 ps, +17.3 ps). The top is being built on them; its global route
 (run grt-top-28) left no overflow and +68.3 ps of setup at SS, and its
-detailed route is under way. The records of this pass are in
+detailed route (run route-top-8) ended with no marker, the first top route
+of the project to do so. Its timing ECO is under way. The records of this pass are in
 `runs/2026-12-25-top-seventh-pass.rst`.
 
 The latest top that has been routed is the sixth pass (309.852 x 464.670
@@ -127,11 +128,13 @@ source and loads of their chains (a report, not a check).
 
 ## Open items
 
-- The seventh pass's top is not yet routed: its detailed route (run
-  route-top-8) was started on the global route of run grt-top-28, before
-  the clock change of run clk-exp-1. Its ECO, final stage, sign-off, flat
-  timing and revision B on it have not run. The figures of the sixth pass
-  below stand until they do.
+- The seventh pass's top is routed with no marker (run route-top-8), on
+  the global route of run grt-top-28, before the clock change of run
+  clk-exp-1. Its ECO (run eco-top-6, started by hand with the stage's
+  script, since the stage keys had moved with that change) was running
+  when this was written; its final stage, sign-off, flat timing and
+  revision B on it have not run. The figures of the sixth pass below stand
+  until they do.
 - Clock insertion and skew: the fourth attempt (lanes' clock pins facing
   the hub, padding balanced on a global route) moved the lanes' pins 100
   to 170 ps earlier, and the west strip's request groups, fed through the
