@@ -438,3 +438,16 @@ route: no marker at the partitions' edges and none in the west strip. The
 route predates the clock change of section 11. The timing ECO was started
 on this database by hand, with the stage's own script and environment
 (run eco-top-6), since the top's stage keys had moved with that change.
+
+The ECO's first read of the routed database, on its extraction at every
+corner with the constraints read after the parasitics (run eco-top-6)::
+
+    setup SS 56.4 ps   hold SS 5.7 ps   hold TT 3.5 ps   hold FF -5.1 ps
+    36 pins over their slew or capacitance limit
+    core_clk  SS  registers 4530   482.9  558.4  654.3  skew 82.5
+    core_clk  FF  registers 4530   328.6  389.5  444.3  skew 69.0
+
+The sixth pass read -72.0 ps of setup and -29.4 ps of hold at SS at the
+same point (run route-top-7). On extraction the top's registers arrive 16
+ps earlier than on the global route's parasitics (671.0 ps), still 59 ps
+over the 595 ps of the specification before the change of section 11.
