@@ -451,3 +451,6 @@ The sixth pass read -72.0 ps of setup and -29.4 ps of hold at SS at the
 same point (run route-top-7). On extraction the top's registers arrive 16
 ps earlier than on the global route's parasitics (671.0 ps), still 59 ps
 over the 595 ps of the specification before the change of section 11.
+
+Its first round added 105 cells, 51 of them hold buffers and the rest slew
+and capacitance repairs, and routes the wires of 209 nets again.
