@@ -454,3 +454,5 @@ over the 595 ps of the specification before the change of section 11.
 
 Its first round added 105 cells, 51 of them hold buffers and the rest slew
 and capacitance repairs, and routes the wires of 209 nets again.
+Its incremental detailed route had not ended 45 minutes later, when the
+session stopped, so the ECO gave no result.

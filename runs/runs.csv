@@ -161,3 +161,4 @@ ci-13,all,.ci/run on a fresh clone with an empty HOME at the seventh pass's reco
 route-top-8,ecmp_top,make: the seventh pass's detailed route from grt-top-28 at 12 threads (0 markers after 8 iterations in 54 min; peak 19.0 GB),not timed,not timed,not timed,0,0,not reported,runs/2026-12-25-top-seventh-pass.rst
 clk-exp-1,ecmp_top,scratch: the clock tree stage on grt-top-28's placement with the west strip fed from the root's first buffer (goal 538.9 ps against 585.9; registers 448.1 to 584.3 ps at SS with 63.3 ps of skew on placement estimates; 3602 hold buffers),79.7 (SS),not reported,-3.4 (SS) -3.3 (FF),not routed,not routed,not reported,runs/2026-12-25-top-seventh-pass.rst
 ci-14,all,.ci/run on a fresh clone with an empty HOME after the clock change of clk-exp-1 (passed; 10 minutes beside the top's detailed route),not timed,not timed,not timed,not routed,not routed,not reported,runs/2026-12-25-top-seventh-pass.rst
+eco-top-6,ecmp_top,the timing ECO of route-top-8 started by hand with the stage's script at 12 threads (read +56.4 ps setup at SS and -5.1 ps hold at FF with 36 slew or capacitance pins; first round added 105 cells and was routing when the session ended; no result),56.4 (SS before the ECO),not reported,-5.1 (FF before the ECO),not reported,not reported,not reported,runs/2026-12-25-top-seventh-pass.rst
