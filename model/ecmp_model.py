@@ -391,9 +391,17 @@ class Ecmp:
         block, result = self.block_of(words, group)
         if result != DONE:
             return result
+        was_valid = (self.desc[group] >> 14) & 1
+        written = []
         for j in range(8):
-            self.write_bucket((block << 3) + j, words[2 + j] & 0xFFFF, changes)
-        self.replace(group, changes)
+            self.write_bucket((block << 3) + j, words[2 + j] & 0xFFFF, written)
+        replaced = []
+        self.replace(group, replaced)
+        # a valid group left with no live bucket gets valid 0 before the word
+        if was_valid and self.no_live[group]:
+            changes.extend(replaced + written)
+        else:
+            changes.extend(written + replaced)
         return DONE
 
     def cmd_read_buckets(self, words, group, data, mask, changes):

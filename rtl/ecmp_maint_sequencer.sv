@@ -205,6 +205,7 @@ module ecmp_maint_sequencer (
   logic         pass;
   logic         take_event;
   logic         push_word;
+  logic         desc_first;
 
   assign opcode = command_words[15:12];
   assign up_field = command_words[0];
@@ -241,6 +242,11 @@ module ecmp_maint_sequencer (
   assign check_live = live_rdata[check_hop[5:0]];
 
   assign push_word = changed | force_all | (force_word & (word_index == offset));
+
+  // A valid group whose written word leaves it no live bucket gets valid 0 in
+  // the lanes before that word, so no lookup under the old descriptor can
+  // return a down next hop.
+  assign desc_first = force_word & desc[14] & ~found;
 
   // Group-state bits after the operation
   always_comb begin
@@ -726,7 +732,11 @@ module ecmp_maint_sequencer (
             if (found | (word_index == last_word & (force_all | force_word))) begin
               second_pass <= 1'b1;
               word_index  <= last_word;
-              state       <= SCAN_READ;
+              if (desc_first) begin
+                state <= DESC_FROM_SCAN;
+              end else begin
+                state <= SCAN_READ;
+              end
             end else if (word_index == last_word) begin
               state <= DESC_FROM_SCAN;
             end else begin
@@ -790,7 +800,12 @@ module ecmp_maint_sequencer (
                 state      <= QUARANTINE;
               end
               default: begin
-                state <= GROUP_UPDATE;
+                if (desc_first) begin
+                  desc  <= desc_next;
+                  state <= SCAN_READ;
+                end else begin
+                  state <= GROUP_UPDATE;
+                end
               end
             endcase
           end
