@@ -385,12 +385,12 @@ Event                      At the pins
 
 After ``core_rst_n`` is released the maintenance partition clears every table.
 The four replicas take 256 update slots, 4,096 cycles or 4.1 us at 1.0 GHz
-(polypore-ECMP specification, section 5.6), and ``READ_STATUS`` reports when
-initialization has ended. Every next hop is then live, so the ring master must
-rebuild the groups and rewrite the liveness of next hops whose links are down.
-A start-up that follows from this is: both clocks running, both resets
-released, an ENUM slot to number the nodes (section 6.3), ``READ_STATUS``
-until initialization has ended, then the profiles, groups and liveness.
+(polypore-ECMP specification, section 5.6), and the first ``READ_STATUS`` is
+answered once initialization has ended. Every next hop is then live, so the
+ring master must rebuild the groups and rewrite the liveness of next hops whose
+links are down. A start-up that follows from this is: both clocks running,
+both resets released, an ENUM slot to number the nodes (section 6.3), one
+``READ_STATUS`` and its response, then the profiles, groups and liveness.
 
 6.2 Test mode and scan chains
 -----------------------------

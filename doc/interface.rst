@@ -243,9 +243,9 @@ For a request with group ``G``, key ``K`` and profile ``P``:
 
 The top holds ``PROFILES`` entries, each with a 6-bit field mask, a 32-bit
 seed and a symmetric flag. They are written and read over the ring (section
-4.5). A profile write takes effect for requests sampled from the 4th edge after
-the dispatcher applies it. Requests in flight use the values they read at
-edge 1.
+4.5). Requests sampled before a WRITE_PROFILE's 11th payload word reaches the
+node use the old entry, those sampled after its RSP header leaves the node use
+the new one, and each request uses one whole entry.
 
 4 Ring
 ======
@@ -300,14 +300,19 @@ has passed, and is then carried out exactly once.
 Each ACKed command gets one RSP slot, with the command's ``seq``, unless it is
 dropped. The node writes it into the first EMPTY slot that passes after the
 response reaches the ring domain, replacing the header and all 11 payload
-words. Payload word 1 is ``{opcode[3:0], 8'b0, result[3:0]}``, and words 2 to
-11 carry the data of the command (0 where unused).
+words. A response whose EMPTY slot is cut short by a new header is sent again
+in a later EMPTY slot. The RSP header carries the number that the node holds
+when it sends the response. Payload word 1 is
+``{opcode[3:0], 8'b0, result[3:0]}``. Words 2 to 11 carry the data of the
+command (0 where unused) only with DONE, and with NOT_MOVED for DEFRAG, and
+are 0 with every other result.
 
 A response is dropped when a ring reset happened while its command was
 outstanding, and the node takes a new command only once that response has been
 dropped. Any number of ring resets in that time count as one. A slot that is
 cut short by a new header is not a command: a CMD whose 11 payload words did
-not all pass is never carried out.
+not all pass is never carried out. A CMD header that cuts short this node's
+own ACKed command is answered NACK.
 
 A command's response is not released until every table change it caused has
 been written in all four lanes, so a request sampled after the response
@@ -343,23 +348,27 @@ Op      Name           Arguments                                              Re
                                                                               w3[10:0] free blocks
 ======  =============  =====================================================  ===========================
 
-The following table gives the result codes.
+Bits outside these fields are ignored. The following table gives the result
+codes.
 
 =====  =================  ================================================
 Code   Name               Meaning
 =====  =================  ================================================
-0      DONE               carried out
+0      DONE               carried out (WRITE_DESC and READ_DESC for every
+                          group)
 1      NO_SPACE           no free block of the order
-2      NOT_ALLOCATED      the group is not allocated; nothing changed
-3      BAD_ARGUMENT       order over 10, offset beyond the group, profile
-                          index of PROFILES or more, status 0 or over 6
+2      NOT_ALLOCATED      DELETE, WRITE_BUCKETS, READ_BUCKETS or DEFRAG of
+                          a group that is not allocated, nothing changed
+3      BAD_ARGUMENT       order over 10 (also for CREATE of an allocated
+                          group), offset beyond the group, profile index
+                          of PROFILES or more, status 0 or over 6
 4      ALREADY_ALLOCATED  CREATE of an allocated group; nothing changed
 5      BAD_OPCODE         opcode 0, 14 or 15
 6      NOT_MOVED          DEFRAG found no free block below the base
 =====  =================  ================================================
 
-Commands 10 to 12 are carried out by the top's dispatcher, the others by the
-maintenance partition.
+Commands 10 to 12 and opcodes 0, 14 and 15 are answered by the top's
+dispatcher, the others by the maintenance partition.
 
 5 Maintenance
 =============
@@ -372,15 +381,18 @@ After the core domain leaves reset the maintenance partition writes
 slot, of the four replicas (256 slots). It marks all 1,024 blocks free (one
 free block of order 10), every group unallocated and every next hop live.
 ``init_done`` rises once the slot that carries the last cleared word has
-written it in all four lanes. Commands and link events wait until then.
+written it in all four lanes. Commands 10 to 12 are carried out, and opcodes
+0, 14 and 15 answered, at once. The other commands and link events wait until
+then, so READ_STATUS always reads init done 1 and ``link_ready`` is 0 during
+initialization.
 
 5.2 Operations
 --------------
 
-One sequencer carries out every operation that changes the tables, one at a
-time and each to its end, taking a waiting command and a waiting link event
-in turn: a command, the handling of one link event or
-SET_LIVE, or a defragmentation move. Every change is written to the master
+One sequencer carries out every command of the maintenance partition, reads
+included, and the handling of every link event, one at a time and each to its
+end, taking a waiting command and a waiting link event in turn. A read
+therefore waits while a pass runs. Every change is written to the master
 copy first and then broadcast, one 128-bit word per update slot.
 
 - CREATE allocates the lowest free block of the order. Only when the order
@@ -391,16 +403,19 @@ copy first and then broadcast, one 128-bit word per update slot.
   are broadcast, then the descriptor (valid, or valid 0 if no member is live).
 - DELETE of an allocated group writes ``16'h3C00`` to its descriptor,
   broadcasts it, and frees its blocks once two further update slots have
-  passed. Buddies are merged on free. DELETE of an unallocated group changes
-  nothing, whatever its descriptor holds.
+  passed. Buddies are merged on free. It clears both of the group's bits
+  (allocated and no live member), so READ_DESC then reads w3 as 0. DELETE of
+  an unallocated group changes nothing, whatever its descriptor holds.
 - WRITE_BUCKETS stores the eight buckets as given (their parity bits too),
   applies replacement to the group, and broadcasts every word of the group that
   changed, including the written one.
 - WRITE_DESC stores and broadcasts the raw descriptor and changes no allocation
   state. It exists to plant faults. DELETE, DEFRAG and the bucket commands
   trust the descriptor of an allocated group, so a planted base or order is
-  used as written: with an order over 10 they answer BAD_ARGUMENT or NOT_MOVED
-  and DELETE clears the descriptor without freeing blocks.
+  used as written. For an allocated group whose planted order is over 10, the
+  bucket commands answer BAD_ARGUMENT, DEFRAG answers NOT_MOVED with the base
+  in word 2, DELETE answers DONE and clears the descriptor without freeing
+  blocks, and a replacement pass skips the group.
 - DEFRAG allocates the lowest free block of the group's order. If that lies
   below the base, the group's words are copied there and broadcast, the
   descriptor is swapped to the new base and broadcast, and the old blocks are
@@ -421,17 +436,24 @@ the next bucket, in circular order of bucket index within the group, whose
 next hop is live. Buckets with a parity error are left as they are and do not
 count as live. If no bucket is live, the buckets are kept and the descriptor
 is written with valid 0 and its base and order kept (NO_LIVE_MEMBER). The
-descriptor is read again at the start of each group's replacement.
+descriptor is read again at the start of each group's replacement. Outside
+CREATE, replacement rewrites the descriptor, with good parity, only where its
+valid bit differs from whether a live bucket was found. A planted valid 0 over
+live buckets therefore becomes valid 1, and a planted parity error is left
+while the valid bit matches.
 
 5.4 Ordering rules
 ------------------
 
-New buckets are written in all lanes before the descriptor that points to
-them. A descriptor is cleared or swapped before its old blocks are freed. A
-freed block is not allocated again until two update slots have passed.
-Consequently a lookup never reads a bucket of another group, and its result is
-either the state before or the state after an operation, never a mixture of
-an old descriptor with buckets of another group.
+A lookup's result is either the state before or the state after an operation.
+To keep it so, a descriptor that takes a valid group to valid 0 reaches the
+lanes before every pool word of that group that the same operation writes.
+Every other descriptor reaches the lanes after the pool words of its group
+that the operation writes, and a descriptor with valid 1 therefore points only
+at buckets that all lanes already hold. A descriptor is cleared or swapped
+before its old blocks are freed, and a freed block is not allocated again
+until two update slots have passed. Consequently a lookup never reads a bucket
+of another group.
 
 6 Where requests meet
 =====================
@@ -446,11 +468,15 @@ several lanes, one group, one cycle            each lane looks up independently
 lookup and update of the same word in one      the update slot carries no lookup; requests
 slot                                           sampled before the slot see the old word and
                                                those after it the new one
-command and link event on one group            the order is free; both end states are equal
-                                               because replacement runs after every change
+command and link event on one group            the order is free, and the end state is that
+                                               of the order taken, because an up event
+                                               restores no bucket that was replaced
 down event during DEFRAG or DELETE             the operation completes first, then the event
-profile write and a request using it           requests sampled from the 4th edge after the
-                                               write use the new entry
+profile write and a request using it           requests sampled before the WRITE_PROFILE's
+                                               11th payload word reaches the node use the old
+                                               entry, those sampled after its RSP header
+                                               leaves the node use the new one, and each
+                                               request uses one whole entry
 counter read and a counted result in one       the increment is not lost; the read returns
 cycle                                          the value before or after it
 =============================================  ==============================================

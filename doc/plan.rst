@@ -236,11 +236,46 @@ An up event sets the bit and passes over every allocated group that has no
 live member and holds the next hop in one of its buckets. Replacement then
 makes that group valid again with the returning next hop in its down buckets.
 
-A pass reads the 256 descriptor words and the pool words of every allocated
-group from the master copy, and broadcasts each changed word. A pass that
-changes every pool word and every descriptor word takes
-(1,024 + 256) x 16 = 20,480 cycles, about 20 us (estimate). The link queue
-then fills and ``link_ready`` stays low until the pass ends.
+A pass visits the 2,048 groups in order, one at a time. For each allocated
+group it reads the state bits and the descriptor, reads the pool words once to
+find a live bucket and once more to replace the down buckets, and hands each
+changed word to the broadcaster. A group of order 0 takes 6 cycles for its
+state bits and descriptor, 12 for each read of its pool word and 4 to finish.
+A group of order k reads up to 2^k words twice, so larger groups take fewer
+cycles per block. The following table gives the sequencer's cycles for each
+group of a pass.
+
+===========================================================  =============================
+Group                                                        Cycles
+===========================================================  =============================
+not allocated, or with a live member in an up event's pass   3
+order 0, live bucket found, nothing changed                  34
+order 0, no live bucket, nothing changed                     22
+order 0, pool word changed                                   35
+order 0, last live member lost (descriptor to valid 0)       28
+order 0, revived, pool word unchanged                        40
+order 0, revived, pool word changed                          41 and the broadcaster's wait
+===========================================================  =============================
+
+The longest passes have the pool full of 1,024 groups of order 0 and the other
+1,024 groups unallocated. A down event's pass then takes
+1,024 x 34 + 1,024 x 3 = 37,888 cycles when it changes no word and 38,912
+cycles when it changes every pool word. The broadcaster is free again within
+25 cycles of taking a word, so it never holds up a down event's pass. An up
+event's pass that revives every group takes 44,032 cycles. When each revived
+group's pool word changes too (groups created while all their members were
+down), each group sends two words and waits for the update slots: 3 slots a
+group when the allocated groups are consecutive (52,224 cycles) and 4 slots
+when they alternate with unallocated ones. That is the longest pass,
+1,024 x 64 = 65,536 cycles or about 66 us. A SET_LIVE command is answered
+about that long plus the latency of section 6.3 after it is sent.
+
+A pass takes no event from the link queue. ``link_ready`` is 0 while three or
+four events wait (polypore-ECMP interface, section 7.2), and the sequencer
+takes the next event when a pass ends, after a waiting command if the pass was
+an event's. With the queue full, ``link_ready`` stays 0 for the rest of the
+running pass and the whole of the next, and longer when SET_LIVE commands take
+their turns between them. The port manager must hold its events that long.
 
 5.5 Defragmentation
 -------------------
@@ -262,8 +297,10 @@ slot, to the four replicas. The replicas take 256 slots, that is
 liveness bitmap are written in the master SRAMs meanwhile (32 + 64 + 256 words,
 well inside the 4,096 cycles). ``init_done`` rises once the slot that carries
 the last cleared word has written it in all four lanes. A request sampled
-while the top's registered copy of ``init_done`` is 0 answers NOT_READY, and
-commands and link events wait until it rises.
+while the top's registered copy of ``init_done`` is 0 answers NOT_READY. The
+dispatcher carries out commands 10 to 12, and answers opcodes 0, 14 and 15, at
+once. The other commands and link events wait until ``init_done`` rises, so
+READ_STATUS always reads init done 1.
 
 6 Ring
 ======
@@ -285,8 +322,8 @@ A CMD slot addressed to the node is rewritten in place to ACK, or to NACK when
 the node cannot take it. The node keeps one command outstanding at a time, and
 refuses a second one until the first has been answered or dropped. An ACKed
 command crosses into the core domain as a whole once its 11th payload word has
-passed. Commands 10 to 12 are carried out by the top's dispatcher and the
-others by the maintenance partition.
+passed. Commands 10 to 12 and opcodes 0, 14 and 15 are answered by the top's
+dispatcher and the others by the maintenance partition.
 
 The response is posted later in a slot of its own. The node writes it into the
 first EMPTY slot that passes once the response has reached the ring domain,
@@ -346,7 +383,7 @@ Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain. In the core domain one further register stage
 feeds the partitions, which take the reset as a synchronous input. Only the
 synchronizer flops have an asynchronous reset. What each reset alone does at
-the ports is given in the polypore-ECMP interface, section 2.5. The design
+the ports is given in the polypore-ECMP interface, section 2.7. The design
 achieves it as follows.
 
 While the core domain is in reset the top gates ``link_ready`` with the
