@@ -18,6 +18,11 @@ PARTITIONS  := ecmp_lane ecmp_maint
 LEVELS      := $(PARTITIONS) ecmp_top
 BUILD_ROOT  := $(CURDIR)/build
 RTL_FILES   := $(sort $(wildcard $(CURDIR)/rtl/*.sv))
+# Each level reads, and its synthesis key follows, only the RTL files that
+# its design file lists, so a change to one partition's RTL leaves the other
+# partition's stages as they are.
+$(foreach level,$(LEVELS),$(eval RTL_$(level) := $(addprefix $(CURDIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(level).json"))["files"]))'))))
+$(foreach level,$(LEVELS),$(if $(RTL_$(level)),,$(error no RTL files read from designs/$(level).json)))
 FLOW        := flow
 
 export FLOW_DIR   := $(CURDIR)/$(FLOW)
@@ -46,7 +51,7 @@ COMMON      = $(FLOW)/platform.tcl $(FLOW)/plan.tcl $(FLOW)/$(KEY_LEVEL).tcl
 FUNC_SDC    = constraints/$(KEY_LEVEL).func.sdc
 SHIFT_SDC   = constraints/$(KEY_LEVEL).shift.sdc
 
-inputs_1_synth      = $(RTL_FILES) $(COMMON) $(FLOW)/synth.tcl $(FLOW)/abc_speed.script
+inputs_1_synth      = $(RTL_$(KEY_LEVEL)) $(COMMON) $(FLOW)/synth.tcl $(FLOW)/abc_speed.script
 inputs_2_floorplan  = $(COMMON) $(FLOW)/floorplan.tcl $(FLOW)/$(KEY_LEVEL).floorplan.tcl $(FLOW)/scan_swap.tcl $(FUNC_SDC)
 inputs_3_pdn        = $(COMMON) $(FLOW)/pdn.tcl
 inputs_4_1_global   = $(COMMON) $(FLOW)/global.tcl $(FLOW)/scan_stitch.tcl $(FUNC_SDC)
@@ -65,7 +70,7 @@ STAGE_ENV   = LEVEL=$* THREADS=$(STAGE_THREADS) BUILD=$(BUILD_ROOT)/$* SDC_FUNC=
 # ================================================================ stages
 
 $(BUILD_ROOT)/%/1_synth.v: $(BUILD_ROOT)/%/1_synth.key
-	$(STAGE_ENV) RTL_FILES="$(RTL_FILES)" yosys -q -l $(@D)/1_synth.log -c $(FLOW)/synth.tcl > /dev/null
+	$(STAGE_ENV) RTL_FILES="$(RTL_$*)" yosys -q -l $(@D)/1_synth.log -c $(FLOW)/synth.tcl > /dev/null
 	@grep -E '^ +[0-9]+ .* cells$$' $(@D)/1_synth.stat
 
 $(BUILD_ROOT)/%/2_floorplan.odb: $(BUILD_ROOT)/%/2_floorplan.key $(BUILD_ROOT)/%/1_synth.v
