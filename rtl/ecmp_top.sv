@@ -53,10 +53,15 @@ module ecmp_top #(
 
   logic core_reset_sync_n;
   logic core_reset_n;
+  logic ring_reset_sync_n;
   logic ring_reset_n;
+  logic core_up_ring_sync;
   logic core_up_ring;
+  logic ring_up_core_sync;
   logic ring_up_core;
+  logic core_ring_ack_sync;
   logic core_ring_ack;
+  logic ring_core_ack_sync;
   logic ring_core_ack;
 
   ecmp_sync u_core_reset_sync (
@@ -91,23 +96,23 @@ module ecmp_top #(
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
     .d     (1'b1),
-    .q     (ring_reset_n)
+    .q     (ring_reset_sync_n)
   );
 
   // Each domain's reset is seen in the other, asserted at once by the raw
-  // pin and released only after the domain itself has left reset.
+  // pin and released only after the domain's own synchronizer releases it.
   ecmp_sync u_core_reset_ring (
     .clk   (ring_clk),
     .rst_n (core_rst_n),
     .d     (core_reset_n),
-    .q     (core_up_ring)
+    .q     (core_up_ring_sync)
   );
 
   ecmp_sync u_ring_reset_core (
     .clk   (core_clk),
     .rst_n (ring_rst_n),
-    .d     (ring_reset_n),
-    .q     (ring_up_core)
+    .d     (ring_reset_sync_n),
+    .q     (ring_up_core_sync)
   );
 
   // Each side reads a FIFO from the other domain only once the other side
@@ -116,16 +121,28 @@ module ecmp_top #(
   ecmp_sync u_core_ring_ack (
     .clk   (core_clk),
     .rst_n (core_rst_n),
-    .d     (core_up_ring),
-    .q     (core_ring_ack)
+    .d     (core_up_ring_sync),
+    .q     (core_ring_ack_sync)
   );
 
   ecmp_sync u_ring_core_ack (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
-    .d     (ring_up_core),
-    .q     (ring_core_ack)
+    .d     (ring_up_core_sync),
+    .q     (ring_core_ack_sync)
   );
+
+  // The synchronizer outputs fall with the raw pins, at any time between
+  // two clock edges. Logic takes each of them one register later, so that
+  // all registers of a domain see it change at the same edge. The
+  // handshake synchronizers above take the outputs directly, because each
+  // is cleared by the same pin as its source and so never passes on a
+  // level from before the reset.
+  always_ff @(posedge ring_clk) ring_reset_n  <= ring_reset_sync_n;
+  always_ff @(posedge ring_clk) core_up_ring  <= core_up_ring_sync;
+  always_ff @(posedge ring_clk) ring_core_ack <= ring_core_ack_sync;
+  always_ff @(posedge core_clk) ring_up_core  <= ring_up_core_sync;
+  always_ff @(posedge core_clk) core_ring_ack <= core_ring_ack_sync;
 
   // ------------------------------------------------------------------------
   // Update slot
@@ -567,6 +584,9 @@ module ecmp_top #(
   logic         response_empty_ring;
   logic [175:0] response_entry;
   logic         response_pop;
+  logic         response_filling;
+  logic         response_flush_pending;
+  logic         response_flush;
 
   // A ring reset leaves the command FIFO alone: a command in it has been
   // handed to the core domain and must still be carried out.
@@ -587,6 +607,21 @@ module ecmp_top #(
     .read_entry  (command_entry)
   );
 
+  // A core reset clears the response FIFO's read side, but not while the
+  // ring node is sending a response that it has started: that response is
+  // sent whole and the clear follows it.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_reset_n) begin
+      response_flush_pending <= 1'b0;
+    end else if (!core_up_ring) begin
+      response_flush_pending <= 1'b1;
+    end else if (!response_filling) begin
+      response_flush_pending <= 1'b0;
+    end
+  end
+
+  assign response_flush = !ring_reset_n || ((!core_up_ring || response_flush_pending) && !response_filling);
+
   // One entry is enough: the next command starts only after the ring node
   // has taken the previous response.
   ecmp_top_fifo #(
@@ -600,7 +635,7 @@ module ecmp_top #(
     .push        (response_push),
     .write_empty (response_empty_core),
     .read_clk    (ring_clk),
-    .read_clear  (!ring_reset_n || !core_up_ring),
+    .read_clear  (response_flush),
     .pop         (response_pop),
     .read_empty  (response_empty_ring),
     .read_entry  (response_entry)
@@ -624,7 +659,8 @@ module ecmp_top #(
     .command_empty   (command_empty_ring),
     .response_empty  (response_empty_ring),
     .response_entry  (response_entry),
-    .response_pop    (response_pop)
+    .response_pop     (response_pop),
+    .response_filling (response_filling)
   );
 
 endmodule

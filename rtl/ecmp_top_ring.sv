@@ -19,7 +19,8 @@ module ecmp_top_ring (
 
   input  logic         response_empty,
   input  logic [175:0] response_entry,
-  output logic         response_pop
+  output logic         response_pop,
+  output logic         response_filling
 );
 
   localparam logic [3:0] TYPE_EMPTY = 4'd0;
@@ -92,7 +93,12 @@ module ecmp_top_ring (
 
   // A response arriving while nothing is outstanding belongs to a command
   // from before a ring reset: it is taken and dropped.
-  assign response_pop = (fill_word && position_now == LAST_WORD) || (response_enable && !outstanding && !response_empty);
+  assign response_pop = (fill_word && position_now == LAST_WORD) || (response_enable && !outstanding && !response_empty && mode != MODE_FILL);
+
+  // A response whose RSP header has left is sent whole, even when the core
+  // domain enters reset during its slot. The FIFO's read side is cleared
+  // only after the fill.
+  assign response_filling = mode == MODE_FILL;
 
   // ------------------------------------------------------------------------
   // Output register
@@ -138,7 +144,7 @@ module ecmp_top_ring (
         end else begin
           mode <= MODE_FORWARD;
         end
-      end else if (position_now >= LAST_WORD || !core_up) begin
+      end else if (position_now >= LAST_WORD || (!core_up && mode != MODE_FILL)) begin
         mode <= MODE_FORWARD;
       end
     end

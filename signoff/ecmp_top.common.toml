@@ -61,7 +61,7 @@ reason = "the command and response FIFOs' Gray pointers, one changing bit a move
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["core_reset_n_reg", "core_up_ring_reg", "ring_reset_n_reg", "ring_up_core_reg"]
+from   = ["core_reset_n_reg", "core_up_ring_sync_reg", "ring_reset_sync_n_reg", "ring_up_core_sync_reg"]
 reason = "reset handshake: each domain's released reset, and the other side's view of it, into a two-flop synchronizer of the other domain (u_core_reset_ring, u_ring_reset_core, u_core_ring_ack, u_ring_core_ack)"
 
 [[crossing]]
