@@ -61,7 +61,9 @@
       "+test=defrag",
       "+test=ring_enum",
       "+test=groups",
-      "+test=events"
+      "+test=events",
+      "+test=bucket_order",
+      "+test=reset_phase"
     ],
     "instance": "dut.u_lane0"
   },

@@ -73,7 +73,9 @@
       "+test=defrag",
       "+test=ring_enum",
       "+test=groups",
-      "+test=events"
+      "+test=events",
+      "+test=bucket_order",
+      "+test=reset_phase"
     ]
   },
   "spec": "doc/interface.rst",

@@ -140,6 +140,7 @@ module ecmp_tb;
   logic [28:0]        hash_mem  [0:KEYS*CONFIGS-1];
 
   string test_name;
+  bit    own_run;
   real   period_ns;
   bit    trace;
 
@@ -174,11 +175,19 @@ module ecmp_tb;
   // ------------------------------------------------------------------------
 
   // ring_clk runs at 4.0 ns with a phase that never meets a core_clk edge
+  localparam real RING_START_NS  = 0.37;
+  localparam real RING_PERIOD_NS = 4.0;
+
   initial begin
     ring_clk = 1'b0;
-    #0.37;
-    forever #2.0 ring_clk = ~ring_clk;
+    #(RING_START_NS);
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
   end
+
+  // time of rising edge n, counted from 0
+  function automatic real ring_edge_ns(input int n);
+    return RING_START_NS + RING_PERIOD_NS * (real'(n) + 0.5);
+  endfunction
 
   initial begin
     core_clk = 1'b0;
@@ -304,6 +313,9 @@ module ecmp_tb;
 
   int  rst_assert_edge;
   int  rst_release_edge;
+  // a request sampled before a reset falls may still be answered NOT_READY
+  // after the previous one
+  int  last_release_edge;
   real core_assert_time;
   real core_release_time;
   bit  init_seen;
@@ -408,7 +420,7 @@ module ecmp_tb;
 
       if (st == S_NOT_READY) begin
         nr_seen[k] = 1'b1;
-        if (init_seen || e < rst_release_edge)
+        if (init_seen || e < last_release_edge)
           fail($sformatf("lane %0d edge %0d: NOT_READY after initialization ended at edge %0d", k, e, init_edge));
         if (nh != 14'd0)
           fail($sformatf("lane %0d edge %0d: next hop %h with NOT_READY", k, e, nh));
@@ -552,6 +564,56 @@ module ecmp_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // bucket_order: one change of result under a bucket write
+  // ------------------------------------------------------------------------
+
+  localparam logic [10:0] ORDER_GROUP    = 11'd168;
+  localparam logic [13:0] ORDER_LIVE_HOP = 14'd8334;
+  localparam logic [13:0] ORDER_DOWN_HOP = 14'd3034;
+
+  bit order_watch = 1'b0;
+  int order_from_edge;
+  int order_last_live = -1;
+  int order_first_empty = NEVER;
+  int order_live_count = 0;
+  int order_empty_count = 0;
+
+  // Every lookup of the group sampled from order_from_edge on answers OK
+  // with the live next hop up to one edge and NO_LIVE_MEMBER from there on.
+  task automatic check_order(input int c);
+    int          e;
+    logic [2:0]  st;
+    logic [13:0] nh;
+    e = c - LATENCY;
+    if (!order_watch || e < order_from_edge)
+      return;
+    for (int k = 0; k < 4; k++) begin
+      if (!res_valid[k])
+        continue;
+      st = res_status[3*k +: 3];
+      nh = res_next_hop[14*k +: 14];
+      if (st == S_OK && nh == ORDER_DOWN_HOP)
+        fail($sformatf("lane %0d edge %0d: OK with next hop %0d, which is down", k, e, nh));
+      else if (st == S_OK && nh == ORDER_LIVE_HOP) begin
+        if (e >= order_first_empty)
+          fail($sformatf("lane %0d edge %0d: OK with next hop %0d after NO_LIVE_MEMBER from edge %0d",
+                         k, e, nh, order_first_empty));
+        order_last_live = e;
+        order_live_count = order_live_count + 1;
+      end else if (st == S_NO_LIVE) begin
+        if (e <= order_last_live)
+          fail($sformatf("lane %0d edge %0d: NO_LIVE_MEMBER, but OK with next hop %0d at edge %0d",
+                         k, e, ORDER_LIVE_HOP, order_last_live));
+        if (order_first_empty == NEVER)
+          order_first_empty = e;
+        order_empty_count = order_empty_count + 1;
+      end else
+        fail($sformatf("lane %0d edge %0d: status %0d next hop %0d, expected OK with %0d or NO_LIVE_MEMBER",
+                       k, e, st, nh, ORDER_LIVE_HOP));
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
   // Port manager: link events
   // ------------------------------------------------------------------------
 
@@ -594,6 +656,7 @@ module ecmp_tb;
   // second, in each domain.
   always @(negedge core_clk) begin
     if (cyc >= POWER_UP_EDGES) begin
+      check_order(cyc);
       check_results(cyc);
       check_hold(cyc);
     end
@@ -605,6 +668,33 @@ module ecmp_tb;
   // Ring master: slots out, words back
   // ------------------------------------------------------------------------
 
+  // Reset edges at the ring node. E1 is the first ring_clk edge after a
+  // reset pin falls. After ring_rst_n falls, ring_out_* is 0 for words
+  // driven after edge E(RING_ZERO_EDGE) and later. After core_rst_n falls, a
+  // CMD header for the node sampled at E(CORE_NACK_EDGE) or later is refused.
+  parameter int RING_ZERO_EDGE = 2;
+  parameter int CORE_NACK_EDGE = 2;
+
+  // A command whose 11th payload word is sampled at E(RING_COMMAND_EDGE) or
+  // earlier before a ring reset is carried out, a later one never.
+  parameter int RING_COMMAND_EDGE = 2;
+
+  // After core_rst_n rises, R1 is the first ring_clk edge after the
+  // partitions leave reset (the 3rd core_clk edge). A CMD header for the node
+  // sampled up to R(CORE_RELEASE_EDGE) is refused, and from the next edge on
+  // it is taken.
+  parameter int CORE_RELEASE_EDGE = 3;
+
+  // After ring_rst_n rises, ring_out_* is 0 for words sampled before the
+  // RING_RELEASE_EDGE-th ring_clk edge, and the node works from that edge.
+  parameter int RING_RELEASE_EDGE = 4;
+
+  // ring_clk edges since ring_rst_n fell, E1 counting as 1
+  int ring_reset_edges = 0;
+
+  always @(posedge ring_clk)
+    ring_reset_edges <= ring_rst_n ? 0 : ring_reset_edges + 1;
+
   int          rcyc;
   int          ring_pos;
   int          slot_id;
@@ -615,6 +705,7 @@ module ecmp_tb;
   logic [15:0] tx_words [0:11];
   int          tx_id;
   bit          release_request;
+  logic [15:0] filler_header = 16'd0;
 
   // what the driver sent one ring cycle ago
   logic [15:0] prev_word;
@@ -647,6 +738,21 @@ module ecmp_tb;
   int          rsp_rcyc;
   int          acks = 0;
   int          nacks = 0;
+
+  // reset_phase: the trial slot and the words judged against the reset edges
+  bit          phase_active = 1'b0;
+  bit          phase_ring;
+  int          phase_kind;
+  string       phase_name;
+  int          phase_slot;
+  int          phase_e1;
+  int          phase_from;
+  int          phase_to;
+  logic [15:0] phase_header;
+  logic [15:0] phase_payload [1:11];
+  bit          phase_filled;
+  bit          phase_rising;
+  int          phase_words = 0;
 
   localparam int M_FORWARD = 0;
   localparam int M_ENUM    = 1;
@@ -682,8 +788,13 @@ module ecmp_tb;
 
     ow = ring_out_data;
     of = ring_out_frame;
-    tolerant = !ring_rst_n || (rcyc - ring_release_rcyc <= 3) || (rcyc - ring_assert_rcyc <= 1);
-    zero_only = !ring_rst_n;
+    if (phase_active && rcyc >= phase_from && rcyc <= phase_to) begin
+      phase_check(ow, of);
+      return;
+    end
+    tolerant = !ring_rst_n || (rcyc - ring_release_rcyc < RING_RELEASE_EDGE) || (rcyc - ring_assert_rcyc <= 1);
+    zero_only = (!ring_rst_n && ring_reset_edges >= RING_ZERO_EDGE) ||
+                (ring_rst_n && rcyc - ring_release_rcyc < RING_RELEASE_EDGE);
 
     if (zero_only && (ow != 16'd0 || of != 1'b0))
       fail($sformatf("ring output %h frame %0b while the ring domain is in reset", ow, of));
@@ -785,6 +896,7 @@ module ecmp_tb;
       end else begin
         for (int i = 0; i < 12; i++)
           cur_slot[i] = 16'd0;
+        cur_slot[0] = filler_header;
       end
     end
     ring_in_data = cur_slot[ring_pos];
@@ -969,6 +1081,18 @@ module ecmp_tb;
       fail("ENUM after the ring reset was not taken");
   endtask
 
+  task automatic enumerate(input logic [15:0] number);
+    int id;
+    tx_words[0] = {T_ENUM, 12'd0};
+    tx_words[1] = number;
+    for (int i = 2; i < 12; i++)
+      tx_words[i] = 16'd0;
+    send_slot(id);
+    wait_ring(2);
+    if (!enum_taken[id & 63])
+      fail("ENUM not taken");
+  endtask
+
   // WRITE_PROFILE to an entry that the table may lack, from 15 down to 8:
   // entries at PROFILES or above are refused, the others take the contents
   bit probe_done_seen;
@@ -1050,6 +1174,11 @@ module ecmp_tb;
       link_next_hop = op[85:72];
     end
     #0.13;
+    core_fall();
+    open_delta(int'(op[651:632]), int'(op[671:652]));
+  endtask
+
+  task automatic core_fall();
     core_rst_n = 1'b0;
     core_assert_time = $realtime;
     rst_assert_edge = cyc + 1;
@@ -1057,15 +1186,19 @@ module ecmp_tb;
     outstanding = 1'b0;
     drop_pending = 1'b0;
     clear_tables();
-    open_delta(int'(op[651:632]), int'(op[671:652]));
   endtask
 
   task automatic core_release();
     @(negedge core_clk);
     #0.13;
+    core_rise();
+  endtask
+
+  task automatic core_rise();
     core_rst_n = 1'b1;
     core_release_time = $realtime;
     rst_release_edge = cyc + 1;
+    last_release_edge = rst_release_edge;
     init_seen = 1'b0;
     last_hold = -1;
     for (int k = 0; k < 4; k++)
@@ -1073,6 +1206,15 @@ module ecmp_tb;
         cnt_total[k][s] = 0;
         cnt_base[k][s] = 0;
       end
+  endtask
+
+  task automatic init_wait();
+    int start;
+    start = cyc;
+    while (!init_seen && cyc - start < 6000)
+      @(negedge core_clk);
+    if (!init_seen)
+      fail("lookups still NOT_READY");
   endtask
 
   task automatic run_script();
@@ -1104,17 +1246,7 @@ module ecmp_tb;
             target_n = target_n + 1;
           end
         end
-        OP_ENUM: begin
-          int id;
-          tx_words[0] = {T_ENUM, 12'd0};
-          tx_words[1] = op[23:8];
-          for (int i = 2; i < 12; i++)
-            tx_words[i] = 16'd0;
-          send_slot(id);
-          wait_ring(2);
-          if (!enum_taken[id & 63])
-            fail("ENUM not taken");
-        end
+        OP_ENUM: enumerate(op[23:8]);
         OP_CMD: run_command(op);
         OP_SYNC: close_window();
         OP_LINK: begin
@@ -1151,13 +1283,7 @@ module ecmp_tb;
         end
         OP_WAIT_RING: wait_ring(int'(op[39:8]));
         OP_PROBE: probe_profile(op);
-        OP_INIT_WAIT: begin
-          start = cyc;
-          while (!init_seen && cyc - start < 6000)
-            @(negedge core_clk);
-          if (!init_seen)
-            fail("lookups still NOT_READY");
-        end
+        OP_INIT_WAIT: init_wait();
         OP_LATENCY: begin
           @(negedge core_clk);
           probe_latency = -1;
@@ -1200,6 +1326,488 @@ module ecmp_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // Runs written in the bench
+  // ------------------------------------------------------------------------
+
+  // A command step in the script encoding. The run fills cmd_word and
+  // rsp_word (payload words 1 to 11) and the table changes, then runs it.
+  logic [15:0] cmd_word [1:11];
+  logic [15:0] rsp_word [1:11];
+  logic [15:0] rsp_mask [1:11];
+  int          own_delta_first = 0;
+  int          own_delta_next = 0;
+  logic [7:0]  own_seq = 8'h40;
+
+  task automatic new_command();
+    for (int i = 1; i <= 11; i++) begin
+      cmd_word[i] = 16'd0;
+      rsp_word[i] = 16'd0;
+      rsp_mask[i] = 16'hFFFF;
+    end
+    own_delta_first = own_delta_next;
+  endtask
+
+  task automatic change_desc(input logic [10:0] group, input logic [15:0] value);
+    delta_mem[own_delta_next] = {2'd0, 3'd0, group, value};
+    own_delta_next = own_delta_next + 1;
+  endtask
+
+  task automatic change_bucket(input logic [12:0] index, input logic [15:0] value);
+    delta_mem[own_delta_next] = {2'd1, 1'b0, index, value};
+    own_delta_next = own_delta_next + 1;
+  endtask
+
+  // EXPECT_RSP waits for the response and compares its words under
+  // rsp_mask, EXPECT_LATER returns once the command is acknowledged
+  task automatic own_command(input int expect_kind);
+    logic [OP_BITS-1:0] op;
+    step_time = $realtime;
+    own_seq = own_seq + 8'h35;
+    op = '0;
+    op[7:0] = 8'(OP_CMD);
+    op[15:8] = own_seq;
+    op[16] = expect_kind == EXPECT_RSP;
+    op[47:40] = 8'(expect_kind);
+    for (int i = 1; i <= 11; i++) begin
+      op[104 + 16*(i-1) +: 16] = cmd_word[i];
+      op[280 + 16*(i-1) +: 16] = rsp_word[i];
+      op[456 + 16*(i-1) +: 16] = rsp_mask[i];
+    end
+    op[651:632] = 20'(own_delta_first);
+    op[671:652] = 20'(own_delta_next - own_delta_first);
+    run_command(op);
+  endtask
+
+  // both resets released under traffic on one group, then initialization
+  task automatic own_start(input logic [10:0] group, input logic [3:0] number);
+    targets[0] = group;
+    target_n = 1;
+    traffic_mode = TRAFFIC_FULL;
+    wait_cycles(20);
+    core_release();
+    ring_release(number);
+    init_wait();
+  endtask
+
+  // CREATE of order 0 with one member lands on block 0 of an empty pool
+  task automatic create_single(input logic [10:0] group, input logic [13:0] next_hop);
+    new_command();
+    cmd_word[1] = 16'h1000;
+    cmd_word[2] = 16'(group);
+    cmd_word[3] = 16'(next_hop);
+    rsp_word[1] = 16'h1000;
+    change_desc(group, 16'hC000);
+    for (int b = 0; b < 8; b++)
+      change_bucket(13'(b), {^next_hop, 1'b0, next_hop});
+    own_command(EXPECT_RSP);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // bucket_order
+  // ------------------------------------------------------------------------
+
+  // WRITE_BUCKETS fills a valid group with a down next hop only. The group
+  // keeps the buckets and its descriptor gets valid 0, and no lookup may see
+  // the new buckets under the old descriptor.
+  task automatic run_bucket_order();
+    int sent_edge;
+    int answered_edge;
+
+    own_start(ORDER_GROUP, 4'd5);
+    create_single(ORDER_GROUP, ORDER_LIVE_HOP);
+    order_from_edge = cyc + 2;
+    order_watch = 1'b1;
+
+    // SET_LIVE down
+    new_command();
+    cmd_word[1] = 16'h8000;
+    cmd_word[2] = 16'(ORDER_DOWN_HOP);
+    rsp_word[1] = 16'h8000;
+    own_command(EXPECT_RSP);
+
+    // WRITE_BUCKETS block 0 with eight buckets of the down next hop
+    new_command();
+    cmd_word[1] = 16'h3000;
+    cmd_word[2] = 16'(ORDER_GROUP);
+    for (int i = 3; i <= 10; i++)
+      cmd_word[i] = 16'h0BDA;
+    rsp_word[1] = 16'h3000;
+    change_desc(ORDER_GROUP, 16'h0000);
+    for (int b = 0; b < 8; b++)
+      change_bucket(13'(b), 16'h0BDA);
+    sent_edge = cyc;
+    own_command(EXPECT_RSP);
+    answered_edge = cyc;
+    wait_cycles(200);
+
+    $display("bucket_order: %0d lookups OK with next hop %0d, then %0d NO_LIVE_MEMBER from edge %0d", order_live_count,
+             ORDER_LIVE_HOP, order_empty_count, order_first_empty);
+    $display("bucket_order: WRITE_BUCKETS posted at edge %0d, its response complete at edge %0d", sent_edge,
+             answered_edge);
+    if (order_live_count == 0)
+      fail("no lookup answered OK with the live next hop");
+    if (order_first_empty == NEVER)
+      fail("no lookup answered NO_LIVE_MEMBER after WRITE_BUCKETS");
+  endtask
+
+  // ------------------------------------------------------------------------
+  // reset_phase
+  // ------------------------------------------------------------------------
+
+  // Zero-delay RTL simulation cannot show a register of the ring node taking
+  // a reset at another edge than its neighbours, because every register sees
+  // the pin fall at once. These trials check the edges that the interface
+  // states, with the pin falling or rising at many phases of a ring word.
+
+  // trial slots
+  localparam int          PHASE_CMD     = 0;  // CMD for the node, none outstanding
+  localparam int          PHASE_EMPTY   = 1;  // EMPTY, a response waiting
+  localparam int          PHASE_PASS    = 2;  // ACK of another node
+  localparam int          PHASE_LAST    = 3;  // CMD for the node, 11th word at the reset
+
+  localparam int          PHASE_OFFSETS = 8;
+  localparam logic [3:0]  PHASE_NODE    = 4'd6;
+  localparam logic [3:0]  OTHER_NODE    = 4'd9;
+  localparam logic [10:0] PHASE_GROUP   = 11'd9;
+
+  int phase_trials = 0;
+  int phase_rises = 0;
+  int release_nacks = 0;
+  int release_acks = 0;
+  int commands_done = 0;
+  int commands_lost = 0;
+
+  logic [13:0] phase_hop;
+
+  // One word of the trial window, sampled at edge E(k)
+  task automatic phase_check(input logic [15:0] ow, input logic of);
+    int          k;
+    bit          trial;
+    logic [15:0] normal;
+    string       slot_name;
+    string       where;
+
+    k = rcyc - phase_e1 + 1;
+    trial = rcyc > phase_slot;
+    normal = prev_word;
+    if (trial)
+      normal = (prev_pos == 0) ? phase_header : phase_payload[prev_pos];
+    slot_name = trial ? "trial" : "previous";
+    where = $sformatf("%s: word %0d of the %s slot, %h, sampled at E%0d", phase_name, prev_pos, slot_name,
+                      prev_word, k);
+    phase_words = phase_words + 1;
+
+    // ring_rst_n rising: E(k) counts from the rise
+    if (phase_rising) begin
+      if (k < RING_RELEASE_EDGE) begin
+        if (ow != 16'd0 || of)
+          fail($sformatf("%s came out as %h frame %0b, expected 0", where, ow, of));
+      end else if (ow != prev_word || of != prev_frame)
+        fail($sformatf("%s came out as %h frame %0b, expected it unchanged", where, ow, of));
+      return;
+    end
+
+    if (phase_ring) begin
+      if (k >= RING_ZERO_EDGE) begin
+        if (ow != 16'd0 || of)
+          fail($sformatf("%s came out as %h frame %0b, expected 0", where, ow, of));
+      end else if (ow != normal || of != prev_frame)
+        fail($sformatf("%s came out as %h frame %0b, expected %h frame %0b", where, ow, of, normal, prev_frame));
+      return;
+    end
+
+    if (of != prev_frame)
+      fail($sformatf("%s came out with frame %0b", where, of));
+    if (trial && prev_pos == 0) begin
+      if (k >= CORE_NACK_EDGE)
+        normal = (phase_kind == PHASE_CMD) ? {T_NACK, prev_word[11:0]} : prev_word;
+      phase_filled = phase_kind == PHASE_EMPTY && k < CORE_NACK_EDGE;
+      if (ow != normal)
+        fail($sformatf("%s came out as %h, expected %h", where, ow, normal));
+    end else if (trial && phase_filled) begin
+      if (ow != normal)
+        fail($sformatf("%s came out as %h, expected %h", where, ow, normal));
+    end else if (ow != prev_word)
+      fail($sformatf("%s came out as %h", where, ow));
+  endtask
+
+  // READ_PROFILE of entry 0, which holds its reset value, answered by the top
+  task automatic phase_command(input int expect_kind);
+    new_command();
+    cmd_word[1] = 16'hB000;
+    rsp_word[1] = 16'hB000;
+    rsp_word[2] = 16'h003F;
+    rsp_word[3] = 16'hFFFF;
+    rsp_word[4] = 16'hFFFF;
+    own_command(expect_kind);
+  endtask
+
+  // One reset falls offset_ns before E1 and the trial header is sampled at
+  // E(header_edge), or for PHASE_LAST the command's 11th payload word. The
+  // reset is held until the trial slot has passed.
+  task automatic phase_trial(input bit ring_reset, input int kind, input int header_edge, input real offset_ns);
+    int    n0;
+    real   fall;
+    string kind_name;
+    string reset_name;
+
+    step_time = $realtime;
+    if (kind == PHASE_EMPTY) begin
+      // slots for another node keep the response waiting
+      filler_header = {T_ACK, OTHER_NODE, 8'hA5};
+      phase_command(EXPECT_LATER);
+      wait_ring(48);
+    end else if (kind == PHASE_CMD || kind == PHASE_LAST)
+      phase_command(EXPECT_RSP);
+    if (!numbered)
+      fail("the node has no number before a trial");
+
+    // Posted at word 4 of a slot, the trial slot starts 8 words later, which
+    // leaves room for a fall several words ahead of its header.
+    do begin
+      @(negedge ring_clk);
+      #0.5;
+    end while (rcyc % 12 != 4);
+    n0 = rcyc + 8;
+
+    own_seq = own_seq + 8'h35;
+    for (int i = 0; i < 12; i++)
+      tx_words[i] = 16'd0;
+    case (kind)
+      PHASE_CMD: begin
+        tx_words[0] = {T_CMD, node, own_seq};
+        tx_words[1] = 16'hB000;
+        phase_header = {T_ACK, node, own_seq};
+      end
+      PHASE_EMPTY:
+        phase_header = {T_RSP, node, outstanding_seq};
+      PHASE_LAST: begin
+        phase_hop = 14'h2A00 + 14'(phase_trials);
+        tx_words[0] = {T_CMD, node, own_seq};
+        tx_words[1] = 16'h8000;
+        tx_words[2] = {2'b00, phase_hop};
+        phase_header = {T_ACK, node, own_seq};
+      end
+      default: begin
+        tx_words[0] = {T_ACK, OTHER_NODE, own_seq};
+        for (int i = 1; i < 12; i++)
+          tx_words[i] = (16'h1111 * 16'(i)) ^ {8'd0, own_seq};
+        phase_header = tx_words[0];
+      end
+    endcase
+    for (int i = 1; i <= 11; i++)
+      phase_payload[i] = (kind == PHASE_EMPTY) ? rsp_word[i] : tx_words[i];
+
+    case (kind)
+      PHASE_CMD:   kind_name = "CMD for the node";
+      PHASE_EMPTY: kind_name = "EMPTY with a response waiting";
+      PHASE_LAST:  kind_name = "SET_LIVE for the node ending near the reset";
+      default:     kind_name = "ACK of another node";
+    endcase
+    reset_name = ring_reset ? "ring" : "core";
+    phase_name = $sformatf("%s reset %0.2f ns before E1, %s", reset_name, offset_ns, kind_name);
+    phase_ring = ring_reset;
+    phase_kind = kind;
+    phase_slot = n0;
+    phase_e1 = (kind == PHASE_LAST) ? n0 + 13 - header_edge : n0 + 2 - header_edge;
+    phase_from = n0 - 3;
+    phase_to = n0 + 12;
+    phase_filled = 1'b0;
+    phase_rising = 1'b0;
+    phase_active = 1'b1;
+    tx_request = 1'b1;
+
+    fall = ring_edge_ns(phase_e1) - offset_ns;
+    if (fall <= $realtime + 0.1)
+      fail($sformatf("%s: the fall lies in the past", phase_name));
+    else
+      #(fall - $realtime);
+    filler_header = 16'd0;
+    if (ring_reset) begin
+      ring_rst_n = 1'b0;
+      ring_assert_rcyc = rcyc;
+      numbered = 1'b0;
+      drop_pending = drop_pending | outstanding | (kind == PHASE_LAST && header_edge <= RING_COMMAND_EDGE);
+      outstanding = 1'b0;
+    end else
+      core_fall();
+
+    while (rcyc <= phase_to)
+      @(negedge ring_clk);
+    #0.5;
+    phase_active = 1'b0;
+    phase_trials = phase_trials + 1;
+  endtask
+
+  // ring_rst_n rises offset_ns before a ring edge, so that the header of a
+  // slot for another node is sampled at E(header_edge) counted from the
+  // rise, and the node is numbered again
+  task automatic phase_ring_release(input int header_edge, input real offset_ns);
+    int  n0;
+    real rise;
+
+    do begin
+      @(negedge ring_clk);
+      #0.5;
+    end while (rcyc % 12 != 4);
+    n0 = rcyc + 8;
+
+    own_seq = own_seq + 8'h35;
+    tx_words[0] = {T_ACK, OTHER_NODE, own_seq};
+    for (int i = 1; i < 12; i++)
+      tx_words[i] = (16'h0707 * 16'(i)) ^ {own_seq, 8'd0};
+    phase_name = $sformatf("ring reset rising %0.2f ns before E1, ACK of another node", offset_ns);
+    phase_slot = n0;
+    phase_e1 = n0 + 2 - header_edge;
+    phase_from = n0 - 3;
+    phase_to = n0 + 12;
+    phase_rising = 1'b1;
+    phase_active = 1'b1;
+    tx_request = 1'b1;
+
+    rise = ring_edge_ns(phase_e1) - offset_ns;
+    if (rise <= $realtime + 0.1)
+      fail($sformatf("%s: the rise lies in the past", phase_name));
+    else
+      #(rise - $realtime);
+    ring_rst_n = 1'b1;
+    ring_release_rcyc = phase_e1 - 1;
+
+    while (rcyc <= phase_to)
+      @(negedge ring_clk);
+    #0.5;
+    phase_active = 1'b0;
+    phase_rising = 1'b0;
+    phase_rises = phase_rises + 1;
+    enumerate({12'd0, PHASE_NODE});
+  endtask
+
+  // READ_LIVE of the next hop that a PHASE_LAST trial set down
+  task automatic phase_live(input int last_edge);
+    bit carried;
+    carried = last_edge <= RING_COMMAND_EDGE;
+    new_command();
+    cmd_word[1] = 16'h9000;
+    cmd_word[2] = {2'b00, phase_hop};
+    rsp_word[1] = 16'h9000;
+    rsp_mask[2] = 16'h0000;
+    own_command(EXPECT_RSP);
+    if (rsp_words[2] != {15'd0, !carried})
+      fail($sformatf("%s: next hop %h reads live %0d, its SET_LIVE with the 11th payload word at E%0d %s",
+                     phase_name, phase_hop, rsp_words[2], last_edge,
+                     carried ? "should have been carried out" : "should never be"));
+    if (carried)
+      commands_done = commands_done + 1;
+    else
+      commands_lost = commands_lost + 1;
+  endtask
+
+  // core_rst_n rises so that a CMD header for the node is sampled at ring
+  // edge R(release_edge), with the partitions leaving reset core_phase core
+  // edges ahead of the latest place that gives it
+  task automatic phase_release(input int release_edge, input int core_phase);
+    int          n1;
+    int          partitions_edge;
+    int          id;
+    int          count_before;
+    real         header_time;
+    real         latest;
+    real         earliest;
+    real         rise;
+    logic [3:0]  expected;
+    logic [15:0] h;
+
+    do begin
+      @(negedge ring_clk);
+      #0.5;
+    end while (rcyc % 12 != 4);
+    n1 = rcyc + 8;
+    header_time = ring_edge_ns(n1 + 1);
+
+    // Core edge e comes at (e - 0.5) periods. The partitions leave reset at
+    // the 3rd core edge after the pin rises, and the pin rises 0.3 of a
+    // period before the 1st.
+    latest = header_time - RING_PERIOD_NS * (release_edge - 1);
+    earliest = header_time - RING_PERIOD_NS * release_edge;
+    partitions_edge = $rtoi(latest / period_ns + 0.5) - core_phase;
+    rise = (real'(partitions_edge) - 2.8) * period_ns;
+    if ((real'(partitions_edge) - 0.5) * period_ns <= earliest || rise <= $realtime + 0.1) begin
+      fail($sformatf("release for ring edge R%0d at core phase %0d cannot be placed", release_edge, core_phase));
+      core_release();
+      return;
+    end
+
+    own_seq = own_seq + 8'h35;
+    for (int i = 0; i < 12; i++)
+      tx_words[i] = 16'd0;
+    tx_words[0] = {T_CMD, node, own_seq};
+    tx_words[1] = 16'hB000;
+    count_before = rsp_count;
+    tx_request = 1'b1;
+    #(rise - $realtime);
+    core_rise();
+    while (tx_request)
+      @(negedge ring_clk);
+    id = tx_id;
+    while (header_done_id < id)
+      @(negedge ring_clk);
+
+    h = header_out[id & 63];
+    expected = (release_edge <= CORE_RELEASE_EDGE) ? T_NACK : T_ACK;
+    if (h != {expected, tx_words[0][11:0]})
+      fail($sformatf("CMD %h sampled at R%0d after the partitions left reset came back as %h, expected type %0d",
+                     tx_words[0], release_edge, h, expected));
+    if (h[15:12] == T_ACK) begin
+      release_acks = release_acks + 1;
+      wait_response(count_before, 2000);
+      if (rsp_words[1] != 16'hB000 || rsp_words[2] != 16'h003F || rsp_words[3] != 16'hFFFF || rsp_words[4] != 16'hFFFF)
+        fail($sformatf("READ_PROFILE after the core reset answered %h %h %h %h", rsp_words[1], rsp_words[2],
+                       rsp_words[3], rsp_words[4]));
+    end else
+      release_nacks = release_nacks + 1;
+  endtask
+
+  // Each reset alone: core_rst_n with the ring running, ring_rst_n with the
+  // core running and looking up one group. The trial headers are sampled
+  // from two edges before the stated edge to one edge after it.
+  task automatic run_reset_phase();
+    int edge_number;
+    own_start(PHASE_GROUP, PHASE_NODE);
+    create_single(PHASE_GROUP, 14'h0123);
+
+    // Each ring reset ends with a slot header at the last edge of 0 or the
+    // first forwarded one. Each core reset ends with a CMD header at the last
+    // refused edge or the first taken one, at four core phases.
+    for (int r = 1; r >= 0; r--)
+      for (int kind = PHASE_CMD; kind <= (r == 1 ? PHASE_LAST : PHASE_PASS); kind++) begin
+        edge_number = (r == 0) ? CORE_NACK_EDGE : (kind == PHASE_LAST) ? RING_COMMAND_EDGE : RING_ZERO_EDGE;
+        for (int i = 0; i < PHASE_OFFSETS; i++)
+          for (int h = (edge_number > 2) ? edge_number - 2 : 0; h <= edge_number + 1; h++) begin
+            phase_trial(r == 1, kind, h, 0.1 + 0.5 * i);
+            if (r == 0)
+              phase_release(CORE_RELEASE_EDGE + h % 2, i % 4);
+            else begin
+              phase_ring_release(RING_RELEASE_EDGE - 1 + h % 2, 0.1 + 0.5 * (7 - i));
+              if (kind == PHASE_LAST)
+                phase_live(h);
+            end
+          end
+      end
+    wait_cycles(100);
+
+    $display("reset_phase: %0d resets asserted, %0d ring resets released, %0d ring words judged", phase_trials,
+             phase_rises, phase_words);
+    $display("reset_phase: before the ring reset %0d commands carried out and %0d never", commands_done,
+             commands_lost);
+    $display("reset_phase: after the core reset %0d commands refused and %0d taken at the stated ring edge",
+             release_nacks, release_acks);
+    if (phase_words != 16 * (phase_trials + phase_rises))
+      fail($sformatf("%0d ring words judged, expected %0d", phase_words, 16 * (phase_trials + phase_rises)));
+    if (release_nacks == 0 || release_acks == 0 || commands_done == 0 || commands_lost == 0)
+      fail("an edge was not met from both sides");
+  endtask
+
+  // ------------------------------------------------------------------------
   // Start, script, verdict
   // ------------------------------------------------------------------------
 
@@ -1209,13 +1817,16 @@ module ecmp_tb;
       $display("BENCH FAIL: no +test=NAME");
       $finish;
     end
+    own_run = test_name == "bucket_order" || test_name == "reset_phase";
     for (int i = 0; i < OPS_MAX; i++)
       op_mem[i] = '0;
-    $readmemh({"tests/cases/ecmp_", test_name, ".ops.hex"}, op_mem);
-    $readmemh({"tests/cases/ecmp_", test_name, ".delta.hex"}, delta_mem);
+    if (!own_run) begin
+      $readmemh({"tests/cases/ecmp_", test_name, ".ops.hex"}, op_mem);
+      $readmemh({"tests/cases/ecmp_", test_name, ".delta.hex"}, delta_mem);
+    end
     $readmemh("tests/cases/ecmp_keys.hex", key_mem);
     $readmemh("tests/cases/ecmp_hash.hex", hash_mem);
-    if (op_mem[0][7:0] == 8'd0) begin
+    if (!own_run && op_mem[0][7:0] == 8'd0) begin
       $display("BENCH FAIL: no script for test %s", test_name);
       $finish;
     end
@@ -1255,6 +1866,7 @@ module ecmp_tb;
     link_tail = 0;
     rst_assert_edge = 0;
     rst_release_edge = NEVER;
+    last_release_edge = NEVER;
     core_assert_time = 0.0;
     core_release_time = -1000.0;
     init_seen = 1'b0;
@@ -1280,7 +1892,12 @@ module ecmp_tb;
     header_done_id = 0;
     pend_n = 0;
 
-    run_script();
+    if (test_name == "bucket_order")
+      run_bucket_order();
+    else if (test_name == "reset_phase")
+      run_reset_phase();
+    else
+      run_script();
 
     $display("summary: %0d cycles, %0d results, statuses seen %b, %0d ACK, %0d NACK, %0d responses, %0d link events",
              cyc, results_checked, status_seen, acks, nacks, rsp_count, link_transfers);
