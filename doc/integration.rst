@@ -365,22 +365,29 @@ has not been computed.
 Each domain has an active-low reset, ``core_rst_n`` on the west edge and
 ``ring_rst_n`` on the south edge. Each is asserted asynchronously and
 released through a two-flop synchronizer in its own domain, so its clock must
-run for the release to take effect. The core domain adds one register stage
-before the partitions. The polypore-ECMP interface, section 2.7, sets no
-order between the two resets and gives what a reset of either domain alone
-does at the pins. The following table gives the timing
-at the pins, in edges of the clock named.
+run for the release to take effect. Logic takes each synchronizer output one
+register stage later. The polypore-ECMP interface, section 2.7, sets no order
+between the two resets and gives what a reset of either domain alone does at
+the pins. The following table gives the timing at the pins, in edges of the
+clock named, counted from the change of the pin.
 
 =========================  ==============================================================
 Event                      At the pins
 =========================  ==============================================================
 ``core_rst_n`` falls       ``link_ready`` 0 at once, ``res_valid`` and ``req_hold`` 0
                            within 2 core edges
+``core_rst_n`` falls       CMD headers for the node NACKed from the 2nd ring edge; a command
+                           ACKed before then is lost without a response unless its RSP
+                           header has left, and a response already started is sent whole
 ``core_rst_n`` rises       requests taken from the 3rd core edge, answered NOT_READY until
-                           table initialization ends; commands NACKed until 2 ring edges
+                           table initialization ends; commands NACKed until 3 ring edges
                            after the partitions leave reset
-``ring_rst_n`` falls       ``ring_out_data`` and ``ring_out_frame`` 0 from the next ring edge,
-                           the node forgets its number
+``ring_rst_n`` falls       ``ring_out_data`` and ``ring_out_frame`` 0 from the 2nd ring edge,
+                           the node forgets its number; a command whose 11th payload word
+                           is taken at the 2nd ring edge or earlier is carried out, its
+                           response dropped
+``ring_rst_n`` rises       words taken and forwarded from the 4th ring edge,
+                           ``ring_out_data`` and ``ring_out_frame`` 0 until then
 =========================  ==============================================================
 
 After ``core_rst_n`` is released the maintenance partition clears every table.

@@ -147,9 +147,10 @@ period minus the budget and the uncertainty is left for the block's own path.
 ----------
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain, followed by one more register stage in the
-core domain before the partitions (which treat it as a synchronous input).
-Each domain's synchronized reset is also synchronized into the other domain.
+synchronizer in its own domain. Each domain's synchronized reset is also
+synchronized into the other domain. Logic takes every synchronizer output one
+register stage later, so that all registers of a domain see a reset at the
+same edge. The partitions treat the core reset as a synchronous input.
 
 While the core domain is in reset: ``link_ready`` is 0, requests are ignored,
 ``res_valid`` is 0, ``req_hold`` is 0, and the ring node refuses every command
@@ -162,23 +163,33 @@ response. The profile table and status counters return to their reset values
 
 While the ring domain is in reset, ``ring_out_frame`` and ``ring_out_data``
 are 0 and the node forgets its node number. The core domain keeps running:
-lookups and link events are not disturbed. A command that was ACKed before the
-ring reset still completes and changes the tables, but its response is dropped
-(section 4.4). The response FIFO is flushed by a reset of either domain. The
-command FIFO is flushed by a core reset only, so that an ACKed command is
-carried out exactly once.
+lookups and link events are not disturbed. A command whose 11th payload word
+reached the node before the ring reset took effect (see the table below) is
+carried out exactly once and changes the tables, but its response is dropped.
+Any other command is never carried out (section 4.4). The response FIFO is
+flushed by a reset of either domain, by a core reset only once a response
+that the node has started to send has been sent whole. The command FIFO is
+flushed by a core reset only, so that an ACKed command is carried out exactly
+once.
 
 The following table gives the reset timing at the pins. Edges are those of the
-clock named.
+clock named, counted from the change of the pin: the 1st edge is the first one
+after it. A change inside the setup window of an edge counts from the next
+edge.
 
 ====================================================  =====================================
 Event                                                 Timing
 ====================================================  =====================================
 ``core_rst_n`` falls                                  ``link_ready`` 0 at once
 ``core_rst_n`` falls                                  ``res_valid`` and ``req_hold`` 0 within 2 core edges
+``core_rst_n`` falls                                  a CMD header for the node taken at the 1st ring edge is handled as without the reset; from the 2nd ring edge every CMD header for the node is answered NACK
+``core_rst_n`` falls                                  a command ACKed before the 2nd ring edge is lost without a response, unless its RSP header has left
+``core_rst_n`` falls                                  a response whose RSP header left at the 1st ring edge or earlier is sent whole; from the 2nd ring edge no response is started
 ``core_rst_n`` rises                                  requests taken from the 3rd core edge (answered NOT_READY until initialization ends)
-``core_rst_n`` rises                                  commands NACKed until 2 ring edges after the partitions leave reset
-``ring_rst_n`` falls                                  ``ring_out_*`` 0 from the next ring edge
+``core_rst_n`` rises                                  commands NACKed until 3 ring edges after the partitions leave reset
+``ring_rst_n`` falls                                  the word taken at the 1st ring edge is forwarded or rewritten as without the reset; ``ring_out_*`` 0 from the 2nd ring edge
+``ring_rst_n`` falls                                  a command whose 11th payload word is taken at the 2nd ring edge or earlier is carried out exactly once, a later one never
+``ring_rst_n`` rises                                  words taken and forwarded from the 4th ring edge, ``ring_out_*`` 0 until then
 ====================================================  =====================================
 
 3 Tables

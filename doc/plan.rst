@@ -380,9 +380,12 @@ check is removed.
 -----------------------
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain. In the core domain one further register stage
-feeds the partitions, which take the reset as a synchronous input. Only the
-synchronizer flops have an asynchronous reset. What each reset alone does at
+synchronizer in its own domain, and into the other domain through one more.
+Logic takes every synchronizer output through one further register in its own
+domain, because the output falls with the raw pin at any time between two
+edges, and registers that took it directly could split between the old and the
+new state at one edge. The partitions take the core reset as a synchronous
+input. Only the synchronizer flops have an asynchronous reset. What each reset alone does at
 the ports is given in the polypore-ECMP interface, section 2.7. The design
 achieves it as follows.
 
@@ -391,18 +394,18 @@ asynchronously asserted reset, so no link event is taken in the cycles before
 the partitions see it. Requests are ignored and no result is valid. The node
 sees the core reset through its synchronizer and answers every command with
 NACK. Both FIFOs are flushed, and a command that had been accepted is lost
-without a response. After the release the tables are initialized (section
+without a response. A response whose RSP header has left is sent whole first,
+so the response FIFO's read side is cleared after the fill. After the release the tables are initialized (section
 5.6) and every next hop is live, so the ring master must rebuild the groups
 and rewrite the liveness of next hops whose links are down.
 
 While the ring domain is in reset ``ring_out_frame`` and ``ring_out_data`` are
-0 and the node forgets its number. Lookups and link events go on. Both FIFOs
-are flushed. A command that was already in the core domain completes and
-changes the tables, and its response is dropped. The dispatcher holds a
-discard flag for this. A ring reset sets it while a command is outstanding,
-further ring resets only set it again, and it is cleared when that response
-has been dropped. Any number of ring resets during one command therefore count
-as one, and no later command is answered out of turn.
+0 and the node forgets its number. Lookups and link events go on. The response
+FIFO is flushed and the command FIFO is kept. A command that was already in the
+command FIFO completes and changes the tables, and the node drops its
+response, since it has no command outstanding. New commands are refused until
+that command has left the command FIFO, so no later command is answered out of
+turn.
 
 Each reset is tested alone in mid-traffic, with an access in the first cycle
 after it ends.

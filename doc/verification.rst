@@ -21,31 +21,38 @@ and ``ecmp_maint`` (``dut.u_maint``).
 The following table lists the runs. Each run starts with both resets
 released under traffic and a request in the first cycle after.
 
-==============  ==============================================================
-Run             Content
-==============  ==============================================================
-``workload``    four lookups per cycle in 15 of 16 cycles, honouring
-                ``req_hold``, while 32 groups in separate descriptor words go
-                down and up; an order-9 group so that every fold bit counts
-``status``      every status code, parity faults planted by raw writes, every
-                command result code, all 24 counters read under traffic and
-                read-and-cleared, complementary raw bucket patterns
-``core_reset``  core reset alone in mid-traffic with a link event pending,
-                NACK during the reset, a command lost to it, a command during
-                initialization
-``ring_reset``  ring reset alone in mid-command then a read, two ring resets
-                during one command, link events during a ring reset
-``replace``     all members down then one up, delete and re-create; link down
-                during DEFRAG and during DELETE; SET_LIVE down then CREATE and
-                WRITE_BUCKETS; a group whose first block is all down
-``defrag``      moves, NOT_MOVED, a full pool with NO_SPACE
-``ring_enum``   enumeration, slots for other nodes, sequence numbers, NACK
-                while busy, renumbering
-``groups``      one group in each position of a group-state word, one group
-                of each order from 0 to 6 above 384 allocated blocks
-``events``      bursts of 16 link events against a four-entry queue, 64
-                liveness bit positions read back
-==============  ==============================================================
+==================  ==============================================================
+Run                 Content
+==================  ==============================================================
+``workload``        four lookups per cycle in 15 of 16 cycles, honouring
+                    ``req_hold``, while 32 groups in separate descriptor words go
+                    down and up; an order-9 group so that every fold bit counts
+``status``          every status code, parity faults planted by raw writes, every
+                    command result code, all 24 counters read under traffic and
+                    read-and-cleared, complementary raw bucket patterns
+``core_reset``      core reset alone in mid-traffic with a link event pending,
+                    NACK during the reset, a command lost to it, a command during
+                    initialization
+``ring_reset``      ring reset alone in mid-command then a read, two ring resets
+                    during one command, link events during a ring reset
+``replace``         all members down then one up, delete and re-create; link down
+                    during DEFRAG and during DELETE; SET_LIVE down then CREATE and
+                    WRITE_BUCKETS; a group whose first block is all down
+``defrag``          moves, NOT_MOVED, a full pool with NO_SPACE
+``ring_enum``       enumeration, slots for other nodes, sequence numbers, NACK
+                    while busy, renumbering
+``groups``          one group in each position of a group-state word, one group
+                    of each order from 0 to 6 above 384 allocated blocks
+``events``          bursts of 16 link events against a four-entry queue, 64
+                    liveness bit positions read back
+``bucket_order``    WRITE_BUCKETS of a down next hop into every bucket of a
+                    valid group under lookups on all lanes in every cycle; no OK
+                    with the down next hop, one change of result
+``reset_phase``     each reset alone at 8 phases of a ring word (a CMD for the
+                    node, an EMPTY with a response waiting, another node's ACK, a
+                    command's 11th word) and each release, against the edges of
+                    the interface's reset table
+==================  ==============================================================
 
 The workload run prints the figures that the specification's goals name. The
 following table gives them as ``signoff run signoff/ecmp_top.toml --only
