@@ -76,9 +76,9 @@ module ecmp_tb;
   // Design under test
   // ------------------------------------------------------------------------
 
-  logic          core_clk;
+  logic          core_clk = 1'b0;
   logic          core_rst_n;
-  logic          ring_clk;
+  logic          ring_clk = 1'b0;
   logic          ring_rst_n;
   logic [3:0]    req_valid;
   logic [43:0]   req_group;
@@ -174,12 +174,13 @@ module ecmp_tb;
   // Clocks
   // ------------------------------------------------------------------------
 
-  // ring_clk runs at 4.0 ns with a phase that never meets a core_clk edge
+  // ring_clk runs at 4.0 ns with a phase that never meets a core_clk edge.
+  // Both clocks start at 0 by declaration, since an assignment at time 0
+  // after a random initial value makes an edge there and shifts rcyc.
   localparam real RING_START_NS  = 0.37;
   localparam real RING_PERIOD_NS = 4.0;
 
   initial begin
-    ring_clk = 1'b0;
     #(RING_START_NS);
     forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
   end
@@ -190,7 +191,6 @@ module ecmp_tb;
   endfunction
 
   initial begin
-    core_clk = 1'b0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
