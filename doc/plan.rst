@@ -223,8 +223,9 @@ group. Within a group, every bucket whose next hop is down takes the next hop
 of the next bucket, in circular order of bucket index, whose next hop is live.
 Buckets with a parity error are left as they are and do not count as live.
 Replacement also runs on a group after each CREATE and WRITE_BUCKETS, so a
-next hop that was marked down earlier never appears in a group that is created
-or written later.
+lookup never returns a next hop that was marked down before the group was
+created or written. Only a group with no live member keeps such next hops in
+its buckets, under a descriptor with valid 0.
 
 A group whose buckets are all down keeps its buckets and blocks. Its
 descriptor is written with valid 0 and its base and order kept, so lookups

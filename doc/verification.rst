@@ -91,7 +91,7 @@ maint 4          the broadcast beat counter, one bit inverted, still counts
                  eight beats, and the sequencer pushes a word only when the
                  broadcaster is idle
 maint 19,        the two-slot wait before blocks are freed is shortened; only
-top 100          the DEFRAG or DELETE response comes earlier, and no block can be
+top 99           the DEFRAG or DELETE response comes earlier, and no block can be
                  allocated before the next command arrives over the ring
 maint 27         the response sender reports idle while sending; a second
                  response cannot exist then, because the node takes no command
@@ -103,7 +103,7 @@ maint 104        the BAD_OPCODE result inside the partition; the dispatcher
                  answers those opcodes itself
 top 15           the command FIFO writes one word of another entry; it never
                  holds two commands
-top 111          the dispatcher's argument registers load one cycle early; the
+top 110          the dispatcher's argument registers load one cycle early; the
                  FIFO already shows the same command then
 top 23           a clock gate's test enable stuck at 0 shows only with
                  ``scan_en`` or ``test_mode`` at 1, which the bench never sets
@@ -122,8 +122,8 @@ exclusion.
 ============  =======  ========
 Level         Lines    Branches
 ============  =======  ========
-ecmp_top      98.60%   98.55%
-ecmp_maint    98.10%   98.10%
+ecmp_top      98.63%   98.57%
+ecmp_maint    98.12%   98.12%
 ecmp_lane     100%     100%
 ============  =======  ========
 
