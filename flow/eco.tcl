@@ -10,9 +10,10 @@
 #
 #   extract (in a session of its own), time SS, TT and FF; if every
 #   corner meets its margin and no pin is over its slew or capacitance
-#   limit, the database passes unchanged. Otherwise: fillers out,
-#   incremental global route opened, slew and capacitance repair where
-#   needed, hold (then setup) repair, the new and resized cells
+#   limit or the clock slew limit, the database passes unchanged.
+#   Otherwise: fillers out, incremental global route opened, clock buffers
+#   gathered to their sinks, slew and capacitance repair where needed, hold
+#   (then setup) repair, the new, resized and moved cells
 #   legalized with every other cell locked, the wires of every net whose pins changed or moved torn up,
 #   incremental global route closed, detailed route, fill again, and a
 #   fresh extraction to report the result.
@@ -161,7 +162,42 @@ set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacit
 utl::info FLW 70 [format "before the ECO: worst hold %.1f ps, worst setup %.1f ps, %d slew or capacitance violations" \
     $hold_before $setup_before $electrical_before]
 
-if {$hold_before >= $eco_hold_margin && $setup_before >= $eco_setup_margin && $electrical_before == 0} {
+# Register clock pins are held to the kit's clock slew limit of 60 ps at TT,
+# which sign-off judges and Liberty does not give.
+set clock_slew_limit 60
+set clock_slew_corner TT
+
+# The drivers of register clock pins over the clock slew limit
+proc slow_clock_drivers {} {
+    global clock_slew_limit clock_slew_corner
+    set drivers {}
+    foreach pin [all_registers -clock_pins] {
+        utl::redirectStringBegin
+        report_slews -corner $clock_slew_corner $pin
+        set slews [utl::redirectStringEnd]
+        if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $slews -> rise fall]} {
+            error "no slew read at [get_full_name $pin]: $slews"
+        }
+        if {max($rise, $fall) <= $clock_slew_limit} {
+            continue
+        }
+        set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+        if {$driver ne ""} {
+            dict lappend drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $pin]
+        }
+    }
+    return $drivers
+}
+
+set slow_clocks [slow_clock_drivers]
+set clock_pins_before 0
+dict for {driver pins} $slow_clocks {
+    incr clock_pins_before [llength $pins]
+}
+utl::info FLW 100 "before the ECO: $clock_pins_before register clock pins over $clock_slew_limit ps at $clock_slew_corner, on [dict size $slow_clocks] clock nets"
+
+if {$hold_before >= $eco_hold_margin && $setup_before >= $eco_setup_margin && $electrical_before == 0
+    && $clock_pins_before == 0} {
     utl::info FLW 71 "every corner meets its margin; the routed database passes unchanged"
     write_stage $build 5_3_eco
     exit
@@ -242,6 +278,124 @@ proc upsize_cell {name} {
     return 1
 }
 
+# A pin's place in database units; a port's first pin shape
+proc pin_location {pin} {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin ne "NULL"} {
+        lassign [$db_pin getAvgXY] found x y
+        return [list $x $y]
+    }
+    set bterm [sta::sta_to_db_port [get_ports [get_full_name $pin]]]
+    lassign [$bterm getFirstPinLocation] found x y
+    return [list $x $y]
+}
+
+# The data pins of a timing path, from the launching register's output or
+# the input port to the endpoint
+proc data_pins {path_end} {
+    set pins {}
+    foreach pin [[$path_end path] pins] {
+        lappend pins $pin
+        set db_pin [sta::sta_to_db_pin $pin]
+        if {$db_pin ne "NULL" && [$db_pin getIoType] eq "OUTPUT"
+            && [[[$db_pin getInst] getMaster] isSequential]} {
+            break
+        }
+    }
+    return [lreverse $pins]
+}
+
+# Buffers that earlier stages placed for another topology of their net can
+# stand off the way between their driver and their load, so the path
+# doubles back: on the eighth pass one buffer 77 um north of both put 155 um
+# of wire into a request key input of lane 3 (-41.6 ps at SS, run eco-top-7).
+# Each buffer or inverter on a path short of the setup margin at SS moves to
+# the nearest point of the box that its driver and its load span, when that
+# saves more than 10 um of wire. Returns the moved cells.
+proc straighten_paths {margin} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set moved {}
+    foreach path_end [find_timing_paths -path_delay max -corner SS -group_path_count 100 \
+                          -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}]] {
+        set pins [data_pins $path_end]
+        for {set i 1} {$i + 2 < [llength $pins]} {incr i 2} {
+            set db_pin [sta::sta_to_db_pin [lindex $pins $i]]
+            if {$db_pin eq "NULL"} {
+                continue
+            }
+            set inst [$db_pin getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUF|INV)} $master] || [$inst getPlacementStatus] ne "PLACED"
+                || [$inst getName] in $moved} {
+                continue
+            }
+            lassign [pin_location [lindex $pins [expr {$i - 1}]]] x0 y0
+            lassign [pin_location [lindex $pins [expr {$i + 2}]]] x1 y1
+            lassign [$inst getLocation] x y
+            set new_x [expr {min(max($x, min($x0, $x1)), max($x0, $x1))}]
+            set new_y [expr {min(max($y, min($y0, $y1)), max($y0, $y1))}]
+            set saved [expr {2.0 * (abs($new_x - $x) + abs($new_y - $y)) / $units}]
+            if {$saved <= 10} {
+                continue
+            }
+            $inst setLocation $new_x $new_y
+            lappend moved [$inst getName]
+            utl::info FLW 99 [format "%s (%s) moved from (%.1f, %.1f) to (%.1f, %.1f) um on the path to %s, %.1f um of wire less" \
+                [$inst getName] $master [expr {double($x) / $units}] [expr {double($y) / $units}] \
+                [expr {double($new_x) / $units}] [expr {double($new_y) / $units}] \
+                [get_full_name [$path_end pin]] $saved]
+        }
+    }
+    return $moved
+}
+
+# The tree builder clusters sinks without regard to SRAMs. On the eighth
+# pass it put the leaf buffer of seven maintenance registers east of the
+# column of u_live and u_state and its sinks west of it, so the leaf net ran
+# 115 um over and beside the SRAMs and its pins read 101 ps at TT (run
+# signoff-maint-14). A clock buffer that drives pins over the clock slew
+# limit moves to the nearest point of the box that its sinks span, when it
+# stands more than 5 um outside it. Returns the moved cells.
+proc gather_clock_buffers {drivers} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set moved {}
+    dict for {name pins} $drivers {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![regexp {^BUF} [[$inst getMaster] getName]]
+            || [$inst getPlacementStatus] ne "PLACED"} {
+            utl::warn FLW 101 "$name drives [llength $pins] clock pins over the limit and is not a placed buffer; left as it is"
+            continue
+        }
+        set output [lindex [get_pins -of_objects [get_cells $name] -filter "direction==output"] 0]
+        set x_min 1e12
+        set y_min 1e12
+        set x_max -1e12
+        set y_max -1e12
+        foreach sink [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
+            lassign [pin_location $sink] x y
+            set x_min [expr {min($x_min, $x)}]
+            set y_min [expr {min($y_min, $y)}]
+            set x_max [expr {max($x_max, $x)}]
+            set y_max [expr {max($y_max, $y)}]
+        }
+        lassign [$inst getLocation] x y
+        set new_x [expr {int(min(max($x, $x_min), $x_max))}]
+        set new_y [expr {int(min(max($y, $y_min), $y_max))}]
+        set distance [expr {double(abs($new_x - $x) + abs($new_y - $y)) / $units}]
+        if {$distance <= 5} {
+            utl::warn FLW 101 "$name drives [llength $pins] clock pins over the limit from inside their box; left as it is"
+            continue
+        }
+        $inst setLocation $new_x $new_y
+        lappend moved $name
+        utl::info FLW 102 [format "%s moved %.1f um to the box of its sinks, at (%.1f, %.1f) um" \
+            $name $distance [expr {double($new_x) / $units}] [expr {double($new_y) / $units}]]
+    }
+    return $moved
+}
+
 # --------------------------------------------------------------- repair
 
 for {set round 1} {$round <= 2} {incr round} {
@@ -254,11 +408,13 @@ for {set round 1} {$round <= 2} {incr round} {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
 
+    set moved {}
     remove_fillers
     set_routing_layers -signal $min_signal_layer-$eco_global_top_layer -clock $min_clock_layer-$eco_global_top_layer
     global_route -start_incremental
 
     if {$round == 1} {
+        set moved [gather_clock_buffers $slow_clocks]
         if {$electrical_before} {
             repair_design -slew_margin 5 -cap_margin 5
         }
@@ -303,7 +459,9 @@ for {set round 1} {$round <= 2} {incr round} {
         # nets (EST-0027): on the sixth pass a slew repair buffer that it put into
         # a 400 um detour drove 38 fF at 256 ps once routed, and setup at SS fell
         # to -79.8 ps (run eco-top-5). The second round reads the first round's
-        # extraction and only sizes cells, so every net it judges is extracted.
+        # extraction and only moves and sizes cells, so every net it judges is
+        # extracted.
+        set moved [straighten_paths $eco_setup_margin]
         set upsized 0
         foreach name [over_limit_drivers] {
             if {[upsize_cell $name]} {
@@ -316,12 +474,12 @@ for {set round 1} {$round <= 2} {incr round} {
         }
     }
 
-    # Only new and resized cells move in legalization.
+    # Only new, resized and moved cells move in legalization.
     set statuses {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
+            && [$inst getPlacementStatus] eq "PLACED" && $name ni $moved} {
             $inst setPlacementStatus LOCKED
             lappend statuses $inst
         }
@@ -459,10 +617,15 @@ for {set round 1} {$round <= 2} {incr round} {
     timing_summary $eco_corners
     utl::info FLW 73 [format "after the ECO: worst hold %.1f ps, worst setup %.1f ps, %d slew or capacitance violations" \
         [worst min] [worst max] [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
+    set clock_pins_after 0
+    dict for {driver pins} [slow_clock_drivers] {
+        incr clock_pins_after [llength $pins]
+    }
+    utl::info FLW 100 "after the ECO: $clock_pins_after register clock pins over $clock_slew_limit ps at $clock_slew_corner"
 
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     if {$round == 2 || ([worst max] >= $eco_setup_margin && !$electrical)} {
         break
     }
-    utl::info FLW 79 [format "second round, sizing only: worst setup %.1f ps, %d slew or capacitance violations" [worst max] $electrical]
+    utl::info FLW 79 [format "second round, moves and sizing only: worst setup %.1f ps, %d slew or capacitance violations" [worst max] $electrical]
 }
