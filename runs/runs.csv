@@ -162,3 +162,14 @@ route-top-8,ecmp_top,make: the seventh pass's detailed route from grt-top-28 at 
 clk-exp-1,ecmp_top,scratch: the clock tree stage on grt-top-28's placement with the west strip fed from the root's first buffer (goal 538.9 ps against 585.9; registers 448.1 to 584.3 ps at SS with 63.3 ps of skew on placement estimates; 3602 hold buffers),79.7 (SS),not reported,-3.4 (SS) -3.3 (FF),not routed,not routed,not reported,runs/2026-12-25-top-seventh-pass.rst
 ci-14,all,.ci/run on a fresh clone with an empty HOME after the clock change of clk-exp-1 (passed; 10 minutes beside the top's detailed route),not timed,not timed,not timed,not routed,not routed,not reported,runs/2026-12-25-top-seventh-pass.rst
 eco-top-6,ecmp_top,the timing ECO of route-top-8 started by hand with the stage's script at 12 threads (read +56.4 ps setup at SS and -5.1 ps hold at FF with 36 slew or capacitance pins; first round added 105 cells and was routing when the session ended; no result),56.4 (SS before the ECO),not reported,-5.1 (FF before the ECO),not reported,not reported,not reported,runs/2026-12-25-top-seventh-pass.rst
+pass8-parts,partitions,make: the lane and the maintenance partition from their committed files on the mended RTL (lane as in signoff-lane-12; maintenance ECO from -12.5 to +6.2 ps setup at SS),15.4 (lane SS) 6.2 (maint SS),0.0,17.5 (lane FF) 12.6 (maint FF),0,0,not reported,runs/2026-12-26-eighth-pass.rst
+fn-1,all,signoff --only design bench coverage mutants on every level with the mended RTL and the new bench runs (all pass; top 28 of 30 and 18 of 20 mutants),not timed,not timed,not timed,not routed,not routed,not reported,runs/2026-12-26-eighth-pass.rst
+signoff-lane-13,ecmp_lane,full sign-off of pass8-parts at 2 jobs (SIGNOFF FAIL: gatesim reset_phase from seed 3 and all ones; the bench's ring clock started at a random value),15.4 (SS),0.0,17.5 (FF),0,0,not reported,runs/2026-12-26-eighth-pass.rst
+signoff-lane-14,ecmp_lane,full sign-off of pass8-parts with the bench's clocks declared at 0 (SIGNOFF PASS),15.4 (SS),0.0,17.5 (FF),0,0,not reported,runs/2026-12-26-eighth-pass.rst
+signoff-maint-14,ecmp_maint,full sign-off of pass8-parts (SIGNOFF FAIL: clocks; 7 register clock pins at up to 101.03 ps at TT against 60 on one leaf across the SRAM column),6.2 (SS),0.0,12.6 (FF),0,0,not reported,runs/2026-12-26-eighth-pass.rst
+pass8-maint-2,ecmp_maint,make: the maintenance partition's ECO again with the clock buffer gathered to its sinks (moved 21.2 um; 0 clock pins over 60 ps at TT),5.7 (SS),0.0,12.6 (FF),0,0,not reported,runs/2026-12-26-eighth-pass.rst
+signoff-maint-15,ecmp_maint,full sign-off of pass8-maint-2 at 2 jobs with --record (SIGNOFF PASS),5.7 (SS),0.0,12.6 (FF),0,0,not reported,runs/2026-12-26-eighth-pass.rst
+grt-top-29,ecmp_top,make: the top from synthesis to global route on pass8-parts (registers 437.4 to 590.4 ps at SS with 81.6 ps of skew; every channel cut within its tracks),30.1 (SS),not reported,-5.9 (SS) -10.4 (FF),0,not routed,not reported,runs/2026-12-26-eighth-pass.rst
+route-top-9,ecmp_top,make: detailed route of grt-top-29 at 12 threads (0 markers after 4 iterations in 27 min; peak 18.2 GB),not timed,not timed,not timed,0,0,not reported,runs/2026-12-26-eighth-pass.rst
+eco-top-7,ecmp_top,make: the ECO of route-top-9 (read -41.6 ps setup at SS on two lane 3 request key inputs; first round 138 cells and -45.8 ps after; stopped in its second round when the maintenance partition was built again),-45.8 (SS after the first round),not reported,5.0 (FF after the first round),not reported,not reported,not reported,runs/2026-12-26-eighth-pass.rst
+grt-top-30,ecmp_top,make: the top from floorplan to global route on pass8-maint-2 (registers 433.8 to 576.1 ps at SS with 77.3 ps of skew and 103.2 ps at FF; every channel cut within its tracks; the fullest 81%),42.7 (SS),not reported,5.1 (SS) -4.0 (FF),0,not routed,not reported,runs/2026-12-26-eighth-pass.rst
