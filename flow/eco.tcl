@@ -254,8 +254,17 @@ proc upsize_cell {name} {
     set flavour [lindex [split $master _] end]
     set strength [drive_strength $master]
     set best ""
-    foreach candidate [sta::equiv_cells [get_lib_cells */$master]] {
-        set candidate_name [get_name $candidate]
+    # Cells of one family differ only in the drive strength of their names
+    # (BUFx2, BUFx4, BUFx4f), and share their pins.
+    set family [regsub {x\d*(p\d+)?f?_ASAP7_75t_[A-Z]+$} $master ""]
+    set candidates {}
+    foreach candidate [get_lib_cells -quiet */${family}x*_$flavour] {
+        lappend candidates [get_name $candidate]
+    }
+    foreach candidate_name [lsort -unique $candidates] {
+        if {[regsub {x\d*(p\d+)?f?_ASAP7_75t_[A-Z]+$} $candidate_name ""] ne $family} {
+            continue
+        }
         set barred 0
         foreach pattern $dont_use_cells {
             if {[string match $pattern $candidate_name]} {
