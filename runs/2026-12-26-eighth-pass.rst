@@ -131,3 +131,70 @@ path short of the setup margin at SS to the nearest point of the box of its
 driver and its load (FLW-0099). Run on this routed top, that step moved
 those two cells and no other. The run was stopped in its second round when
 the maintenance partition had to be built again (section 5).
+
+7 The top on the mended partitions
+==================================
+
+The top was built again from its floorplan on the second maintenance build
+(run grt-top-30): no overflow, +42.7 ps of setup at SS, and every channel
+cut within its tracks, the fullest the south end of the column channel
+(454 nets of 560, 81%). Its detailed route (run route-top-10) ended with no
+marker. The ECO read the following on the extraction of that route, and
+its first round took 178 cells::
+
+    [INFO FLW-0070] before the ECO: worst hold -9.0 ps, worst setup -7.1 ps, 43 slew or capacitance violations
+    [INFO FLW-0100] before the ECO: 0 register clock pins over 60 ps at TT, on 0 clock nets
+    [INFO FLW-0073] after the ECO: worst hold 4.8 ps, worst setup -96.3 ps, 11 slew or capacitance violations
+
+The first round made setup worse on a request key input of lane 3; why was
+not traced. Its second round stopped at its first upsize (run eco-top-8),
+since ``sta::equiv_cells`` takes two cells and tests them. The round now
+takes the cells of the same family and Vt flavour. Run again (eco-top-9),
+the second round moved the three buffers through which that path doubled
+back, and sized up nine drivers::
+
+    [INFO FLW-0099] detour_route_1_18614872 (BUFx4_ASAP7_75t_L) moved from (153.4, 42.7) to (153.0, 99.8) um on the path to u_lane3/req_key[68], 115.1 um of wire less
+    [INFO FLW-0099] detour_1_78810401 (BUFx4_ASAP7_75t_L) moved from (158.1, 42.1) to (157.9, 99.8) um on the path to u_lane3/req_key[68], 115.8 um of wire less
+    [INFO FLW-0099] place8972 (BUFx3_ASAP7_75t_L) moved from (157.8, 172.0) to (158.2, 99.9) um on the path to u_lane3/req_key[68], 144.8 um of wire less
+    [INFO FLW-0073] after the ECO: worst hold 4.8 ps, worst setup 18.6 ps, 6 slew or capacitance violations
+    [INFO FLW-0100] after the ECO: 0 register clock pins over 60 ps at TT
+
+The following table compares the routed top of the sixth pass with this
+one, both after their ECO on extracted parasitics (flow timing).
+
+==============================  =====================  =====================
+Figure                          sixth pass, eco-top-5  eighth pass, eco-top-9
+==============================  =====================  =====================
+Die                             309.852 x 464.670 um   285.228 x 427.680 um
+Setup at SS                     -79.8 ps               +18.6 ps
+Hold at FF                      +4.1 ps                +4.8 ps
+Router markers                  48                     2 (shorts)
+Slew pins at SS                 10                     6
+Top's registers at SS           478.6 to 631.0 ps      429.2 to 569.5 ps
+Skew at SS, FF                  not reported           76.2 ps, 106.9 ps
+SLVT share                      3.3%                   3.66%
+==============================  =====================  =====================
+
+The six slew pins are inputs of detour buffers, the worst at
+``detour_route_1_18614872/A`` (516.4 ps at SS against 320), one of the
+cells that the second round moved; the move step does not judge the slew
+that it causes. The two markers are shorts in the west strip (M6 between
+``net356`` and ``req_key[977]`` at x 10.2, y 153.3 um, and M3 between
+``u_request.input_key[1051]`` and ``net15511`` at x 8.7, y 152.4 um), left
+after the ECO's two tear-up rounds.
+
+``make vt-share`` on the final databases::
+
+    VT ecmp_lane: LVT 8863, RVT 3480, SLVT 108 of 12451 cells, SLVT 0.87% (limit 32%)
+    VT ecmp_maint: LVT 9647, RVT 2638, SLVT 277 of 12562 cells, SLVT 2.21% (limit 32%)
+    VT ecmp_top: LVT 22444, RVT 4792, SLVT 1035 of 28271 cells, SLVT 3.66% (limit 32%)
+
+``make check-final`` stopped at the lane's utilization (54.5%, the listed
+miss), so it did not judge the maintenance partition or the top.
+
+8 Not run
+=========
+
+The top's sign-off, flat timing, its DRC and LVS, the scan shift simulation
+on the final netlists, revision B and the hand-off views were not run on
+the eighth pass. CI passed on a fresh clone (run ci-15).

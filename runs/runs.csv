@@ -173,3 +173,7 @@ grt-top-29,ecmp_top,make: the top from synthesis to global route on pass8-parts 
 route-top-9,ecmp_top,make: detailed route of grt-top-29 at 12 threads (0 markers after 4 iterations in 27 min; peak 18.2 GB),not timed,not timed,not timed,0,0,not reported,runs/2026-12-26-eighth-pass.rst
 eco-top-7,ecmp_top,make: the ECO of route-top-9 (read -41.6 ps setup at SS on two lane 3 request key inputs; first round 138 cells and -45.8 ps after; stopped in its second round when the maintenance partition was built again),-45.8 (SS after the first round),not reported,5.0 (FF after the first round),not reported,not reported,not reported,runs/2026-12-26-eighth-pass.rst
 grt-top-30,ecmp_top,make: the top from floorplan to global route on pass8-maint-2 (registers 433.8 to 576.1 ps at SS with 77.3 ps of skew and 103.2 ps at FF; every channel cut within its tracks; the fullest 81%),42.7 (SS),not reported,5.1 (SS) -4.0 (FF),0,not routed,not reported,runs/2026-12-26-eighth-pass.rst
+route-top-10,ecmp_top,make: detailed route of grt-top-30 at 12 threads (0 markers),not timed,not timed,not timed,0,0,not reported,runs/2026-12-26-eighth-pass.rst
+eco-top-8,ecmp_top,make: the ECO of route-top-10 (read -7.1 ps setup at SS and -9.0 ps hold at FF with 43 slew or capacitance pins; first round 178 cells and -96.3 ps after; its second round stopped at its first upsize on sta::equiv_cells; no database),-96.3 (SS after the first round),not reported,4.8 (FF after the first round),not reported,2 (first round),not reported,runs/2026-12-26-eighth-pass.rst
+eco-top-9,ecmp_top,make: the ECO of route-top-10 again with sizing by cell family and its final stage (second round moved 3 buffers on one lane 3 request key path and sized up 9 drivers; 0 clock pins over 60 ps at TT; 6 slew pins at SS; registers 429.2 to 569.5 ps at SS with 76.2 ps of skew; SLVT 3.66%),18.6 (SS),0.0,4.8 (SS and FF),not reported,2 (shorts),88884,runs/2026-12-26-eighth-pass.rst
+ci-15,all,.ci/run on a fresh clone with an empty HOME after the RTL mends and the bench runs (passed),not timed,not timed,not timed,not routed,not routed,not reported,runs/2026-12-26-eighth-pass.rst
