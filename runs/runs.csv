@@ -177,3 +177,4 @@ route-top-10,ecmp_top,make: detailed route of grt-top-30 at 12 threads (0 marker
 eco-top-8,ecmp_top,make: the ECO of route-top-10 (read -7.1 ps setup at SS and -9.0 ps hold at FF with 43 slew or capacitance pins; first round 178 cells and -96.3 ps after; its second round stopped at its first upsize on sta::equiv_cells; no database),-96.3 (SS after the first round),not reported,4.8 (FF after the first round),not reported,2 (first round),not reported,runs/2026-12-26-eighth-pass.rst
 eco-top-9,ecmp_top,make: the ECO of route-top-10 again with sizing by cell family and its final stage (second round moved 3 buffers on one lane 3 request key path and sized up 9 drivers; 0 clock pins over 60 ps at TT; 6 slew pins at SS; registers 429.2 to 569.5 ps at SS with 76.2 ps of skew; SLVT 3.66%),18.6 (SS),0.0,4.8 (SS and FF),not reported,2 (shorts),88884,runs/2026-12-26-eighth-pass.rst
 ci-15,all,.ci/run on a fresh clone with an empty HOME after the RTL mends and the bench runs (passed),not timed,not timed,not timed,not routed,not routed,not reported,runs/2026-12-26-eighth-pass.rst
+ci-16,all,.ci/run on a fresh clone with an empty HOME at the eighth pass's records (passed; 4 min 46 s on an idle machine),not timed,not timed,not timed,not routed,not routed,not reported,runs/2026-12-26-eighth-pass.rst
