@@ -197,4 +197,5 @@ miss), so it did not judge the maintenance partition or the top.
 
 The top's sign-off, flat timing, its DRC and LVS, the scan shift simulation
 on the final netlists, revision B and the hand-off views were not run on
-the eighth pass. CI passed on a fresh clone (run ci-15).
+the eighth pass. CI passed on a fresh clone (runs ci-15 and ci-16, the
+second at the records of this pass).
