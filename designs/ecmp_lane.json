@@ -63,6 +63,7 @@
       "+test=groups",
       "+test=events",
       "+test=bucket_order",
+      "+test=create_order",
       "+test=reset_phase"
     ],
     "instance": "dut.u_lane0"

@@ -75,6 +75,7 @@
       "+test=groups",
       "+test=events",
       "+test=bucket_order",
+      "+test=create_order",
       "+test=reset_phase"
     ]
   },

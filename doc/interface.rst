@@ -458,10 +458,16 @@ while the valid bit matches.
 
 A lookup's result is either the state before or the state after an operation.
 To keep it so, a descriptor that takes a valid group to valid 0 reaches the
-lanes before every pool word of that group that the same operation writes.
-Every other descriptor reaches the lanes after the pool words of its group
-that the operation writes, and a descriptor with valid 1 therefore points only
-at buckets that all lanes already hold. A descriptor is cleared or swapped
+lanes before every pool word of that group that the same operation writes, and
+so does the descriptor of a CREATE whose group has no live member, since
+WRITE_DESC can leave a valid descriptor on an unallocated group. Every other
+descriptor reaches the lanes after the pool words of its group that the
+operation writes, and a descriptor with valid 1 therefore points only at
+buckets that all lanes already hold. For a group whose descriptor WRITE_DESC
+planted, one-word writes cannot keep the rule: where CREATE gives it a live
+member, lookups under the planted descriptor can see the new buckets before
+the new descriptor arrives, and where the planted order differs, such a lookup
+can return a member that neither state gives. A descriptor is cleared or swapped
 before its old blocks are freed, and a freed block is not allocated again
 until two update slots have passed. Consequently a lookup never reads a bucket
 of another group.

@@ -137,7 +137,10 @@ model. The RTL follows them.
    a next hop other than the returning one stays NO_LIVE_MEMBER, even if the
    returning next hop was one of its members at CREATE.
 5. CREATE broadcasts every bucket word of the group, also when no member is
-   live, and then the descriptor with valid 0.
+   live. The descriptor follows the words when a member is live. When none
+   is, the RTL sends the descriptor with valid 0 before the words, since
+   WRITE_DESC can leave a valid descriptor on the unallocated group; the
+   Murphi model, which leaves out WRITE_DESC, sends it after them.
 6. The allocator takes the lowest free block of the requested order, and
    splits the lowest free block of the next larger order only when the
    requested order has none. DEFRAG therefore moves a group only when that

@@ -48,6 +48,11 @@ Run                 Content
 ``bucket_order``    WRITE_BUCKETS of a down next hop into every bucket of a
                     valid group under lookups on all lanes in every cycle; no OK
                     with the down next hop, one change of result
+``create_order``    CREATE with a down next hop as its only member over a
+                    descriptor that WRITE_DESC planted valid on the unallocated
+                    group, pointing at a deleted group's live buckets, under
+                    lookups on all lanes in every cycle; no OK with the down next
+                    hop, one change of result
 ``reset_phase``     each reset alone at 8 phases of a ring word (a CMD for the
                     node, an EMPTY with a response waiting, another node's ACK, a
                     command's 11th word) and each release, against the edges of

@@ -360,10 +360,18 @@ class Ecmp:
         hops = [words[2 + i] & 0x3FFF for i in range(members)]
         self.allocated[group] = True
         start = base << 3
+        written = []
         for j in range(8 << order):
-            self.write_bucket(start + j, make_bucket(hops[j % members]), changes)
-        # replacement writes the descriptor, after the buckets
-        self.replace_span(group, base, order, changes)
+            self.write_bucket(start + j, make_bucket(hops[j % members]), written)
+        replaced = []
+        self.replace_span(group, base, order, replaced)
+        # a group left with no live bucket gets valid 0 before its buckets,
+        # since WRITE_DESC may have planted a valid descriptor; otherwise the
+        # descriptor follows the buckets
+        if self.no_live[group]:
+            changes.extend(replaced + written)
+        else:
+            changes.extend(written + replaced)
         data[0] = base
         return DONE
 

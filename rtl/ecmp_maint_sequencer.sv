@@ -243,10 +243,13 @@ module ecmp_maint_sequencer (
 
   assign push_word = changed | force_all | (force_word & (word_index == offset));
 
-  // A valid group whose written word leaves it no live bucket gets valid 0 in
-  // the lanes before that word, so no lookup under the old descriptor can
-  // return a down next hop.
-  assign desc_first = force_word & desc[14] & ~found;
+  // A group that WRITE_BUCKETS or CREATE leaves with no live bucket gets
+  // valid 0 in the lanes before the operation's pool words, since the lanes
+  // can hold a valid descriptor for it (the old one, or one that WRITE_DESC
+  // planted on the unallocated group), so no lookup under that descriptor can
+  // return a down next hop. CREATE's descriptor register holds valid 1 from
+  // its allocation.
+  assign desc_first = (force_word | force_all) & desc[14] & ~found;
 
   // Group-state bits after the operation
   always_comb begin
@@ -767,7 +770,7 @@ module ecmp_maint_sequencer (
         // Descriptor valid from the scan
         DESC_FROM_SCAN: begin
           desc_next <= {^{found, desc[13:0]}, found, desc[13:0]};
-          if (op == OP_CREATE || desc[14] != found) begin
+          if ((op == OP_CREATE && found) || desc[14] != found) begin
             state <= DESC_UPDATE_READ;
           end else begin
             state <= GROUP_UPDATE;

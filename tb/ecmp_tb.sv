@@ -564,10 +564,11 @@ module ecmp_tb;
   endtask
 
   // ------------------------------------------------------------------------
-  // bucket_order: one change of result under a bucket write
+  // bucket_order and create_order: one change of result under a bucket write
   // ------------------------------------------------------------------------
 
   localparam logic [10:0] ORDER_GROUP    = 11'd168;
+  localparam logic [10:0] ORDER_OLD_GROUP = 11'd169;
   localparam logic [13:0] ORDER_LIVE_HOP = 14'd8334;
   localparam logic [13:0] ORDER_DOWN_HOP = 14'd3034;
 
@@ -1402,6 +1403,26 @@ module ecmp_tb;
     own_command(EXPECT_RSP);
   endtask
 
+  // What a run of check_order saw, and its misses
+  task automatic order_verdict(input string run, input string command, input int sent_edge, input int answered_edge);
+    $display("%s: %0d lookups OK with next hop %0d, then %0d NO_LIVE_MEMBER from edge %0d", run, order_live_count,
+             ORDER_LIVE_HOP, order_empty_count, order_first_empty);
+    $display("%s: %s posted at edge %0d, its response complete at edge %0d", run, command, sent_edge, answered_edge);
+    if (order_live_count == 0)
+      fail("no lookup answered OK with the live next hop");
+    if (order_first_empty == NEVER)
+      fail({"no lookup answered NO_LIVE_MEMBER after ", command});
+  endtask
+
+  // a command of up to three payload words, answered with its opcode word
+  task automatic short_command(input logic [15:0] w1, input logic [15:0] w2, input logic [15:0] w3);
+    new_command();
+    cmd_word[1] = w1;
+    cmd_word[2] = w2;
+    cmd_word[3] = w3;
+    rsp_word[1] = w1;
+  endtask
+
   // ------------------------------------------------------------------------
   // bucket_order
   // ------------------------------------------------------------------------
@@ -1419,10 +1440,7 @@ module ecmp_tb;
     order_watch = 1'b1;
 
     // SET_LIVE down
-    new_command();
-    cmd_word[1] = 16'h8000;
-    cmd_word[2] = 16'(ORDER_DOWN_HOP);
-    rsp_word[1] = 16'h8000;
+    short_command(16'h8000, 16'(ORDER_DOWN_HOP), 16'd0);
     own_command(EXPECT_RSP);
 
     // WRITE_BUCKETS block 0 with eight buckets of the down next hop
@@ -1440,14 +1458,53 @@ module ecmp_tb;
     answered_edge = cyc;
     wait_cycles(200);
 
-    $display("bucket_order: %0d lookups OK with next hop %0d, then %0d NO_LIVE_MEMBER from edge %0d", order_live_count,
-             ORDER_LIVE_HOP, order_empty_count, order_first_empty);
-    $display("bucket_order: WRITE_BUCKETS posted at edge %0d, its response complete at edge %0d", sent_edge,
-             answered_edge);
-    if (order_live_count == 0)
-      fail("no lookup answered OK with the live next hop");
-    if (order_first_empty == NEVER)
-      fail("no lookup answered NO_LIVE_MEMBER after WRITE_BUCKETS");
+    order_verdict("bucket_order", "WRITE_BUCKETS", sent_edge, answered_edge);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // create_order
+  // ------------------------------------------------------------------------
+
+  // CREATE over a descriptor that WRITE_DESC planted valid on the
+  // unallocated group, with a down next hop as its only member. The planted
+  // descriptor points at the block that CREATE takes, which still holds the
+  // buckets of a deleted group, and no lookup may see the new buckets under
+  // it.
+  task automatic run_create_order();
+    int sent_edge;
+    int answered_edge;
+
+    own_start(ORDER_GROUP, 4'd5);
+
+    // a group of the live next hop on block 0, deleted again; its buckets
+    // stay in the block
+    create_single(ORDER_OLD_GROUP, ORDER_LIVE_HOP);
+    short_command(16'h2000, 16'(ORDER_OLD_GROUP), 16'd0);
+    change_desc(ORDER_OLD_GROUP, 16'h3C00);
+    own_command(EXPECT_RSP);
+
+    // WRITE_DESC of the unallocated group: valid 1, order 0, base 0
+    short_command(16'h5000, 16'(ORDER_GROUP), 16'hC000);
+    change_desc(ORDER_GROUP, 16'hC000);
+    own_command(EXPECT_RSP);
+
+    // SET_LIVE down
+    short_command(16'h8000, 16'(ORDER_DOWN_HOP), 16'd0);
+    own_command(EXPECT_RSP);
+    order_from_edge = cyc + 2;
+    order_watch = 1'b1;
+
+    // CREATE of order 0 with the down next hop: block 0, valid 0
+    short_command(16'h1000, 16'(ORDER_GROUP), 16'(ORDER_DOWN_HOP));
+    change_desc(ORDER_GROUP, 16'h0000);
+    for (int b = 0; b < 8; b++)
+      change_bucket(13'(b), {^ORDER_DOWN_HOP, 1'b0, ORDER_DOWN_HOP});
+    sent_edge = cyc;
+    own_command(EXPECT_RSP);
+    answered_edge = cyc;
+    wait_cycles(200);
+
+    order_verdict("create_order", "CREATE", sent_edge, answered_edge);
   endtask
 
   // ------------------------------------------------------------------------
@@ -1817,7 +1874,7 @@ module ecmp_tb;
       $display("BENCH FAIL: no +test=NAME");
       $finish;
     end
-    own_run = test_name == "bucket_order" || test_name == "reset_phase";
+    own_run = test_name == "bucket_order" || test_name == "create_order" || test_name == "reset_phase";
     for (int i = 0; i < OPS_MAX; i++)
       op_mem[i] = '0;
     if (!own_run) begin
@@ -1894,6 +1951,8 @@ module ecmp_tb;
 
     if (test_name == "bucket_order")
       run_bucket_order();
+    else if (test_name == "create_order")
+      run_create_order();
     else if (test_name == "reset_phase")
       run_reset_phase();
     else

@@ -170,13 +170,10 @@ source and loads of their chains (a report, not a check).
   sixth pass's hand-off timing models at FF give a min_clock_tree_path
   above their max_clock_tree_path (run handoff-1); not traced. The figures
   of `doc/integration.rst` are the sixth pass's.
-- CREATE of a group whose descriptor WRITE_DESC planted valid sends its
-  pool words before its descriptor, so lookups can see the new buckets
-  under the planted descriptor. WRITE_DESC is a diagnostic command and the
-  interface does not hold a planted descriptor to section 5.4.
 - The Murphi model leaves out WRITE_BUCKETS, so the broadcast order of
-  interface section 5.4 is checked by the bench (`bucket_order`) and not
-  by the model; `make model` was not run (rumur is not installed here).
+  interface section 5.4 is checked by the bench (`bucket_order` and
+  `create_order`) and not by the model; `make model` was not run (rumur is
+  not installed here).
 - `link_ready` is gated by the core reset synchronizer's asynchronously
   asserted output, so the maintenance partition's link event register can
   sample it between edges; an event it takes then is discarded by the
