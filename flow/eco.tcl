@@ -329,11 +329,23 @@ proc data_pins {path_end} {
 # of wire into a request key input of lane 3 (-41.6 ps at SS, run eco-top-7).
 # Each buffer or inverter on a path short of the setup margin at SS moves to
 # the nearest point of the box that its driver and its load span, when that
-# saves more than 10 um of wire. Returns the moved cells.
+# saves more than 10 um of wire and the point lies on no hardened block or
+# macro. Legalization puts a cell whose point lies on one at the block's
+# edge, wherever that is: on the eighth pass a buffer of a request key net
+# from the west strip went so to the far side of lane 2, and the net's far
+# end read 516.4 ps against the 320 ps slew limit at SS (runs eco-top-9 and
+# signoff-top-6). Returns the moved cells.
 proc straighten_paths {margin} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set moved {}
+    set blocks {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
     foreach path_end [find_timing_paths -path_delay max -corner SS -group_path_count 100 \
                           -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}]] {
         set pins [data_pins $path_end]
@@ -355,6 +367,20 @@ proc straighten_paths {margin} {
             set new_y [expr {min(max($y, min($y0, $y1)), max($y0, $y1))}]
             set saved [expr {2.0 * (abs($new_x - $x) + abs($new_y - $y)) / $units}]
             if {$saved <= 10} {
+                continue
+            }
+            set on_block 0
+            foreach box $blocks {
+                lassign $box bx0 by0 bx1 by1
+                if {$new_x >= $bx0 && $new_x <= $bx1 && $new_y >= $by0 && $new_y <= $by1} {
+                    set on_block 1
+                    break
+                }
+            }
+            if {$on_block} {
+                utl::info FLW 112 [format "%s (%s) left at (%.1f, %.1f) um: its point on the path to %s lies on a hardened block or macro" \
+                    [$inst getName] $master [expr {double($x) / $units}] [expr {double($y) / $units}] \
+                    [get_full_name [$path_end pin]]]
                 continue
             }
             $inst setLocation $new_x $new_y
@@ -893,7 +919,13 @@ for {set round 1} {$round <= 3} {incr round} {
     set handled {}
     set access_retries 0
     set marker_rounds 0
+    # A tear-up round is not repeated when the markers name the same nets as
+    # before it: the third round's two tear-up rounds left the same 2
+    # markers on the same 2 nets as the second round had, at about 16 minutes
+    # a route (run eco-top-10).
+    set marker_nets_before {}
     if {$round == 3} {
+        set marker_nets_before [lsort -unique $mend_marker_nets]
         # The router prints the database's name, brackets escaped; the name
         # without the escapes is tried as well.
         foreach name $mend_marker_nets {
@@ -955,9 +987,19 @@ for {set round 1} {$round <= 3} {incr round} {
         set report [read $file]
         close $file
         set markers [regexp -all {violation type} $report]
+        set marker_nets {}
+        foreach item [regexp -all -inline {net:\S+} $report] {
+            lappend marker_nets [string range $item 4 end]
+        }
+        set marker_nets [lsort -unique $marker_nets]
         if {!$markers || [incr marker_rounds] > $route_marker_rounds} {
             break
         }
+        if {$marker_nets eq $marker_nets_before} {
+            utl::info FLW 113 "$markers markers on the same [llength $marker_nets] nets as before the last tear-up; not torn up again"
+            break
+        }
+        set marker_nets_before $marker_nets
         set torn 0
         foreach item [lsort -unique [regexp -all -inline {net:\S+} $report]] {
             incr torn [tear_up [$block findNet [string range $item 4 end]] "marker round $marker_rounds"]
