@@ -9,7 +9,7 @@ BACKEND         = $(COMMON) $(FLOW)/backend.tcl scripts/clock_report.tcl
 inputs_4_cts    = $(BACKEND) $(FLOW)/cts.tcl $(FUNC_SDC)
 inputs_5_1_grt  = $(BACKEND) $(FLOW)/route.tcl $(FUNC_SDC)
 inputs_5_route  = $(BACKEND) $(FLOW)/route.tcl
-inputs_5_3_eco  = $(BACKEND) $(FLOW)/eco.tcl $(FLOW)/route.tcl $(FUNC_SDC)
+inputs_5_3_eco  = $(BACKEND) $(FLOW)/eco.tcl $(FLOW)/route_access.tcl $(FLOW)/route.tcl $(FUNC_SDC)
 inputs_6_final  = $(BACKEND) $(FLOW)/finish.tcl $(FLOW)/stream_gds.py $(FLOW)/layout_image.py $(FUNC_SDC)
 inputs_7_views  = $(BACKEND) $(FLOW)/views.tcl $(FUNC_SDC)
 

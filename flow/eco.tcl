@@ -37,6 +37,7 @@ source $flow_dir/platform.tcl
 source $flow_dir/plan.tcl
 source $flow_dir/$level.tcl
 source $flow_dir/backend.tcl
+source $flow_dir/route_access.tcl
 # A level may give hold repair options of its own, such as a higher
 # buffer limit.
 if {![info exists hold_repair_options]} {
@@ -900,22 +901,11 @@ for {set round 1} {$round <= 3} {incr round} {
 
     # --------------------------------------------------------------- route
 
-    # The router can stop on a pin that it finds no access point for
-    # (DRT-1231), on a net that the ECO did not touch. The wires of that pin's
-    # net are then torn up too and the route is run again, three times at most.
-    # The router's messages are caught as a string, since its log file is not
-    # yet written out when the error returns. Markers left after a full route
-    # are treated as at the detailed route stage: the wires of every signal
-    # and clock net that they name are torn up and routed again, twice at most.
-    # A marker left after that stops the stage.
-    proc tear_up {net reason} {
-        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
-            return 0
-        }
-        utl::info FLW 75 "$reason; the wires of [$net getName] are routed again"
-        odb::dbWire_destroy [$net getWire]
-        return 1
-    }
+    # The route is retried on pins without an access point, three times in
+    # all (route_access.tcl). Markers left after a full route are treated as
+    # at the detailed route stage: the wires of every signal and clock net
+    # that they name are torn up and routed again, twice at most. A marker
+    # left after that stops the stage.
     set handled {}
     set access_retries 0
     set marker_rounds 0
@@ -926,63 +916,15 @@ for {set round 1} {$round <= 3} {incr round} {
     set marker_nets_before {}
     if {$round == 3} {
         set marker_nets_before [lsort -unique $mend_marker_nets]
-        # The router prints the database's name, brackets escaped; the name
-        # without the escapes is tried as well.
         foreach name $mend_marker_nets {
-            set net NULL
-            foreach candidate [list $name [string map {\\ ""} $name]] {
-                set net [$block findNet $candidate]
-                if {$net ne "NULL"} {
-                    break
-                }
-            }
-            if {![tear_up $net "named by a marker of the repair's route"]} {
+            if {![tear_up [find_printed findNet $name] "named by a marker of the repair's route"]} {
                 utl::warn FLW 105 "$name, named by a marker, has no routed signal net in the database"
             }
         }
     }
     while {1} {
-        utl::redirectStringBegin
-        set failed [catch {detailed_route -output_drc $reports/5_3_eco_drc.rpt -output_maze $build/5_3_maze.log \
-            -droute_end_iter $route_end_iteration -verbose 1} message]
-        set output [utl::redirectStringEnd]
-        puts -nonewline $output
-        if {$failed} {
-            if {![string match *DRT-1231* $message] || [incr access_retries] > 3} {
-                error $message
-            }
-            set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-            if {![llength $pins]} {
-                error "DRT-1231 without a pin name in the router's output"
-            }
-            foreach {line pin} $pins {
-                if {$pin in $handled} {
-                    continue
-                }
-                lappend handled $pin
-                # The router prints the database's name, brackets escaped; the
-                # name without the escapes is tried as well.
-                set split [string last / $pin]
-                set iname [string range $pin 0 [expr {$split - 1}]]
-                set mterm [string range $pin [expr {$split + 1}] end]
-                set inst NULL
-                foreach candidate [list $iname [string map {\\ ""} $iname]] {
-                    set inst [$block findInst $candidate]
-                    if {$inst ne "NULL"} {
-                        break
-                    }
-                }
-                if {$inst eq "NULL"} {
-                    error "DRT-1231 names pin $pin, whose instance is not in the database"
-                }
-                set iterm [$inst findITerm $mterm]
-                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-                    error "DRT-1231 names pin $pin, which has no net in the database"
-                }
-                tear_up [$iterm getNet] "no access point at [$inst getName]/$mterm (retry $access_retries)"
-            }
-            continue
-        }
+        route_with_access_retries [list -output_drc $reports/5_3_eco_drc.rpt -output_maze $build/5_3_maze.log \
+            -droute_end_iter $route_end_iteration -verbose 1] 3 access_retries handled
         set file [open $reports/5_3_eco_drc.rpt]
         set report [read $file]
         close $file
@@ -1002,7 +944,7 @@ for {set round 1} {$round <= 3} {incr round} {
         set marker_nets_before $marker_nets
         set torn 0
         foreach item [lsort -unique [regexp -all -inline {net:\S+} $report]] {
-            incr torn [tear_up [$block findNet [string range $item 4 end]] "marker round $marker_rounds"]
+            incr torn [tear_up [find_printed findNet [string range $item 4 end]] "marker round $marker_rounds"]
         }
         utl::info FLW 76 "marker round $marker_rounds: $markers markers, the wires of $torn nets are routed again"
         if {!$torn} {

@@ -17,8 +17,8 @@ REVB_OPENROAD   = openroad -no_init -exit -threads $(REVB_THREADS)
 REVB_COMMON    := $(FLOW)/platform.tcl $(FLOW)/plan.tcl $(FLOW)/ecmp_top.tcl $(FLOW)/backend.tcl \
                   scripts/clock_report.tcl constraints/ecmp_top.func.sdc constraints/ecmp_top_revb.func.sdc
 
-revb_inputs_5_route = $(REVB_COMMON) $(FLOW)/revision_b.tcl
-revb_inputs_5_3_eco = $(REVB_COMMON) $(FLOW)/eco.tcl
+revb_inputs_5_route = $(REVB_COMMON) $(FLOW)/revision_b.tcl $(FLOW)/route_access.tcl
+revb_inputs_5_3_eco = $(REVB_COMMON) $(FLOW)/eco.tcl $(FLOW)/route_access.tcl
 revb_inputs_6_final = $(REVB_COMMON) $(FLOW)/finish.tcl $(FLOW)/stream_gds.py $(FLOW)/layout_image.py
 
 $(REVB)/%.key: FORCE

@@ -15,6 +15,7 @@ source $flow_dir/platform.tcl
 source $flow_dir/plan.tcl
 source $flow_dir/$level.tcl
 source $flow_dir/backend.tcl
+source $flow_dir/route_access.tcl
 source $flow_dir/../scripts/clock_report.tcl
 set_thread_count $::env(THREADS)
 
@@ -310,9 +311,14 @@ set_routing_layers -signal $min_signal_layer-$route_top_layer -clock $min_clock_
 global_connect
 
 # The top carries its router markers on, as at its detailed route, and
-# the timing ECO that follows routes again.
-detailed_route -output_drc $reports/revision_b_drc.rpt -output_maze $build/revision_b_maze.log \
-    -droute_end_iter [expr {min($level_route_end_iteration, 4)}] -verbose 1
+# the timing ECO that follows routes again. The route is retried on pins
+# without an access point, three times in all (route_access.tcl): on the
+# eighth pass it stopped so on response_entry[140]_reg/SE, a pin of a net
+# that the stage had not touched (run revb-7).
+set access_retries 0
+set handled {}
+route_with_access_retries [list -output_drc $reports/revision_b_drc.rpt -output_maze $build/revision_b_maze.log \
+    -droute_end_iter [expr {min($level_route_end_iteration, 4)}] -verbose 1] 3 access_retries handled
 set file [open $reports/revision_b_drc.rpt]
 set markers [regexp -all {violation type} [read $file]]
 close $file
