@@ -193,3 +193,7 @@ final-check-1,all,scripts/check_floorplan.tcl with CHECK_FINAL on the maintenanc
 drt-probe-1,ecmp_top,scratch: detailed_route with nothing changed on the final database of eco-top-10 read from disk (fillers out; one iteration at 8 threads): stopped at once on DRT-1231 at response_entry[140]_reg/SE,not timed,not timed,not timed,not reported,not reported,not reported,runs/2026-12-26-eighth-pass.rst
 signoff-top-7,ecmp_top,full sign-off of eco-top-10 at 4 jobs with --record in 77 min (SIGNOFF FAIL: routing 235 rule violations and drc 209 markers in 7 rules on M4 to M6 along the six nets with the third round's double width rule; electrical open on 3 slew pins; clocks with the port window pass; slack 36 of 36; lvs passes; runs/signoff.csv written),18.5 (SS),0.0,5.0,0,235 (sign-off's routing check),not reported,runs/2026-12-26-eighth-pass.rst
 ci-18,all,.ci/run on a fresh clone with an empty HOME at commit e9d7fbf (passed; 4 min 33 s),not timed,not timed,not timed,not routed,not routed,not reported,runs/2026-12-26-eighth-pass.rst
+bench-maint-1,ecmp_maint,signoff --only design bench on the mended sequencer (12 bench runs pass; create_order 784 lookups OK with the live next hop then 1180 NO_LIVE_MEMBER) and --only bench on commit 707f739 (create_order fails: OK with the down next hop 3034),not timed,not timed,not timed,not routed,not routed,not reported,runs/2026-12-26-ninth-pass.rst
+drt-probe-2,ecmp_top,scratch: the route procedure of flow/route_access.tcl with nothing changed on the final database of eco-top-10 read from disk (4 threads): DRT-1231 at response_entry[140]_reg/SE; net9568 torn up and the route went into its first iteration; stopped by hand,not timed,not timed,not timed,not reported,not reported,not reported,runs/2026-12-26-ninth-pass.rst
+maint-10,ecmp_maint,make: the maintenance partition from synthesis to its views on the mended sequencer (9542 cells after synthesis and 12461 routed; outline 217.566 um wide against 217.836; the ECO passed the routed database unchanged),32.1 (SS),0.0,16.9 (FF),0,0,not reported,runs/2026-12-26-ninth-pass.rst
+signoff-maint-16,ecmp_maint,full sign-off of maint-10 at 3 jobs with --record (SIGNOFF PASS; mutants 27 of 30 and 17 of 20 in control with the survivors 4 19 27),32.1 (SS),0.0,17.0 (FF),0,0,not reported,runs/2026-12-26-ninth-pass.rst

@@ -19,18 +19,18 @@ ecmp_maint,bench_init_cycles,4122
 ecmp_maint,bench_latency_cycles,10
 ecmp_maint,bench_lookups_per_us,3750
 ecmp_maint,bench_response_ring_words,25
-ecmp_maint,cell_area_um2,1436.55
-ecmp_maint,core_area_um2,18727.7
-ecmp_maint,die_area_um2,19056.3
+ecmp_maint,cell_area_um2,1423.2
+ecmp_maint,core_area_um2,18704.4
+ecmp_maint,die_area_um2,19032.7
 ecmp_maint,excepted_endpoints,0
 ecmp_maint,exceptions,4
-ecmp_maint,hold_slack_ns,0.012608
+ecmp_maint,hold_slack_ns,0.017044
 ecmp_maint,period_ns,1
-ecmp_maint,power_mw,40.5854
-ecmp_maint,setup_slack_ns,0.005697
-ecmp_maint,synth_cells,9617
+ecmp_maint,power_mw,40.6041
+ecmp_maint,setup_slack_ns,0.032063
+ecmp_maint,synth_cells,9535
 ecmp_maint,timed_endpoints,5904
-ecmp_maint,wire_length_um,127100
+ecmp_maint,wire_length_um,124816
 ecmp_top,bench_init_cycles,4122
 ecmp_top,bench_latency_cycles,10
 ecmp_top,bench_lookups_per_us,3750
