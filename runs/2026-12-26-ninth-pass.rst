@@ -70,3 +70,48 @@ passed::
 Setup at SS is +32.1 ps, hold at FF +17.0 ps, clock skew 28.5 ps. The
 mutant run caught 27 of 30 and 17 of 20 in control logic, with the same
 survivors as before (4, 19 and 27; verification plan, section 2).
+
+4 The top on the new maintenance partition
+==========================================
+
+The top was built again from its floorplan (make ``ecmp_top-final``, log
+top-12). Global route (run grt-top-31) left no overflow in its congestion
+table and read +50.7 ps of setup at SS, and -3.2 ps at SS and -13.3 ps at
+FF of hold on estimated parasitics. Detailed route (run route-top-11) ended
+with no marker after 6 iterations in 25.7 minutes at 12 threads (peak 18.4
+GB).
+
+The ECO (run eco-top-12, at commit 429672d) read the extracted database at
+-11.6 ps of setup at SS, -17.4 ps of hold and 50 pins over their slew or
+capacitance limit. Its rounds:
+
+==========  ===========================================================  ==========
+Round       Changes                                                      Markers
+==========  ===========================================================  ==========
+1           71 slew buffers and 75 hold buffers, 296 nets routed again;  1,176
+            the route stopped twice on DRT-1231
+            (``u_request.profile_table[64]_reg/SE``,
+            ``u_command_fifo.storage[59]_reg/SE``) and ran again
+2           10 drivers sized up, 20 nets routed again                    1,176
+3           5 drivers replaced by BUFx16f; 13 delay buffers taken out    1,178
+            for the port window (registers from 67.6 to 39.2 ps of the
+            mean at worst), 23 hold buffers; 63 nets and the 358
+            routable nets that the markers named routed again
+==========  ===========================================================  ==========
+
+After the third round the ECO read +27.2 ps of setup at SS, +4.1 ps of hold
+and one pin over its limit. The route's markers came from its stops: the
+first attempt stood at 603 markers after two iterations when it stopped, the
+third began at 6,073, and the four iterations that the top's ECO allowed
+left 1,176, mostly spacing to the rails on M1 and M2 (937 of them Metal
+Spacing, 93 shorts), on clock tap nets and signal nets that the ECO had not
+touched. Tearing up the marker nets in the third round left the same markers
+on the same 371 nets, so the new rule stopped the tear-up rounds there
+(FLW-0113). The final stage reads 28,327 cells at 73.3%, and registers at
+401.2 to 549.9 ps at SS with 83.8 ps of skew (96.8 ps at FF).
+
+The route on the ninth pass's routed top before its ECO, read back with
+nothing changed (run drt-probe-3, stopped by hand in its first iteration),
+passed pin access without a stop, where the final database of the eighth
+pass had stopped at once (drt-probe-1): the stops come with the ECO's
+changes.

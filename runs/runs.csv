@@ -197,3 +197,7 @@ bench-maint-1,ecmp_maint,signoff --only design bench on the mended sequencer (12
 drt-probe-2,ecmp_top,scratch: the route procedure of flow/route_access.tcl with nothing changed on the final database of eco-top-10 read from disk (4 threads): DRT-1231 at response_entry[140]_reg/SE; net9568 torn up and the route went into its first iteration; stopped by hand,not timed,not timed,not timed,not reported,not reported,not reported,runs/2026-12-26-ninth-pass.rst
 maint-10,ecmp_maint,make: the maintenance partition from synthesis to its views on the mended sequencer (9542 cells after synthesis and 12461 routed; outline 217.566 um wide against 217.836; the ECO passed the routed database unchanged),32.1 (SS),0.0,16.9 (FF),0,0,not reported,runs/2026-12-26-ninth-pass.rst
 signoff-maint-16,ecmp_maint,full sign-off of maint-10 at 3 jobs with --record (SIGNOFF PASS; mutants 27 of 30 and 17 of 20 in control with the survivors 4 19 27),32.1 (SS),0.0,17.0 (FF),0,0,not reported,runs/2026-12-26-ninth-pass.rst
+grt-top-31,ecmp_top,make: the top from floorplan to global route on maint-10 (0 overflow in the congestion table; hold -3.2 ps at SS and -13.3 ps at FF on estimates),50.7 (SS),not reported,-13.3 (FF),0,not routed,not reported,runs/2026-12-26-ninth-pass.rst
+route-top-11,ecmp_top,make: detailed route of grt-top-31 (0 markers after 6 iterations in 25.7 min at 12 threads; peak 18.4 GB),not timed,not timed,not timed,0,0,not reported,runs/2026-12-26-ninth-pass.rst
+eco-top-12,ecmp_top,make: the ECO of route-top-11 at commit 429672d in three rounds (two DRT-1231 stops in round 1 and 1176 markers after the bounded route; 13 delay buffers out for the port window; 1178 markers at the end) and the final stage (28327 cells; 73.3%),27.2 (SS),0.0,4.1 (ECO) -5.3 (FF final report),not reported,1178 router markers,88869,runs/2026-12-26-ninth-pass.rst
+drt-probe-3,ecmp_top,scratch: detailed_route with nothing changed on route-top-11's database read back (fillers out; 4 threads): pin access passed without a stop; stopped by hand in the first iteration,not timed,not timed,not timed,not reported,not reported,not reported,runs/2026-12-26-ninth-pass.rst
