@@ -57,10 +57,7 @@ if {[info exists level_route_end_iteration]} {
 }
 # Over the markers that a bounded route carried on, each of the ECO's
 # route iterations works the whole design again, so a level that carries
-# markers on has its ECO's route bounded at 4 iterations. A route run again
-# after a stop on a pin without an access point has the level's full count
-# (route_access.tcl).
-set retry_end_iteration $route_end_iteration
+# markers on has its ECO's route bounded at 4 iterations.
 if {$route_markers_allowed} {
     set route_end_iteration [expr {min($route_end_iteration, 4)}]
 }
@@ -927,7 +924,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     while {1} {
         route_with_access_retries [list -output_drc $reports/5_3_eco_drc.rpt -output_maze $build/5_3_maze.log \
-            -droute_end_iter $route_end_iteration -verbose 1] $retry_end_iteration 3 access_retries handled
+            -droute_end_iter $route_end_iteration -verbose 1] 3 access_retries handled
         set file [open $reports/5_3_eco_drc.rpt]
         set report [read $file]
         close $file

@@ -318,8 +318,7 @@ global_connect
 set access_retries 0
 set handled {}
 route_with_access_retries [list -output_drc $reports/revision_b_drc.rpt -output_maze $build/revision_b_maze.log \
-    -droute_end_iter [expr {min($level_route_end_iteration, 4)}] -verbose 1] $level_route_end_iteration 3 \
-    access_retries handled
+    -droute_end_iter [expr {min($level_route_end_iteration, 4)}] -verbose 1] 3 access_retries handled
 set file [open $reports/revision_b_drc.rpt]
 set markers [regexp -all {violation type} [read $file]]
 close $file

@@ -12,14 +12,6 @@
 # in all; retries counts the retries over the calls, handled lists the pins
 # already torn up. The router's messages are caught as a string, since its
 # log file is not yet written out when the error returns.
-#
-# A stopped route leaves the wires of its last iteration, so the route run
-# again starts from them: in the top's ECO on the ninth pass, the first
-# attempt was at 603 markers after two iterations when it stopped, the third
-# began at 6,073 and four iterations left 1,176, on clock and signal nets
-# that the ECO had not touched (run eco-top-12). A route run again after a
-# stop therefore has retry_end_iteration iterations, so that the router's
-# later iterations, which clear what the first ones leave, can run.
 
 # Tears up the wires of a routed signal net; returns whether it had any
 proc tear_up {net reason} {
@@ -45,13 +37,12 @@ proc find_printed {finder name} {
     return NULL
 }
 
-proc route_with_access_retries {route_args retry_end_iteration max_retries retries_var handled_var} {
+proc route_with_access_retries {route_args max_retries retries_var handled_var} {
     upvar 1 $retries_var retries
     upvar 1 $handled_var handled
-    set attempt_args $route_args
     while {1} {
         utl::redirectStringBegin
-        set failed [catch {detailed_route {*}$attempt_args} message]
+        set failed [catch {detailed_route {*}$route_args} message]
         set output [utl::redirectStringEnd]
         puts -nonewline $output
         if {!$failed} {
@@ -82,10 +73,5 @@ proc route_with_access_retries {route_args retry_end_iteration max_retries retri
             }
             tear_up [$iterm getNet] "no access point at [$inst getName]/$mterm (retry $retries)"
         }
-        set index [lsearch -exact $route_args -droute_end_iter]
-        if {$index < 0} {
-            error "route_with_access_retries needs -droute_end_iter among its route arguments"
-        }
-        set attempt_args [lreplace $route_args [expr {$index + 1}] [expr {$index + 1}] $retry_end_iteration]
     }
 }
