@@ -467,42 +467,41 @@ that gave it.
 Level                  Latest sign-off                             Run
 =====================  ==========================================  ================
 ecmp_lane              SIGNOFF PASS                                signoff-lane-14
-ecmp_maint             SIGNOFF PASS                                signoff-maint-15
-ecmp_top, eighth pass  SIGNOFF FAIL (full run)                     signoff-top-6
-ecmp_top, eighth pass  SIGNOFF FAIL (full run)                     signoff-top-7
+ecmp_maint             SIGNOFF PASS                                signoff-maint-16
+ecmp_top, ninth pass   SIGNOFF FAIL (full run)                     signoff-top-8
 revision B, sixth      SIGNOFF PARTIAL (logic only, passed)        signoff-revb-1
 revision B, sixth      setup misses (timing only, not ended)       signoff-revb-2
 =====================  ==========================================  ================
 
-Run signoff-top-7 read the eighth pass's top after its timing ECO (run
-eco-top-10). It passed slack, clocks, LVS, IR drop and the function and
-logic checks, failed routing (235 rule violations) and DRC (209 markers)
-along the six nets that the ECO's third round gave a double width and
-spacing rule, and left 3 slew pins open. Revision B has not been made from the eighth pass
-(run revb-7 stopped in its route).
+Run signoff-top-8 read the ninth pass's top after its timing ECO (run
+eco-top-12). It passed slack, clocks, LVS, IR drop and the function and
+logic checks, failed routing and DRC on 1 V4 cut spacing error at one place of a clock
+tap net, failed levels because the lane's sign-off predates the sequencer
+change that the lane's bench reads,
+and left 1 slew pin 1.2 ps over its limit. Revision B has not been made
+from the eighth or the ninth pass.
 
 The following items are open, each a row of the sign-off pending list.
 
-===============================  ===========================================================
-Pending row                      Figure and run
-===============================  ===========================================================
-``ecmp_top:electrical:slew/*``   3 pins over the slew limit at SS, worst 0.638 ns against
-                                 0.32 (signoff-top-7)
-``ecmp_top:routing:rules/*``     235 rule violations on M4 to M6 along six nets with a
-                                 double width and spacing rule (signoff-top-7)
-``ecmp_top:drc:rule/*``          209 deck markers on M4 to M6 along the same nets
-                                 (signoff-top-7)
-``top_clock_tree``               101.1 ps of skew at FF against 100; at SS 565.8 ps latest
-                                 and 68.5 ps of skew (flat-6)
-``flat_timing``                  setup -15.6 ps at SS into a lane 3 request mask input, hold
-                                 -11.8 ps at FF on ``req_hold`` (flat-6)
-``revision_b``                   not made again from the eighth pass (revb-7); the sixth
-                                 pass's was not signed off (revb-6)
-===============================  ===========================================================
+=====================================================  ===========================================================
+Pending row                                            Figure and run
+=====================================================  ===========================================================
+``ecmp_top:electrical:slew/func/SS`` and ``shift/SS``  1 pin at 0.3212 ns against 0.32 (signoff-top-8)
+``ecmp_top:routing:rules/Lef58CutSpacingTable/V4``     1 cut spacing violation on a clock tap net (signoff-top-8)
+``ecmp_top:drc:rule/V4.S.1-2-3``                       1 marker at the same place (signoff-top-8)
+``flat_timing``                                      setup -16.9 ps at SS into a lane 3 request seed input
+                                                       (flat-7)
+``revision_b``                                         not made again from the eighth or ninth pass (revb-7); the
+                                                       sixth pass's was not signed off (revb-6)
+=====================================================  ===========================================================
+
+Flat timing of the ninth pass (run flat-7) meets the clock targets, 549.9
+ps latest and 76.9 ps of skew at SS and 87.4 ps of skew at FF, and hold at
+both corners.
 
 The views of section 1 and the figures of sections 2 to 6 are of the sixth
 pass (runs eco-top-5, revb-6 and handoff-1), whose die was 309.852 x
-464.670 um; the eighth pass's die is 285.228 x 427.680 um, and its hand-off
+464.670 um; the ninth pass's die is 285.228 x 427.680 um, and its hand-off
 views have not been written.
 
 Not measured for this document: the port registers of revision B, the chain

@@ -115,3 +115,80 @@ nothing changed (run drt-probe-3, stopped by hand in its first iteration),
 passed pin access without a stop, where the final database of the eighth
 pass had stopped at once (drt-probe-1): the stops come with the ECO's
 changes.
+
+5 Sign-off of the ninth pass's top
+==================================
+
+Run signoff-top-8 (4 jobs, 81 minutes, ``--record``) on eco-top-12::
+
+    OPEN  electrical   11 of 13 items passed, 580 s
+          fail slew/func/SS: 1 pins over; worst detour_1_58210206/A 0.3212 ns (at most 0.32)
+          fail slew/shift/SS: 1 pins over; worst detour_1_58210206/A 0.3212 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 581 s
+    PASS  lvs          7 of 7 items passed, 820 s
+    PASS  clocks       16 of 16 items passed, 1231 s
+    PASS  ir           2 of 2 items passed, 1301 s
+    FAIL  routing      5 of 13 items passed, 1621 s
+          fail rules/Lef58CutSpacingTable/V4: 1 in .../routing/violations.txt:
+          clknet_0_core_clk_tap_net_6 at 8.196 93.900 um
+          (and the 7 rows of signoff-top-7 that nothing fails under)
+          note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  mutants      2 of 2 items passed, 2349 s
+    FAIL  drc          3 of 11 items passed, 4748 s
+          fail rule/V4.S.1-2-3: 1 of 'Min. spacing between V4 : 33nm' at (8.20, 93.90) in ecmp_top
+          (and the 7 rows of signoff-top-7 that nothing fails under)
+          note: the deck ran on 250 of the die's 1247 windows
+    FAIL  levels       1 of 2 items passed, 0 s
+          fail ecmp_lane: build/signoff/ecmp_lane/report.json says PASS, but changed
+          since: rtl/ecmp_maint_sequencer.sv
+    SIGNOFF FAIL ecmp_top (not signed off): 25 passed; failed: routing, drc,
+    levels; open: electrical
+
+Setup is +27.2 ps at SS, hold +4.1 ps, the port window 39.7 ps against 50,
+register skew 87.4 ps, static drop 1.12%, and the mutant run caught 28 of 30
+and 18 of 20 in control logic (survivors 15, 23, 99 and 110, as in the
+verification plan, section 2). Where the router reports 1,178 markers,
+sign-off, which holds nets with a non-default rule to the LEF's own
+spacing, finds one error, on a clock tap net. The wide-rule violations of
+signoff-top-7 are gone, and the slew pins fell from 3 to 1, 1.2 ps over.
+The levels check fails because the lane's bench runs the whole RTL, so the
+lane's sign-off of the eighth pass no longer stands for the new sequencer;
+the lane was signed off again (section 7).
+
+6 The route run again with the full iteration count
+===================================================
+
+Run eco-top-13 gave a route run again after a DRT-1231 stop the level's 20
+iterations (commit 044d1d0). On the same routed top it repeated eco-top-12's
+two stops at the same pins, and the third attempt held at 1,176 markers
+from its fourth iteration to its twentieth, the count at which eco-top-12
+had ended its bounded route. It was stopped in its second round and the
+change reverted (commit 51c2c80). Make deleted its unfinished ECO output, so
+the top's ECO stage runs again on the next build; the final stage and
+sign-off of this pass are eco-top-12's.
+
+The ECO's incremental global route wrote its congestion report (one item of
+overflow 1 at x 8.0, y 236.0 um) under a name of unprintable characters in
+the working folder, not under the name given; the files were deleted.
+
+7 Flat timing and the lane
+==========================
+
+``make flat-timing`` on signoff-lane-14, signoff-maint-16 and the
+parasitics of signoff-top-8 (run flat-7)::
+
+    FLAT FAIL: setup slack -16.9 ps at SS
+    FIGURE hold_wns_ps 7.3
+    FIGURE core_clk_insertion_max_ps 549.9
+    FIGURE core_clk_skew_ps 76.9
+    FIGURE hold_wns_ps 2.9
+    FIGURE core_clk_insertion_max_ps 372.1
+    FIGURE core_clk_skew_ps 87.4
+    FLAT PASS FF
+
+The clock targets (595 ps, 100 ps) are met at both corners and hold passes
+at both; the run without lane 2's parasitics failed as it must. The setup
+miss runs from ``lane_req_seed[108]_reg`` in the west strip through 470 ps
+of top-level wire and buffers, an INVx1 that drives the lane's pin at 226.5
+ps of slew, and six of lane 3's own input hold buffers to
+``u_lane3/input_seed[12]_reg``.

@@ -16,8 +16,8 @@ and `ecmp_top`, with 27 SRAMs in all. The specification is in
 
 ![ecmp_top after routing and its ECO](runs/ecmp_top-final.png)
 
-*ecmp_top routed, after its ECO (run eco-top-10 in `runs/runs.csv`, the
-eighth pass's final stage): the maintenance partition at the north, the
+*ecmp_top routed, after its ECO (run eco-top-12 in `runs/runs.csv`, the
+ninth pass's final stage): the maintenance partition at the north, the
 four lanes in two rows below it, the request registers and hold buffers in
 the west strip, the transport registers in the channels and the result
 output registers along the east edge of the north-east region. Partitions
@@ -27,26 +27,33 @@ seventh pass in `runs/ecmp_top-place-7.png`.*
 
 **Status: not signed off.** Both partitions give SIGNOFF PASS on the
 current RTL: `ecmp_lane` (run signoff-lane-14, +15.4 ps setup at SS,
-+17.5 ps hold) and `ecmp_maint` (run signoff-maint-15, +5.7 ps, +12.6 ps).
-The top is the eighth pass, on a die of 285.228 x 427.680 um (121,986 um2,
-height 1.4994 times the width, plan section 9.2). Its global route (run
-grt-top-30) left no overflow and +42.7 ps of setup at SS with every channel
-cut within its tracks, and its detailed route (run route-top-10) ended with
-no marker. Its timing ECO, in three rounds (run eco-top-10, at commit
-14fd22a), left +18.5 ps of setup at SS and +5.0 ps of hold at FF. Sign-off
-of that database (run signoff-top-7) reads SIGNOFF FAIL: it passes slack,
-clocks (the port window among them), LVS, IR drop and the function checks,
-fails routing (235 rule violations) and DRC (209 markers on M4 to M6), all
-along the six nets that the ECO's third round gave a double width and
-spacing rule, and leaves 3 slew pins open. The rule is out of the ECO from
-commit fd9487b, which has not been run, so the top's ECO stage is out of
-date against the tree. Flat timing (run flat-6) misses
-setup at SS by 15.6 ps and hold at FF by 11.8 ps, and reads 101.1 ps of
-clock skew at FF. Revision B was not made again: its route stopped on a pin
-without an access point (run revb-7). The hand-off views, and the figures
-of `doc/integration.rst` outside its status section, are of the sixth
-pass. Each miss stands in
-`signoff/pending` and under Open items.
++17.5 ps hold) and `ecmp_maint` (run signoff-maint-16, +32.1 ps, +17.0 ps,
+on the sequencer whose CREATE sends valid 0 first). The top is the ninth
+pass, built again from its floorplan on that maintenance partition, on a
+die of 285.228 x 427.680 um (121,986 um2, height 1.4994 times the width,
+plan section 9.2). Its global route (run grt-top-31) left no overflow and
++50.7 ps of setup at SS, and its detailed route (run route-top-11) ended
+with no marker. Its timing ECO (run eco-top-12, at commit 429672d) left
++27.2 ps of setup at SS, but its route stopped twice on pins without an
+access point and left 1,178 router markers. Sign-off of that database (run
+signoff-top-8) reads SIGNOFF FAIL: it passes slack, clocks (the port window
+among them), LVS, IR drop and the function checks at the top, and fails
+routing and DRC on 1 V4 cut spacing error at one place of a clock tap
+net and on the pending rows of the eighth pass that nothing failed under
+any more, and levels, since the lane's sign-off (run signoff-lane-14)
+predates the sequencer change that the lane's bench reads; 1 pin stays
+1.2 ps over the slew limit. The ECO at commit 044d1d0, which gives a route run
+again after such a stop the level's full iteration count, was run on the
+same routed top (run eco-top-13): its route held at 1,176 markers from its
+fourth iteration to its twentieth, so the change was reverted and the flow
+is that of eco-top-12; that run's ECO output was deleted when it was
+stopped, so `make ecmp_top-final` runs the ECO again. Flat timing (run flat-7) meets the clock
+targets at SS and FF (549.9 ps latest, 76.9 ps of skew at SS, 87.4 ps at
+FF) and hold at both corners, and misses setup at SS by 16.9 ps into a
+lane 3 input register. Revision B was not made again. The hand-off views,
+and the figures of `doc/integration.rst` outside its status section, are
+of the sixth pass. Each miss stands in `signoff/pending` and under Open
+items.
 
 **RTL freeze** is declared from this revision on. A later RTL change needs
 a reason from a report, a review or a failing test, given in its commit.
@@ -59,19 +66,19 @@ latest measured figure and the run that measured it. Runs are listed in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz | eighth pass in sign-off: lane +15.4 ps setup at SS, maintenance +5.7 ps, top +18.5 ps (slack passes; the top fails routing and DRC along six wide-rule nets and has 3 slew pins open) | signoff-lane-14, signoff-maint-15, signoff-top-7 |
+| Core clock | 1.0 GHz | in sign-off: lane +15.4 ps setup at SS (eighth pass), maintenance +32.1 ps and top +27.2 ps (ninth pass; slack passes; the top fails routing and DRC on 1 V4 cut spacing error and has 1 slew pin open) | signoff-lane-14, signoff-maint-16, signoff-top-8 |
 | Throughput | 3,750 lookups/us | 3,750 lookups/us | bench `workload` |
 | Latency | 16 cycles at most | 10 cycles | bench `workload` |
 | Cells | lane 21,000, maintenance 19,000, top 13,000 (estimates) | lane 9,044, maintenance 9,580, top 20,222 placed (PROFILES 8) | place-1 |
 | SRAMs | 27 | 27 | place-1 |
-| Utilization | lane 54%, maintenance 53% (half a point either side) | eighth pass, routed, by sign-off: lane 54.54% (0.04 points over, `make check-final` fails it; listed), maintenance 53.31% | signoff-lane-14, signoff-maint-15 |
+| Utilization | lane 54%, maintenance 53% (half a point either side) | routed, by sign-off: lane 54.54% (eighth pass; 0.04 points over, `make check-final` fails it; listed), maintenance 53.31% (ninth pass) | signoff-lane-14, signoff-maint-16 |
 | Channels | 12 um at most | 12 um; every cut within its routable tracks on the eighth pass's global route, the fullest the south end of the column channel (454 nets, 81% of 560) | grt-top-30, `make check-floorplan`, `make check-channels` |
 | Outline | 1.5 tall as wide, die at most 125,000 um2 | eighth pass 285.228 x 427.680 um (1.4994, 121,986 um2); sixth pass 309.852 x 464.670 um (143,979 um2, which `make check-floorplan` now fails) | grt-top-30, place-1 |
-| SLVT share | 32% at most | eighth pass, final databases: lane 0.87%, maintenance 2.21% (`make vt-share`), top 3.66% (1,035 of 28,282 cells, final report) | eco-top-10, signoff-lane-14, signoff-maint-15 |
-| Clock insertion, skew | 595 ps, 100 ps | flat across the levels, eighth pass: 420.8 to 565.8 ps over all 9,776 registers and 68.5 ps of skew at SS; 101.1 ps of skew at FF (a miss, listed) | flat-6 |
+| SLVT share | 32% at most | final databases: lane 0.87% (eighth pass), maintenance 1.66% (207 of 12,461 cells) and top 3.61% (1,024 of 28,327 cells), ninth pass, final reports | eco-top-12, maint-10, signoff-lane-14 |
+| Clock insertion, skew | 595 ps, 100 ps | flat across the levels, ninth pass: 401.2 to 549.9 ps over all 9,776 registers and 76.9 ps of skew at SS; 87.4 ps of skew at FF | flat-7 |
 | Static IR drop | 2% a rail (0.6% a partition, 1.4% top) | lane 0.46%; maintenance 0.46% VSS (signoff-maint-9); top passes sign-off's item (third pass), fed over all its 87 M7 pin shapes a rail (no bump positions given yet) | signoff-lane-2, signoff-maint-9, signoff-top-4 |
-| Hold | clean at SS and FF | lane +17.5 ps and maintenance +12.6 ps at FF, top +5.0 ps (sign-off, extracted); flat timing of the eighth pass +6.0 ps at SS and -11.8 ps at FF on the `req_hold` output (a miss, listed) | signoff-lane-14, signoff-maint-15, signoff-top-7, flat-6 |
-| Revision B | result pins north, 500 ps out, 520 ps in | not made again from the eighth pass's top: its route stopped on DRT-1231 (run revb-7), after its budget step read the request inputs at +16.2 ps of setup at SS and 12.0 ps of hold at FF and placed the 136 result pins on the north edge; the sixth pass's revision B (revb-6) missed setup at SS and was not signed off | revb-7, revb-6, signoff-revb-2 |
+| Hold | clean at SS and FF | lane +17.5 ps and maintenance +17.0 ps at FF, top passes sign-off's hold at every corner (extracted); flat timing of the ninth pass +7.3 ps at SS and +2.9 ps at FF | signoff-lane-14, signoff-maint-16, signoff-top-8, flat-7 |
+| Revision B | result pins north, 500 ps out, 520 ps in | not made again from the eighth or ninth pass's top; on the eighth pass its route stopped on DRT-1231 (run revb-7), after its budget step read the request inputs at +16.2 ps of setup at SS and 12.0 ps of hold at FF and placed the 136 result pins on the north edge; the route now runs again after such a stop; the sixth pass's revision B (revb-6) missed setup at SS and was not signed off | revb-7, revb-6, signoff-revb-2 |
 
 ## Building
 
@@ -121,55 +128,41 @@ source and loads of their chains (a report, not a check).
 
 ## Open items
 
-- The top's sign-off (run signoff-top-7, on eco-top-10 from commit
-  14fd22a) fails routing on 235 spacing, end-of-line and shape violations
-  and DRC on 209 markers, on M4 to M6, along the six nets that the ECO's
-  third round gave a double width and spacing rule, which sign-off holds
-  to the LEF's own spacing; the router left no marker on them. The rule is out of the ECO
-  from commit fd9487b. That ECO and the top's sign-off on it have not run.
-- The top's timing ECO (run eco-top-10) leaves 3 pins over the 320 ps slew
-  limit at SS: `detour_route_1_18614872/A` at 637.7 ps, `_21794_/A` at
-  329.3 ps and `detour_1_47310086/A` at 322.8 ps. Each is the far end of a
-  net that runs from the west strip or from below lane 1 round or over a
-  lane partition, where no cell can stand between its ends. The ECO's third
-  round sized each driver up to BUFx16f and gave the net a double width and
-  spacing rule; the worst net then read 637.7 ps against 516.4 ps before
-  (not traced). The worst one's load was moved by the second round's move
-  step, which does not judge the slew that it causes: the net now runs round
-  lane 2. Its first round took setup at SS from -7.1 to -96.3 ps on a
-  request key input of lane 3, whose path then doubled back through three
-  buffers; the second round's moves brought it to +18.6 ps. The first
-  round's cause was not traced.
-- The ECO's route leaves 2 router markers in the west strip (an M6 short of
-  `net356` and `req_key[977]` at x 10.2, y 153.3 um and an M3 short of
-  `u_request.input_key[1051]` and `net15511` at x 8.7, y 152.4 um) after
-  the third round's two tear-up rounds, which changed nothing on them.
-  Sign-off's routing and LVS checks found no short at either, on eco-top-9
-  and on eco-top-10 (runs signoff-top-6 and signoff-top-7).
+- The top's timing ECO (run eco-top-12) left 1,178 router markers, most of
+  them spacing to the rails on M1 and M2 of clock tap nets and signal nets
+  that it had not touched, after its route stopped twice in its third
+  iteration on scan enable pins without an access point
+  (`u_request.profile_table[64]_reg/SE`, `u_command_fifo.storage[59]_reg/SE`)
+  and each attempt began from the wires of the last. Sign-off (run
+  signoff-top-8) holds the nets with a non-default rule to the LEF's
+  spacing and reads 1 routing violation (a V4 cut spacing on
+  `clknet_0_core_clk_tap_net_6` at x 8.196, y 93.900 um), which DRC reads
+  as 1 V4.S.1-2-3 marker at the same place (on 250 of the die's 1,247
+  windows). Why the
+  ECO's changes leave pins without an access point was not found; a route
+  with nothing changed on the routed top before its ECO passed pin access
+  (run drt-probe-3), and one on the eighth pass's final database did not
+  (drt-probe-1).
+- One pin stays 1.2 ps over the 320 ps slew limit at SS,
+  `detour_1_58210206/A` at 321.2 ps (run signoff-top-8).
 - The third round's port window step judges the flow's clock arrivals (the
   mean of early and late) against 40 ps, 10 ps inside sign-off's 50.
-- Clock insertion and skew (595 ps and 100 ps, flat across the levels):
-  the eighth pass meets both at SS (565.8 ps latest, 68.5 ps of skew) and
-  misses skew at FF by 1.1 ps, where the latest register is the
-  maintenance partition's (run flat-6).
-- Flat timing (run flat-6) misses setup at SS by 15.6 ps from
-  `lane_req_mask[23]_reg` through six of the lane's own hold buffers into
-  `u_lane3/input_mask[5]_reg`, which the top's timing of the lane's view
-  does not show, and hold at FF by 11.8 ps on the `req_hold` output, whose
-  budget counts from the mean of all registers when timed flat.
+- Flat timing (run flat-7) misses setup at SS by 16.9 ps from
+  `lane_req_seed[108]_reg` into `u_lane3/input_seed[12]_reg`: 470 ps of
+  top-level wire and buffers from the west strip, an INVx1 into the lane's
+  pin at 226.5 ps of slew, then six of the lane's own input hold buffers,
+  which the top's timing of the lane's view does not show.
 - The routed lane reads 54.54% utilization in sign-off, 0.04 points over
   the half-point band that `make check-final` holds it to (run
   signoff-lane-14); a width some five sites wider would bring it within.
 - Revision B and the hand-off views have not been made again from the
-  eighth pass's top. The chip-floorplan ECO's detailed route on eco-top-10
-  stopped on a pin of an untouched net without an access point (DRT-1231,
-  run revb-7), as did two ECO sessions that read a written top database
-  (runs mend-top-1 and mend-top-2) and a route with nothing changed on the
-  final database (run drt-probe-1); the cause was not found, and the
-  revision B stage has no retry. The
-  sixth pass's hand-off timing models at FF give a min_clock_tree_path
-  above their max_clock_tree_path (run handoff-1); not traced. The figures
-  of `doc/integration.rst` are the sixth pass's.
+  eighth or the ninth pass's top. On the eighth pass, revision B's detailed
+  route stopped on a pin of an untouched net without an access point
+  (DRT-1231, run revb-7); its route now tears up that pin's net and runs
+  again (`flow/route_access.tcl`), which has not been run for revision B.
+  The sixth pass's hand-off timing models at FF give a
+  min_clock_tree_path above their max_clock_tree_path (run handoff-1); not
+  traced. The figures of `doc/integration.rst` are the sixth pass's.
 - The Murphi model leaves out WRITE_BUCKETS, so the broadcast order of
   interface section 5.4 is checked by the bench (`bucket_order` and
   `create_order`) and not by the model; `make model` was not run (rumur is
