@@ -466,7 +466,7 @@ that gave it.
 =====================  ==========================================  ================
 Level                  Latest sign-off                             Run
 =====================  ==========================================  ================
-ecmp_lane              SIGNOFF PASS                                signoff-lane-14
+ecmp_lane              SIGNOFF PASS                                signoff-lane-15
 ecmp_maint             SIGNOFF PASS                                signoff-maint-16
 ecmp_top, ninth pass   SIGNOFF FAIL (full run)                     signoff-top-8
 revision B, sixth      SIGNOFF PARTIAL (logic only, passed)        signoff-revb-1
@@ -476,8 +476,9 @@ revision B, sixth      setup misses (timing only, not ended)       signoff-revb-
 Run signoff-top-8 read the ninth pass's top after its timing ECO (run
 eco-top-12). It passed slack, clocks, LVS, IR drop and the function and
 logic checks, failed routing and DRC on 1 V4 cut spacing error at one place of a clock
-tap net, failed levels because the lane's sign-off predates the sequencer
-change that the lane's bench reads,
+tap net, failed levels because the lane's sign-off of the time predated the
+sequencer change that the lane's bench reads (the lane passed again in
+signoff-lane-15),
 and left 1 slew pin 1.2 ps over its limit. Revision B has not been made
 from the eighth or the ninth pass.
 

@@ -192,3 +192,15 @@ miss runs from ``lane_req_seed[108]_reg`` in the west strip through 470 ps
 of top-level wire and buffers, an INVx1 that drives the lane's pin at 226.5
 ps of slew, and six of lane 3's own input hold buffers to
 ``u_lane3/input_seed[12]_reg``.
+
+The lane's layout is the eighth pass's. Signed off again on the new RTL
+(run signoff-lane-15, 8 jobs, 6 minutes, ``--record``) it passed, with the
+same figures as signoff-lane-14 (+15.4 ps setup at SS, +17.5 ps hold,
+54.54%) and 28 of 30 mutants caught (19 of 20 in control)::
+
+    SIGNOFF PASS ecmp_lane: 27 passed; not applicable: frozen, antenna,
+    rebuilt, levels, goals, faults, record
+
+The top's levels check alone then passed (run top-levels-1)::
+
+    PASS  levels       2 of 2 items passed, 15 s

@@ -205,3 +205,5 @@ signoff-top-8,ecmp_top,full sign-off of eco-top-12 at 4 jobs with --record (SIGN
 eco-top-13,ecmp_top,make: the ECO of route-top-11 at commit 044d1d0 (a route run again after DRT-1231 with 20 iterations): round 1 repeated eco-top-12's two stops and held at 1176 markers from iteration 4 to 20; stopped by hand in round 2 and the change reverted,not reported,not reported,1.6 (after round 1),not reported,1176 router markers,not reported,runs/2026-12-26-ninth-pass.rst
 flat-7,all,make flat-timing on signoff-lane-14 signoff-maint-16 and the parasitics of signoff-top-8 (SS: registers 401.2 to 549.9 ps and 76.9 ps of skew; FF: 87.4 ps of skew and FLAT PASS; setup miss on a lane 3 request seed input; the run without lane 2's parasitics failed as it must),-16.9 (SS),not reported,7.3 (SS) 2.9 (FF),not routed,not routed,not reported,runs/2026-12-26-ninth-pass.rst
 ci-19,all,.ci/run on a fresh clone with an empty HOME at the tree of commit 430dda6 (passed; 6 min 50 s beside the top's ECO and sign-off),not timed,not timed,not timed,not routed,not routed,not reported,runs/2026-12-26-ninth-pass.rst
+signoff-lane-15,ecmp_lane,full sign-off of the lane's eighth-pass layout on the mended sequencer at 8 jobs with --record (SIGNOFF PASS; figures as signoff-lane-14),15.4 (SS),0.0,17.5 (FF),0,0,not reported,runs/2026-12-26-ninth-pass.rst
+top-levels-1,ecmp_top,signoff --only levels after signoff-lane-15 and signoff-maint-16 (PASS 2 of 2),not timed,not timed,not timed,not routed,not routed,not reported,runs/2026-12-26-ninth-pass.rst

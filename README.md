@@ -26,9 +26,10 @@ top of run place-1 is in `runs/ecmp_top-place.png`, and that of the
 seventh pass in `runs/ecmp_top-place-7.png`.*
 
 **Status: not signed off.** Both partitions give SIGNOFF PASS on the
-current RTL: `ecmp_lane` (run signoff-lane-14, +15.4 ps setup at SS,
-+17.5 ps hold) and `ecmp_maint` (run signoff-maint-16, +32.1 ps, +17.0 ps,
-on the sequencer whose CREATE sends valid 0 first). The top is the ninth
+current RTL: `ecmp_lane` (run signoff-lane-15, +15.4 ps setup at SS,
++17.5 ps hold, the eighth pass's layout) and `ecmp_maint` (run
+signoff-maint-16, +32.1 ps, +17.0 ps, on the sequencer whose CREATE sends
+valid 0 first). The top is the ninth
 pass, built again from its floorplan on that maintenance partition, on a
 die of 285.228 x 427.680 um (121,986 um2, height 1.4994 times the width,
 plan section 9.2). Its global route (run grt-top-31) left no overflow and
@@ -40,17 +41,19 @@ signoff-top-8) reads SIGNOFF FAIL: it passes slack, clocks (the port window
 among them), LVS, IR drop and the function checks at the top, and fails
 routing and DRC on 1 V4 cut spacing error at one place of a clock tap
 net and on the pending rows of the eighth pass that nothing failed under
-any more, and levels, since the lane's sign-off (run signoff-lane-14)
-predates the sequencer change that the lane's bench reads; 1 pin stays
-1.2 ps over the slew limit. The ECO at commit 044d1d0, which gives a route run
+any more, and levels, since the lane's sign-off of the time (run
+signoff-lane-14) predated the sequencer change that the lane's bench
+reads; the lane was then signed off again (signoff-lane-15), and the
+levels check alone passes on it (run top-levels-1). 1 pin stays 1.2 ps
+over the slew limit. The ECO at commit 044d1d0, which gave a route run
 again after such a stop the level's full iteration count, was run on the
 same routed top (run eco-top-13): its route held at 1,176 markers from its
 fourth iteration to its twentieth, so the change was reverted and the flow
 is that of eco-top-12; that run's ECO output was deleted when it was
-stopped, so `make ecmp_top-final` runs the ECO again. Flat timing (run flat-7) meets the clock
-targets at SS and FF (549.9 ps latest, 76.9 ps of skew at SS, 87.4 ps at
-FF) and hold at both corners, and misses setup at SS by 16.9 ps into a
-lane 3 input register. Revision B was not made again. The hand-off views,
+stopped, so `make ecmp_top-final` runs the ECO again. Flat timing (run
+flat-7) meets the clock targets at SS and FF (549.9 ps latest, 76.9 ps of
+skew at SS, 87.4 ps at FF) and hold at both corners, and misses setup at
+SS by 16.9 ps into a lane 3 input register. Revision B was not made again. The hand-off views,
 and the figures of `doc/integration.rst` outside its status section, are
 of the sixth pass. Each miss stands in `signoff/pending` and under Open
 items.
@@ -66,18 +69,18 @@ latest measured figure and the run that measured it. Runs are listed in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz | in sign-off: lane +15.4 ps setup at SS (eighth pass), maintenance +32.1 ps and top +27.2 ps (ninth pass; slack passes; the top fails routing and DRC on 1 V4 cut spacing error and has 1 slew pin open) | signoff-lane-14, signoff-maint-16, signoff-top-8 |
+| Core clock | 1.0 GHz | in sign-off: lane +15.4 ps setup at SS (eighth pass), maintenance +32.1 ps and top +27.2 ps (ninth pass; slack passes; the top fails routing and DRC on 1 V4 cut spacing error and has 1 slew pin open) | signoff-lane-15, signoff-maint-16, signoff-top-8 |
 | Throughput | 3,750 lookups/us | 3,750 lookups/us | bench `workload` |
 | Latency | 16 cycles at most | 10 cycles | bench `workload` |
 | Cells | lane 21,000, maintenance 19,000, top 13,000 (estimates) | lane 9,044, maintenance 9,580, top 20,222 placed (PROFILES 8) | place-1 |
 | SRAMs | 27 | 27 | place-1 |
-| Utilization | lane 54%, maintenance 53% (half a point either side) | routed, by sign-off: lane 54.54% (eighth pass; 0.04 points over, `make check-final` fails it; listed), maintenance 53.31% (ninth pass) | signoff-lane-14, signoff-maint-16 |
+| Utilization | lane 54%, maintenance 53% (half a point either side) | routed, by sign-off: lane 54.54% (eighth pass's layout; 0.04 points over, `make check-final` fails it; listed), maintenance 53.31% (ninth pass) | signoff-lane-15, signoff-maint-16 |
 | Channels | 12 um at most | 12 um; every cut within its routable tracks on the eighth pass's global route, the fullest the south end of the column channel (454 nets, 81% of 560) | grt-top-30, `make check-floorplan`, `make check-channels` |
 | Outline | 1.5 tall as wide, die at most 125,000 um2 | eighth pass 285.228 x 427.680 um (1.4994, 121,986 um2); sixth pass 309.852 x 464.670 um (143,979 um2, which `make check-floorplan` now fails) | grt-top-30, place-1 |
 | SLVT share | 32% at most | final databases: lane 0.87% (eighth pass), maintenance 1.66% (207 of 12,461 cells) and top 3.61% (1,024 of 28,327 cells), ninth pass, final reports | eco-top-12, maint-10, signoff-lane-14 |
 | Clock insertion, skew | 595 ps, 100 ps | flat across the levels, ninth pass: 401.2 to 549.9 ps over all 9,776 registers and 76.9 ps of skew at SS; 87.4 ps of skew at FF | flat-7 |
 | Static IR drop | 2% a rail (0.6% a partition, 1.4% top) | lane 0.46%; maintenance 0.46% VSS (signoff-maint-9); top passes sign-off's item (third pass), fed over all its 87 M7 pin shapes a rail (no bump positions given yet) | signoff-lane-2, signoff-maint-9, signoff-top-4 |
-| Hold | clean at SS and FF | lane +17.5 ps and maintenance +17.0 ps at FF, top passes sign-off's hold at every corner (extracted); flat timing of the ninth pass +7.3 ps at SS and +2.9 ps at FF | signoff-lane-14, signoff-maint-16, signoff-top-8, flat-7 |
+| Hold | clean at SS and FF | lane +17.5 ps and maintenance +17.0 ps at FF, top passes sign-off's hold at every corner (extracted); flat timing of the ninth pass +7.3 ps at SS and +2.9 ps at FF | signoff-lane-15, signoff-maint-16, signoff-top-8, flat-7 |
 | Revision B | result pins north, 500 ps out, 520 ps in | not made again from the eighth or ninth pass's top; on the eighth pass its route stopped on DRT-1231 (run revb-7), after its budget step read the request inputs at +16.2 ps of setup at SS and 12.0 ps of hold at FF and placed the 136 result pins on the north edge; the route now runs again after such a stop; the sixth pass's revision B (revb-6) missed setup at SS and was not signed off | revb-7, revb-6, signoff-revb-2 |
 
 ## Building
@@ -154,7 +157,7 @@ source and loads of their chains (a report, not a check).
   which the top's timing of the lane's view does not show.
 - The routed lane reads 54.54% utilization in sign-off, 0.04 points over
   the half-point band that `make check-final` holds it to (run
-  signoff-lane-14); a width some five sites wider would bring it within.
+  signoff-lane-15); a width some five sites wider would bring it within.
 - Revision B and the hand-off views have not been made again from the
   eighth or the ninth pass's top. On the eighth pass, revision B's detailed
   route stopped on a pin of an untouched net without an access point
