@@ -204,3 +204,16 @@ same figures as signoff-lane-14 (+15.4 ps setup at SS, +17.5 ps hold,
 The top's levels check alone then passed (run top-levels-1)::
 
     PASS  levels       2 of 2 items passed, 15 s
+
+8 Own checks on the final databases
+===================================
+
+- ``make scan-shift`` on the final databases of signoff-lane-15,
+  signoff-maint-16 and eco-top-12 (run scan-final-2): every chain shifts
+  its full length, and the cut and bypassed lane copies fail as they must.
+- ``make vt-share`` (run vt-final-2): SLVT 1.66% of the maintenance
+  partition's cells (207 of 12,461) and 3.62% of the top's (1,024 of
+  28,313), within the 32% limit; the lane swapped to SLVT fails as it must.
+- ``make check-channels`` on grt-top-31 (run channels-2): every cut within
+  its routable tracks, the fullest the south end of the column channel (454
+  nets, 81% of 560).

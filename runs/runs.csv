@@ -207,3 +207,6 @@ flat-7,all,make flat-timing on signoff-lane-14 signoff-maint-16 and the parasiti
 ci-19,all,.ci/run on a fresh clone with an empty HOME at the tree of commit 430dda6 (passed; 6 min 50 s beside the top's ECO and sign-off),not timed,not timed,not timed,not routed,not routed,not reported,runs/2026-12-26-ninth-pass.rst
 signoff-lane-15,ecmp_lane,full sign-off of the lane's eighth-pass layout on the mended sequencer at 8 jobs with --record (SIGNOFF PASS; figures as signoff-lane-14),15.4 (SS),0.0,17.5 (FF),0,0,not reported,runs/2026-12-26-ninth-pass.rst
 top-levels-1,ecmp_top,signoff --only levels after signoff-lane-15 and signoff-maint-16 (PASS 2 of 2),not timed,not timed,not timed,not routed,not routed,not reported,runs/2026-12-26-ninth-pass.rst
+scan-final-2,all,make scan-shift on the final databases of signoff-lane-15 signoff-maint-16 and eco-top-12 (SCAN-SHIFT PASS; the cut and bypassed lane copies fail as they must),not timed,not timed,not timed,not routed,not routed,not reported,runs/2026-12-26-ninth-pass.rst
+vt-final-2,all,make vt-share on the final databases (maintenance SLVT 1.66% and top 3.62%; the lane swapped to SLVT fails as it must),not timed,not timed,not timed,not routed,not routed,not reported,runs/2026-12-26-ninth-pass.rst
+channels-2,ecmp_top,make check-channels on grt-top-31 (PASS; the fullest cut the south end of the column channel at 454 nets and 81% of 560),not timed,not timed,not timed,0,not routed,not reported,runs/2026-12-26-ninth-pass.rst

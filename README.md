@@ -75,8 +75,8 @@ latest measured figure and the run that measured it. Runs are listed in
 | Cells | lane 21,000, maintenance 19,000, top 13,000 (estimates) | lane 9,044, maintenance 9,580, top 20,222 placed (PROFILES 8) | place-1 |
 | SRAMs | 27 | 27 | place-1 |
 | Utilization | lane 54%, maintenance 53% (half a point either side) | routed, by sign-off: lane 54.54% (eighth pass's layout; 0.04 points over, `make check-final` fails it; listed), maintenance 53.31% (ninth pass) | signoff-lane-15, signoff-maint-16 |
-| Channels | 12 um at most | 12 um; every cut within its routable tracks on the eighth pass's global route, the fullest the south end of the column channel (454 nets, 81% of 560) | grt-top-30, `make check-floorplan`, `make check-channels` |
-| Outline | 1.5 tall as wide, die at most 125,000 um2 | eighth pass 285.228 x 427.680 um (1.4994, 121,986 um2); sixth pass 309.852 x 464.670 um (143,979 um2, which `make check-floorplan` now fails) | grt-top-30, place-1 |
+| Channels | 12 um at most | 12 um; every cut within its routable tracks on the ninth pass's global route, the fullest the south end of the column channel (454 nets, 81% of 560) | grt-top-31, channels-2, `make check-floorplan`, `make check-channels` |
+| Outline | 1.5 tall as wide, die at most 125,000 um2 | eighth and ninth pass 285.228 x 427.680 um (1.4994, 121,986 um2); sixth pass 309.852 x 464.670 um (143,979 um2, which `make check-floorplan` now fails) | grt-top-31, place-1 |
 | SLVT share | 32% at most | final databases: lane 0.87% (eighth pass), maintenance 1.66% (207 of 12,461 cells) and top 3.61% (1,024 of 28,327 cells), ninth pass, final reports | eco-top-12, maint-10, signoff-lane-14 |
 | Clock insertion, skew | 595 ps, 100 ps | flat across the levels, ninth pass: 401.2 to 549.9 ps over all 9,776 registers and 76.9 ps of skew at SS; 87.4 ps of skew at FF | flat-7 |
 | Static IR drop | 2% a rail (0.6% a partition, 1.4% top) | lane 0.46%; maintenance 0.46% VSS (signoff-maint-9); top passes sign-off's item (third pass), fed over all its 87 M7 pin shapes a rail (no bump positions given yet) | signoff-lane-2, signoff-maint-9, signoff-top-4 |
