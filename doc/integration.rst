@@ -490,7 +490,7 @@ Pending row                                            Figure and run
 ``ecmp_top:electrical:slew/func/SS`` and ``shift/SS``  1 pin at 0.3212 ns against 0.32 (signoff-top-8)
 ``ecmp_top:routing:rules/Lef58CutSpacingTable/V4``     1 cut spacing violation on a clock tap net (signoff-top-8)
 ``ecmp_top:drc:rule/V4.S.1-2-3``                       1 marker at the same place (signoff-top-8)
-``flat_timing``                                      setup -16.9 ps at SS into a lane 3 request seed input
+``flat_timing``                                        setup -16.9 ps at SS into a lane 3 request seed input
                                                        (flat-7)
 ``revision_b``                                         not made again from the eighth or ninth pass (revb-7); the
                                                        sixth pass's was not signed off (revb-6)
