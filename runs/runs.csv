@@ -210,3 +210,4 @@ top-levels-1,ecmp_top,signoff --only levels after signoff-lane-15 and signoff-ma
 scan-final-2,all,make scan-shift on the final databases of signoff-lane-15 signoff-maint-16 and eco-top-12 (SCAN-SHIFT PASS; the cut and bypassed lane copies fail as they must),not timed,not timed,not timed,not routed,not routed,not reported,runs/2026-12-26-ninth-pass.rst
 vt-final-2,all,make vt-share on the final databases (maintenance SLVT 1.66% and top 3.62%; the lane swapped to SLVT fails as it must),not timed,not timed,not timed,not routed,not routed,not reported,runs/2026-12-26-ninth-pass.rst
 channels-2,ecmp_top,make check-channels on grt-top-31 (PASS; the fullest cut the south end of the column channel at 454 nets and 81% of 560),not timed,not timed,not timed,0,not routed,not reported,runs/2026-12-26-ninth-pass.rst
+ci-20,all,.ci/run on a fresh clone with an empty HOME at commit fc01858 (passed; 4 min 23 s),not timed,not timed,not timed,not routed,not routed,not reported,runs/2026-12-26-ninth-pass.rst
