@@ -17,7 +17,12 @@ set reports $build/reports
 file mkdir $final $reports
 
 read_corner_views $final_corners $hard_blocks
-read_db $build/5_3_eco.odb
+# The ECO's database, or the mend's at a level that has one
+set source 5_3_eco
+if {[info exists ::env(FINAL_SOURCE)]} {
+    set source $::env(FINAL_SOURCE)
+}
+read_db $build/$source.odb
 
 # --------------------------------------------------------------- database, DEF, netlist
 

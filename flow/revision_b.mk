@@ -18,7 +18,8 @@ REVB_COMMON    := $(FLOW)/platform.tcl $(FLOW)/plan.tcl $(FLOW)/ecmp_top.tcl $(F
                   scripts/clock_report.tcl constraints/ecmp_top.func.sdc constraints/ecmp_top_revb.func.sdc
 
 revb_inputs_5_route = $(REVB_COMMON) $(FLOW)/revision_b.tcl $(FLOW)/route_access.tcl
-revb_inputs_5_3_eco = $(REVB_COMMON) $(FLOW)/eco.tcl $(FLOW)/route_access.tcl
+revb_inputs_5_3_eco = $(REVB_COMMON) $(FLOW)/eco.tcl $(FLOW)/eco_procs.tcl $(FLOW)/route_access.tcl
+revb_inputs_5_4_mend = $(REVB_COMMON) $(FLOW)/mend.tcl $(FLOW)/eco_procs.tcl $(FLOW)/route_access.tcl
 revb_inputs_6_final = $(REVB_COMMON) $(FLOW)/finish.tcl $(FLOW)/stream_gds.py $(FLOW)/layout_image.py
 
 $(REVB)/%.key: FORCE
@@ -42,16 +43,23 @@ $(REVB)/5_3_eco.odb: $(REVB)/5_3_eco.key $(REVB)/5_route.odb
 	$(REVB_ENV) $(REVB_OPENROAD) -log $(@D)/5_3_eco.log $(FLOW)/eco.tcl > $(@D)/5_3_eco.out || { tail -3 $(@D)/5_3_eco.out; exit 1; }
 	@grep -E 'FLW-007[0-3]' $(@D)/5_3_eco.log
 
-$(REVB)/6_final.done: $(REVB)/6_final.key $(REVB)/5_3_eco.odb
-	$(REVB_ENV) $(REVB_OPENROAD) -log $(@D)/6_final.log $(FLOW)/finish.tcl > $(@D)/6_final.out || { tail -3 $(@D)/6_final.out; exit 1; }
+# The mend of the top's own flow (backend.mk), on the ECO's database
+$(REVB)/5_4_mend.odb: $(REVB)/5_4_mend.key $(REVB)/5_3_eco.odb
+	$(REVB_ENV) $(REVB_OPENROAD) -log $(@D)/5_4_mend.log $(FLOW)/mend.tcl > $(@D)/5_4_mend.out || { tail -3 $(@D)/5_4_mend.out; exit 1; }
+	$(REVB_ENV) MEND_STEP=report $(REVB_OPENROAD) -log $(@D)/5_4_mend_report.log $(FLOW)/mend.tcl > $(@D)/5_4_mend_report.out || { tail -3 $(@D)/5_4_mend_report.out; exit 1; }
+	@grep -E 'FLW-012[0268]' $(@D)/5_4_mend.log; grep -E 'FLW-0129' $(@D)/5_4_mend_report.log
+
+$(REVB)/6_final.done: $(REVB)/6_final.key $(REVB)/5_4_mend.odb
+	$(REVB_ENV) FINAL_SOURCE=5_4_mend $(REVB_OPENROAD) -log $(@D)/6_final.log $(FLOW)/finish.tcl > $(@D)/6_final.out || { tail -3 $(@D)/6_final.out; exit 1; }
 	@cat $(@D)/reports/final.summary
 	@touch $@
 
 # ================================================================ targets
 
-.PHONY: revb-route revb-eco revb-final signoff-revb check-revb
+.PHONY: revb-route revb-eco revb-mend revb-final signoff-revb check-revb
 revb-route: $(REVB)/5_route.odb
 revb-eco:   $(REVB)/5_3_eco.odb
+revb-mend:  $(REVB)/5_4_mend.odb
 revb-final: $(REVB)/6_final.done
 signoff-revb: $(REVB)/6_final.done
 	signoff run signoff/ecmp_top_revb.toml -j $(SIGNOFF_JOBS) --out $(BUILD_ROOT)/signoff/ecmp_top_revb

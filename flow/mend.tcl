@@ -1,0 +1,286 @@
+# ==========================================================================
+# mend.tcl -- last mend of the top's routed database, after its ECO
+# ==========================================================================
+
+# The ECO ends with a route whose markers it carries on, and with what its
+# third round could not mend. This stage reads the ECO's database and the
+# extraction of it (5_3_eco_after.spef, written in a session of its own,
+# since extraction drops the router's patches) and mends, in one round:
+#
+#   1. pins over their slew or capacitance limit at any corner: the driver
+#      becomes the strongest buffer, or gets one beside it (drive_hard);
+#   2. partition input pins over the partition input slew budget at SS:
+#      the driving cell is sized up, one step at a time, while the pin
+#      stays over the budget and no path through the cell falls below the
+#      hold margin;
+#   3. the router's non-default rules are taken off every net, and the
+#      nets that a marker of the ECO's route names alone (a net against
+#      itself) are torn up;
+#
+# then legalizes the changed cells with every other cell locked, tears up
+# the nets whose pins changed or moved, routes, fills, and writes
+# 5_4_mend.odb. With nothing to mend the database passes unchanged. A
+# session of its own (MEND_STEP=report) then extracts the written database
+# and reports its timing and the partition input pins still over the
+# budget (reports/5_4_mend_partition_slew.rpt).
+#
+# Why 2: a partition's timing views give its input pins scalar setup and
+# hold values and no transition limit, so the top neither sees a slow edge
+# into a partition pin in its timing nor bounds it. On the ninth pass, 89
+# partition input pins read over 150 ps at SS and 19 over the kit's 320 ps
+# limit (up to 519.8 ps on an update bus net to lanes 2 and 3), and flat
+# timing missed setup by 16.9 ps behind an INVx1 at 226.5 ps into lane 3,
+# where the top read +53.4 ps (runs eco-top-12 and flat-7).
+#
+# Why 3: sign-off holds nets with a non-default rule to the LEF's own
+# spacing, while the router holds them to the rule. After its stops on pins
+# without an access point the ECO's route held at 1,176 markers, 926 of
+# them a clock net's double spacing to a rail or a neighbour, that 16 more
+# iterations did not lower (runs eco-top-12 and eco-top-13); sign-off found
+# one error among the 1,178 left, a V4 cut of a clock tap net 24 nm from
+# another cut of the same net (run signoff-top-8). The clock wires keep
+# where they were routed; only the nets routed again are routed at the
+# LEF's spacing.
+
+set level     $::env(LEVEL)
+set build     $::env(BUILD)
+set flow_dir  $::env(FLOW_DIR)
+source $flow_dir/platform.tcl
+source $flow_dir/plan.tcl
+source $flow_dir/$level.tcl
+source $flow_dir/backend.tcl
+source $flow_dir/route_access.tcl
+source $flow_dir/eco_procs.tcl
+source $flow_dir/../scripts/clock_report.tcl
+set_thread_count $::env(THREADS)
+
+set reports $build/reports
+file mkdir $reports
+
+# Partition input slew budget at SS, in ps: half the kit's 320 ps limit,
+# since a partition's own sign-off timed its inputs from a BUFx4 driver.
+if {![info exists partition_input_slew]} {
+    set partition_input_slew 150
+}
+set partition_slew_corner SS
+# Hold margin that a sized-up driver must leave on every path through it,
+# in ps, the most steps a driver is sized up, and the share of its slew
+# that a step must leave at most. A long wire's own resistance sets the
+# slew at its far end: on the ninth pass, sizing the driver of an update
+# bus net from BUFx6f to BUFx16f took its far pin from 516.6 to 470.7 ps.
+set mend_hold_margin 5
+set mend_size_steps 4
+set mend_size_gain 0.95
+set eco_corners {SS TT FF}
+if {[info exists level_route_end_iteration]} {
+    set route_end_iteration $level_route_end_iteration
+}
+
+read_corner_views $eco_corners $hard_blocks
+set report_step [expr {[info exists ::env(MEND_STEP)] && $::env(MEND_STEP) eq "report"}]
+if {$report_step} {
+    read_db $build/5_4_mend.odb
+} else {
+    read_db $build/5_3_eco.odb
+}
+eco_session_setup
+set block [ord::get_db_block]
+
+if {$report_step} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build/5_4_mend.spef
+    set spef $build/5_4_mend.spef
+} else {
+    set spef $build/5_3_eco_after.spef
+}
+foreach corner $eco_corners {
+    read_spef -corner $corner $spef
+}
+# The SDC comes after the parasitics, as in the ECO.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+timing_summary $eco_corners
+
+# --------------------------------------------------------------- findings
+
+# Slew at a pin at a corner, the worse edge, in ps
+proc pin_slew {pin corner} {
+    utl::redirectStringBegin
+    report_slews -corner $corner $pin
+    set slews [utl::redirectStringEnd]
+    if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $slews -> rise fall]} {
+        error "no slew read at [get_full_name $pin]: $slews"
+    }
+    return [expr {max($rise, $fall)}]
+}
+
+# Data input pins of the hardened blocks over the budget: {pin slew}
+proc partition_pins_over {} {
+    global partition_input_slew partition_slew_corner hard_blocks
+    set over {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $hard_blocks} {
+            continue
+        }
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set slew [pin_slew $pin $partition_slew_corner]
+            if {$slew > $partition_input_slew} {
+                lappend over [list [get_full_name $pin] $slew]
+            }
+        }
+    }
+    return $over
+}
+
+# Worst hold slack of the paths through a pin, in ps, or 1e9 untimed
+proc pin_hold_slack {pin} {
+    set slack 1e9
+    foreach path [find_timing_paths -path_delay min -through [get_pins $pin] -group_path_count 1] {
+        set slack [expr {min($slack, [get_property $path slack])}]
+    }
+    return $slack
+}
+
+if {$report_step} {
+    set file [open $reports/5_4_mend_partition_slew.rpt w]
+    puts $file "# Partition input pins over $partition_input_slew ps at $partition_slew_corner on the mended, extracted top"
+    set over [partition_pins_over]
+    foreach item $over {
+        puts $file [format "%s %.1f" {*}$item]
+    }
+    close $file
+    report_check_types -max_slew -max_capacitance -violators
+    utl::info FLW 129 [format "after the mend: worst hold %.1f ps, worst setup %.1f ps, %d slew or capacitance violations, %d partition input pins over %s ps" \
+        [worst min] [worst max] [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] \
+        [llength $over] $partition_input_slew]
+    exit
+}
+
+set electrical_nets [over_limit_nets]
+set slow_partition_pins [partition_pins_over]
+set ndr_nets {}
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        lappend ndr_nets $net
+    }
+}
+set self_marker_nets {}
+set marker_report $reports/5_3_eco_drc.rpt
+if {[file exists $marker_report]} {
+    set file [open $marker_report]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*srcs: net:(\S+)\s*$} $line -> name]} {
+            lappend self_marker_nets $name
+        }
+    }
+    close $file
+    set self_marker_nets [lsort -unique $self_marker_nets]
+}
+utl::info FLW 120 "to mend: [dict size $electrical_nets] nets over their slew or capacitance limit,\
+    [llength $slow_partition_pins] partition input pins over $partition_input_slew ps at $partition_slew_corner,\
+    [llength $ndr_nets] nets with a non-default rule, [llength $self_marker_nets] nets named alone by a marker"
+foreach item $slow_partition_pins {
+    utl::info FLW 121 [format "%s at %.1f ps" {*}$item]
+}
+
+if {![dict size $electrical_nets] && ![llength $slow_partition_pins] && ![llength $ndr_nets]
+    && ![llength $self_marker_nets]} {
+    utl::info FLW 122 "nothing to mend; the database passes unchanged"
+    write_stage $build 5_4_mend
+    exit
+}
+
+# --------------------------------------------------------------- mend
+
+set before [pins_by_net]
+set masters [masters_by_inst]
+
+remove_fillers
+set_routing_layers -signal $min_signal_layer-$eco_global_top_layer -clock $min_clock_layer-$eco_global_top_layer
+global_route -start_incremental
+
+# 1: electrical
+drive_hard $electrical_nets mend_drive
+
+# 2: partition inputs. Each pin's driver is sized up while the pin is over
+# the budget; a step that leaves a path through the cell under the hold
+# margin is taken back, and ends that driver's steps.
+set sized 0
+foreach item $slow_partition_pins {
+    set pin [lindex $item 0]
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"] 0]
+    if {$driver eq ""} {
+        utl::warn FLW 123 "$pin has no driving cell pin; left as it is"
+        continue
+    }
+    set cell [get_full_name [get_cells -of_objects $driver]]
+    for {set step 0} {$step < $mend_size_steps} {incr step} {
+        set slew [pin_slew [get_pins $pin] $partition_slew_corner]
+        if {$slew <= $partition_input_slew} {
+            break
+        }
+        set master [get_property [get_cells $cell] ref_name]
+        if {![upsize_cell $cell]} {
+            break
+        }
+        set hold [pin_hold_slack [get_full_name $driver]]
+        set new_slew [pin_slew [get_pins $pin] $partition_slew_corner]
+        if {$hold < $mend_hold_margin || $new_slew > $mend_size_gain * $slew} {
+            replace_cell [get_cells $cell] $master
+            utl::info FLW 124 [format "%s back to %s: hold through it %.1f ps, %s at %.1f ps" \
+                $cell $master $hold $pin $new_slew]
+            break
+        }
+        incr sized
+    }
+    utl::info FLW 125 [format "%s: %.1f ps at %s after sizing %s" $pin \
+        [pin_slew [get_pins $pin] $partition_slew_corner] $partition_slew_corner $cell]
+}
+utl::info FLW 126 "$sized sizing steps on drivers of partition input pins"
+timing_summary $eco_corners
+
+# 3: the router's rules
+foreach net $ndr_nets {
+    $net setNonDefaultRule NULL
+}
+
+# Only new and resized cells move in legalization.
+legalize_changed $masters {}
+set touched [tear_up_changed $before]
+foreach name $self_marker_nets {
+    tear_up [find_printed findNet $name] "named alone by a marker of the ECO's route"
+}
+utl::info FLW 127 "the wires of $touched nets whose pins changed are routed again"
+
+global_route -end_incremental -congestion_report_file $reports/5_4_mend_congestion.rpt -allow_congestion
+set_routing_layers -signal $min_signal_layer-$route_top_layer -clock $min_clock_layer-$route_top_layer
+global_connect
+
+# --------------------------------------------------------------- route
+
+set handled {}
+set access_retries 0
+route_with_access_retries [list -output_drc $reports/5_4_mend_drc.rpt -output_maze $build/5_4_maze.log \
+    -droute_end_iter $route_end_iteration -verbose 1] 3 access_retries handled
+set file [open $reports/5_4_mend_drc.rpt]
+set markers [regexp -all {violation type} [read $file]]
+close $file
+if {$markers && $route_markers_allowed} {
+    utl::warn FLW 77 "the mend's detailed route leaves $markers markers, carried on as the level allows (reports/5_4_mend_drc.rpt)"
+} elseif {$markers} {
+    write_db $build/5_4_mend_failed.odb
+    error "the mend's detailed route leaves $markers markers"
+}
+
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+report_design_area
+write_stage $build 5_4_mend
+utl::info FLW 128 "mend written with $markers router markers"
