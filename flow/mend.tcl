@@ -71,6 +71,9 @@ set partition_slew_corner SS
 set mend_hold_margin 5
 set mend_size_steps 4
 set mend_size_gain 0.95
+# A partition pin still over 250 ps after the sizing, within 70 ps of the
+# kit's slew limit, gets a repeater on its net (2b).
+set mend_repeat_slew 250
 set eco_corners {SS TT FF}
 if {[info exists level_route_end_iteration]} {
     set route_end_iteration $level_route_end_iteration
@@ -242,6 +245,62 @@ foreach item $slow_partition_pins {
         [pin_slew [get_pins $pin] $partition_slew_corner] $partition_slew_corner $cell]
 }
 utl::info FLW 126 "$sized sizing steps on drivers of partition input pins"
+
+# 2b: a net whose partition pins stay over 250 ps after the sizing gets a
+# repeater at the middle of its loads, moved 1 um off any
+# hardened block that the point lies on. On the ninth pass these were the
+# update bus nets to lanes 2 and 3, whose pins face the die's south edge:
+# the driver in the row channel, about 150 um of wire down the column
+# channel, and a branch to each lane along the south strip.
+set repeat_buffer BUFx16f_ASAP7_75t_L
+set units [$block getDbUnitsPerMicron]
+set block_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $hard_blocks} {
+        lappend block_boxes [$inst getBBox]
+    }
+}
+set repeated {}
+foreach item [partition_pins_over] {
+    lassign $item pin slew
+    if {$slew <= $mend_repeat_slew} {
+        continue
+    }
+    set net [get_nets -of_objects [get_pins $pin]]
+    set name [get_full_name $net]
+    if {$name in $repeated} {
+        continue
+    }
+    set x 0.0
+    set y 0.0
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    foreach load $loads {
+        lassign [[sta::sta_to_db_pin $load] getAvgXY] found load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+    }
+    set x [expr {$x / [llength $loads]}]
+    set y [expr {$y / [llength $loads]}]
+    set margin $units
+    foreach box $block_boxes {
+        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+            continue
+        }
+        set moves [list \
+            [list [expr {$x - [$box xMin] + $margin}] [expr {[$box xMin] - $margin}] $y] \
+            [list [expr {[$box xMax] - $x + $margin}] [expr {[$box xMax] + $margin}] $y] \
+            [list [expr {$y - [$box yMin] + $margin}] $x [expr {[$box yMin] - $margin}]] \
+            [list [expr {[$box yMax] - $y + $margin}] $x [expr {[$box yMax] + $margin}]]]
+        lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+    set index [llength $repeated]
+    lappend repeated $name
+    insert_buffer -buffer_cell $repeat_buffer -net $net -buffer_name mend_repeat_$index \
+        -net_name mend_repeat_${index}_net -location [list [expr {$x / $units}] [expr {$y / $units}]]
+    utl::info FLW 130 [format "%s (%s at %.1f ps) gets repeater mend_repeat_%d at (%.1f, %.1f) um before its %d loads" \
+        $name $pin $slew $index [expr {$x / $units}] [expr {$y / $units}] [llength $loads]]
+}
+utl::info FLW 131 "[llength $repeated] nets get a repeater"
 timing_summary $eco_corners
 
 # 3: the router's rules

@@ -10,7 +10,7 @@
 # are then read as they stand.
 #
 # Judged here, at one corner: setup slack (SS only) and hold slack over the
-# whole design, insertion delay of core_clk to every register of every
+# whole design, pins over their slew limit, insertion delay of core_clk to every register of every
 # level (595 ps at most) and skew over all those registers (100 ps at most),
 # both from the plan's clock section. Every net must carry parasitics. A
 # missing file, an unlinked cell, an unannotated net or an unparsed report
@@ -191,6 +191,32 @@ foreach {side check} {max setup min hold} {
     }
     report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded \
         -fields {slew cap fanout} -digits 1 > $out/${corner}_$check.rpt
+}
+
+# Pins over their slew limit. A partition's timing views give its input
+# pins no transition limit, so only the flat design shows an edge into a
+# partition pin that is over the limit of the partition's first cell.
+set slew_report $out/${corner}_slew.rpt
+report_check_types -max_slew -violators > $slew_report
+set file [open $slew_report]
+set slew_pins 0
+set slew_worst ""
+set text [read $file]
+close $file
+foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        if {!$slew_pins} {
+            set slew_worst [string trim $line]
+        }
+        incr slew_pins
+    }
+}
+if {[regexp -all {VIOLATED} $text] != $slew_pins} {
+    fail "slew report $slew_report not parsed"
+}
+figure slew_violations $slew_pins
+if {$slew_pins} {
+    fail "$slew_pins pins over their slew limit at $corner, worst: $slew_worst"
 }
 
 # Worst paths that cross a partition's edge
