@@ -11,6 +11,7 @@ inputs_5_1_grt  = $(BACKEND) $(FLOW)/route.tcl $(FUNC_SDC)
 inputs_5_route  = $(BACKEND) $(FLOW)/route.tcl
 inputs_5_3_eco  = $(BACKEND) $(FLOW)/eco.tcl $(FLOW)/eco_procs.tcl $(FLOW)/route_access.tcl $(FLOW)/route.tcl $(FUNC_SDC)
 inputs_5_4_mend = $(BACKEND) $(FLOW)/mend.tcl $(FLOW)/eco_procs.tcl $(FLOW)/route_access.tcl $(FUNC_SDC)
+inputs_5_5_mend2 = $(inputs_5_4_mend)
 inputs_6_final  = $(BACKEND) $(FLOW)/finish.tcl $(FLOW)/stream_gds.py $(FLOW)/layout_image.py $(FUNC_SDC)
 inputs_7_views  = $(BACKEND) $(FLOW)/views.tcl $(FUNC_SDC)
 
@@ -50,8 +51,13 @@ $(MENDED_LEVELS:%=$(BUILD_ROOT)/%/5_4_mend.odb): $(BUILD_ROOT)/%/5_4_mend.odb: $
 	$(STAGE_ENV) $(OPENROAD) -log $(@D)/5_4_mend.log $(FLOW)/mend.tcl > $(@D)/5_4_mend.out || { tail -3 $(@D)/5_4_mend.out; exit 1; }
 	$(STAGE_ENV) MEND_STEP=report $(OPENROAD) -log $(@D)/5_4_mend_report.log $(FLOW)/mend.tcl > $(@D)/5_4_mend_report.out || { tail -3 $(@D)/5_4_mend_report.out; exit 1; }
 	@grep -E 'FLW-012[0268]' $(@D)/5_4_mend.log; grep -E 'FLW-0129' $(@D)/5_4_mend_report.log
-$(MENDED_LEVELS:%=$(BUILD_ROOT)/%/6_final.done): $(BUILD_ROOT)/%/6_final.done: $(BUILD_ROOT)/%/5_4_mend.odb
-final_source = $(if $(filter $*,$(MENDED_LEVELS)),5_4_mend,5_3_eco)
+# Its second round, on the first round's database and extraction
+$(MENDED_LEVELS:%=$(BUILD_ROOT)/%/5_5_mend2.odb): $(BUILD_ROOT)/%/5_5_mend2.odb: $(BUILD_ROOT)/%/5_5_mend2.key $(BUILD_ROOT)/%/5_4_mend.odb
+	$(STAGE_ENV) MEND_ROUND=2 $(OPENROAD) -log $(@D)/5_5_mend2.log $(FLOW)/mend.tcl > $(@D)/5_5_mend2.out || { tail -3 $(@D)/5_5_mend2.out; exit 1; }
+	$(STAGE_ENV) MEND_ROUND=2 MEND_STEP=report $(OPENROAD) -log $(@D)/5_5_mend2_report.log $(FLOW)/mend.tcl > $(@D)/5_5_mend2_report.out || { tail -3 $(@D)/5_5_mend2_report.out; exit 1; }
+	@grep -E 'FLW-012[0268]' $(@D)/5_5_mend2.log; grep -E 'FLW-0129' $(@D)/5_5_mend2_report.log
+$(MENDED_LEVELS:%=$(BUILD_ROOT)/%/6_final.done): $(BUILD_ROOT)/%/6_final.done: $(BUILD_ROOT)/%/5_5_mend2.odb
+final_source = $(if $(filter $*,$(MENDED_LEVELS)),5_5_mend2,5_3_eco)
 
 $(BUILD_ROOT)/%/6_final.done: $(BUILD_ROOT)/%/6_final.key $(BUILD_ROOT)/%/5_3_eco.odb
 	$(STAGE_ENV) FINAL_SOURCE=$(final_source) $(OPENROAD) -log $(@D)/6_final.log $(FLOW)/finish.tcl > $(@D)/6_final.out || { tail -3 $(@D)/6_final.out; exit 1; }
@@ -85,7 +91,7 @@ $(1)-cts:          $(BUILD_ROOT)/$(1)/4_cts.odb
 $(1)-global-route: $(BUILD_ROOT)/$(1)/5_1_grt.odb
 $(1)-route:        $(BUILD_ROOT)/$(1)/5_route.odb
 $(1)-eco:          $(BUILD_ROOT)/$(1)/5_3_eco.odb
-$(1)-mend:         $(BUILD_ROOT)/$(1)/5_4_mend.odb
+$(1)-mend:         $(BUILD_ROOT)/$(1)/5_5_mend2.odb
 $(1)-final:        $(BUILD_ROOT)/$(1)/6_final.done
 signoff-$(1): $(BUILD_ROOT)/$(1)/6_final.done
 	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(BUILD_ROOT)/signoff/$(1)

@@ -24,6 +24,16 @@
 # and reports its timing and the partition input pins still over the
 # budget (reports/5_4_mend_partition_slew.rpt).
 #
+# A second round (MEND_ROUND=2, stage 5_5_mend2) reads the first round's
+# database and extraction and mends what the first round's route left:
+# pins over their limit (a net driven by the strongest buffer already gets
+# a repeater half way to its load) and partition pins over 250 ps, which
+# get repeaters; it neither sizes drivers nor touches the router's rules.
+# On the tenth pass the first round's route took one net that it tore up,
+# already driven by a BUFx16f, to 353.1 ps at the far end, and one update
+# bus net whose driver it had sized to 363.8 ps at the lanes' pins (run
+# mend-top-1).
+
 # Why 2: a partition's timing views give its input pins scalar setup and
 # hold values and no transition limit, so the top neither sees a slow edge
 # into a partition pin in its timing nor bounds it. On the ninth pass, 89
@@ -81,20 +91,30 @@ if {[info exists level_route_end_iteration]} {
 
 read_corner_views $eco_corners $hard_blocks
 set report_step [expr {[info exists ::env(MEND_STEP)] && $::env(MEND_STEP) eq "report"}]
+set mend_round 1
+if {[info exists ::env(MEND_ROUND)]} {
+    set mend_round $::env(MEND_ROUND)
+}
+# Each round's database and parasitics in, and its stage out
+set rounds {
+    1 {5_3_eco 5_3_eco_after 5_4_mend mend}
+    2 {5_4_mend 5_4_mend 5_5_mend2 mend2}
+}
+lassign [dict get $rounds $mend_round] in_db in_spef out prefix
 if {$report_step} {
-    read_db $build/5_4_mend.odb
+    read_db $build/$out.odb
 } else {
-    read_db $build/5_3_eco.odb
+    read_db $build/$in_db.odb
 }
 eco_session_setup
 set block [ord::get_db_block]
 
 if {$report_step} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build/5_4_mend.spef
-    set spef $build/5_4_mend.spef
+    write_spef $build/$out.spef
+    set spef $build/$out.spef
 } else {
-    set spef $build/5_3_eco_after.spef
+    set spef $build/$in_spef.spef
 }
 foreach corner $eco_corners {
     read_spef -corner $corner $spef
@@ -150,7 +170,7 @@ proc pin_hold_slack {pin} {
 }
 
 if {$report_step} {
-    set file [open $reports/5_4_mend_partition_slew.rpt w]
+    set file [open $reports/${out}_partition_slew.rpt w]
     puts $file "# Partition input pins over $partition_input_slew ps at $partition_slew_corner on the mended, extracted top"
     set over [partition_pins_over]
     foreach item $over {
@@ -158,9 +178,16 @@ if {$report_step} {
     }
     close $file
     report_check_types -max_slew -max_capacitance -violators
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set repeat 0
+    foreach item $over {
+        if {[lindex $item 1] > $mend_repeat_slew} {
+            incr repeat
+        }
+    }
     utl::info FLW 129 [format "after the mend: worst hold %.1f ps, worst setup %.1f ps, %d slew or capacitance violations, %d partition input pins over %s ps" \
-        [worst min] [worst max] [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] \
-        [llength $over] $partition_input_slew]
+        [worst min] [worst max] $electrical [llength $over] $partition_input_slew]
+    utl::info FLW 132 "for another round: [expr {$electrical + $repeat}] (pins over their limit, and partition pins over $mend_repeat_slew ps)"
     exit
 }
 
@@ -174,7 +201,7 @@ foreach net [$block getNets] {
 }
 set self_marker_nets {}
 set marker_report $reports/5_3_eco_drc.rpt
-if {[file exists $marker_report]} {
+if {$mend_round == 1 && [file exists $marker_report]} {
     set file [open $marker_report]
     foreach line [split [read $file] \n] {
         if {[regexp {^\s*srcs: net:(\S+)\s*$} $line -> name]} {
@@ -184,7 +211,7 @@ if {[file exists $marker_report]} {
     close $file
     set self_marker_nets [lsort -unique $self_marker_nets]
 }
-utl::info FLW 120 "to mend: [dict size $electrical_nets] nets over their slew or capacitance limit,\
+utl::info FLW 120 "round $mend_round, to mend: [dict size $electrical_nets] nets over their slew or capacitance limit,\
     [llength $slow_partition_pins] partition input pins over $partition_input_slew ps at $partition_slew_corner,\
     [llength $ndr_nets] nets with a non-default rule, [llength $self_marker_nets] nets named alone by a marker"
 foreach item $slow_partition_pins {
@@ -194,7 +221,7 @@ foreach item $slow_partition_pins {
 if {![dict size $electrical_nets] && ![llength $slow_partition_pins] && ![llength $ndr_nets]
     && ![llength $self_marker_nets]} {
     utl::info FLW 122 "nothing to mend; the database passes unchanged"
-    write_stage $build 5_4_mend
+    write_stage $build $out
     exit
 }
 
@@ -207,14 +234,25 @@ remove_fillers
 set_routing_layers -signal $min_signal_layer-$eco_global_top_layer -clock $min_clock_layer-$eco_global_top_layer
 global_route -start_incremental
 
-# 1: electrical
-drive_hard $electrical_nets mend_drive
+# 1: electrical. A net whose driver is the strongest buffer already gets a
+# repeater half way between its driver and its loads (repeat_net).
+set strong_driven {}
+set weak_driven {}
+dict for {name net} $electrical_nets {
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+    if {$driver ne "" && [string match BUFx16f_* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        dict set strong_driven $name $net
+    } else {
+        dict set weak_driven $name $net
+    }
+}
+drive_hard $weak_driven ${prefix}_drive
 
 # 2: partition inputs. Each pin's driver is sized up while the pin is over
 # the budget; a step that leaves a path through the cell under the hold
 # margin is taken back, and ends that driver's steps.
 set sized 0
-foreach item $slow_partition_pins {
+foreach item [expr {$mend_round == 1 ? $slow_partition_pins : {}}] {
     set pin [lindex $item 0]
     set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"] 0]
     if {$driver eq ""} {
@@ -260,17 +298,12 @@ foreach inst [$block getInsts] {
         lappend block_boxes [$inst getBBox]
     }
 }
-set repeated {}
-foreach item [partition_pins_over] {
-    lassign $item pin slew
-    if {$slew <= $mend_repeat_slew} {
-        continue
-    }
-    set net [get_nets -of_objects [get_pins $pin]]
-    set name [get_full_name $net]
-    if {$name in $repeated} {
-        continue
-    }
+
+# Puts a repeater before every load of a net: at the middle of the loads
+# where there are several, else half way from the driver to the load,
+# moved 1 um off any hardened block that the point lies on
+proc repeat_net {net name} {
+    global repeat_buffer units block_boxes prefix
     set x 0.0
     set y 0.0
     set loads [get_pins -of_objects $net -filter "direction==input"]
@@ -281,6 +314,12 @@ foreach item [partition_pins_over] {
     }
     set x [expr {$x / [llength $loads]}]
     set y [expr {$y / [llength $loads]}]
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+    if {[llength $loads] == 1 && $driver ne ""} {
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+        set x [expr {($x + $driver_x) / 2}]
+        set y [expr {($y + $driver_y) / 2}]
+    }
     set margin $units
     foreach box $block_boxes {
         if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
@@ -293,12 +332,31 @@ foreach item [partition_pins_over] {
             [list [expr {[$box yMax] - $y + $margin}] $x [expr {[$box yMax] + $margin}]]]
         lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
     }
+    insert_buffer -buffer_cell $repeat_buffer -net $net -buffer_name ${prefix}_repeat_$name \
+        -net_name ${prefix}_repeat_${name}_net -location [list [expr {$x / $units}] [expr {$y / $units}]]
+    return [format "(%.1f, %.1f) um before its %d loads" [expr {$x / $units}] [expr {$y / $units}] [llength $loads]]
+}
+
+set repeated {}
+dict for {name net} $strong_driven {
     set index [llength $repeated]
     lappend repeated $name
-    insert_buffer -buffer_cell $repeat_buffer -net $net -buffer_name mend_repeat_$index \
-        -net_name mend_repeat_${index}_net -location [list [expr {$x / $units}] [expr {$y / $units}]]
-    utl::info FLW 130 [format "%s (%s at %.1f ps) gets repeater mend_repeat_%d at (%.1f, %.1f) um before its %d loads" \
-        $name $pin $slew $index [expr {$x / $units}] [expr {$y / $units}] [llength $loads]]
+    utl::info FLW 130 "$name, over its limit from the strongest buffer, gets repeater ${prefix}_repeat_$index at [repeat_net $net $index]"
+}
+foreach item [partition_pins_over] {
+    lassign $item pin slew
+    if {$slew <= $mend_repeat_slew} {
+        continue
+    }
+    set net [get_nets -of_objects [get_pins $pin]]
+    set name [get_full_name $net]
+    if {$name in $repeated} {
+        continue
+    }
+    set index [llength $repeated]
+    lappend repeated $name
+    utl::info FLW 130 [format "%s (%s at %.1f ps) gets repeater %s_repeat_%d at %s" \
+        $name $pin $slew $prefix $index [repeat_net $net $index]]
 }
 utl::info FLW 131 "[llength $repeated] nets get a repeater"
 timing_summary $eco_corners
@@ -316,7 +374,7 @@ foreach name $self_marker_nets {
 }
 utl::info FLW 127 "the wires of $touched nets whose pins changed are routed again"
 
-global_route -end_incremental -congestion_report_file $reports/5_4_mend_congestion.rpt -allow_congestion
+global_route -end_incremental -congestion_report_file $reports/${out}_congestion.rpt -allow_congestion
 set_routing_layers -signal $min_signal_layer-$route_top_layer -clock $min_clock_layer-$route_top_layer
 global_connect
 
@@ -324,15 +382,15 @@ global_connect
 
 set handled {}
 set access_retries 0
-route_with_access_retries [list -output_drc $reports/5_4_mend_drc.rpt -output_maze $build/5_4_maze.log \
+route_with_access_retries [list -output_drc $reports/${out}_drc.rpt -output_maze $build/${out}_maze.log \
     -droute_end_iter $route_end_iteration -verbose 1] 3 access_retries handled
-set file [open $reports/5_4_mend_drc.rpt]
+set file [open $reports/${out}_drc.rpt]
 set markers [regexp -all {violation type} [read $file]]
 close $file
 if {$markers && $route_markers_allowed} {
-    utl::warn FLW 77 "the mend's detailed route leaves $markers markers, carried on as the level allows (reports/5_4_mend_drc.rpt)"
+    utl::warn FLW 77 "the mend's detailed route leaves $markers markers, carried on as the level allows (reports/${out}_drc.rpt)"
 } elseif {$markers} {
-    write_db $build/5_4_mend_failed.odb
+    write_db $build/${out}_failed.odb
     error "the mend's detailed route leaves $markers markers"
 }
 
@@ -341,5 +399,5 @@ check_placement -verbose
 global_connect
 
 report_design_area
-write_stage $build 5_4_mend
+write_stage $build $out
 utl::info FLW 128 "mend written with $markers router markers"

@@ -1,0 +1,89 @@
+.. ===========================================================================
+.. 2026-12-26-tenth-pass.rst -- the top's last mend after its ECO
+.. ===========================================================================
+
+=================================================
+Tenth pass: the top's last mend
+=================================================
+
+1 What the ninth pass's top left
+================================
+
+Sign-off of the ninth pass's top (run signoff-top-8) failed on one V4 cut
+of ``clknet_0_core_clk_tap_net_6`` and left one pin 1.2 ps over the slew
+limit. Both were read on the final database of eco-top-12:
+
+- The two V4 cuts at x 8.149 to 8.195 and 8.197 to 8.243 um, y 93.877 to
+  93.923 um, belong to the same clock tap net, 24 nm apart against the
+  33 nm rule: the net comes up from M3 at the A pin of
+  ``clkbuf_3_1__f_core_clk_tap_net_6`` and down from M5 to a short M4
+  jog beside it. The ECO's router report names it among 1,178 markers,
+  of which 926 are a clock net's double spacing (the tree's non-default
+  rule) to a rail or a neighbour; sign-off holds those nets to the LEF's
+  spacing. The third round's tear-up left the same markers on the same
+  nets.
+- ``detour_1_58210206/A`` is the far end of 45.4 fF of wire from
+  ``place8582`` (BUFx3).
+
+A probe of the same database at SS (run probe-s10, 2 threads) read the
+slew at every data input pin of the partitions. The partitions' timing
+views give those pins scalar setup and hold values and no transition
+limit, so the top neither times a slow edge into them nor bounds it. 89
+pins read over 150 ps and 19 over the kit's 320 ps: the update bus nets to
+lanes 2 and 3 (up to 519.8 ps on ``upd_data[10]``, whose driver in the row
+channel sends about 150 um of wire down the column channel and a branch
+along the south strip to each lane's south edge), request key and seed
+nets driven by INVx1 cells, and a few scan and slot nets. The top read
++53.4 ps of setup on the path that flat timing misses by 16.9 ps (run
+flat-7), behind an INVx1 at 226.4 ps into ``u_lane3/req_seed[12]``.
+
+Flat timing now counts pins over their slew limit. On the ninth pass's
+sign-off outputs at SS (run flat-s10, a scratch folder) it failed as the
+design stood: 21 pins, the worst ``u_lane3/hold3625/A`` at 521.5 ps (lane
+3's first cell behind ``upd_data[10]``), 19 of them such first cells in
+lanes 2 and 3, with setup -16.9 ps and hold +7.3 ps as in flat-7.
+
+2 The mend stage
+================
+
+``flow/mend.tcl`` (stage 5_4_mend, top and revision B) reads the ECO's
+database and the ECO's own extraction of it and, in one round:
+
+1. gives each net over its slew or capacitance limit the strongest buffer
+   as its driver, or beside its driver (the ECO's third-round step);
+2. sizes up the driver of each partition input pin over 150 ps at SS, one
+   step at a time, while each step lowers the pin's slew by 5% at least and
+   leaves 5 ps of hold on every path through the cell; a net whose pins
+   stay over 250 ps then gets a BUFx16f repeater at the middle of its
+   loads, off the blocks;
+3. takes the router's non-default rules off every net and tears up the
+   nets that a marker of the ECO's route names alone;
+
+then legalizes with unchanged cells locked, tears up the nets whose pins
+changed, routes with the DRT-1231 retry, fills and writes the database. A
+second session extracts it and lists the partition pins still over 150
+ps. Stopped before routing on eco-top-12's final database (3 threads): 1
+net over its limit, 85 partition pins over the budget, 218 nets with a
+non-default rule and 13 nets named alone by a marker; 76 sizing steps, and
+9 update bus nets with a repeater, legalized at the south mouth of the
+column channel.
+
+The first full trial of the stage on that database (3 threads) was
+stopped in its route: beside the top's ECO it left under 3 GB of the
+machine's 47 GB.
+
+3 The top's ECO again
+=====================
+
+The ninth pass's ECO output had been deleted when eco-top-13 was stopped,
+so the ECO ran again on route-top-11 with the flow of eco-top-12 (run
+eco-top-14, ``make ecmp_top-eco`` at commit 2a3bee9, 12 threads, 21:20 to
+23:11). Every FLW line of its log repeated eco-top-12's: the same two
+DRT-1231 stops in round 1, 1,176 markers after rounds 1 and 2 and 1,178
+after round 3, +27.2 ps of setup at SS, +4.1 ps of hold and one pin over
+its slew limit. The procedures that the mend shares with the ECO were then
+moved to ``flow/eco_procs.tcl`` with the same effect on the database, and
+the stages' keys were written again for the new file contents without
+running the stages (the lane's ECO, started by that key change, was
+stopped in its extraction, before it wrote anything but its extracted
+parasitics).
