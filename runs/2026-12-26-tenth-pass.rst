@@ -87,3 +87,34 @@ the stages' keys were written again for the new file contents without
 running the stages (the lane's ECO, started by that key change, was
 stopped in its extraction, before it wrote anything but its extracted
 parasitics).
+
+4 The mend's first round
+========================
+
+Run mend-top-1 (``make ecmp_top-final`` at commit 10fadd3, 12 threads,
+23:14 to 23:32; peak 23.5 GB) on eco-top-14:
+
+- ``net8582`` (over its limit at ``detour_1_58210206/A``) driven by a
+  BUFx16f in place of ``place8582`` (BUFx3).
+- 76 sizing steps on the drivers of the 85 partition pins over 150 ps, 41
+  steps taken back (each on a pin that the step lowered by less than 5%;
+  no step was taken back for hold).
+- 13 update bus nets to lanes 2 and 3 got a BUFx16f repeater at the south
+  mouth of the column channel, x 154.6 to 159.5, y 45.7 um.
+- The non-default rule taken off 218 nets; 13 nets that an ECO marker
+  named alone torn up; 133 nets whose pins changed routed again.
+
+The route did not stop on a pin without an access point and ended with no
+marker: 1,942 after its first iteration, 82, 43, 1, 1, and 0 after its
+sixth. Extracted in the stage's second session::
+
+    [INFO FLW-0129] after the mend: worst hold 4.0 ps, worst setup 27.0 ps, 1 slew or capacitance violations, 16 partition input pins over 150 ps
+
+The pin over its limit is ``detour_1_77510399/A`` at 353.1 ps, at the end
+of 57.1 fF from ``wire10793``, a BUFx16f, on a net that the round tore up
+for a marker; the worst partition pins are ``u_lane2/upd_data[0]`` at 363.8
+ps and ``u_lane3/upd_data[0]`` at 356.2 ps, on the net whose driver the
+round sized to BUFx8 against parasitics that put it at 200.7 ps before it
+was routed again, and ``u_maint/scan_in`` at 303.8 ps. The final stage
+ran on this database (log top-13) before the second round was written:
+28,340 cells, 73.3%.
