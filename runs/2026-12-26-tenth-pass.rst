@@ -118,3 +118,61 @@ round sized to BUFx8 against parasitics that put it at 200.7 ps before it
 was routed again, and ``u_maint/scan_in`` at 303.8 ps. The final stage
 ran on this database (log top-13) before the second round was written:
 28,340 cells, 73.3%.
+
+5 The mend's second round and the final stage
+=============================================
+
+Run mend-top-2 (``make ecmp_top-final`` at commit 464cb5a, 12 threads,
+23:42 to 00:04; peak 24.0 GB) read the first round's database and
+extraction:
+
+- ``net10790`` (``detour_1_77510399/A``, from a BUFx16f) got a repeater
+  half way to its load, at x 97.3, y 44.0 um;
+- the update bus nets ``net7386`` (``upd_data[0]``, 363.8 ps) and
+  ``net7419`` (``upd_data[11]``, 252.4 ps) got repeaters at the south mouth
+  of the column channel, and ``net9154`` (``u_maint/scan_in``, 303.8 ps)
+  one half way to the partition's pin, at x 30.3, y 227.5 um;
+- 8 nets routed again. The route did not stop on a pin without an access
+  point and ended with no marker (224 after the first iteration, 0 after
+  the sixth).
+
+Extracted in the stage's second session::
+
+    [INFO FLW-0129] after the mend: worst hold 4.0 ps, worst setup 27.0 ps, 0 slew or capacitance violations, 11 partition input pins over 150 ps
+    [INFO FLW-0132] for another round: 0 (pins over their limit, and partition pins over 250 ps)
+
+The 11 partition pins over the 150 ps budget are at 154.5 to 235.1 ps:
+``req_slot`` of lanes 1 and 3, ``scan_in`` of lane 1, ``test_mode`` of
+lane 3, ``upd_first``, ``upd_data[13]`` and ``upd_data[14]`` of lanes 2 and
+3, and ``u_lane3/req_key[191]``. The final stage (log top-14) reads 28,344
+cells at 73.3% and no pin over its slew or capacitance limit; its hold
+figures (-5.5 ps at FF) come from a session that reads the SDC before the
+parasitics, as its earlier figures did (-5.3 ps on eco-top-12).
+
+6 Sign-off of the mended top
+============================
+
+Run signoff-top-9 (4 jobs, 00:06 to 01:33, ``--record``) on mend-top-2::
+
+    PASS  electrical   13 of 13 items passed, 810 s
+    PASS  slack        36 of 36 items passed, 812 s
+    PASS  lvs          7 of 7 items passed, 951 s
+    PASS  ir           2 of 2 items passed, 1192 s
+    PASS  routing      6 of 6 items passed, 1480 s
+    PASS  clocks       16 of 16 items passed, 1591 s
+    PASS  mutants      2 of 2 items passed, 2493 s
+    PASS  drc          3 of 3 items passed, 5215 s
+            note: the deck ran on 250 of the die's 1247 windows; --seed draws others
+            note: 75676 markers lie in 16 rules that stock blocks break too, and are not judged
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS ecmp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check (lock, size, structure, design, equiv, crossings,
+bench, grid, coverage, rtl, gatesim, placement, power, macros,
+parasitics, corners, constrained, exceptions, sdc) passed as well. Its
+figures: setup +27.0 ps and hold +4.0 ps (the worst over the corners),
+545,380 um of wire, 221.55 mW, 23,284 timed endpoints. The mutant run's
+survivors are 15, 23, 99 and 110 in the notes, as in the verification
+plan, section 2. The DRC deck ran on 250 of the 1,247 windows, as in every
+top sign-off.
