@@ -176,3 +176,83 @@ figures: setup +27.0 ps and hold +4.0 ps (the worst over the corners),
 survivors are 15, 23, 99 and 110 in the notes, as in the verification
 plan, section 2. The DRC deck ran on 250 of the 1,247 windows, as in every
 top sign-off.
+
+7 Flat timing
+=============
+
+``make flat-timing`` on signoff-lane-15, signoff-maint-16 and signoff-top-9
+(run flat-8)::
+
+    FIGURE setup_wns_ps -11.2
+    FLAT FAIL: setup slack -11.2 ps at SS
+    FIGURE hold_wns_ps 7.3
+    FIGURE slew_violations 0
+    FIGURE core_clk_insertion_max_ps 550.1
+    FIGURE core_clk_skew_ps 76.8
+    FLAT FAIL SS: 1 failures
+    FIGURE hold_wns_ps 3.0
+    FIGURE slew_violations 0
+    FIGURE core_clk_insertion_max_ps 372.2
+    FIGURE core_clk_skew_ps 87.5
+    FLAT PASS FF
+
+No pin is over its slew limit at either corner (21 at SS before the mend,
+run flat-s10), and the clock targets and hold pass. The run without lane
+2's parasitics failed as it must. The 16.9 ps miss into lane 3 is gone;
+setup now misses by 11.2 ps from ``lane_req_key[513]_reg`` through the
+west strip's detour buffers, ``wire15624`` (a BUFx2 at 130.1 ps into 26.2
+fF) and ``detour_1_55010174`` to ``u_lane1/req_key[193]``, and then four of
+lane 1's own input hold buffers and its input buffer (231 ps inside the
+lane) to ``u_lane1/input_key[193]_reg``. The top reads +27.2 ps on the
+same path, where the lane's timing view gives that pin a scalar setup of
+70.2 ps; the second miss is -2.1 ps. Both are top paths into a lane whose
+views hide the lane's input hold buffers; no flow step holds such paths
+to a margin of their own.
+
+8 Revision B
+============
+
+``make revb-final`` on mend-top-2 (run revb-8, 12 threads, 00:08 to 01:23,
+beside signoff-top-9 at a lower priority):
+
+- The chip-floorplan ECO (``flow/revision_b.tcl``) read the revision B
+  budgets on revision A at +46.9 ps for the request inputs and +296.8 ps
+  for the result outputs at SS, made one input buffer a hold buffer on the
+  one input short of hold (13.5 ps of hold at FF after), put the 136
+  result pins on the north edge from x 249.14 to 284.56 um, and routed 138
+  nets again: 547 markers after the first iteration, 0 after the third, no
+  stop on a pin without an access point (peak 20.5 GB).
+- The timing ECO read +27.0 ps of setup, +4.0 ps of hold and no pin over
+  its limit, added 3 hold cells, routed 6 nets again with no marker, and
+  ended at +4.5 ps of hold.
+- The mend's first round sized one driver and routed 2 nets again; its
+  second round changed nothing and ran a route that found no marker; both
+  extractions read no pin over its limit and 10 partition pins over 150
+  ps.
+- The final stage: 28,347 cells, 73.3%.
+
+``make check-revb`` (run check-revb-3): 28,349 instances, 3 added, 1
+moved, 2 resized, 0.01% changed against the 5.0% limit, the 136 result
+pins in place; against the top's placed database the check failed as it
+must.
+
+9 Hand-off views
+================
+
+``make handoff`` (run handoff-3, 4 threads, 01:37 to 01:42) wrote the
+views of both revisions from mend-top-2 and revb-8. Each abstract passed
+its check (M1 to M6 blocked over the outline, every chip M7 track free,
+every signal pin on its side), and each whole-layer abstract failed it as
+it must (its M7 obstruction blocks 1,485 chip tracks).
+
+10 Own checks on the final databases
+====================================
+
+- ``make scan-shift`` on the final databases of signoff-lane-15,
+  signoff-maint-16 and mend-top-2 (run scan-final-3): every chain of the
+  three levels shifts its full length, and the cut and bypassed lane
+  copies fail as they must.
+- ``make vt-share`` (run vt-final-3): SLVT 0.87% of the lane's cells (108
+  of 12,451), 1.66% of the maintenance partition's (207 of 12,461) and
+  3.61% of the top's (1,024 of 28,330), within the 32% limit; the lane
+  swapped to SLVT fails as it must.
