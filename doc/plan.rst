@@ -650,6 +650,22 @@ grt-top-probe-5 to grt-top-probe-9) changed three parts of this plan:
    north end, and the top's link ports on the north edge above the west
    strip, which keeps them on the north edge's west half.
 
+9.6 Slew into partition pins
+----------------------------
+
+A partition's timing views give its input pins scalar setup and hold
+values and no transition limit: each partition was closed with its inputs
+driven by a BUFx4, so the views hold only for an edge near that one. The
+top therefore holds the slew at every partition data input pin to 150 ps
+at SS, half the kit's 320 ps limit, by a mend after its timing ECO: the
+pin's driver is sized up while that lowers the slew and keeps hold, and a
+net whose pins stay over 250 ps gets a repeater before its loads. The
+update bus to lanes 2 and 3 reaches the pins on the lanes' south edges from
+the row channel, about 150 um down the column channel and along the south
+strip, and takes its repeaters at the column channel's south mouth. Pins
+that stay between 150 and 250 ps are listed by the mend; flat timing holds
+every pin of every level to its slew limit.
+
 10 Power
 ========
 
