@@ -256,3 +256,7 @@ it must (its M7 obstruction blocks 1,485 chip tracks).
   of 12,451), 1.66% of the maintenance partition's (207 of 12,461) and
   3.61% of the top's (1,024 of 28,330), within the 32% limit; the lane
   swapped to SLVT fails as it must.
+- ``make check-final`` (run check-final-9) stops on the lane, 54.5% against
+  54% with half a point either side, as its pending row says; the same
+  script run by hand on the maintenance partition (53.3%) and on the
+  mended top (73.3%) passed.
