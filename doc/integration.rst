@@ -29,9 +29,10 @@ revision A top and keeps its clock tree, partitions, ports and outline
 ``make handoff`` writes the views of both revisions from their final
 databases, revision A to ``build/handoff/ecmp_top`` and revision B to
 ``build/handoff/ecmp_top_revb``. Every file is named ``ecmp_top.*`` in both
-folders. The views of the sixth pass were written by run handoff-1 from the
-final databases of runs eco-top-5 (revision A) and revb-6 (revision B). The
-following table gives each view and its use.
+folders. The views of the tenth pass were written by run handoff-3 from the
+final databases of runs mend-top-2 (revision A, signed off in run
+signoff-top-9) and revb-8 (revision B). The following table gives each view
+and its use.
 
 ========================  ==========================================================================
 View                      Use
@@ -62,9 +63,11 @@ procedures. The GDS and the
 netlist are copies of the final stage's files, and neither has been through
 DRC or LVS (section 7).
 
-Run handoff-1 found one fault in the models, which has not been traced. In the
-FF models the minimum clock tree path (325 ps rise, 340 ps fall) is larger
-than the maximum (279 ps rise, 302 ps fall). A chip flow that takes the
+Runs handoff-1 and handoff-3 found one fault in the models, which has not
+been traced. In the FF models the minimum clock tree path is larger than the
+maximum: 325 ps rise and 340 ps fall against 279 and 302 ps on the sixth
+pass, and 250.8 ps rise and 256.9 ps fall against 232.1 and 251.9 ps on
+revision A of the tenth pass. A chip flow that takes the
 models' clock tree paths for its own latency at FF should use the figures of
 section 3 instead.
 
@@ -74,31 +77,30 @@ section 3 instead.
 2.1 Outline
 -----------
 
-The last top that was built and measured is the sixth pass (runs eco-top-5
-and revb-6). Its die is 309.852 x 464.670 um (143,979 um2), as sign-off read
-it (run signoff-top-5p) and as both abstracts of run handoff-1 give it. Both
-revisions have the same outline.
+The top of the tenth pass (runs mend-top-2 and revb-8) has the outline that
+the seventh pass planned: a die of 285.228 x 427.680 um (121,986 um2,
+height 1.4994 times the width) and a core of 284.148 x 426.600 um
+(polypore-ECMP specification, section 9.2), as sign-off read it (run
+signoff-top-9) and as both abstracts of run handoff-3 give it. Both
+revisions have the same outline. The sixth pass's die was 309.852 x
+464.670 um (143,979 um2, run signoff-top-5p).
 
-The seventh pass narrows the lanes and derives the die from its rows. Its
-outline is planned at 285.228 x 427.680 um (121,986 um2, height 1.4994 times
-the width), with the core at 284.148 x 426.600 um, as the floorplan stage of
-run pass7-top gave it (polypore-ECMP specification, section 9.2). No top of
-this outline has been placed, routed or measured, and no view of it exists. Every pin position and every figure of
-the following sections is of the sixth pass and will change with the seventh.
-
-The following table gives the two outlines.
+The pin positions, clock figures and power figures of the following
+sections were read on the sixth pass and have not been read again from the
+tenth pass's views; they will differ. The tenth pass's own figures stand in
+the README's table of targets and in the run records.
 
 ======================  ======================  ======================
-Figure                  Sixth pass, built       Seventh pass, planned
+Figure                  Sixth pass              Tenth pass
 ======================  ======================  ======================
 Die                     309.852 x 464.670 um    285.228 x 427.680 um
 Die area                143,979 um2             121,986 um2
 Core                    308.772 x 463.590 um    284.148 x 426.600 um
-Run                     signoff-top-5p          pass7-top, floorplan only
+Run                     signoff-top-5p          signoff-top-9
 ======================  ======================  ======================
 
 The die area goal of the top is 125,000 um2 at most, with height over width
-between 1.49 and 1.51. The sixth pass misses the area goal.
+between 1.49 and 1.51. The sixth pass misses the area goal; the tenth pass meets it.
 
 2.2 Pin sides and layers
 ------------------------
@@ -459,51 +461,47 @@ own instance. ``req_hold`` is a registered output on the west edge with the
 7 Status
 ========
 
-The top is not signed off, in either revision. Both partitions are signed
-off. The following table gives the latest verdict of each level and the run
-that gave it.
+Revision A is signed off at every level. Revision B of the tenth pass passes
+every design check of its sign-off but is not signed off, since that run
+was made without recording its figures. The following table
+gives the latest verdict of each level and the run that gave it.
 
 =====================  ==========================================  ================
 Level                  Latest sign-off                             Run
 =====================  ==========================================  ================
 ecmp_lane              SIGNOFF PASS                                signoff-lane-15
 ecmp_maint             SIGNOFF PASS                                signoff-maint-16
-ecmp_top, ninth pass   SIGNOFF FAIL (full run)                     signoff-top-8
-revision B, sixth      SIGNOFF PARTIAL (logic only, passed)        signoff-revb-1
-revision B, sixth      setup misses (timing only, not ended)       signoff-revb-2
+ecmp_top, tenth pass   SIGNOFF PASS                                signoff-top-9
+revision B, tenth      SIGNOFF FAIL on record only (30 passed)     signoff-revb-3
 =====================  ==========================================  ================
 
-Run signoff-top-8 read the ninth pass's top after its timing ECO (run
-eco-top-12). It passed slack, clocks, LVS, IR drop and the function and
-logic checks, failed routing and DRC on 1 V4 cut spacing error at one place of a clock
-tap net, failed levels because the lane's sign-off of the time predated the
-sequencer change that the lane's bench reads (the lane passed again in
-signoff-lane-15),
-and left 1 slew pin 1.2 ps over its limit. Revision B has not been made
-from the eighth or the ninth pass.
+Run signoff-top-9 read the tenth pass's top after its timing ECO (run
+eco-top-14) and the two rounds of its mend (runs mend-top-1 and
+mend-top-2): 29 checks passed, with +27.0 ps of setup and +4.0 ps of hold
+over the corners, no pin over its slew limit, no routing violation, and no
+DRC marker on the 250 of 1,247 windows that the deck ran on.
 
 The following items are open, each a row of the sign-off pending list.
 
 =====================================================  ===========================================================
 Pending row                                            Figure and run
 =====================================================  ===========================================================
-``ecmp_top:electrical:slew/func/SS`` and ``shift/SS``  1 pin at 0.3212 ns against 0.32 (signoff-top-8)
-``ecmp_top:routing:rules/Lef58CutSpacingTable/V4``     1 cut spacing violation on a clock tap net (signoff-top-8)
-``ecmp_top:drc:rule/V4.S.1-2-3``                       1 marker at the same place (signoff-top-8)
-``flat_timing``                                        setup -16.9 ps at SS into a lane 3 request seed input
-                                                       (flat-7)
-``revision_b``                                         not made again from the eighth or ninth pass (revb-7); the
-                                                       sixth pass's was not signed off (revb-6)
+``flat_timing``                                        setup -11.2 ps at SS into a lane 1 request key input,
+                                                       behind the lane's input hold buffers (flat-8)
+``check-final:ecmp_lane:utilization``                  54.54% against 54% with half a point either side
+                                                       (signoff-lane-15)
+``revision_b``                                         made again (revb-8); its sign-off passed every design
+                                                       check and failed record (signoff-revb-3)
 =====================================================  ===========================================================
 
-Flat timing of the ninth pass (run flat-7) meets the clock targets, 549.9
-ps latest and 76.9 ps of skew at SS and 87.4 ps of skew at FF, and hold at
-both corners.
+Flat timing of the tenth pass (run flat-8) meets the clock targets, 550.1
+ps latest and 76.8 ps of skew at SS and 87.5 ps of skew at FF, hold at both
+corners, and the slew limit at every pin.
 
-The views of section 1 and the figures of sections 2 to 6 are of the sixth
-pass (runs eco-top-5, revb-6 and handoff-1), whose die was 309.852 x
-464.670 um; the ninth pass's die is 285.228 x 427.680 um, and its hand-off
-views have not been written.
+The views of section 1 and the outline of section 2.1 are of the tenth pass
+(runs mend-top-2, revb-8 and handoff-3); the figures of sections 2.2 to 6
+are of the sixth pass (runs eco-top-5, revb-6 and handoff-1), whose die was
+309.852 x 464.670 um.
 
 Not measured for this document: the port registers of revision B, the chain
 lengths of the sixth pass, the drop with the chip's own source points, and

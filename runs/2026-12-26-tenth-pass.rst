@@ -260,3 +260,27 @@ it must (its M7 obstruction blocks 1,485 chip tracks).
   54% with half a point either side, as its pending row says; the same
   script run by hand on the maintenance partition (53.3%) and on the
   mended top (73.3%) passed.
+
+11 Sign-off of revision B
+=========================
+
+Run signoff-revb-3 (4 jobs, 01:26 to 02:51, without ``--record``, beside
+flat-8, handoff-3 and the own checks) on revb-8::
+
+    PASS  slack        36 of 36 items passed, 714 s
+    PASS  lvs          7 of 7 items passed, 962 s
+    PASS  ir           2 of 2 items passed, 1220 s
+    PASS  clocks       16 of 16 items passed, 1222 s
+    PASS  routing      6 of 6 items passed, 1531 s
+    PASS  mutants      2 of 2 items passed, 2262 s
+    PASS  drc          3 of 3 items passed, 4894 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for ecmp_top_revb: run once with --record, and commit it
+    SIGNOFF FAIL ecmp_top_revb (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+
+Every design check passed (setup +27.0 ps, hold +4.5 ps, 556,720 um of
+wire, 221.66 mW), electrical and the frozen table among them. The record
+check failed because the run was made without ``--record`` and the
+project's sign-off table has no row for revision B yet, so revision B is
+not signed off; a full run with ``--record`` (about 80 minutes) was not
+started, since it could not end within the session.
