@@ -284,3 +284,10 @@ check failed because the run was made without ``--record`` and the
 project's sign-off table has no row for revision B yet, so revision B is
 not signed off; a full run with ``--record`` (about 80 minutes) was not
 started, since it could not end within the session.
+
+12 Continuous integration
+=========================
+
+``.ci/run`` on fresh clones with an empty HOME passed at commit 10fadd3
+(run ci-21, about 7 minutes beside the top's ECO), at be88050 (ci-22, 335
+s) and at 178df15 (ci-23, 348 s).
