@@ -383,9 +383,10 @@ Event                      At the pins
                            header has left, and a response already started is sent whole
 ``core_rst_n`` rises       requests taken from the 3rd core edge, answered NOT_READY until
                            table initialization ends; commands NACKed until 3 ring edges
-                           after the partitions leave reset, or 4 while the node still
-                           waits for the dropped response of a command from before a
-                           ring reset
+                           after the partitions leave reset, or 4 after a ring reset that
+                           ended while the core domain was in reset, or while the node
+                           still waits for the dropped response of a command from before
+                           a ring reset
 ``ring_rst_n`` falls       ``ring_out_data`` and ``ring_out_frame`` 0 from the 2nd ring edge,
                            the node forgets its number; a command whose 11th payload word
                            is taken at the 2nd ring edge or earlier is carried out, its

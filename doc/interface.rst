@@ -186,7 +186,7 @@ Event                                                 Timing
 ``core_rst_n`` falls                                  a command ACKed before the 2nd ring edge is lost without a response, unless its RSP header has left
 ``core_rst_n`` falls                                  a response whose RSP header left at the 1st ring edge or earlier is sent whole; from the 2nd ring edge no response is started
 ``core_rst_n`` rises                                  requests taken from the 3rd core edge (answered NOT_READY until initialization ends)
-``core_rst_n`` rises                                  commands NACKed until 3 ring edges after the partitions leave reset, or 4 while the node still waits for the dropped response of a command from before a ring reset
+``core_rst_n`` rises                                  commands NACKed until 3 ring edges after the partitions leave reset, or 4 after a ring reset that ended while the core domain was in reset, or while the node still waits for the dropped response of a command from before a ring reset
 ``ring_rst_n`` falls                                  the word taken at the 1st ring edge is forwarded or rewritten as without the reset; ``ring_out_*`` 0 from the 2nd ring edge
 ``ring_rst_n`` falls                                  a command whose 11th payload word is taken at the 2nd ring edge or earlier is carried out exactly once, a later one never
 ``ring_rst_n`` rises                                  words taken and forwarded from the 4th ring edge, ``ring_out_*`` 0 until then
