@@ -666,6 +666,15 @@ strip, and takes its repeaters at the column channel's south mouth. Pins
 that stay between 150 and 250 ps are listed by the mend; flat timing holds
 every pin of every level to its slew limit.
 
+A view's setup value at an input pin is also taken with an ideal edge at
+the pin and credits the partition's own clock with its late arrival at
+the register. The top therefore holds its paths into partition input pins
+to 50 ps of setup slack more than its other paths: the mend's second round
+gives the partitions' clock pins 50 ps more setup uncertainty and sizes up
+the cells of the paths that then miss. On the tenth pass, before this
+margin, flat timing read the two worst such paths 38.2 and 41.5 ps worse
+than the top did.
+
 10 Power
 ========
 

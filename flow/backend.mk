@@ -55,7 +55,7 @@ $(MENDED_LEVELS:%=$(BUILD_ROOT)/%/5_4_mend.odb): $(BUILD_ROOT)/%/5_4_mend.odb: $
 $(MENDED_LEVELS:%=$(BUILD_ROOT)/%/5_5_mend2.odb): $(BUILD_ROOT)/%/5_5_mend2.odb: $(BUILD_ROOT)/%/5_5_mend2.key $(BUILD_ROOT)/%/5_4_mend.odb
 	$(STAGE_ENV) MEND_ROUND=2 $(OPENROAD) -log $(@D)/5_5_mend2.log $(FLOW)/mend.tcl > $(@D)/5_5_mend2.out || { tail -3 $(@D)/5_5_mend2.out; exit 1; }
 	$(STAGE_ENV) MEND_ROUND=2 MEND_STEP=report $(OPENROAD) -log $(@D)/5_5_mend2_report.log $(FLOW)/mend.tcl > $(@D)/5_5_mend2_report.out || { tail -3 $(@D)/5_5_mend2_report.out; exit 1; }
-	@grep -E 'FLW-012[0268]' $(@D)/5_5_mend2.log; grep -E 'FLW-0129' $(@D)/5_5_mend2_report.log
+	@grep -E 'FLW-01(2[0268]|3[35])' $(@D)/5_5_mend2.log; grep -E 'FLW-01(29|33)' $(@D)/5_5_mend2_report.log
 $(MENDED_LEVELS:%=$(BUILD_ROOT)/%/6_final.done): $(BUILD_ROOT)/%/6_final.done: $(BUILD_ROOT)/%/5_5_mend2.odb
 final_source = $(if $(filter $*,$(MENDED_LEVELS)),5_5_mend2,5_3_eco)
 

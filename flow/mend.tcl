@@ -32,7 +32,10 @@
 # On the tenth pass the first round's route took one net that it tore up,
 # already driven by a BUFx16f, to 353.1 ps at the far end, and one update
 # bus net whose driver it had sized to 363.8 ps at the lanes' pins (run
-# mend-top-1).
+# mend-top-1). The second round also holds the top's paths into partition
+# input pins to a setup margin of their own (2c): their capture clock pins
+# get more setup uncertainty, and the paths that then miss setup have
+# their cells sized up.
 
 # Why 2: a partition's timing views give its input pins scalar setup and
 # hold values and no transition limit, so the top neither sees a slow edge
@@ -42,6 +45,16 @@
 # timing missed setup by 16.9 ps behind an INVx1 at 226.5 ps into lane 3,
 # where the top read +53.4 ps (runs eco-top-12 and flat-7).
 #
+# Why 2c: a partition's timing view gives an input pin one setup value,
+# which write_timing_model takes with an ideal edge at the pin and credits
+# with the late arrival of the partition's own clock at the register. On
+# the tenth pass flat timing read the two worst paths into lane inputs
+# 38.2 and 41.5 ps worse than the top did (run flat-8: -11.2 and -2.1 ps
+# against +27.0 and +39.4 ps at the top). In the lane alone, the path from
+# req_key[193] to its register reads 18 ps more than the view's setup value
+# with an ideal edge, and 21.6 ps more again with the 64 ps edge that the
+# top gives the pin. 50 ps covers both paths with about 10 ps to spare.
+
 # Why 3: sign-off holds nets with a non-default rule to the LEF's own
 # spacing, while the router holds them to the rule. After its stops on pins
 # without an access point the ECO's route held at 1,176 markers, 926 of
@@ -84,6 +97,11 @@ set mend_size_gain 0.95
 # A partition pin still over 250 ps after the sizing, within 70 ps of the
 # kit's slew limit, gets a repeater on its net (2b).
 set mend_repeat_slew 250
+# More setup uncertainty on the partitions' clock pins in the second round,
+# in ps (2c)
+if {![info exists partition_setup_extra]} {
+    set partition_setup_extra 50
+}
 set eco_corners {SS TT FF}
 if {[info exists level_route_end_iteration]} {
     set route_end_iteration $level_route_end_iteration
@@ -169,6 +187,66 @@ proc pin_hold_slack {pin} {
     return $slack
 }
 
+# Gives the partitions' core clock pins the clock's setup uncertainty and
+# partition_setup_extra more (a pin's uncertainty replaces its clock's), so
+# that a path into a partition input pin misses setup unless it meets the
+# margin; returns the pins.
+proc hold_partition_setup_margin {} {
+    global partition_setup_extra hard_blocks
+    set file [open $::env(SDC_FUNC)]
+    set text [read $file]
+    close $file
+    if {![regexp {set_clock_uncertainty -setup ([0-9.]+) \[get_clocks core_clk\]} $text -> base]} {
+        error "$::env(SDC_FUNC) gives core_clk no setup uncertainty"
+    }
+    set clock_pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $hard_blocks} {
+            lappend clock_pins {*}[get_pins [$inst getName]/core_clk]
+        }
+    }
+    if {![llength $clock_pins]} {
+        error "no partition core_clk pin found"
+    }
+    set_clock_uncertainty -setup [expr {$base + $partition_setup_extra}] $clock_pins
+    return $clock_pins
+}
+
+# Data input pins of the hardened blocks that miss setup under the margin:
+# {pin slack}
+proc partition_pins_short {} {
+    global hard_blocks
+    set short {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $hard_blocks} {
+            continue
+        }
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
+            set slack [get_property $pin slack_max]
+            if {$slack eq "" || $slack eq "INF"} {
+                continue
+            }
+            if {$slack < 0} {
+                lappend short [list [get_full_name $pin] $slack]
+            }
+        }
+    }
+    return $short
+}
+
+# Sets the margin and reports the pins that miss it (second round only)
+proc report_partition_setup_margin {} {
+    global partition_setup_extra
+    set clock_pins [hold_partition_setup_margin]
+    set short [partition_pins_short]
+    utl::info FLW 133 [format "%d partition clock pins get %.1f ps more setup uncertainty; %d partition input pins miss setup under it" \
+        [llength $clock_pins] $partition_setup_extra [llength $short]]
+    foreach item $short {
+        utl::info FLW 134 [format "%s at %.1f ps under the margin" {*}$item]
+    }
+    return $short
+}
+
 if {$report_step} {
     set file [open $reports/${out}_partition_slew.rpt w]
     puts $file "# Partition input pins over $partition_input_slew ps at $partition_slew_corner on the mended, extracted top"
@@ -188,7 +266,16 @@ if {$report_step} {
     utl::info FLW 129 [format "after the mend: worst hold %.1f ps, worst setup %.1f ps, %d slew or capacitance violations, %d partition input pins over %s ps" \
         [worst min] [worst max] $electrical [llength $over] $partition_input_slew]
     utl::info FLW 132 "for another round: [expr {$electrical + $repeat}] (pins over their limit, and partition pins over $mend_repeat_slew ps)"
+    if {$mend_round == 2} {
+        report_partition_setup_margin
+    }
     exit
+}
+
+# From here on the second round times setup with the margin.
+set short_partition_pins {}
+if {$mend_round == 2} {
+    set short_partition_pins [report_partition_setup_margin]
 }
 
 set electrical_nets [over_limit_nets]
@@ -219,7 +306,7 @@ foreach item $slow_partition_pins {
 }
 
 if {![dict size $electrical_nets] && ![llength $slow_partition_pins] && ![llength $ndr_nets]
-    && ![llength $self_marker_nets]} {
+    && ![llength $self_marker_nets] && ![llength $short_partition_pins]} {
     utl::info FLW 122 "nothing to mend; the database passes unchanged"
     write_stage $build $out
     exit
@@ -359,6 +446,22 @@ foreach item [partition_pins_over] {
         $name $pin $slew $prefix $index [repeat_net $net $index]]
 }
 utl::info FLW 131 "[llength $repeated] nets get a repeater"
+
+# 2c: paths into partition input pins that miss setup under the margin
+# have their cells sized up or their pins swapped; no cell is added or
+# taken out, so the top's detour buffers stay. A hold miss that the sizing
+# brings stops the stage.
+if {[llength $short_partition_pins]} {
+    set hold_before [worst min]
+    repair_timing -setup -setup_margin 0 -sequence sizeup,swap
+    set hold_after [worst min]
+    set left [partition_pins_short]
+    utl::info FLW 135 [format "after sizing for the margin: %d partition input pins miss it, worst hold %.1f ps (%.1f ps before)" \
+        [llength $left] $hold_after $hold_before]
+    if {$hold_after < min($hold_before, $mend_hold_margin)} {
+        error [format "sizing for the partition setup margin takes hold to %.1f ps" $hold_after]
+    }
+}
 timing_summary $eco_corners
 
 # 3: the router's rules

@@ -53,7 +53,7 @@ $(REVB)/5_4_mend.odb: $(REVB)/5_4_mend.key $(REVB)/5_3_eco.odb
 $(REVB)/5_5_mend2.odb: $(REVB)/5_5_mend2.key $(REVB)/5_4_mend.odb
 	$(REVB_ENV) MEND_ROUND=2 $(REVB_OPENROAD) -log $(@D)/5_5_mend2.log $(FLOW)/mend.tcl > $(@D)/5_5_mend2.out || { tail -3 $(@D)/5_5_mend2.out; exit 1; }
 	$(REVB_ENV) MEND_ROUND=2 MEND_STEP=report $(REVB_OPENROAD) -log $(@D)/5_5_mend2_report.log $(FLOW)/mend.tcl > $(@D)/5_5_mend2_report.out || { tail -3 $(@D)/5_5_mend2_report.out; exit 1; }
-	@grep -E 'FLW-012[0268]' $(@D)/5_5_mend2.log; grep -E 'FLW-0129' $(@D)/5_5_mend2_report.log
+	@grep -E 'FLW-01(2[0268]|3[35])' $(@D)/5_5_mend2.log; grep -E 'FLW-01(29|33)' $(@D)/5_5_mend2_report.log
 
 $(REVB)/6_final.done: $(REVB)/6_final.key $(REVB)/5_5_mend2.odb
 	$(REVB_ENV) FINAL_SOURCE=5_5_mend2 $(REVB_OPENROAD) -log $(@D)/6_final.log $(FLOW)/finish.tcl > $(@D)/6_final.out || { tail -3 $(@D)/6_final.out; exit 1; }

@@ -1,0 +1,93 @@
+.. ===========================================================================
+.. 2026-12-27-eleventh-pass.rst -- a setup margin for the top's paths into
+.. partition inputs
+.. ===========================================================================
+
+=================================================
+Eleventh pass: setup margin into partition inputs
+=================================================
+
+1 What the tenth pass left
+==========================
+
+Flat timing of the tenth pass (run flat-8) missed setup at SS on two paths
+from top registers into lane inputs, where the top's own timing, which
+reads the lanes' timing views, had them met:
+
+=====================================================  ========  =========
+Path                                                   Top       Flat
+=====================================================  ========  =========
+``lane_req_key[513]_reg`` to ``u_lane1/req_key[193]``  +27.0 ps  -11.2 ps
+``lane_req_key[1212]_reg`` to ``u_lane3/req_key[252]`` +39.4 ps  -2.1 ps
+=====================================================  ========  =========
+
+The next flat paths read +11.6, +18.0 and +18.3 ps. At the top, with the
+final database and extraction of mend-top-2 at SS (run probe-s11a,
+4 threads), 2 partition input pins had less than 40 ps of setup slack,
+3 less than 60 ps and 8 less than 80 ps.
+
+2 The lane's view at one input pin
+==================================
+
+A probe of the routed lane alone (run probe-s11b: the lane's final database
+and extraction at SS, the constraints that its views are written from)
+timed ``req_key[193]`` to ``input_key[193]_reg/D``: 209.6 ps of data delay
+through three hold buffers, the input buffer and a fourth hold buffer,
+25.8 ps of setup, and the register's clock 147.4 ps after the clock pin.
+That gives 88.0 ps for the pin's setup value with an ideal edge; the
+lane's SS view gives 70.24 ps (rise). The capture clock of the path reads
+the first clock buffer 29.0 ps where the launch side of the same report
+reads it 32.7 ps, so the view takes the register's late clock arrival:
+about 18 ps in the partition's favour. With the 64 ps edge that the top
+gives the pin, the same path reads 21.6 ps more (the first hold buffer
+61.5 ps against 40.2). write_timing_model, run again in the same session
+with a 64 ps input transition on every input, gave 79.73 ps for the pin:
+the view's single value holds for one edge only.
+
+Together, about 40 ps: flat timing read the two paths 38.2 and 41.5 ps
+worse than the top.
+
+3 The margin
+============
+
+The mend's second round (``flow/mend.tcl``, step 2c) now gives the
+partitions' ``core_clk`` pins the SDC's setup uncertainty of core_clk and
+50 ps more, so that a path into a partition input pin misses setup unless
+it has 50 ps of slack, and runs ``repair_timing -setup -sequence
+sizeup,swap`` on the paths that miss; no cell is added or taken out, so the
+detour buffers stay. A hold miss that the sizing brings would stop the
+stage. Its report session reads the margin again after extraction. The
+plan (section 9.6) gives the margin.
+
+The same probe confirmed that a pin's uncertainty replaces its clock's on
+the partitions' clock pins: with 70 ps on them, the top read -13.0 ps on
+``u_lane1/req_key[193]`` (+27.0 with the clock's 30 ps) and -0.6 ps on
+``u_lane3/req_key[252]``.
+
+4 The mend's second round again
+===============================
+
+Run mend-top-3 (``make build/ecmp_top/5_5_mend2.odb`` on mend-top-2's first
+round, 12 threads, 03:22 to 03:46; peak 23.6 GB). The first round's key
+was renewed by hand: the change reaches only the second round, and the
+first round's database was kept. The round mended what mend-top-2's did
+(one net over its limit from a BUFx16f, three partition pins over 250 ps)
+and::
+
+    [INFO FLW-0133] 5 partition clock pins get 50.0 ps more setup uncertainty; 2 partition input pins miss setup under it
+    [INFO FLW-0134] u_lane1/req_key[193] at -23.0 ps under the margin
+    [INFO FLW-0134] u_lane3/req_key[252] at -10.6 ps under the margin
+    [INFO RSZ-0051] Resized 4 instances: 3 up, 0 up match, 0 down, 1 VT
+    [INFO FLW-0135] after sizing for the margin: 0 partition input pins miss it, worst hold 4.0 ps (4.0 ps before)
+
+14 nets were routed again; the route ended with no marker (315 after the
+first iteration, 0 after the sixth). Extracted in the stage's second
+session::
+
+    [INFO FLW-0129] after the mend: worst hold 4.0 ps, worst setup 50.6 ps, 0 slew or capacitance violations, 11 partition input pins over 150 ps
+    [INFO FLW-0133] 5 partition clock pins get 50.0 ps more setup uncertainty; 0 partition input pins miss setup under it
+
+The top's worst setup without the margin rose from 27.0 to 50.6 ps. The
+final stage (log final-top-mend3) reads 28,344 cells at 73.3%; its hold
+figures (-5.5 ps at FF) come, as before, from a session that reads the SDC
+before the parasitics.
