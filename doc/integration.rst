@@ -63,13 +63,21 @@ procedures. The GDS and the
 netlist are copies of the final stage's files, and neither has been through
 DRC or LVS (section 7).
 
-Runs handoff-1 and handoff-3 found one fault in the models, which has not
-been traced. In the FF models the minimum clock tree path is larger than the
-maximum: 325 ps rise and 340 ps fall against 279 and 302 ps on the sixth
-pass, and 250.8 ps rise and 256.9 ps fall against 232.1 and 251.9 ps on
-revision A of the tenth pass. A chip flow that takes the
-models' clock tree paths for its own latency at FF should use the figures of
-section 3 instead.
+The models' clock tree paths are not the registers' insertion delay. In
+each model the minimum clock tree path is the earliest network latency to
+a register of the top, and the maximum the latest network latency to any
+clock sink, where a partition's clock pin counts as a sink and its own tree
+is left out. A probe of revision A at SS and FF (run probe-s11c, on the
+final database of run mend-top-3, with ``report_clock_latency
+-include_internal_latency`` and the derates taken off) gave the core_clk
+figures of the SS and FF models of run handoff-3. At SS these are 415.8 and
+515.8 ps rise, both to top registers. At FF they are 250.8 ps rise to
+``lane_req_key[1032]_reg`` for the minimum, and 232.1 ps rise to the
+maintenance partition's clock pin for the maximum, before the partition's
+132.5 ps inside. At FF the partition's pin comes before the earliest top
+register, so the FF models give a minimum above the maximum. A chip flow
+that takes the models' clock tree paths for the block's latency should use
+the figures of section 3 instead.
 
 2 Outline and pins
 ==================

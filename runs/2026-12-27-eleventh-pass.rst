@@ -91,3 +91,28 @@ The top's worst setup without the margin rose from 27.0 to 50.6 ps. The
 final stage (log final-top-mend3) reads 28,344 cells at 73.3%; its hold
 figures (-5.5 ps at FF) come, as before, from a session that reads the SDC
 before the parasitics.
+
+5 The models' clock tree paths
+==============================
+
+The FF timing models of runs handoff-1 and handoff-3 gave the top's
+``core_clk`` a minimum clock tree path above the maximum. A probe of the
+final database of mend-top-3, whose clock tree is the tenth pass's (run
+probe-s11c, one OpenROAD session a corner at 2 threads, the constraints
+that handoff-3 wrote its models from, the final extraction), ran
+``report_clock_latency -include_internal_latency`` with the constraints'
+derates and again with the derates taken off. Without the derates it
+gave the models' figures:
+
+======  ============================================  ============================================
+Corner  Minimum (rise)                                Maximum (rise)
+======  ============================================  ============================================
+SS      415.8 ps, ``lane_req_key[110]_reg``           515.8 ps, ``maint_cmd_data[1]_reg``
+FF      250.8 ps, ``lane_req_key[1032]_reg``          232.1 ps, ``u_maint/core_clk``, and 132.5 ps
+                                                      of internal latency that the model leaves out
+======  ============================================  ============================================
+
+The models' SS figures are 415.75 and 515.78 ps, and their FF figures
+250.79 and 232.08 ps. At FF the maintenance partition's clock pin is the
+latest sink without the partition's own tree, and it comes before the
+earliest top register. The integration notes (section 1) say so.
