@@ -116,3 +116,23 @@ The models' SS figures are 415.75 and 515.78 ps, and their FF figures
 250.79 and 232.08 ps. At FF the maintenance partition's clock pin is the
 latest sink without the partition's own tree, and it comes before the
 earliest top register. The integration notes (section 1) say so.
+
+6 Revision B of the tenth pass signed off
+=========================================
+
+Run signoff-revb-4 (``signoff run signoff/ecmp_top_revb.toml -j 4
+--record``, 03:18 to 04:57) on revb-8, the revision B made from the tenth
+pass's top (mend-top-2). Its frozen check read revision A's final database
+at 03:22, before mend-top-3 wrote a new one::
+
+    PASS  frozen       4 of 4 items passed, 253 s
+    PASS  slack        36 of 36 items passed, 829 s
+    PASS  lvs          7 of 7 items passed, 1113 s
+    PASS  routing      6 of 6 items passed, 1873 s
+    PASS  drc          3 of 3 items passed, 5868 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ecmp_top_revb: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup +27.0 ps and hold +4.5 ps; 221.7 mW. The DRC deck ran on 250 of
+1,247 windows, as in signoff-revb-3. Revision B of the tenth pass is
+signed off; the eleventh pass makes it again from mend-top-3 (section 7).
