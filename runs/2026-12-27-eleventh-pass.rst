@@ -136,3 +136,49 @@ at 03:22, before mend-top-3 wrote a new one::
 Setup +27.0 ps and hold +4.5 ps; 221.7 mW. The DRC deck ran on 250 of
 1,247 windows, as in signoff-revb-3. Revision B of the tenth pass is
 signed off; the eleventh pass makes it again from mend-top-3 (section 7).
+
+7 Revision B made again
+=======================
+
+Run revb-9 (``make revb-final`` on mend-top-3, 12 threads, 03:50 to 05:12;
+route peak 20.7 GB). The revision B budgets read +46.9 ps on the request
+inputs and +296.8 ps on the result outputs at SS before its route; one
+input buffer became a hold buffer, the 136 result pins stand on the north
+edge from x 249.14 to 284.56 um, and 138 nets were routed again. The ECO
+added 3 cells and routed 6 nets again (worst setup 40.1 ps, hold 4.5 ps).
+The mend's first round sized one driver of a partition input pin and took
+the step back, since it did not lower the pin's slew enough
+(``u_lane3/upd_first`` at 160.6 ps), and routed 2 nets with no marker left.
+The second round found no partition input pin under the setup margin and
+nothing else to change, and routed with no marker::
+
+    [INFO FLW-0133] 5 partition clock pins get 50.0 ps more setup uncertainty; 0 partition input pins miss setup under it
+    [INFO FLW-0129] after the mend: worst hold 4.5 ps, worst setup 40.1 ps, 0 slew or capacitance violations, 10 partition input pins over 150 ps
+
+The final stage reads 28,347 cells at 73.3%.
+
+8 Flat timing
+=============
+
+Run flat-9 (``make flat-timing`` on signoff-lane-15, signoff-maint-16 and
+the parasitics of signoff-top-10)::
+
+    FIGURE setup_wns_ps 11.6
+    FIGURE hold_wns_ps 7.3
+    FIGURE slew_violations 0
+    FIGURE core_clk_insertion_max_ps 550.1
+    FIGURE core_clk_skew_ps 76.8
+    FLAT PASS SS
+    FIGURE hold_wns_ps 3.0
+    FIGURE slew_violations 0
+    FIGURE core_clk_insertion_max_ps 372.2
+    FIGURE core_clk_skew_ps 87.5
+    FLAT PASS FF
+
+Flat timing passes at SS and FF. The worst setup path at SS is
+``lane_req_key[1076]_reg`` to ``u_lane3/input_key[116]_reg`` at +11.6 ps,
+the path that the mend's repair left 0.6 ps over the margin (+50.6 ps at
+the top): about 39 ps between the top and flat timing, as on the two
+paths of section 1. The run with lane 2's parasitics left out failed, as
+it must (430 drivers partly annotated, 13,422 with no parasitics). The
+``flat_timing`` row of ``signoff/pending`` is removed.
