@@ -77,6 +77,24 @@ $(HANDOFF)/ecmp_top.done: $(BUILD_ROOT)/ecmp_top/6_final.done
 $(HANDOFF)/ecmp_top_revb.done: $(BUILD_ROOT)/ecmp_top_revb/6_final.done \
     $(BUILD_ROOT)/ecmp_top_revb/ecmp_top_revb.func.sdc
 
+# ================================================================ port arrivals
+
+# Clock arrival at the port registers of each revision, one session a
+# corner (scripts/port_arrivals.tcl), for the integration notes.
+ARRIVALS = CORNER=$(2) FINAL=$(handoff_build_$(1))/final SDC_FUNC=$(handoff_sdc_$(1)) THREADS=$(HANDOFF_THREADS) \
+    $(HANDOFF_OPENROAD) scripts/port_arrivals.tcl > $(HANDOFF_WORK)/arrivals/$(1).$(2).log 2>&1 \
+    || { tail -3 $(HANDOFF_WORK)/arrivals/$(1).$(2).log; exit 1; }
+
+.PHONY: port-arrivals
+port-arrivals: $(BUILD_ROOT)/ecmp_top/6_final.done $(BUILD_ROOT)/ecmp_top_revb/6_final.done \
+    $(BUILD_ROOT)/ecmp_top_revb/ecmp_top_revb.func.sdc
+	rm -rf $(HANDOFF_WORK)/arrivals && mkdir -p $(HANDOFF_WORK)/arrivals
+	for corner in $(HANDOFF_CORNERS); do \
+	    $(call ARRIVALS,ecmp_top,$$corner); \
+	    $(call ARRIVALS,ecmp_top_revb,$$corner); \
+	done
+	grep -H '^ARRIVAL\|^REFERENCE\|^CHOSEN\|^PARTITION' $(HANDOFF_WORK)/arrivals/*.log | sed 's|^$(HANDOFF_WORK)/arrivals/||'
+
 # ================================================================ targets
 
 .PHONY: handoff

@@ -182,3 +182,33 @@ the top): about 39 ps between the top and flat timing, as on the two
 paths of section 1. The run with lane 2's parasitics left out failed, as
 it must (430 drivers partly annotated, 13,422 with no parasitics). The
 ``flat_timing`` row of ``signoff/pending`` is removed.
+
+9 Own checks, hand-off views and port arrivals
+==============================================
+
+- ``make check-revb`` on revb-9 (run check-revb-4): 28,349 instances, 3
+  added, 1 moved, 2 resized (0.01% against 5%), 136 result pins checked,
+  ``check_revision_b: PASS``.
+- ``make handoff`` on mend-top-3 and revb-9 (run handoff-4, 4 threads):
+  both abstracts pass the abstract check (1,554 signal pins, 162 M7 pin
+  shapes, 1,486 chip tracks free) and both whole-layer abstracts fail it,
+  as they must. The SS and FF models give ``core_clk`` the clock tree
+  paths of handoff-3 (415.75 and 515.78 ps at SS, 250.79 and 232.08 ps at
+  FF).
+- ``make port-arrivals`` (run integ-2, 4 threads; new,
+  ``scripts/port_arrivals.tcl``): the clock arrival at the port registers
+  of both revisions, one session a corner. Revision A at SS: request
+  input registers 449.9 ps on average (437.9 to 475.8), result output
+  registers 449.7 ps, against the core_clk reference of 462.8 ps over
+  4,532 registers; at FF 274.2, 324.9 and 288.1 ps. The integration notes
+  (section 3.2) give the table.
+- ``make scan-shift`` on the final databases of signoff-lane-15,
+  signoff-maint-16 and mend-top-3 (run scan-final-4): every chain shifts
+  its full length (lanes 1,052, maintenance 1,036, top chains 5 to 7 of
+  2,260, 2,260 and 400 flops) and both faulted copies of the lane fail.
+- ``make vt-share`` (run vt-final-4): SLVT 0.87% of the lane's cells,
+  1.66% of the maintenance partition's and 3.62% of the top's (1,025 of
+  28,330); the lane swapped to SLVT fails, as it must.
+- ``make check-final`` (run check-final-10) stops on the lane at 54.5%,
+  as its pending row says. The same script by hand on the final databases
+  of the maintenance partition (53.3%) and the top (73.3%) passes.
