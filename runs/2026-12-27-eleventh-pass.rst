@@ -212,3 +212,65 @@ it must (430 drivers partly annotated, 13,422 with no parasitics). The
 - ``make check-final`` (run check-final-10) stops on the lane at 54.5%,
   as its pending row says. The same script by hand on the final databases
   of the maintenance partition (53.3%) and the top (73.3%) passes.
+
+10 Sign-off of the margined top
+===============================
+
+Run signoff-top-10 (``signoff run signoff/ecmp_top.toml -j 4 --record``,
+04:58 to 06:41, beside revision B's route and sign-off) on mend-top-3. A
+first start at 03:51 was stopped after 15 minutes, when the machine's free
+memory fell to 4 GB with two sign-off runs and revision B's route at once::
+
+    PASS  electrical   13 of 13 items passed, 817 s
+    PASS  slack        36 of 36 items passed, 819 s
+    PASS  power        4 of 4 items passed, 826 s
+    PASS  lvs          7 of 7 items passed, 1049 s
+    PASS  clocks       16 of 16 items passed, 1358 s
+    PASS  ir           2 of 2 items passed, 1659 s
+    PASS  routing      6 of 6 items passed, 1847 s
+    PASS  drc          3 of 3 items passed, 6170 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ecmp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +50.6 ps at SS (+27.0 on signoff-top-9), hold +4.0 ps (from
+``profile_data[21]_reg`` to ``profile_data[3]_reg`` at FF), 221.6 mW on
+the workload run at TT. The clock check reads the port registers at most
+29.8 ps from the mean at SS and 39.7 ps at FF (``res_hash[11]_reg``)
+against 50 ps, and the clock slew at most 57.0 ps against 60 ps at TT.
+The static drop is 1.12% (7.81 mV) on VDD and 1.07% (7.50 mV) on VSS
+against the top's 1.4%, fed over the 81 M7 pin shapes of each rail. The
+DRC deck ran on 250 of 1,247 windows and found no marker.
+
+A flow session at FF that reads the parasitics before the constraints, as
+sign-off does (run probe-s11d, 4 threads), read the least hold of the
+ports at +8.6 ps, from the request inputs into
+``u_request.input_key[806]_reg``, and +37.1 ps on ``req_hold``. With the
+constraints read before the parasitics, the reference register is chosen
+from clock arrivals without parasitics, and the same session read -9.7 ps
+on ``req_hold``; that order is not sign-off's. ``scripts/port_arrivals.tcl``
+first read the constraints before the parasitics (run integ-2), so the
+reference registers that it named were not sign-off's; it now reads them
+after (run integ-3).
+
+11 Sign-off of revision B
+=========================
+
+Run signoff-revb-5 (``signoff run signoff/ecmp_top_revb.toml -j 4
+--record``, 05:13 to 07:09) on revb-9, with the frozen table against
+mend-top-3::
+
+    PASS  frozen       4 of 4 items passed, 261 s
+    PASS  slack        36 of 36 items passed, 717 s
+    PASS  lvs          7 of 7 items passed, 1135 s
+    PASS  clocks       16 of 16 items passed, 1253 s
+    PASS  ir           2 of 2 items passed, 1660 s
+    PASS  routing      6 of 6 items passed, 1914 s
+    PASS  drc          3 of 3 items passed, 6246 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ecmp_top_revb: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup +43.5 ps and hold +4.5 ps; 221.7 mW. The port registers lie at most
+29.8 ps from the mean at SS and 40.4 ps at FF (``res_hash[11]_reg``); the
+static drop is 1.115% on VDD and 1.072% on VSS. The DRC deck ran on 250 of
+1,247 windows and found no marker. Both revisions of the eleventh pass
+are signed off, and their figures are in ``runs/signoff.csv``.

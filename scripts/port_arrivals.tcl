@@ -32,11 +32,13 @@ set_thread_count $::env(THREADS)
 
 read_corner_views [list $corner] $hard_blocks
 read_db $final/ecmp_top.odb
-# The constraints before the parasitics, as in the final stage.
+# The parasitics before the constraints, as sign-off reads them: the
+# constraints' reference register is chosen when they are read, from the
+# clock arrivals of that moment.
+read_spef $final/ecmp_top.spef
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-read_spef $final/ecmp_top.spef
 sta::worst_slack_cmd max
 
 # Register clock pins by instance. Hardened blocks are no registers here:
