@@ -29,10 +29,10 @@ revision A top and keeps its clock tree, partitions, ports and outline
 ``make handoff`` writes the views of both revisions from their final
 databases, revision A to ``build/handoff/ecmp_top`` and revision B to
 ``build/handoff/ecmp_top_revb``. Every file is named ``ecmp_top.*`` in both
-folders. The views of the tenth pass were written by run handoff-3 from the
-final databases of runs mend-top-2 (revision A, signed off in run
-signoff-top-9) and revb-8 (revision B). The following table gives each view
-and its use.
+folders. The views of the eleventh pass were written by run handoff-4 from
+the final databases of runs mend-top-3 (revision A, signed off in run
+signoff-top-10) and revb-9 (revision B, signed off in run signoff-revb-5).
+The following table gives each view and its use.
 
 ========================  ==========================================================================
 View                      Use
@@ -70,7 +70,8 @@ clock sink, where a partition's clock pin counts as a sink and its own tree
 is left out. A probe of revision A at SS and FF (run probe-s11c, on the
 final database of run mend-top-3, with ``report_clock_latency
 -include_internal_latency`` and the derates taken off) gave the core_clk
-figures of the SS and FF models of run handoff-3. At SS these are 415.8 and
+figures of the SS and FF models of runs handoff-3 and handoff-4, which
+are the same. At SS these are 415.8 and
 515.8 ps rise, both to top registers. At FF they are 250.8 ps rise to
 ``lane_req_key[1032]_reg`` for the minimum, and 232.1 ps rise to the
 maintenance partition's clock pin for the maximum, before the partition's
@@ -85,65 +86,47 @@ the figures of section 3 instead.
 2.1 Outline
 -----------
 
-The top of the tenth pass (runs mend-top-2 and revb-8) has the outline that
-the seventh pass planned: a die of 285.228 x 427.680 um (121,986 um2,
+The top of the eleventh pass (runs mend-top-3 and revb-9) has the outline
+that the seventh pass planned: a die of 285.228 x 427.680 um (121,986 um2,
 height 1.4994 times the width) and a core of 284.148 x 426.600 um
-(polypore-ECMP specification, section 9.2), as sign-off read it (run
-signoff-top-9) and as both abstracts of run handoff-3 give it. Both
-revisions have the same outline. The sixth pass's die was 309.852 x
-464.670 um (143,979 um2, run signoff-top-5p).
-
-The pin positions, clock figures and power figures of the following
-sections were read on the sixth pass and have not been read again from the
-tenth pass's views; they will differ. The tenth pass's own figures stand in
-the README's table of targets and in the run records.
-
-======================  ======================  ======================
-Figure                  Sixth pass              Tenth pass
-======================  ======================  ======================
-Die                     309.852 x 464.670 um    285.228 x 427.680 um
-Die area                143,979 um2             121,986 um2
-Core                    308.772 x 463.590 um    284.148 x 426.600 um
-Run                     signoff-top-5p          signoff-top-9
-======================  ======================  ======================
-
+(polypore-ECMP specification, section 9.2), as sign-off read it and as both
+abstracts of run handoff-4 give it. Both revisions have the same outline.
 The die area goal of the top is 125,000 um2 at most, with height over width
-between 1.49 and 1.51. The sixth pass misses the area goal; the tenth pass meets it.
+between 1.49 and 1.51.
 
 2.2 Pin sides and layers
 ------------------------
 
 Signal pins on the west and east edges are on M4, which runs horizontally,
 and those on the north and south edges on M5, which runs vertically. Each pin
-is 0.024 x 0.084 um. The supply pins ``VDD`` and ``VSS`` are the top's M7
-straps (section 5.2). Nothing of the block is on M8 or above (sign-off's wire
-lengths, run signoff-top-5p). The following table gives the pin sides and
-their span along the edge, read from the abstracts of run handoff-1 (pin
-centres from the die's south-west corner). Only the result pins differ
-between the revisions.
+is 0.084 x 0.024 um on M4 and 0.024 x 0.084 um on M5. The supply pins ``VDD``
+and ``VSS`` are the top's M7 straps (section 5.2). The following table gives
+the pin sides and their span along the edge, read from the abstracts of run
+handoff-4 (pin centres from the die's south-west corner). Only the result
+pins differ between the revisions.
 
 ==================================  ===========  ====================
 Ports                               Edge, layer  Span (um)
 ==================================  ===========  ====================
-``req_*`` inputs (1,344)            west, M4     y 134.17 to 334.62
-``req_hold``                        west, M4     y 232.38
-``core_clk``                        west, M4     y 240.35
-``core_rst_n``                      west, M4     y 232.28
-``res_*`` (136), revision A         east, M4     y 376.48 to 389.44
-``res_*`` (136), revision B         north, M5    x 249.76 to 309.28
+``req_*`` inputs (1,344)            west, M4     y 80.99 to 292.28
+``req_hold``                        west, M4     y 192.54
+``core_clk``                        west, M4     y 192.35
+``core_rst_n``                      west, M4     y 192.44
+``res_*`` (136), revision A         east, M4     y 339.52 to 352.48
+``res_*`` (136), revision B         north, M5    x 249.80 to 284.56
 ``link_*`` (17)                     north, M5    x 28.00 to 29.53
-``ring_in_*``, ``ring_out_*`` (34)  south, M5    x 154.33 to 158.17
-``ring_clk``                        south, M5    x 158.27
-``ring_rst_n``                      south, M5    x 155.96
+``ring_in_*``, ``ring_out_*`` (34)  south, M5    x 140.99 to 144.54
+``ring_clk``                        south, M5    x 140.60
+``ring_rst_n``                      south, M5    x 140.80
 ``scan_en``, ``test_mode``          south, M5    x 96.73 and 96.83
-``scan_in`` (8)                     south, M5    x 31.26 to 308.51
-``scan_out`` (8)                    south, M5    x 99.42 to 244.76
+``scan_in`` (8)                     south, M5    x 31.26 to 283.84
+``scan_out`` (8)                    south, M5    x 89.15 to 222.20
 ==================================  ===========  ====================
 
 In revision A the result pins stand on the east edge of the north-east region,
 at its south end beside channel A. In revision B they stand on the north edge
 above the north-east region, east of the maintenance partition. Both
-abstracts passed the project's abstract check in run handoff-1, which holds
+abstracts passed the project's abstract check in run handoff-4, which holds
 every signal pin to its side and every chip M7 track free.
 
 The abstracts were checked in the R0 orientation only. The chip's M7 tracks
@@ -173,87 +156,68 @@ ring_clk      250 MHz     100 MHz      120 ps, 10 ps                 south
 from there the partitions' clock pins and the top's register groups, each
 branch padded toward the latest. ``ring_clk`` serves only the south band.
 The insertion delay target is 595 ps from ``core_clk`` to any register of any
-level, with 100 ps of skew, and both are missed (section 7). Flat timing of
-the sixth pass reads the registers of all levels 436.6 to 631.0 ps after the
-``core_clk`` pin at SS, with 114.7 ps of skew (run flat-4).
+level, with 100 ps of skew. Flat timing of the eleventh pass reads the
+9,776 registers of all levels 401.4 to 550.1 ps after the ``core_clk`` pin
+at SS, with 76.8 ps of skew, and 87.5 ps of skew at FF (run flat-9); both
+targets are met.
 
 3.2 Insertion delay to the port registers
 -----------------------------------------
 
 The port registers are the registers that the input ports feed and those that
 drive the output ports, found as the endpoints of each input's fanout and the
-startpoints of each output's fanin. Their clock arrival was measured in run
-integ-1 on the sixth pass's final database of revision A (the database of run
-eco-top-5, the one that run signoff-top-5p read) with its extracted
-parasitics. Each corner was read in a session of its own with the functional
-constraints, read after the parasitics with the clock tree taken as built and
-the clocks propagated, as the timing ECO reads them. These are flow
-measurements. Sign-off's report gives the mean over all registers and the
-port register farthest from it (run signoff-top-5p), and both agree with
-integ-1 to 0.1 ps at every corner, but it gives neither the port registers'
-mean nor their earliest and latest arrival.
+startpoints of each output's fanin. Their clock arrival was measured in runs
+integ-2 and integ-3 (``make port-arrivals``, ``scripts/port_arrivals.tcl``;
+the same arrivals, integ-3 with the constraints read after the
+parasitics) on the final
+databases of both revisions of the eleventh pass (runs mend-top-3 and
+revb-9) with their extracted parasitics. Each corner was read in a session
+of its own with the functional constraints, the clock tree taken as built
+and the clocks propagated. These are flow measurements.
 
 A register's arrival is taken midway between its early and its late arrival,
 as the constraints' reference takes it. The following table gives the mean,
-earliest and latest of these arrivals, in ps from the clock pin.
+earliest and latest of these arrivals in revision A, in ps from the clock
+pin.
 
 =====================================  =====  =======  ========  ======  =======  ========  ======
 Registers                              Count  SS mean  earliest  latest  FF mean  earliest  latest
 =====================================  =====  =======  ========  ======  =======  ========  ======
-core_clk, request inputs               1,344  527.2    518.7     537.1   366.2    354.0     375.5
-core_clk, ``req_hold``                 1      524.9                      356.7
-core_clk, result outputs               136    534.4    532.4     535.7   372.5    370.5     374.1
-core_clk, ``link_ready`` (reset)       1      539.5                      372.7
-core_clk, all functional ports         1,482  527.8    518.7     539.5   366.8    354.0     375.5
-core_clk, reference (all 4,530)               537.5                      365.2
-ring_clk, ring inputs                  394    319.7    297.1     337.8   229.8    177.1     240.7
-ring_clk, ring outputs                 17     305.9    297.1     307.4   182.7    177.1     185.7
-ring_clk, reference (all 407)                 320.2                      230.0
+core_clk, request inputs               1,344  449.9    437.9     475.8   274.2    258.5     292.1
+core_clk, ``req_hold``                 1      474.0                      274.5
+core_clk, result outputs               136    449.7    444.9     460.0   324.9    320.5     327.9
+core_clk, ``link_ready`` (reset)       1      487.4                      306.8
+core_clk, all functional ports         1,482  449.9    437.9     487.4   278.9    258.5     327.9
+core_clk, reference (all 4,532)               462.8                      288.1
+ring_clk, ring inputs                  395    279.1    269.4     304.8   199.0    164.0     217.7
+ring_clk, ring outputs                 17     290.4    283.7     293.4   195.5    164.0     198.6
+ring_clk, reference (all 412)                 279.7                      199.2
 =====================================  =====  =======  ========  ======  =======  ========  ======
 
-The ring inputs reach 394 registers, the 17 ring output registers among them,
+Revision B keeps the clock tree and every figure of the table but those of
+the result output registers, which read 450.7 ps (445.2 to 460.1) at SS and
+325.5 ps (320.7 to 328.5) at FF, and the core_clk reference at FF, 288.2
+ps. At TT the references are 351.0 ps (core_clk) and 226.4 ps (ring_clk)
+in both revisions.
+
+The ring inputs reach 395 registers, the 17 ring output registers among them,
 because the node compares and stores each word as it passes. The ``link_ready``
-register is the core reset synchronizer, whose output gates the ready. With the
-5% OCV derates the functional core_clk port registers span 479.8 to 580.0 ps
-at SS and 328.4 to 403.5 ps at FF, and the ring_clk port registers 274.8 to
-364.1 ps at SS and 164.5 to 258.9 ps at FF (run integ-1). Sign-off also
-counts the registers at the scan ports, three more on core_clk, which gives
-1,485. The farthest of these from the mean at SS is one of the three, 24.4 ps
-after it, against the 50 ps allowed (run signoff-top-5p). At TT the
-references are 425.6 ps (core_clk) and 260.5 ps (ring_clk) in both runs.
+register is the core reset synchronizer, whose output gates the ready. With
+the 5% OCV derates the functional core_clk port registers of revision A span
+407.2 to 522.5 ps at SS and 241.7 to 353.7 ps at FF, and the ring_clk port
+registers 247.8 to 327.9 ps at SS and 153.0 to 233.7 ps at FF (run integ-2).
+At FF the result output registers are 32.4 to 39.8 ps after the core_clk
+mean. Sign-off holds every port register to 50 ps of the mean: the
+farthest is 29.8 ps after it at SS and 39.7 ps after it at FF
+(``res_hash[11]_reg``, run signoff-top-10).
 
 The link inputs are registered inside the maintenance partition. Its clock
-pin sees ``core_clk`` 304.1 to 355.2 ps after the block's pin at SS and 230.3
-to 268.9 ps at FF, early and late (run integ-1). The partition's own tree adds
-137.4 to 206.5 ps at SS and 89.1 to 142.2 ps at FF, as its timing views give
-it (run maint-slvt-1), and flat timing puts its registers at 436.6 to 569.1 ps
-at SS (run flat-4). The chip reaches them only through the block's timing
-model, whose arcs include all of this.
-
-Revision B keeps the clock tree cells, but its ECO routed every wire again.
-Its own registers read 479.3 to 632.6 ps at SS against 478.6 to 631.0 ps in
-revision A (run revb-6). Its port registers were not measured.
-
-The commands of run integ-1, one OpenROAD session a corner at 4 threads
-(CORNER=SS, then FF and TT), were:
-
-.. code-block:: tcl
-
-   # BUILD_ROOT: the sixth pass's build folder
-   set ::env(LEVEL) ecmp_top
-   source flow/platform.tcl
-   source flow/plan.tcl
-   source flow/ecmp_top.tcl
-   source flow/backend.tcl
-   read_corner_views [list $corner] $hard_blocks
-   read_db $::env(BUILD_ROOT)/ecmp_top/final/ecmp_top.odb
-   read_spef $::env(BUILD_ROOT)/ecmp_top/final/ecmp_top.spef
-   set ::clock_tree_built 1
-   read_constraints constraints/ecmp_top.func.sdc
-   set_propagated_clock [all_clocks]
-   # registers: sta::get_fanout -from INPUTS -endpoints_only -flat
-   #            sta::get_fanin -to OUTPUTS -startpoints_only -flat
-   # arrivals:  ::clock_arrival::measure and ::clock_arrival::edges
+pin sees ``core_clk`` 278.0 to 327.1 ps after the block's pin at SS and
+210.9 to 248.0 ps at FF, early and late (run integ-2). The partition's own
+tree adds 131.3 to 189.9 ps at SS and 86.0 to 132.5 ps at FF (rise), as its
+timing views give it, and flat timing puts its registers at 405.3 to
+504.8 ps at SS (run flat-9). The chip reaches them only through the block's
+timing model, whose arcs include all of this.
 
 4 Port budgets
 ==============
@@ -263,11 +227,18 @@ block's registers (polypore-ECMP interface, section 2.6). The constraints
 express this with ``at_mean_arrival``, which names as the reference pin the
 register whose clock arrives nearest the mean over all the top's registers of
 that clock, at every corner. The partitions' registers are not in that mean.
-Read one corner at a time, as sign-off reads them, the constraints name
-``lane_req_key[205]_reg`` at SS, ``u_request.profile_table[61]_reg`` at TT and
-``lane_req_key[598]_reg`` at FF for core_clk, and
-``u_command_fifo.storage[265]_reg``, ``u_ring.position[0]_reg`` and
-``u_ring.node[3]_reg`` for ring_clk (run integ-1).
+Read one corner at a time after the parasitics, as sign-off reads them,
+the constraints of revision A name ``profile_data[5]_reg`` at SS,
+``profile_return_data[16]_reg`` at TT and ``lane_req_key[923]_reg`` at FF
+for core_clk, and ``u_command_fifo.storage[50]_reg``,
+``u_ring_reset_sync.first_stage_reg`` and
+``u_response_fifo.u_write_pointer_sync.q_reg`` for ring_clk (run integ-3,
+the same registers as in the constraints that sign-off wrote out in run
+signoff-top-10). Revision B's name the same registers but
+``lane_req_key[463]_reg`` at TT and ``u_request.input_key[880]_reg`` at FF
+for core_clk (run integ-3 and signoff-revb-5). The constraints choose the
+register from the clock arrivals at the moment they are read, so a tool
+that reads them before the parasitics takes another reference.
 The chip must therefore clock its launching and capturing registers for these
 ports at the arrival of the reference (section 3.2), not at the block's clock
 pin. Each input budget gives the time the chip takes before the block's pin,
@@ -299,9 +270,12 @@ only so that no path is left unconstrained. In the shift mode they get 3,000
 ps in and out at the 10 ns period, and the functional ports keep their
 functional budgets.
 
-The request inputs have the least hold margin. Sign-off reads 3.3 ps at FF
-on ``req_key[491]`` (run signoff-top-5p), so the chip's request data must not
-change before the reference edge.
+The request inputs have the least hold margin of the ports: +8.6 ps at FF
+into ``u_request.input_key[806]_reg`` (run probe-s11d, a flow session that
+reads the parasitics before the constraints, as sign-off does; sign-off's
+own report gives its ten worst hold paths, all between top registers, the
+worst +4.0 ps in run signoff-top-10). The chip's request data must
+therefore not change before the reference edge.
 
 5 Power grid
 ============
@@ -315,10 +289,9 @@ block's west edge, one in three of M7's 0.064 um pitch, for a wire of M7's
 minimum width (0.032 um) at its minimum spacing. The block's own M7 tracks lie
 at 0.080 + 0.192k and 0.144 + 0.192k um, and nothing of the block is drawn
 within reach of a chip track. The chip must place each instance so that its
-own M7 track grid falls on these positions. Over the sixth pass's width this
-leaves 1,614 chip tracks, all free in both abstracts (run handoff-1). The
-seventh pass's width gives 1,486 by the same rule, which has not been checked
-on a layout.
+own M7 track grid falls on these positions. Over the block's width of
+285.228 um this leaves 1,486 chip tracks, all free in both abstracts (run
+handoff-4).
 
 5.2 Supply straps
 -----------------
@@ -326,16 +299,15 @@ on a layout.
 The block's supply pins are its vertical M7 straps, one track (0.032 um) wide,
 a VSS and a VDD strap in each 10.752 um of width, set at a pitch of 10.752 um
 and an offset of 0.064 um and snapped to the block's own tracks. They run the
-full height of the outline. In the sixth pass's abstracts (run handoff-1)
-there are 29 straps a rail, VSS centred at x = 0.656 + 10.752k um and VDD at
-x = 0.720 + 10.752k um, k from 0 to 28. Each strap is one pin shape along its
-length and one at each end of it, 87 shapes a rail. Below M7 the block joins
-the partitions' M6 supply pins and its own M5 and M6 straps.
+full height of the outline. In the abstracts of run handoff-4 there are 27
+straps a rail, VSS centred at x = 0.656 + 10.752k um and VDD at x = 0.720 +
+10.752k um, k from 0 to 26. Each strap is one pin shape along its length and
+one at each end of it, 81 shapes a rail. Below M7 the block joins the
+partitions' M6 supply pins and its own M5 and M6 straps.
 
 The chip's grid must connect to every one of these straps, from above or at
 their ends, since sign-off's drop assumes that each is fed along its whole
-length (section 5.3). The straps of the seventh pass's outline have not been
-built.
+length (section 5.3).
 
 5.3 IR drop
 -----------
@@ -348,23 +320,24 @@ at the typical supply of 0.7 V. The following table gives the measured drops.
 ============  =====  ==================  ==================  ================
 Level         Limit  VDD                 VSS                 Run
 ============  =====  ==================  ==================  ================
-ecmp_top      1.4%   0.883% (6.18 mV)    0.875% (6.12 mV)    signoff-top-5p
-ecmp_lane     0.6%   0.422% (2.95 mV)    0.464% (3.25 mV)    signoff-lane-9
-ecmp_maint    0.6%   0.496% (3.47 mV)    0.520% (3.64 mV)    signoff-maint-11
+ecmp_top      1.4%   1.12% (7.81 mV)     1.07% (7.50 mV)     signoff-top-10
+ecmp_lane     0.6%   0.561% (3.93 mV)    0.514% (3.60 mV)    signoff-lane-15
+ecmp_maint    0.6%   0.515% (3.61 mV)    0.539% (3.78 mV)    signoff-maint-16
 ============  =====  ==================  ==================  ================
 
-The worst sum of the top and a partition is 1.38% on VDD and 1.39% on VSS,
-both with the maintenance partition. Sign-off computed the drop at the power
-of the testbench's workload run on the final netlist, 181.2 mW at TT, of
-which 147.7 mW is in the partitions and their SRAMs (run signoff-top-5p).
+The worst sum of the top and a partition is 1.68% on VDD, with a lane, and
+1.61% on VSS, with the maintenance partition. Sign-off computed the drop at
+the power of the testbench's workload run on the final netlist, 221.6 mW at
+TT for the top with its partitions (run signoff-top-10); the lane's own
+run reads 37.0 mW and the maintenance partition's 40.6 mW (runs
+signoff-lane-15 and signoff-maint-16).
 
 The top's sign-off configuration names no source points, so sign-off fed each
-rail with ideal supplies over all its 87 M7 pin shapes (run signoff-top-5p),
+rail with ideal supplies over all its 81 M7 pin shapes (run signoff-top-10),
 and each partition likewise over its M6 pins. The chip's bump positions have
 not been given to sign-off. A grid that reaches the straps at fewer points
 will give the block a larger drop than these figures, and that drop has not
-been measured. The seventh pass also moves the top's M5 straps, and its drop
-has not been computed.
+been measured.
 
 6 Resets, test, ring and update slot
 ====================================
@@ -423,20 +396,20 @@ apart from the functional mode. The synchronizer flops, which have an
 asynchronous reset, are kept out of the chains. The following table gives the
 eight chains (polypore-ECMP interface, section 8).
 
-======  ==========================  ========  ========================
+======  ==========================  ========  ======
 Chain   Flops                       Clock     Length
-======  ==========================  ========  ========================
-0 to 3  ``u_lane0`` to ``u_lane3``  core_clk  1,052 each (run place-1)
-4       ``u_maint``                 core_clk  not given
-5       top                         core_clk  2,254 (run place-1)
-6       top                         core_clk  not given
-7       top                         ring_clk  395 (run place-1)
-======  ==========================  ========  ========================
+======  ==========================  ========  ======
+0 to 3  ``u_lane0`` to ``u_lane3``  core_clk  1,052 each
+4       ``u_maint``                 core_clk  1,036
+5       top                         core_clk  2,260
+6       top                         core_clk  2,260
+7       top                         ring_clk  400
+======  ==========================  ========  ======
 
-Chain lengths were counted by the scan shift simulation on the placed
-databases of run place-1. On the first pass's final netlists chains 5 to 7
-held 4,913 flops together. The chains of the sixth pass were not counted. The
-scan flops have an inverted output only, so a chain with an odd number of
+Chain lengths were counted by the scan shift simulation on the final
+databases of the eleventh pass (run scan-final-4), which shifted a pattern
+through every chain and out after exactly its length; no chain inverts.
+The scan flops have an inverted output only, so a chain with an odd number of
 flops inverts from ``scan_in[i]`` to ``scan_out[i]``. The tester takes 3,000
 ps on each side of a chain at the 10 ns shift period.
 
@@ -470,48 +443,45 @@ own instance. ``req_hold`` is a registered output on the west edge with the
 7 Status
 ========
 
-Revision A is signed off at every level. Revision B of the tenth pass passes
-every design check of its sign-off but is not signed off, since that run
-was made without recording its figures. The following table
-gives the latest verdict of each level and the run that gave it.
+Revisions A and B are signed off at every level. The following table gives
+the latest verdict of each level and the run that gave it.
 
-=====================  ==========================================  ================
-Level                  Latest sign-off                             Run
-=====================  ==========================================  ================
-ecmp_lane              SIGNOFF PASS                                signoff-lane-15
-ecmp_maint             SIGNOFF PASS                                signoff-maint-16
-ecmp_top, tenth pass   SIGNOFF PASS                                signoff-top-9
-revision B, tenth      SIGNOFF FAIL on record only (30 passed)     signoff-revb-3
-=====================  ==========================================  ================
+=======================  ==========================================  ================
+Level                    Latest sign-off                             Run
+=======================  ==========================================  ================
+ecmp_lane                SIGNOFF PASS                                signoff-lane-15
+ecmp_maint               SIGNOFF PASS                                signoff-maint-16
+ecmp_top, eleventh pass  SIGNOFF PASS                                signoff-top-10
+revision B, eleventh     SIGNOFF PASS                                signoff-revb-5
+=======================  ==========================================  ================
 
-Run signoff-top-9 read the tenth pass's top after its timing ECO (run
+Run signoff-top-10 read the eleventh pass's top after its timing ECO (run
 eco-top-14) and the two rounds of its mend (runs mend-top-1 and
-mend-top-2): 29 checks passed, with +27.0 ps of setup and +4.0 ps of hold
+mend-top-3): 29 checks passed, with +50.6 ps of setup and +4.0 ps of hold
 over the corners, no pin over its slew limit, no routing violation, and no
-DRC marker on the 250 of 1,247 windows that the deck ran on.
+DRC marker on the 250 of 1,247 windows that the deck ran on. Run
+signoff-revb-5 read revision B of the same top (run revb-9): 30 checks
+passed, with +43.5 ps of setup and +4.5 ps of hold.
 
-The following items are open, each a row of the sign-off pending list.
+One item is open, a row of the sign-off pending list.
 
 =====================================================  ===========================================================
 Pending row                                            Figure and run
 =====================================================  ===========================================================
-``flat_timing``                                        setup -11.2 ps at SS into a lane 1 request key input,
-                                                       behind the lane's input hold buffers (flat-8)
 ``check-final:ecmp_lane:utilization``                  54.54% against 54% with half a point either side
                                                        (signoff-lane-15)
-``revision_b``                                         made again (revb-8); its sign-off passed every design
-                                                       check and failed record (signoff-revb-3)
 =====================================================  ===========================================================
 
-Flat timing of the tenth pass (run flat-8) meets the clock targets, 550.1
-ps latest and 76.8 ps of skew at SS and 87.5 ps of skew at FF, hold at both
-corners, and the slew limit at every pin.
+Flat timing of the eleventh pass (run flat-9) passes at SS and FF: setup
++11.6 ps at SS, hold +7.3 ps at SS and +3.0 ps at FF, the slew limit at
+every pin, and the clock targets, 550.1 ps latest and 76.8 ps of skew at
+SS and 87.5 ps of skew at FF. The top holds its paths into partition input
+pins to 50 ps of setup margin, since the partitions' timing views read
+such paths about 40 ps better than flat timing does (plan, section 9.6).
 
-The views of section 1 and the outline of section 2.1 are of the tenth pass
-(runs mend-top-2, revb-8 and handoff-3); the figures of sections 2.2 to 6
-are of the sixth pass (runs eco-top-5, revb-6 and handoff-1), whose die was
-309.852 x 464.670 um.
+Every figure of this document is of the eleventh pass (runs mend-top-3,
+revb-9, handoff-4, integ-2 and integ-3, signoff-top-10, signoff-revb-5,
+flat-9 and scan-final-4), but those that name the partitions' own runs.
 
-Not measured for this document: the port registers of revision B, the chain
-lengths of the sixth pass, the drop with the chip's own source points, and
-any instance orientation other than R0.
+Not measured for this document: the drop with the chip's own source
+points, and any instance orientation other than R0.

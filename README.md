@@ -17,7 +17,7 @@ and `ecmp_top`, with 27 SRAMs in all. The specification is in
 ![ecmp_top after routing, its ECO and its mend](runs/ecmp_top-final.png)
 
 *ecmp_top routed, after its ECO and the two rounds of its mend (run
-mend-top-2 in `runs/runs.csv`, the tenth pass's final stage): the
+mend-top-3 in `runs/runs.csv`, the eleventh pass's final stage): the
 maintenance partition at the north, the four lanes in two rows below it,
 the request registers and hold buffers in the west strip, the transport
 registers in the channels and the result output registers along the east
@@ -26,20 +26,27 @@ cells in blue, fillers left out. The placed top of run place-1 is in
 `runs/ecmp_top-place.png`, and that of the seventh pass in
 `runs/ecmp_top-place-7.png`.*
 
-**Status: revision A signed off at every level.** `ecmp_lane` (run
+**Status: revisions A and B signed off at every level.** `ecmp_lane` (run
 signoff-lane-15, +15.4 ps setup at SS, +17.5 ps hold), `ecmp_maint` (run
-signoff-maint-16, +32.1 ps, +17.0 ps) and `ecmp_top` (run signoff-top-9,
-+27.0 ps, +4.0 ps) each give SIGNOFF PASS on the current RTL. The top is
-the ninth pass's layout (die 285.228 x 427.680 um, 121,986 um2, height
-1.4994 times the width, plan section 9.2): global route (grt-top-31) with
-no overflow, a detailed route (route-top-11) with no marker, the timing
-ECO (eco-top-14, the same as eco-top-12) and the tenth pass's mend
-(mend-top-1 and mend-top-2, `flow/mend.tcl`), which took the router's
-non-default rules off, gave the last nets over their slew limit a strong
-driver or a repeater, sized the drivers of partition input pins over 150
-ps at SS and put repeaters on the update bus nets to lanes 2 and 3, and
-routed with no marker. Flat timing (run flat-8) meets the clock targets (550.1 ps latest, 76.8 ps of skew at SS, 87.5 ps at FF), hold and the slew limit at SS and FF, and misses setup at SS by 11.2 ps into a lane 1 input register, behind lane input hold buffers that the lane's timing view does not show. Revision B was made again from the mended top (run revb-8); its sign-off (run signoff-revb-3) passed all 30 of its design checks and failed only `record`, since it was run without `--record` and `runs/signoff.csv` has no row for the revision, so it is not signed off. The hand-off views of both revisions are the tenth pass's (run handoff-3). Each miss
-stands in `signoff/pending` and under Open items.
+signoff-maint-16, +32.1 ps, +17.0 ps), `ecmp_top` (run signoff-top-10,
++50.6 ps, +4.0 ps) and revision B (run signoff-revb-5, +43.5 ps, +4.5 ps)
+each give SIGNOFF PASS on the current RTL. The top is the ninth pass's
+layout (die 285.228 x 427.680 um, 121,986 um2, height 1.4994 times the
+width, plan section 9.2): global route (grt-top-31) with no overflow, a
+detailed route (route-top-11) with no marker, the timing ECO (eco-top-14,
+the same as eco-top-12) and its mend (`flow/mend.tcl`: mend-top-1, and
+mend-top-3 for the second round), which took the router's non-default
+rules off, gave the last nets over their slew limit a strong driver or a
+repeater, sized the drivers of partition input pins over 150 ps at SS, put
+repeaters on the update bus nets to lanes 2 and 3, held the top's paths
+into partition input pins to 50 ps of setup margin (plan section 9.6), and
+routed with no marker. Flat timing (run flat-9) passes at SS and FF: setup
++11.6 ps at SS, hold +7.3 ps at SS and +3.0 ps at FF, no pin over its slew
+limit, and the clock targets (550.1 ps latest, 76.8 ps of skew at SS,
+87.5 ps at FF). Revision B was made again from the eleventh pass's top
+(run revb-9). The hand-off views of both revisions are the eleventh pass's
+(run handoff-4). The one miss, the lane's utilization, stands in
+`signoff/pending` and under Open items.
 
 **RTL freeze** is declared from this revision on. A later RTL change needs
 a reason from a report, a review or a failing test, given in its commit.
@@ -52,7 +59,7 @@ latest measured figure and the run that measured it. Runs are listed in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz | signed off: lane +15.4 ps setup at SS (eighth pass's layout), maintenance +32.1 ps (ninth pass), top +27.0 ps (tenth pass) | signoff-lane-15, signoff-maint-16, signoff-top-9 |
+| Core clock | 1.0 GHz | signed off: lane +15.4 ps setup at SS (eighth pass's layout), maintenance +32.1 ps (ninth pass), top +50.6 ps (eleventh pass) | signoff-lane-15, signoff-maint-16, signoff-top-10 |
 | Throughput | 3,750 lookups/us | 3,750 lookups/us | bench `workload` |
 | Latency | 16 cycles at most | 10 cycles | bench `workload` |
 | Cells | lane 21,000, maintenance 19,000, top 13,000 (estimates) | lane 9,044, maintenance 9,580, top 20,222 placed (PROFILES 8) | place-1 |
@@ -60,11 +67,11 @@ latest measured figure and the run that measured it. Runs are listed in
 | Utilization | lane 54%, maintenance 53% (half a point either side) | routed, by sign-off: lane 54.54% (eighth pass's layout; 0.04 points over, `make check-final` fails it; listed), maintenance 53.31% (ninth pass) | signoff-lane-15, signoff-maint-16 |
 | Channels | 12 um at most | 12 um; every cut within its routable tracks on the ninth pass's global route, the fullest the south end of the column channel (454 nets, 81% of 560) | grt-top-31, channels-2, `make check-floorplan`, `make check-channels` |
 | Outline | 1.5 tall as wide, die at most 125,000 um2 | eighth and ninth pass 285.228 x 427.680 um (1.4994, 121,986 um2); sixth pass 309.852 x 464.670 um (143,979 um2, which `make check-floorplan` now fails) | grt-top-31, place-1 |
-| SLVT share | 32% at most | final databases: lane 0.87% (eighth pass), maintenance 1.66% (207 of 12,461 cells, ninth pass) and top 3.61% (1,024 of 28,344 cells, tenth pass), final reports | mend-top-2, maint-10, signoff-lane-14 |
-| Clock insertion, skew | 595 ps, 100 ps | flat across the levels, tenth pass: 401.4 to 550.1 ps over all 9,776 registers and 76.8 ps of skew at SS; 87.5 ps of skew at FF | flat-8 |
-| Static IR drop | 2% a rail (0.6% a partition, 1.4% top) | lane 0.46%; maintenance 0.46% VSS (signoff-maint-9); top passes sign-off's item (third pass), fed over all its 87 M7 pin shapes a rail (no bump positions given yet) | signoff-lane-2, signoff-maint-9, signoff-top-4 |
-| Hold | clean at SS and FF | lane +17.5 ps and maintenance +17.0 ps at FF, top +4.0 ps over its corners (extracted, in sign-off); flat timing of the tenth pass +7.3 ps at SS and +3.0 ps at FF | signoff-lane-15, signoff-maint-16, signoff-top-9, flat-8 |
-| Revision B | result pins north, 500 ps out, 520 ps in | made from the tenth pass's top: the revision B budgets read +46.9 ps on the request inputs and +296.8 ps on the result outputs at SS before its route, the 136 result pins on the north edge of the north-east region, 0.01% of the instances changed (`make check-revb`); sign-off passes every design check (+27.0 ps setup, +4.5 ps hold) and fails `record` (no `--record` run yet) | revb-8, check-revb-3, signoff-revb-3 |
+| SLVT share | 32% at most | final databases: lane 0.87% (eighth pass), maintenance 1.66% (207 of 12,461 cells, ninth pass) and top 3.62% (1,025 of 28,330 cells, eleventh pass) | vt-final-4 |
+| Clock insertion, skew | 595 ps, 100 ps | flat across the levels, eleventh pass: 401.4 to 550.1 ps over all 9,776 registers and 76.8 ps of skew at SS; 87.5 ps of skew at FF | flat-9 |
+| Static IR drop | 2% a rail (0.6% a partition, 1.4% top) | lane 0.561% VDD; maintenance 0.539% VSS; top 1.12% VDD and 1.07% VSS, fed over all its 81 M7 pin shapes a rail (no bump positions given yet); worst sum 1.68% | signoff-lane-15, signoff-maint-16, signoff-top-10 |
+| Hold | clean at SS and FF | lane +17.5 ps and maintenance +17.0 ps at FF, top +4.0 ps over its corners (extracted, in sign-off); flat timing of the eleventh pass +7.3 ps at SS and +3.0 ps at FF | signoff-lane-15, signoff-maint-16, signoff-top-10, flat-9 |
+| Revision B | result pins north, 500 ps out, 520 ps in | made from the eleventh pass's top: the revision B budgets read +46.9 ps on the request inputs and +296.8 ps on the result outputs at SS before its route, the 136 result pins on the north edge of the north-east region, 0.01% of the instances changed (`make check-revb`); signed off, +43.5 ps setup, +4.5 ps hold | revb-9, check-revb-4, signoff-revb-5 |
 
 ## Building
 
@@ -84,10 +91,11 @@ KLayout and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 | `make early` | `signoff --early` on every placed level |
 | `make signoff` | every level to GDS and revision B, `signoff run` on each, then flat timing (`make flat-timing`: setup at SS, hold, slew limits and the clock targets at SS and FF, with a run that leaves one lane's parasitics out and must fail) and the checks on the final databases; writes its wall time to `build/signoff/duration.txt`. Run as `make -j2 signoff` from a clean checkout it took 301 minutes before revision B was added (run clean-1, beside other runs on 15 cores, at a lower priority) |
 | `make ecmp_lane-eco` (any level) | the timing ECO on a routed database (stage 5_3_eco) |
-| `make ecmp_top-mend` | the top's last mend after its ECO, in two rounds (stages 5_4_mend and 5_5_mend2, `flow/mend.tcl`): strong drivers or repeaters for pins over their slew or capacitance limit, drivers of partition input pins over 150 ps at SS sized up and repeaters on nets whose partition pins stay over 250 ps, the router's non-default rules taken off, nets that a marker names alone torn up, a route, and an extraction that lists what is left; revision B has the same stages |
+| `make ecmp_top-mend` | the top's last mend after its ECO, in two rounds (stages 5_4_mend and 5_5_mend2, `flow/mend.tcl`): strong drivers or repeaters for pins over their slew or capacitance limit, drivers of partition input pins over 150 ps at SS sized up and repeaters on nets whose partition pins stay over 250 ps, the router's non-default rules taken off, nets that a marker names alone torn up, in the second round the top's paths into partition input pins held to 50 ps of setup margin by sizing (plan, section 9.6), a route, and an extraction that lists what is left; revision B has the same stages |
 | `make revb-final` | revision B: the chip-floorplan ECO on the top's final database (`flow/revision_b.tcl`), the timing ECO with the revision B budgets, and the final stage, in `build/ecmp_top_revb` |
 | `make signoff-revb`, `make check-revb` | `signoff run` on revision B (`signoff/ecmp_top_revb.toml`, with the frozen table), and the ECO's own limits (5% of the top's instances, partitions in place, result pins on the north edge of the north-east region), which must fail against the top's placed database |
 | `make handoff` | the top's hand-off views of both revisions in `build/handoff` (GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode, with a record of their sources); the abstract must keep the chip's M7 tracks free and its pins on their sides, and the whole-layer abstract that it is made from must fail that check |
+| `make port-arrivals` | the clock arrival at the port registers of both revisions, one session a corner (`scripts/port_arrivals.tcl`, a measurement for the integration notes, section 3.2) |
 | `make model` | the Murphi model of the table update protocol (needs the Debian package `rumur`; outside CI) |
 
 Stages follow the content of their inputs, not their dates, so a build
@@ -123,7 +131,7 @@ source and loads of their chains (a report, not a check).
   net's double spacing (the tree's non-default rule) that the route does
   not clear. Why the ECO's changes leave pins without an access point was
   not found. The mend then takes the non-default rules off every net and
-  routes with no marker (mend-top-1, mend-top-2); the clock nets that it
+  routes with no marker (mend-top-1 to mend-top-3); the clock nets that it
   routes again lie at the LEF's spacing, and the rest of the tree keeps
   the spacing of its first route. Sign-off holds every net to the LEF's
   spacing either way.
@@ -131,34 +139,34 @@ source and loads of their chains (a report, not a check).
   hold values and no transition limit, so the top neither times the slew
   into a partition pin nor bounds it, and top-level sign-off does not see
   it. The mend holds those pins to 150 ps at SS where driver sizing and
-  repeaters reach: on mend-top-2, 11 pins stay over, at 154.5 to 235.1 ps
+  repeaters reach: on mend-top-3, 11 pins stay over, at 154.5 to 235.1 ps
   (`req_slot` of lanes 1 and 3, `upd_first`, `upd_data[13]` and
   `upd_data[14]` of lanes 2 and 3, `scan_in` of lane 1, `test_mode` and
   `req_key[191]` of lane 3), under the kit's 320 ps limit of the lanes'
   first cells; flat timing counts pins over their limit.
 - The third round's port window step judges the flow's clock arrivals (the
   mean of early and late) against 40 ps, 10 ps inside sign-off's 50.
-- Flat timing (run flat-8) misses setup at SS by 11.2 ps from
-  `lane_req_key[513]_reg` into `u_lane1/input_key[193]_reg` (and by 2.1 ps
-  on a second path): the top's wire and detour buffers from the west
-  strip, then four of the lane's input hold buffers and its input buffer,
-  231 ps inside the lane, where the lane's timing view gives that pin a
-  scalar setup of 70.2 ps and the top reads +27.2 ps. No flow step holds
-  the top's paths into a partition to a margin of their own.
+- The partitions' timing views give an input pin one setup value, taken
+  with an ideal edge and crediting the partition clock's late arrival at
+  the register; flat timing read the worst paths into lane inputs about
+  40 ps worse than the top (38.2 and 41.5 ps on flat-8, 39.0 ps on flat-9).
+  The mend's second round holds the top's paths into partition input
+  pins to 50 ps of setup margin (mend-top-3), and flat timing then reads
+  +11.6 ps at SS (flat-9). The margin was set from three paths; only flat
+  timing, not top-level sign-off, sees the views' error, and a partition
+  view written with the edges that the top gives its pins was not tried.
 - The routed lane reads 54.54% utilization in sign-off, 0.04 points over
   the half-point band that `make check-final` holds it to (run
   signoff-lane-15); a width some five sites wider would bring it within.
-- Revision B is not signed off: its sign-off (run signoff-revb-3) passed
-  all 30 design checks, but was run without `--record`, and the record
-  check fails while `runs/signoff.csv` has no row for the revision. A full
-  run with `--record` (about 80 minutes) is needed.
-- The hand-off timing models at FF give a min_clock_tree_path above their
-  max_clock_tree_path (runs handoff-1 and handoff-3: 250.8 against 232.1
-  ps rise on revision A of the tenth pass); not traced. The pin positions,
-  clock and power figures of `doc/integration.rst`, sections 2.2 to 6, are
-  the sixth pass's; its views and outline are the tenth pass's.
+- The hand-off timing models' clock tree paths are network latencies: the
+  maximum is the latest sink with a partition's clock pin counted without
+  its own tree, so at FF it is the maintenance partition's pin, 232.1 ps,
+  below the minimum of 250.8 ps (run probe-s11c; integration notes,
+  section 1). A chip flow should take the block's latency from the
+  integration notes, section 3.
 - The mend's second round runs a route even when it changes nothing (on
-  revision B it changed no net, and its route found no marker).
+  revision B, run revb-9, it changed no net, and its route found no
+  marker).
 - The Murphi model leaves out WRITE_BUCKETS, so the broadcast order of
   interface section 5.4 is checked by the bench (`bucket_order` and
   `create_order`) and not by the model; `make model` was not run (rumur is
@@ -179,7 +187,12 @@ source and loads of their chains (a report, not a check).
   never; a second execution would not be seen.
 - The clock tree, global route and final report stages read the SDC
   before their parasitics, so their port-path hold figures are not
-  sign-off's; the ECO's are (it reads the SDC after its SPEF).
+  sign-off's; the ECO's are (it reads the SDC after its SPEF). The
+  constraints choose their reference register from the clock arrivals at
+  the moment they are read: in that order a probe read `req_hold` at
+  -9.7 ps of hold at FF, against +37.1 ps with the parasitics first (run
+  probe-s11d). The hand-off models are written from the SDC read before
+  the parasitics; their arcs were not compared with the other order.
 - The top's static drop passes sign-off fed over all its M7 pin shapes;
   the chip's bump positions are not given to sign-off yet, which reads the
   drop low.
