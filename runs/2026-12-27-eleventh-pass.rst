@@ -274,3 +274,28 @@ Setup +43.5 ps and hold +4.5 ps; 221.7 mW. The port registers lie at most
 static drop is 1.115% on VDD and 1.072% on VSS. The DRC deck ran on 250 of
 1,247 windows and found no marker. Both revisions of the eleventh pass
 are signed off, and their figures are in ``runs/signoff.csv``.
+
+12 The models' output arcs and the read order
+=============================================
+
+The hand-off models are written from constraints read before the
+parasitics (``flow/handoff.tcl``). A probe (run probe-s11e, 4 threads)
+wrote revision A's FF model again from the same database, extraction and
+constraints with the parasitics read first, and once more with a load of
+0 on every output. Against handoff-4's FF model, all 1,393 input pins'
+arcs were the same, and the arcs of all 163 output pins rose by about
+7 ps (``res_hash[11]``: 393.89 against 386.75 ps rise at 1.44 fF;
+``link_ready``: 438.38 against 431.57 ps); the load of 0 changed nothing.
+A timing report to ``res_hash[11]`` read the same arrival, 413.7 ps with
+the constraints' derates, in both orders and differed only in the
+reference register of the output delay (``core_reset_north_n_reg`` with
+the constraints first, a register of another branch with the parasitics
+first). The output arcs therefore follow the constraints' reference
+register. Which order gives the chip the right arcs was not settled; the
+models were not changed, and the README lists it.
+
+13 CI
+=====
+
+``.ci/run`` on a fresh clone with an empty HOME at commit 5145c1e (run
+ci-24) passed in 388 s.

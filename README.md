@@ -192,7 +192,13 @@ source and loads of their chains (a report, not a check).
   the moment they are read: in that order a probe read `req_hold` at
   -9.7 ps of hold at FF, against +37.1 ps with the parasitics first (run
   probe-s11d). The hand-off models are written from the SDC read before
-  the parasitics; their arcs were not compared with the other order.
+  the parasitics. Written again at FF with the parasitics first (run
+  probe-s11e), every input arc stayed the same and every output arc
+  (163 pins) rose by about 7 ps (`res_hash[11]`: 393.9 against 386.7 ps
+  at the smallest load); a load of 0 on the outputs changed nothing. The
+  arcs follow the constraints' reference register, which the two orders
+  choose differently; which order gives the chip the right output arcs
+  was not settled, and the models were not changed.
 - The top's static drop passes sign-off fed over all its M7 pin shapes;
   the chip's bump positions are not given to sign-off yet, which reads the
   drop low.
