@@ -298,4 +298,4 @@ models were not changed, and the README lists it.
 =====
 
 ``.ci/run`` on a fresh clone with an empty HOME at commit 5145c1e (run
-ci-24) passed in 388 s.
+ci-24) passed in 388 s, and at commit 42cb364 (run ci-25) in 369 s.
