@@ -29,7 +29,14 @@ Run                 Content
                     down and up; an order-9 group so that every fold bit counts
 ``status``          every status code, parity faults planted by raw writes, every
                     command result code, all 24 counters read under traffic and
-                    read-and-cleared, complementary raw bucket patterns
+                    read-and-cleared, complementary raw bucket patterns;
+                    descriptors planted on allocated groups with order 11
+                    (valid 1), 15 (valid 0) and 12 (valid 1), where the bucket
+                    commands answer BAD_ARGUMENT, DEFRAG NOT_MOVED, a down
+                    event's pass skips the group and DELETE clears it without
+                    freeing its blocks (READ_STATUS and the next CREATE show
+                    which blocks stay taken), and order 10 planted on an
+                    allocated group, whose bucket commands proceed
 ``core_reset``      core reset alone in mid-traffic with a link event pending,
                     NACK during the reset, a command lost to it, a command during
                     initialization
@@ -75,7 +82,7 @@ Figure                         Value     Goal
 2 Mutants
 =========
 
-``signoff run ... --only mutants`` gave the following catch rates.
+``signoff run ... --only mutants`` (run fn-2) gave the following catch rates.
 
 ============  ======================  =====================
 Level         All modules (26 of 30)  Control (14 of 20)
@@ -118,26 +125,30 @@ lane 20          a header beat without ``upd_valid``; the partition never drives
                  one, and a header without eight data beats writes nothing
 ===============  ===============================================================
 
+A mutant given from outside the draw was run through the top's bench on a
+copy of the RTL: the sequencer's order check moved from ``order > 4'd10`` to
+``order > 4'd11`` fails the ``status`` run (run mut-1) at the first
+READ_BUCKETS of the allocated group planted with order 11, which answers DONE
+in place of BAD_ARGUMENT.
+
 3 Coverage
 ==========
 
-``--only coverage`` gave the following line and branch coverage, with no
-exclusion.
+``--only coverage`` (run fn-2, on the current RTL and bench) gave the
+following line and branch coverage, with no exclusion.
 
 ============  =======  ========
 Level         Lines    Branches
 ============  =======  ========
-ecmp_top      98.63%   98.57%
-ecmp_maint    98.12%   98.12%
+ecmp_top      99.23%   99.19%
+ecmp_maint    99.06%   99.06%
 ecmp_lane     100%     100%
 ============  =======  ========
 
 What stays uncovered is unreachable from the ports or has no specified
 outcome: the ``default`` arms of the buddy allocator and the sequencer (no
 input leads to an unused state code), the opcodes that the dispatcher keeps
-for itself, the bucket commands, DEFRAG and DELETE on an allocated group whose
-descriptor was planted with an order over 10, and a command slot cut short by
-a new header in the ring node.
+for itself, and a command slot cut short by a new header in the ring node.
 
 4 Own simulations
 =================

@@ -249,6 +249,11 @@ class Ecmp:
             raise ModelError("group %d holds order %d" % (group, order))
         return base, order
 
+    def planted_order(self, group):
+        """True for a group whose descriptor holds an order over 10, which
+        only WRITE_DESC can plant (interface, section 5.2)."""
+        return (self.desc[group] >> 10) & 0xF > MAX_ORDER
+
     def group_buckets(self, group):
         base, order = self.group_span(group)
         return list(range(base << 3, (base << 3) + (8 << order)))
@@ -304,7 +309,7 @@ class Ecmp:
         if up:
             self.down.discard(next_hop)
             for group in range(GROUPS):
-                if not (self.allocated[group] and self.no_live[group]):
+                if not (self.allocated[group] and self.no_live[group]) or self.planted_order(group):
                     continue
                 held = [self.bucket[i] for i in self.group_buckets(group)]
                 if any(b is not None and (b & 0x3FFF) == next_hop for b in held):
@@ -312,7 +317,7 @@ class Ecmp:
         else:
             self.down.add(next_hop)
             for group in range(GROUPS):
-                if self.allocated[group]:
+                if self.allocated[group] and not self.planted_order(group):
                     self.replace(group, changes)
         return changes
 
@@ -378,6 +383,12 @@ class Ecmp:
     def cmd_delete(self, words, group, data, mask, changes):
         if not self.allocated[group]:
             return NOT_ALLOCATED
+        if self.planted_order(group):
+            # the descriptor is cleared and no block is freed
+            self.write_desc(group, CLEARED_DESC, changes)
+            self.allocated[group] = False
+            self.no_live[group] = False
+            return DONE
         base, order = self.group_span(group)
         self.write_desc(group, CLEARED_DESC, changes)
         self.allocated[group] = False
@@ -389,6 +400,8 @@ class Ecmp:
         """Block addressed by a bucket command, or a result code."""
         if not self.allocated[group]:
             return None, NOT_ALLOCATED
+        if self.planted_order(group):
+            return None, BAD_ARGUMENT
         base, order = self.group_span(group)
         offset = words[0] & 0x3FF
         if offset >= (1 << order):
@@ -437,6 +450,9 @@ class Ecmp:
     def cmd_defrag(self, words, group, data, mask, changes):
         if not self.allocated[group]:
             return NOT_ALLOCATED
+        if self.planted_order(group):
+            mask[0] = 0
+            return NOT_MOVED
         base, order = self.group_span(group)
         target = self.buddy.alloc(order)
         if target is None or target >= base:

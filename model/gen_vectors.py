@@ -10,8 +10,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from ecmp_model import (  # noqa: E402
-    BAD_OPCODE, CLEARED_DESC, DEFAULT_PROFILE, DONE, Ecmp, TABLE_PROFILE, key_hash, make_bucket,
-    make_desc, with_parity,
+    BAD_ARGUMENT, BAD_OPCODE, CLEARED_DESC, DEFAULT_PROFILE, DONE, NOT_MOVED, Ecmp, TABLE_PROFILE,
+    key_hash, make_bucket, make_desc, with_parity,
 )
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -395,6 +395,56 @@ def run_workload():
     return s
 
 
+def planted_orders(s, groups):
+    """Allocated groups whose descriptor WRITE_DESC plants with an order over
+    10, the largest legal order planted, and their deletion (interface,
+    section 5.2). Takes four unallocated groups and eight free blocks."""
+    m = s.model
+    a, b, c, d = groups
+    s.targets(groups)
+    s.create(a, 2, hops(0xC00, 0xC01, 0xC02))
+    s.create(b, 1, hops(0xC10, 0xC11))
+    s.create(c, 0, hops(0xC00, 0xC21))
+    desc = {group: m.desc[group] for group in (a, b, c)}
+
+    # order 11, the smallest one over 10, on an allocated group, valid 1
+    s.write_desc(a, make_desc(desc[a] & 0x3FF, 11, 1))
+    s.expect(s.read_buckets(a, 0), BAD_ARGUMENT)
+    s.expect(s.write_buckets(a, 0, [make_bucket(0xC30)] * 8), BAD_ARGUMENT)
+    s.expect(s.defrag(a), NOT_MOVED)
+    # a down event of a next hop that groups a and c hold: the pass
+    # replaces it in group c and skips group a
+    s.set_live(0xC00, 0)
+    s.read_desc(a)
+    s.read_buckets(c, 0)
+    s.set_live(0xC00, 1)
+    s.read_desc(c)
+
+    # order 15 with valid 0, and order 12 with valid 1
+    s.write_desc(b, make_desc(desc[b] & 0x3FF, 15, 0))
+    s.expect(s.read_buckets(b, 0), BAD_ARGUMENT)
+    s.expect(s.defrag(b), NOT_MOVED)
+    s.write_desc(b, make_desc(desc[b] & 0x3FF, 12, 1))
+    s.expect(s.write_buckets(b, 0, [make_bucket(0xC31)] * 8), BAD_ARGUMENT)
+
+    # order 10 is legal: the bucket commands use the planted order
+    s.write_desc(c, make_desc(desc[c] & 0x3FF, 10, 1))
+    s.expect(s.read_buckets(c, 0), DONE)
+    s.write_desc(c, desc[c])
+
+    # DELETE clears a planted group's descriptor and frees no block; the
+    # free count and the next CREATE's base show which blocks stay taken
+    s.expect(s.delete(a), DONE)
+    s.expect(s.delete(b), DONE)
+    s.read_desc(a)
+    s.read_desc(b)
+    s.read_status()
+    s.delete(c)
+    s.read_status()
+    s.create(d, 0, hops(0xC40))
+    s.read_buckets(d, 0)
+
+
 def run_status():
     s = Script("status", 0x22)
     m = s.model
@@ -482,6 +532,7 @@ def run_status():
     s.delete(100)
     s.delete(304)
     s.read_status()
+    planted_orders(s, [80, 81, 82, 83])
     s.wait(200)
     s.end()
     return s

@@ -129,6 +129,22 @@ def test_replacement_and_revival():
     assert not ecmp.no_live[5] and (ecmp.desc[5] >> 14) & 1 == 1
 
 
+def test_planted_order_over_10():
+    # interface, section 5.2: an allocated group whose planted order is over 10
+    ecmp = m.Ecmp()
+    assert ecmp.command([(1 << 12) | 1, 7, 0x20])[0][0] == 0x1000
+    planted = m.make_desc(0, 11, 1)
+    ecmp.command([5 << 12, 7, planted])
+    assert ecmp.command([4 << 12, 7])[0][0] & 0xF == m.BAD_ARGUMENT
+    assert ecmp.command([(3 << 12), 7] + [m.make_bucket(1)] * 8)[0][0] & 0xF == m.BAD_ARGUMENT
+    assert ecmp.command([7 << 12, 7])[0][0] & 0xF == m.NOT_MOVED
+    assert ecmp.link_event(0x20, 0) == []
+    assert ecmp.desc[7] == planted
+    assert ecmp.command([2 << 12, 7])[0][0] & 0xF == m.DONE
+    assert ecmp.desc[7] == m.CLEARED_DESC and not ecmp.allocated[7]
+    assert ecmp.free_blocks() == 1022
+
+
 def test_vectors_up_to_date():
     assert compare_vectors(read_vectors()) == []
 
