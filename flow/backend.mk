@@ -11,7 +11,7 @@ inputs_5_1_grt  = $(BACKEND) $(FLOW)/route.tcl $(FUNC_SDC)
 inputs_5_route  = $(BACKEND) $(FLOW)/route.tcl
 inputs_5_3_eco  = $(BACKEND) $(FLOW)/eco.tcl $(FLOW)/eco_procs.tcl $(FLOW)/route_access.tcl $(FLOW)/route.tcl $(FUNC_SDC)
 inputs_5_4_mend = $(BACKEND) $(FLOW)/mend.tcl $(FLOW)/eco_procs.tcl $(FLOW)/route_access.tcl $(FUNC_SDC)
-inputs_5_5_mend2 = $(inputs_5_4_mend)
+inputs_5_5_mend2 = $(inputs_5_4_mend) $(FLOW)/mend_rounds.sh
 inputs_6_final  = $(BACKEND) $(FLOW)/finish.tcl $(FLOW)/stream_gds.py $(FLOW)/layout_image.py $(FUNC_SDC)
 inputs_7_views  = $(BACKEND) $(FLOW)/views.tcl $(FUNC_SDC)
 
@@ -51,11 +51,10 @@ $(MENDED_LEVELS:%=$(BUILD_ROOT)/%/5_4_mend.odb): $(BUILD_ROOT)/%/5_4_mend.odb: $
 	$(STAGE_ENV) $(OPENROAD) -log $(@D)/5_4_mend.log $(FLOW)/mend.tcl > $(@D)/5_4_mend.out || { tail -3 $(@D)/5_4_mend.out; exit 1; }
 	$(STAGE_ENV) MEND_STEP=report $(OPENROAD) -log $(@D)/5_4_mend_report.log $(FLOW)/mend.tcl > $(@D)/5_4_mend_report.out || { tail -3 $(@D)/5_4_mend_report.out; exit 1; }
 	@grep -E 'FLW-012[0268]' $(@D)/5_4_mend.log; grep -E 'FLW-0129' $(@D)/5_4_mend_report.log
-# Its second round, on the first round's database and extraction
+# Its second round, on the first round's database and extraction, and the
+# later rounds while anything is left to mend (mend_rounds.sh)
 $(MENDED_LEVELS:%=$(BUILD_ROOT)/%/5_5_mend2.odb): $(BUILD_ROOT)/%/5_5_mend2.odb: $(BUILD_ROOT)/%/5_5_mend2.key $(BUILD_ROOT)/%/5_4_mend.odb
-	$(STAGE_ENV) MEND_ROUND=2 $(OPENROAD) -log $(@D)/5_5_mend2.log $(FLOW)/mend.tcl > $(@D)/5_5_mend2.out || { tail -3 $(@D)/5_5_mend2.out; exit 1; }
-	$(STAGE_ENV) MEND_ROUND=2 MEND_STEP=report $(OPENROAD) -log $(@D)/5_5_mend2_report.log $(FLOW)/mend.tcl > $(@D)/5_5_mend2_report.out || { tail -3 $(@D)/5_5_mend2_report.out; exit 1; }
-	@grep -E 'FLW-01(2[0268]|3[35])' $(@D)/5_5_mend2.log; grep -E 'FLW-01(29|33)' $(@D)/5_5_mend2_report.log
+	$(STAGE_ENV) $(FLOW)/mend_rounds.sh $(@D) $(OPENROAD)
 $(MENDED_LEVELS:%=$(BUILD_ROOT)/%/6_final.done): $(BUILD_ROOT)/%/6_final.done: $(BUILD_ROOT)/%/5_5_mend2.odb
 final_source = $(if $(filter $*,$(MENDED_LEVELS)),5_5_mend2,5_3_eco)
 

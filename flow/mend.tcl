@@ -36,6 +36,15 @@
 # input pins to a setup margin of their own (2c): their capture clock pins
 # get more setup uncertainty, and the paths that then miss setup have
 # their cells sized up.
+#
+# Later rounds (MEND_ROUND=3 and on) do what the second does, on the second
+# round's stage, which each rewrites. The stage's recipe runs one while the
+# report of the round before counts anything for another round (FLW-0132),
+# up to the fourth round, and stops at a round that finds nothing it can
+# mend (FLW-0122). The detailed route does not repeat exactly from one
+# machine to another (on a clean build the top's route before the ECO
+# ended after 8 iterations, where the route of the signed-off build ended
+# after 6), so what two rounds leave differs from build to build.
 
 # Why 2: a partition's timing views give its input pins scalar setup and
 # hold values and no transition limit, so the top neither sees a slow edge
@@ -113,12 +122,17 @@ set mend_round 1
 if {[info exists ::env(MEND_ROUND)]} {
     set mend_round $::env(MEND_ROUND)
 }
-# Each round's database and parasitics in, and its stage out
+# Each round's database and parasitics in, its stage out, the prefix of
+# the cells it adds and the name of its reports. A round after the second
+# reads and writes the second round's stage.
 set rounds {
-    1 {5_3_eco 5_3_eco_after 5_4_mend mend}
-    2 {5_4_mend 5_4_mend 5_5_mend2 mend2}
+    1 {5_3_eco 5_3_eco_after 5_4_mend mend 5_4_mend}
+    2 {5_4_mend 5_4_mend 5_5_mend2 mend2 5_5_mend2}
 }
-lassign [dict get $rounds $mend_round] in_db in_spef out prefix
+if {$mend_round > 2} {
+    dict set rounds $mend_round [list 5_5_mend2 5_5_mend2 5_5_mend2 mend$mend_round 5_5_mend2_round$mend_round]
+}
+lassign [dict get $rounds $mend_round] in_db in_spef out prefix tag
 if {$report_step} {
     read_db $build/$out.odb
 } else {
@@ -248,7 +262,7 @@ proc report_partition_setup_margin {} {
 }
 
 if {$report_step} {
-    set file [open $reports/${out}_partition_slew.rpt w]
+    set file [open $reports/${tag}_partition_slew.rpt w]
     puts $file "# Partition input pins over $partition_input_slew ps at $partition_slew_corner on the mended, extracted top"
     set over [partition_pins_over]
     foreach item $over {
@@ -265,16 +279,17 @@ if {$report_step} {
     }
     utl::info FLW 129 [format "after the mend: worst hold %.1f ps, worst setup %.1f ps, %d slew or capacitance violations, %d partition input pins over %s ps" \
         [worst min] [worst max] $electrical [llength $over] $partition_input_slew]
-    utl::info FLW 132 "for another round: [expr {$electrical + $repeat}] (pins over their limit, and partition pins over $mend_repeat_slew ps)"
-    if {$mend_round == 2} {
-        report_partition_setup_margin
+    set short {}
+    if {$mend_round >= 2} {
+        set short [report_partition_setup_margin]
     }
+    utl::info FLW 132 "for another round: [expr {$electrical + $repeat + [llength $short]}] (pins over their limit, partition pins over $mend_repeat_slew ps and, after the first round, partition pins that miss the setup margin)"
     exit
 }
 
-# From here on the second round times setup with the margin.
+# From here on the second and later rounds time setup with the margin.
 set short_partition_pins {}
-if {$mend_round == 2} {
+if {$mend_round >= 2} {
     set short_partition_pins [report_partition_setup_margin]
 }
 
@@ -477,7 +492,7 @@ foreach name $self_marker_nets {
 }
 utl::info FLW 127 "the wires of $touched nets whose pins changed are routed again"
 
-global_route -end_incremental -congestion_report_file $reports/${out}_congestion.rpt -allow_congestion
+global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt -allow_congestion
 set_routing_layers -signal $min_signal_layer-$route_top_layer -clock $min_clock_layer-$route_top_layer
 global_connect
 
@@ -485,15 +500,15 @@ global_connect
 
 set handled {}
 set access_retries 0
-route_with_access_retries [list -output_drc $reports/${out}_drc.rpt -output_maze $build/${out}_maze.log \
+route_with_access_retries [list -output_drc $reports/${tag}_drc.rpt -output_maze $build/${tag}_maze.log \
     -droute_end_iter $route_end_iteration -verbose 1] 3 access_retries handled
-set file [open $reports/${out}_drc.rpt]
+set file [open $reports/${tag}_drc.rpt]
 set markers [regexp -all {violation type} [read $file]]
 close $file
 if {$markers && $route_markers_allowed} {
-    utl::warn FLW 77 "the mend's detailed route leaves $markers markers, carried on as the level allows (reports/${out}_drc.rpt)"
+    utl::warn FLW 77 "the mend's detailed route leaves $markers markers, carried on as the level allows (reports/${tag}_drc.rpt)"
 } elseif {$markers} {
-    write_db $build/${out}_failed.odb
+    write_db $build/${tag}_failed.odb
     error "the mend's detailed route leaves $markers markers"
 }
 

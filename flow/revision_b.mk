@@ -20,7 +20,7 @@ REVB_COMMON    := $(FLOW)/platform.tcl $(FLOW)/plan.tcl $(FLOW)/ecmp_top.tcl $(F
 revb_inputs_5_route = $(REVB_COMMON) $(FLOW)/revision_b.tcl $(FLOW)/route_access.tcl
 revb_inputs_5_3_eco = $(REVB_COMMON) $(FLOW)/eco.tcl $(FLOW)/eco_procs.tcl $(FLOW)/route_access.tcl
 revb_inputs_5_4_mend = $(REVB_COMMON) $(FLOW)/mend.tcl $(FLOW)/eco_procs.tcl $(FLOW)/route_access.tcl
-revb_inputs_5_5_mend2 = $(revb_inputs_5_4_mend)
+revb_inputs_5_5_mend2 = $(revb_inputs_5_4_mend) $(FLOW)/mend_rounds.sh
 revb_inputs_6_final = $(REVB_COMMON) $(FLOW)/finish.tcl $(FLOW)/stream_gds.py $(FLOW)/layout_image.py
 
 $(REVB)/%.key: FORCE
@@ -51,9 +51,7 @@ $(REVB)/5_4_mend.odb: $(REVB)/5_4_mend.key $(REVB)/5_3_eco.odb
 	@grep -E 'FLW-012[0268]' $(@D)/5_4_mend.log; grep -E 'FLW-0129' $(@D)/5_4_mend_report.log
 
 $(REVB)/5_5_mend2.odb: $(REVB)/5_5_mend2.key $(REVB)/5_4_mend.odb
-	$(REVB_ENV) MEND_ROUND=2 $(REVB_OPENROAD) -log $(@D)/5_5_mend2.log $(FLOW)/mend.tcl > $(@D)/5_5_mend2.out || { tail -3 $(@D)/5_5_mend2.out; exit 1; }
-	$(REVB_ENV) MEND_ROUND=2 MEND_STEP=report $(REVB_OPENROAD) -log $(@D)/5_5_mend2_report.log $(FLOW)/mend.tcl > $(@D)/5_5_mend2_report.out || { tail -3 $(@D)/5_5_mend2_report.out; exit 1; }
-	@grep -E 'FLW-01(2[0268]|3[35])' $(@D)/5_5_mend2.log; grep -E 'FLW-01(29|33)' $(@D)/5_5_mend2_report.log
+	$(REVB_ENV) $(FLOW)/mend_rounds.sh $(@D) $(REVB_OPENROAD)
 
 $(REVB)/6_final.done: $(REVB)/6_final.key $(REVB)/5_5_mend2.odb
 	$(REVB_ENV) FINAL_SOURCE=5_5_mend2 $(REVB_OPENROAD) -log $(@D)/6_final.log $(FLOW)/finish.tcl > $(@D)/6_final.out || { tail -3 $(@D)/6_final.out; exit 1; }

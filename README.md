@@ -91,7 +91,7 @@ KLayout and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 | `make early` | `signoff --early` on every placed level |
 | `make signoff` | every level to GDS and revision B, `signoff run` on each, then flat timing (`make flat-timing`: setup at SS, hold, slew limits and the clock targets at SS and FF, with a run that leaves one lane's parasitics out and must fail) and the checks on the final databases; writes its wall time to `build/signoff/duration.txt`. Run as `make -j2 signoff` from a clean checkout it took 301 minutes before revision B was added (run clean-1, beside other runs on 15 cores, at a lower priority) |
 | `make ecmp_lane-eco` (any level) | the timing ECO on a routed database (stage 5_3_eco) |
-| `make ecmp_top-mend` | the top's last mend after its ECO, in two rounds (stages 5_4_mend and 5_5_mend2, `flow/mend.tcl`): strong drivers or repeaters for pins over their slew or capacitance limit, drivers of partition input pins over 150 ps at SS sized up and repeaters on nets whose partition pins stay over 250 ps, the router's non-default rules taken off, nets that a marker names alone torn up, in the second round the top's paths into partition input pins held to 50 ps of setup margin by sizing (plan, section 9.6), a route, and an extraction that lists what is left; revision B has the same stages |
+| `make ecmp_top-mend` | the top's last mend after its ECO, in two rounds (stages 5_4_mend and 5_5_mend2, `flow/mend.tcl`), and up to two more on stage 5_5_mend2 while the round before leaves anything to mend (`flow/mend_rounds.sh`): strong drivers or repeaters for pins over their slew or capacitance limit, drivers of partition input pins over 150 ps at SS sized up and repeaters on nets whose partition pins stay over 250 ps, the router's non-default rules taken off, nets that a marker names alone torn up, in the second round the top's paths into partition input pins held to 50 ps of setup margin by sizing (plan, section 9.6), a route, and an extraction that lists what is left; revision B has the same stages |
 | `make revb-final` | revision B: the chip-floorplan ECO on the top's final database (`flow/revision_b.tcl`), the timing ECO with the revision B budgets, and the final stage, in `build/ecmp_top_revb` |
 | `make signoff-revb`, `make check-revb` | `signoff run` on revision B (`signoff/ecmp_top_revb.toml`, with the frozen table), and the ECO's own limits (5% of the top's instances, partitions in place, result pins on the north edge of the north-east region), which must fail against the top's placed database |
 | `make handoff` | the top's hand-off views of both revisions in `build/handoff` (GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode, with a record of their sources); the abstract must keep the chip's M7 tracks free and its pins on their sides, and the whole-layer abstract that it is made from must fail that check |
