@@ -26,27 +26,40 @@ cells in blue, fillers left out. The placed top of run place-1 is in
 `runs/ecmp_top-place.png`, and that of the seventh pass in
 `runs/ecmp_top-place-7.png`.*
 
-**Status: revisions A and B signed off at every level.** `ecmp_lane` (run
-signoff-lane-15, +15.4 ps setup at SS, +17.5 ps hold), `ecmp_maint` (run
-signoff-maint-16, +32.1 ps, +17.0 ps), `ecmp_top` (run signoff-top-10,
-+50.6 ps, +4.0 ps) and revision B (run signoff-revb-5, +43.5 ps, +4.5 ps)
-each give SIGNOFF PASS on the current RTL. The top is the ninth pass's
-layout (die 285.228 x 427.680 um, 121,986 um2, height 1.4994 times the
-width, plan section 9.2): global route (grt-top-31) with no overflow, a
-detailed route (route-top-11) with no marker, the timing ECO (eco-top-14,
-the same as eco-top-12) and its mend (`flow/mend.tcl`: mend-top-1, and
-mend-top-3 for the second round), which took the router's non-default
-rules off, gave the last nets over their slew limit a strong driver or a
-repeater, sized the drivers of partition input pins over 150 ps at SS, put
-repeaters on the update bus nets to lanes 2 and 3, held the top's paths
-into partition input pins to 50 ps of setup margin (plan section 9.6), and
-routed with no marker. Flat timing (run flat-9) passes at SS and FF: setup
-+11.6 ps at SS, hold +7.3 ps at SS and +3.0 ps at FF, no pin over its slew
-limit, and the clock targets (550.1 ps latest, 76.8 ps of skew at SS,
-87.5 ps at FF). Revision B was made again from the eleventh pass's top
-(run revb-9). The hand-off views of both revisions are the eleventh pass's
-(run handoff-4). The one miss, the lane's utilization, stands in
-`signoff/pending` and under Open items.
+**Status: the partitions are signed off and repeat from a clean build; the
+top and revision B were signed off on databases that a clean build does
+not repeat, and a clean build's top is not signed off.** `ecmp_lane` (run
+signoff-lane-15, +15.4 ps setup at SS, +17.5 ps hold) and `ecmp_maint`
+(run signoff-maint-16, +32.1 ps, +17.0 ps) give SIGNOFF PASS, and a clean
+build of the committed files repeated both runs' figures (run clean-2,
+twelfth pass). `ecmp_top` (run signoff-top-10, +50.6 ps, +4.0 ps) and
+revision B (run signoff-revb-5, +43.5 ps, +4.5 ps) gave SIGNOFF PASS on
+the databases of the earlier machine. On a clean build the top's global
+route repeats grt-top-31, but its detailed route does not repeat
+route-top-11 (8 iterations against 6; -7.9 against -11.6 ps of setup
+before the ECO), so every later stage differs; a clean build of commit
+979fa38 on two other machines failed the top's sign-off with one pin over
+its slew limit after the mend (`detour_1_46010084/A`, 0.4092 ns at SS
+against 0.32) and +6.3 ps of setup against the recorded +50.6 ps. Those
+items stand in `signoff/pending`. The mend now runs up to two more rounds
+while the round before leaves anything to mend (`flow/mend_rounds.sh`),
+which has not yet run on a routed top; clean-2 stopped before its mend.
+The top of signoff-top-10 is the ninth pass's layout (die 285.228 x
+427.680 um, 121,986 um2, height 1.4994 times the width, plan section 9.2):
+global route (grt-top-31) with no overflow, a detailed route
+(route-top-11) with no marker, the timing ECO (eco-top-14, the same as
+eco-top-12) and its mend (`flow/mend.tcl`: mend-top-1, and mend-top-3 for
+the second round), which took the router's non-default rules off, gave
+the last nets over their slew limit a strong driver or a repeater, sized
+the drivers of partition input pins over 150 ps at SS, put repeaters on
+the update bus nets to lanes 2 and 3, held the top's paths into partition
+input pins to 50 ps of setup margin (plan section 9.6), and routed with no
+marker. Flat timing of that database (run flat-9) passes at SS and FF:
+setup +11.6 ps at SS, hold +7.3 ps at SS and +3.0 ps at FF, no pin over
+its slew limit, and the clock targets (550.1 ps latest, 76.8 ps of skew at
+SS, 87.5 ps at FF). Revision B was made from it (run revb-9). The hand-off
+views of both revisions are the eleventh pass's (run handoff-4). The
+lane's utilization is a miss in `signoff/pending` and under Open items.
 
 **RTL freeze** is declared from this revision on. A later RTL change needs
 a reason from a report, a review or a failing test, given in its commit.
@@ -123,6 +136,14 @@ source and loads of their chains (a report, not a check).
 
 ## Open items
 
+- A clean build does not repeat the signed-off top: its detailed route
+  differs from route-top-11 with the same inputs (run clean-2), and a
+  clean build of commit 979fa38 elsewhere failed the top's sign-off on one
+  pin over its slew limit and on the recorded setup figure (both in
+  `signoff/pending`). The mend's further rounds (`flow/mend_rounds.sh`)
+  have not yet run on a routed top, and no clean build of the top or of
+  revision B has been signed off; the figures in `runs/signoff.csv` for
+  the top and revision B are those of signoff-top-10 and signoff-revb-5.
 - The top's timing ECO (run eco-top-14, as eco-top-12) still stops twice
   in its first round on scan enable pins without an access point
   (DRT-1231 at `u_request.profile_table[64]_reg/SE` and
