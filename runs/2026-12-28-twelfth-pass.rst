@@ -106,11 +106,43 @@ stage); it has not run on a routed top.
 5 Where the clean build stood at the end
 ========================================
 
-At 09:17 the clean build's top stood in the ECO's first round (138 cells
-added, its route at 611 markers after three iterations, 6 drivers sized
-up). The make that ran it was stopped at 08:30, before the mend was
-changed, and the ECO's session was left to finish; the mend then runs
-from the current script. No sign-off of a clean build's top has run.
+The make that ran the build was stopped at 08:30, before the mend was
+changed, and the ECO's session (07:57 to 10:22, 12 threads) was left to
+finish. Its rounds:
+
+==========  ==========================================================  ========
+Round       Changes                                                     Markers
+==========  ==========================================================  ========
+1           138 cells added, 280 nets routed again; the route stopped   611
+            once on DRT-1231
+            (``u_request.profile_tst.profile_table[64]_reg/SE``, one of
+            the two pins of eco-top-12) and ran again
+2           6 drivers sized up, 12 nets routed again                    611
+3           13 delay buffers taken out for the port window (registers   611
+            from 66.0 to 38.6 ps of the mean at worst), 23 cells added,
+            59 nets routed again; the markers named the same 348 nets
+            as before the tear-up (FLW-0113)
+==========  ==========================================================  ========
+
+::
+
+    [INFO FLW-0073] after the ECO: worst hold 5.0 ps, worst setup 12.5 ps, 1 slew or capacitance violations
+
+eco-top-14 had ended at +27.2 ps, +4.1 ps and one pin over its limit,
+with 1,178 markers. The mend's first round then ran from the current
+script (run mend-top-4, ``make build/ecmp_top/5_4_mend.odb``, from
+10:28).
+
+Round 1 (mend-top-4) ended with make's exit code 0: 14 nets got
+repeaters (the update bus to lane 2 and ``u_maint/scan_in``), 135 nets
+were routed again, and the route ended with no markers. Its report::
+
+    [INFO FLW-0129] worst hold 4.1 ps, worst setup 25.8 ps, 1 slew or capacitance violations, 14 partition input pins over 150 ps
+
+The further rounds (``flow/mend_rounds.sh``), the final stage, the top's
+sign-off, flat timing and revision B did not run in this pass: the
+machine was replaced after round 1 and its build folder was lost. The
+clean build's top is therefore still not signed off.
 
 6 CI
 ====
