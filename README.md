@@ -16,34 +16,42 @@ and `ecmp_top`, with 27 SRAMs in all. The specification is in
 
 ![ecmp_top after routing, its ECO and its mend](runs/ecmp_top-final.png)
 
-*ecmp_top routed, after its ECO and the two rounds of its mend (run
-mend-top-3 in `runs/runs.csv`, the eleventh pass's final stage): the
-maintenance partition at the north, the four lanes in two rows below it,
-the request registers and hold buffers in the west strip, the transport
-registers in the channels and the result output registers along the east
-edge of the north-east region. Partitions are shown as blocks, top-level
+*ecmp_top routed from an empty build folder, after its ECO and the four
+rounds of its mend (run clean-3 in `runs/runs.csv`, the thirteenth pass's
+final stage): the maintenance partition at the north, the four lanes in
+two rows below it, the request registers and hold buffers in the west
+strip, the transport registers in the channels and the ECO's detour
+buffers south of the lanes. Partitions are shown as blocks, top-level
 cells in blue, fillers left out. The placed top of run place-1 is in
 `runs/ecmp_top-place.png`, and that of the seventh pass in
 `runs/ecmp_top-place-7.png`.*
 
-**Status: the partitions are signed off and repeat from a clean build; the
-top and revision B were signed off on databases that a clean build does
-not repeat, and a clean build's top is not signed off.** `ecmp_lane` (run
-signoff-lane-15, +15.4 ps setup at SS, +17.5 ps hold) and `ecmp_maint`
-(run signoff-maint-16, +32.1 ps, +17.0 ps) give SIGNOFF PASS, and a clean
-build of the committed files repeated both runs' figures (run clean-2,
-twelfth pass). `ecmp_top` (run signoff-top-10, +50.6 ps, +4.0 ps) and
-revision B (run signoff-revb-5, +43.5 ps, +4.5 ps) gave SIGNOFF PASS on
-the databases of the earlier machine. On a clean build the top's global
-route repeats grt-top-31, but its detailed route does not repeat
-route-top-11 (8 iterations against 6; -7.9 against -11.6 ps of setup
-before the ECO), so every later stage differs; a clean build of commit
-979fa38 on two other machines failed the top's sign-off with one pin over
-its slew limit after the mend (`detour_1_46010084/A`, 0.4092 ns at SS
-against 0.32) and +6.3 ps of setup against the recorded +50.6 ps. Those
-items stand in `signoff/pending`. The mend now runs up to two more rounds
-while the round before leaves anything to mend (`flow/mend_rounds.sh`),
-which has not yet run on a routed top; clean-2 stopped before its mend.
+**Status: the partitions are signed off and repeat from a clean build;
+a clean build's top reaches the final stage with no pin over its limit,
+and sign-off's layout and timing checks pass on it, but its full sign-off
+has not finished; revision B was signed off only on the earlier
+machine's database.** `ecmp_lane` (run signoff-lane-15, +15.4 ps setup at
+SS, +17.5 ps hold) and `ecmp_maint` (run signoff-maint-16, +32.1 ps,
++17.0 ps) give SIGNOFF PASS, and two clean builds of the committed files
+on two machines repeated both runs' figures (runs clean-2 and clean-3).
+`ecmp_top` (run signoff-top-10, +50.6 ps, +4.0 ps) and revision B (run
+signoff-revb-5, +43.5 ps, +4.5 ps) gave SIGNOFF PASS on the databases of
+an earlier machine. The top's layout does not repeat from machine to
+machine: clean-2 repeated grt-top-31's global route and then not its
+detailed route, and clean-3 read +16.7 ps of setup at its global route
+against +50.7 ps. Clean-3, at commit 9f75c44, ran the ECO and then
+four rounds of the mend (`flow/mend_rounds.sh`, thirteenth pass): its
+third round put `detour_route_1_17714861/A` at 333.9 ps against the
+320 ps limit and its fourth mended it, and the final stage reads +53.3 ps
+of setup at SS, +4.1 ps of hold at FF and no pin over its limit.
+A run of sign-off's layout and timing checks on that database (run
+so-top-q1, `--only`, so no sign-off; DRC, LVS, antennas, equivalence and
+the function checks left out) passed every item but the two pending rows
+of commit 979fa38's clean build, the slew pin and the setup figure, under
+which nothing now fails; both rows are removed, and the setup figure
+(+53.3 ps) and hold figure (+4.1 ps) lie within the record's bands around
+signoff-top-10's. The full sign-off of clean-3's top (run signoff-top-11)
+has not finished.
 The top of signoff-top-10 is the ninth pass's layout (die 285.228 x
 427.680 um, 121,986 um2, height 1.4994 times the width, plan section 9.2):
 global route (grt-top-31) with no overflow, a detailed route
@@ -136,14 +144,17 @@ source and loads of their chains (a report, not a check).
 
 ## Open items
 
-- A clean build does not repeat the signed-off top: its detailed route
-  differs from route-top-11 with the same inputs (run clean-2), and a
-  clean build of commit 979fa38 elsewhere failed the top's sign-off on one
-  pin over its slew limit and on the recorded setup figure (both in
-  `signoff/pending`). The mend's further rounds (`flow/mend_rounds.sh`)
-  have not yet run on a routed top, and no clean build of the top or of
-  revision B has been signed off; the figures in `runs/signoff.csv` for
-  the top and revision B are those of signoff-top-10 and signoff-revb-5.
+- The top's layout does not repeat from machine to machine at the same
+  thread counts (clean-2 and clean-3 differ from global or detailed route
+  on; the partitions repeat), so each clean build's top is a new layout
+  whose sign-off has to be run again. Clean-3's top has passed sign-off's layout and timing checks
+  (so-top-q1), and its full sign-off (signoff-top-11) has not finished. Revision B has
+  not been built or signed off from a clean build; the figures in
+  `runs/signoff.csv` for revision B are those of signoff-revb-5.
+- The mend's rounds can put a pin over its limit that the round before
+  left within it (clean-3, round 3); `flow/mend_rounds.sh` stops after
+  four rounds, so a build whose fourth round leaves a pin over ends with
+  it.
 - The top's timing ECO (run eco-top-14, as eco-top-12) still stops twice
   in its first round on scan enable pins without an access point
   (DRT-1231 at `u_request.profile_table[64]_reg/SE` and
