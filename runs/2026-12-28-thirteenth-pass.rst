@@ -150,16 +150,61 @@ signoff-top-10 (+50.6 ps of setup, +4.0 ps of hold) hold for this
 database within the record's bands, so ``runs/signoff.csv`` is kept.
 
 A full sign-off at 8 jobs, started at 18:58 beside it, was stopped at
-19:09 and again at 19:19 so that it would read the pending list without
-those rows; the full run of 19:19 (14 jobs, run signoff-top-11)
-had not finished when this record was written.
+19:09, once the electrical row was seen to be stale; a second, started at
+19:14, was stopped at 19:19 for the record row. A third, at 19:19, did
+not start (``SIGNOFF ERROR: another run is using ... give another --out``:
+the stopped run's folder). The fourth, from 19:27 at 14 jobs into a
+folder of its own (run signoff-top-11), FULL-RUN-RESULT
 
-6 What did not run
+6 Flat timing (run flat-10)
+===========================
+
+``make flat-timing`` with the partitions' sign-off runs of clean-3 and
+the parasitics of so-top-q1 (19:29 to 19:44) passes at SS and fails at
+FF::
+
+    SS: FIGURE setup_wns_ps 18.0    FIGURE hold_wns_ps 9.7    FLAT PASS SS
+    FF: FIGURE hold_wns_ps -13.9    FLAT FAIL: hold slack -13.9 ps at FF
+
+No pin is over its slew limit at either corner; core_clk's skew is 79.1
+ps at SS and 87.7 ps at FF, its latest arrival 554.8 ps at SS; the run
+without lane 2's parasitics fails as it must. The five hold misses at FF:
+
+==================  ================================================  ======
+Start               End                                               Slack
+==================  ================================================  ======
+``scan_in[2]``      ``u_lane2/g_pool[0].u_pool_sram.wdata[26]_reg``   -13.9
+``req_key[640]``    ``u_request.input_key[640]_reg``                  -10.7
+``req_group[22]``   ``u_request.input_group[22]_reg``                 -9.4
+``req_group[32]``   ``u_request.input_group[32]_reg``                 -8.8
+``req_key[1158]``   ``u_request.input_key[1158]_reg``                 -8.4
+==================  ================================================  ======
+
+The top's own sign-off checks (so-top-q1, signoff-top-11) read hold at
++4.1 ps on the same database. The first path ends inside lane 2, behind
+its update word's clock gate, which the lane's timing view does not show
+the top; the other four end on top-level request registers, where flat
+timing and the top's sign-off read the same cells and wires, so the
+difference must lie in the constraints' reference edge (the port budgets
+are given at the mean clock arrival, which the two runs take over
+different sets of registers) — this was reasoned from the reports and
+not checked. Flat timing of the earlier machine's top (flat-9) passed at
++3.0 ps. The miss stands: the clean build does not pass ``make signoff``'s
+flat timing.
+
+7 What did not run
+
 ==================
 
 - Revision B was not built from this database, so no clean build of
   revision B has been signed off.
-- Flat timing across the levels, the final checks of ``make signoff``
+- The final checks of ``make signoff``
   (floorplan, channels, SLVT share, scan shift, four-state simulation,
   revision B's limits) and the hand-off views were not run on clean-3.
 
+
+8 CI
+====
+
+Run ci-27: ``.ci/run`` on a fresh clone of commit d0e26c3 with an empty
+HOME passed in 415 s (exit code 0), beside the top's sign-off checks.

@@ -29,7 +29,7 @@ cells in blue, fillers left out. The placed top of run place-1 is in
 **Status: the partitions are signed off and repeat from a clean build;
 a clean build's top reaches the final stage with no pin over its limit,
 and sign-off's layout and timing checks pass on it, but its full sign-off
-has not finished; revision B was signed off only on the earlier
+has not finished and its flat timing misses hold at FF by 13.9 ps; revision B was signed off only on the earlier
 machine's database.** `ecmp_lane` (run signoff-lane-15, +15.4 ps setup at
 SS, +17.5 ps hold) and `ecmp_maint` (run signoff-maint-16, +32.1 ps,
 +17.0 ps) give SIGNOFF PASS, and two clean builds of the committed files
@@ -51,7 +51,12 @@ of commit 979fa38's clean build, the slew pin and the setup figure, under
 which nothing now fails; both rows are removed, and the setup figure
 (+53.3 ps) and hold figure (+4.1 ps) lie within the record's bands around
 signoff-top-10's. The full sign-off of clean-3's top (run signoff-top-11)
-has not finished.
+has not finished. Flat timing of clean-3 (run flat-10) passes at SS
+(+18.0 ps setup, +9.7 ps hold) and fails at FF: five hold misses of 8.4
+to 13.9 ps, from `scan_in[2]` into lane 2's first chain register and from
+four request inputs into the top's request registers, where the top's
+own sign-off reads +4.1 ps; the cause was not found (thirteenth pass,
+section 6).
 The top of signoff-top-10 is the ninth pass's layout (die 285.228 x
 427.680 um, 121,986 um2, height 1.4994 times the width, plan section 9.2):
 global route (grt-top-31) with no overflow, a detailed route
@@ -148,7 +153,16 @@ source and loads of their chains (a report, not a check).
   thread counts (clean-2 and clean-3 differ from global or detailed route
   on; the partitions repeat), so each clean build's top is a new layout
   whose sign-off has to be run again. Clean-3's top has passed sign-off's layout and timing checks
-  (so-top-q1), and its full sign-off (signoff-top-11) has not finished. Revision B has
+  (so-top-q1), and its full sign-off (signoff-top-11) has not finished.
+  Its flat timing fails at FF (run flat-10): hold -13.9 ps from
+  `scan_in[2]` into `u_lane2/g_pool[0].u_pool_sram.wdata[26]_reg`, and
+  -10.7, -9.4, -8.8 and -8.4 ps from `req_key[640]`, `req_group[22]`,
+  `req_group[32]` and `req_key[1158]` into the top's request registers,
+  paths that the top's sign-off reads within +4.1 ps. Why flat timing
+  reads the top-level request paths worse than the top's sign-off does
+  was not found; the port budgets' reference edge (the mean clock
+  arrival, taken over other registers in flat timing) is a guess that was
+  not checked. So `make signoff` does not pass on a clean build. Revision B has
   not been built or signed off from a clean build; the figures in
   `runs/signoff.csv` for revision B are those of signoff-revb-5.
 - The mend's rounds can put a pin over its limit that the round before
