@@ -184,11 +184,14 @@ The top's own sign-off checks (so-top-q1, signoff-top-11) read hold at
 +4.1 ps on the same database. The first path ends inside lane 2, behind
 its update word's clock gate, which the lane's timing view does not show
 the top; the other four end on top-level request registers, where flat
-timing and the top's sign-off read the same cells and wires, so the
-difference must lie in the constraints' reference edge (the port budgets
-are given at the mean clock arrival, which the two runs take over
-different sets of registers) — this was reasoned from the reports and
-not checked. Flat timing of the earlier machine's top (flat-9) passed at
+timing and the top's sign-off read the same cells and wires. The two
+runs refer the request ports' budgets to different clock pins: the top's
+sign-off to ``profile_data[1]_reg/CLK`` (its effective SDC at FF, where
+``req_key[640]`` reads +8.9 ps of hold and ``req_group[22]`` +10.2 ps),
+flat timing to ``lane_req_key[4]_reg/CLK``, at 252.6 ps at FF in its
+hold report. Both name it by sign-off's ``at_mean_arrival``, over
+different netlists; why they settle on different registers, and which a
+chip's budget should use, was not found. Flat timing of the earlier machine's top (flat-9) passed at
 +3.0 ps. The miss stands: the clean build does not pass ``make signoff``'s
 flat timing.
 

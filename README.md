@@ -55,8 +55,8 @@ has not finished. Flat timing of clean-3 (run flat-10) passes at SS
 (+18.0 ps setup, +9.7 ps hold) and fails at FF: five hold misses of 8.4
 to 13.9 ps, from `scan_in[2]` into lane 2's first chain register and from
 four request inputs into the top's request registers, where the top's
-own sign-off reads +4.1 ps; the cause was not found (thirteenth pass,
-section 6).
+own sign-off reads +8.9 ps and more: the two runs refer the port
+budgets to different registers' clock pins (thirteenth pass, section 6).
 The top of signoff-top-10 is the ninth pass's layout (die 285.228 x
 427.680 um, 121,986 um2, height 1.4994 times the width, plan section 9.2):
 global route (grt-top-31) with no overflow, a detailed route
@@ -158,11 +158,13 @@ source and loads of their chains (a report, not a check).
   `scan_in[2]` into `u_lane2/g_pool[0].u_pool_sram.wdata[26]_reg`, and
   -10.7, -9.4, -8.8 and -8.4 ps from `req_key[640]`, `req_group[22]`,
   `req_group[32]` and `req_key[1158]` into the top's request registers,
-  paths that the top's sign-off reads within +4.1 ps. Why flat timing
-  reads the top-level request paths worse than the top's sign-off does
-  was not found; the port budgets' reference edge (the mean clock
-  arrival, taken over other registers in flat timing) is a guess that was
-  not checked. So `make signoff` does not pass on a clean build. Revision B has
+  paths that the top's sign-off reads within +4.1 ps. The two runs
+  refer the request ports' budgets to different registers' clock pins:
+  the top's sign-off to `profile_data[1]_reg/CLK` (its effective SDC,
+  so-top-q1), flat timing to `lane_req_key[4]_reg/CLK` (252.6 ps at FF,
+  its hold report); why the mean-arrival choice differs, and which
+  reference a chip's budget should use, was not settled. So `make
+  signoff` does not pass on a clean build. Revision B has
   not been built or signed off from a clean build; the figures in
   `runs/signoff.csv` for revision B are those of signoff-revb-5.
 - The mend's rounds can put a pin over its limit that the round before
