@@ -154,7 +154,13 @@ A full sign-off at 8 jobs, started at 18:58 beside it, was stopped at
 19:14, was stopped at 19:19 for the record row. A third, at 19:19, did
 not start (``SIGNOFF ERROR: another run is using ... give another --out``:
 the stopped run's folder). The fourth, from 19:27 at 14 jobs into a
-folder of its own (run signoff-top-11), FULL-RUN-RESULT
+folder of its own (run signoff-top-11), had passed 27 checks by 19:57
+(lock, size, equiv, structure, design, bench, antenna, coverage,
+crossings, gatesim, rtl, placement, grid, mutants, parasitics,
+electrical 13 of 13, slack, corners, macros, power, lvs, exceptions,
+clocks, constrained, sdc, ir, routing) and was in its DRC (127 of 250
+windows written); it was stopped before its DRC and record checks ended,
+so it gave no verdict and the clean build's top is not signed off.
 
 6 Flat timing (run flat-10)
 ===========================
