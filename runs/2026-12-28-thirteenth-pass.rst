@@ -154,13 +154,14 @@ A full sign-off at 8 jobs, started at 18:58 beside it, was stopped at
 19:14, was stopped at 19:19 for the record row. A third, at 19:19, did
 not start (``SIGNOFF ERROR: another run is using ... give another --out``:
 the stopped run's folder). The fourth, from 19:27 at 14 jobs into a
-folder of its own (run signoff-top-11), had passed 27 checks by 19:57
-(lock, size, equiv, structure, design, bench, antenna, coverage,
-crossings, gatesim, rtl, placement, grid, mutants, parasitics,
-electrical 13 of 13, slack, corners, macros, power, lvs, exceptions,
-clocks, constrained, sdc, ir, routing) and was in its DRC (127 of 250
-windows written); it was stopped before its DRC and record checks ended,
-so it gave no verdict and the clean build's top is not signed off.
+folder of its own (run signoff-top-11), ended at 20:09 (42 minutes)::
+
+    PASS  drc          3 of 3 items passed, 2324 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ecmp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+So the clean build's top is signed off at commit 9f75c44's flow, with
+the pending list as it now stands.
 
 6 Flat timing (run flat-10)
 ===========================

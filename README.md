@@ -28,8 +28,8 @@ cells in blue, fillers left out. The placed top of run place-1 is in
 
 **Status: the partitions are signed off and repeat from a clean build;
 a clean build's top reaches the final stage with no pin over its limit,
-and sign-off's layout and timing checks pass on it, but its full sign-off
-has not finished and its flat timing misses hold at FF by 13.9 ps; revision B was signed off only on the earlier
+and gives SIGNOFF PASS (run signoff-top-11), but its flat timing misses
+hold at FF by 13.9 ps; revision B was signed off only on the earlier
 machine's database.** `ecmp_lane` (run signoff-lane-15, +15.4 ps setup at
 SS, +17.5 ps hold) and `ecmp_maint` (run signoff-maint-16, +32.1 ps,
 +17.0 ps) give SIGNOFF PASS, and two clean builds of the committed files
@@ -50,8 +50,9 @@ the function checks left out) passed every item but the two pending rows
 of commit 979fa38's clean build, the slew pin and the setup figure, under
 which nothing now fails; both rows are removed, and the setup figure
 (+53.3 ps) and hold figure (+4.1 ps) lie within the record's bands around
-signoff-top-10's. The full sign-off of clean-3's top (run signoff-top-11)
-has not finished. Flat timing of clean-3 (run flat-10) passes at SS
+signoff-top-10's. The full sign-off of clean-3's top (run signoff-top-11,
+14 jobs, 42 minutes) then gave SIGNOFF PASS: 30 checks passed, DRC among
+them, and the record's 20 figures within their bands. Flat timing of clean-3 (run flat-10) passes at SS
 (+18.0 ps setup, +9.7 ps hold) and fails at FF: five hold misses of 8.4
 to 13.9 ps, from `scan_in[2]` into lane 2's first chain register and from
 four request inputs into the top's request registers, where the top's
@@ -153,7 +154,7 @@ source and loads of their chains (a report, not a check).
   thread counts (clean-2 and clean-3 differ from global or detailed route
   on; the partitions repeat), so each clean build's top is a new layout
   whose sign-off has to be run again. Clean-3's top has passed sign-off's layout and timing checks
-  (so-top-q1), and its full sign-off (signoff-top-11) has not finished.
+  (so-top-q1) and gave SIGNOFF PASS in full (signoff-top-11).
   Its flat timing fails at FF (run flat-10): hold -13.9 ps from
   `scan_in[2]` into `u_lane2/g_pool[0].u_pool_sram.wdata[26]_reg`, and
   -10.7, -9.4, -8.8 and -8.4 ps from `req_key[640]`, `req_group[22]`,
