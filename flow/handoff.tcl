@@ -89,8 +89,9 @@ if {$corner eq "SS"} {
 
 # As for the partitions' views, the model is written from a copy of the
 # constraints without the port driver, which it would count into every
-# arc. The constraints are read before the parasitics, as in the final
-# stage, because a load set after a SPEF is read is timed wrongly.
+# arc. The parasitics are read before the constraints, as sign-off reads
+# them, so that the port budgets refer to the same reference register
+# (polypore-ECMP integration notes, section 4).
 set source [open $::env(SDC_FUNC)]
 set text [read $source]
 close $source
@@ -102,10 +103,10 @@ foreach line [split $text \n] {
     }
 }
 close $copy
+read_spef $final/$level.spef
 set ::clock_tree_built 1
 read_constraints $sdc
 set_propagated_clock [all_clocks]
-read_spef $final/$level.spef
 
 write_timing_model -library_name ${library}_$corner -cell_name $level $views/$level.$corner.lib
 

@@ -82,20 +82,28 @@ $(SIGNOFF_ROOT)/four-state-final.pass: $(RTL_FILES) tb/four_state_tb.sv
 	$(MAKE) --no-print-directory four-state && touch $@
 
 # Flat timing at SS and FF from the levels' sign-off runs, then once with
-# the parasitics of one lane copy left out, which must fail.
+# the parasitics of one lane copy left out and the reference registers held
+# to a copy of the top's effective constraints that names another register,
+# which must fail on both.
 flat-timing:
 	rm -rf $(FLAT_ROOT) && mkdir -p $(FLAT_ROOT)
+	sed 's/-reference_pin \[get_pins {[^}]*}\]/-reference_pin [get_pins {no_such_reference_reg\/CLK}]/' \
+	    $(SIGNOFF_ROOT)/ecmp_top/timing/func/FF/effective.sdc > $(FLAT_ROOT)/wrong_reference.sdc
+	grep -q 'no_such_reference_reg' $(FLAT_ROOT)/wrong_reference.sdc
 	for corner in SS FF; do \
 	    CORNER=$$corner SIGNOFF_ROOT=$(SIGNOFF_ROOT) FLAT_OUT=$(FLAT_ROOT) \
 	        sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_ROOT)/$$corner.log 2>&1 & \
 	done; \
 	CORNER=FF SIGNOFF_ROOT=$(SIGNOFF_ROOT) FLAT_OUT=$(FLAT_ROOT)/skip_spef FLAT_SKIP_SPEF=u_lane2 \
+	    FLAT_REFERENCE_SDC=$(FLAT_ROOT)/wrong_reference.sdc \
 	    sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_ROOT)/skip_spef.log 2>&1; \
 	wait
 	grep -h '^FIGURE\|^FLAT' $(FLAT_ROOT)/SS.log $(FLAT_ROOT)/FF.log
 	cat $(FLAT_ROOT)/SS_clock.txt
 	grep -h '^FLAT' $(FLAT_ROOT)/skip_spef.log
 	grep -q 'have no parasitics' $(FLAT_ROOT)/skip_spef.log
+	grep -q 'core_clk port budgets refer to .* here and to no_such_reference_reg/CLK' $(FLAT_ROOT)/skip_spef.log
+	grep -h '^REFERENCE' $(FLAT_ROOT)/SS.log $(FLAT_ROOT)/FF.log
 	grep -q '^FLAT FAIL FF' $(FLAT_ROOT)/skip_spef.log
 	grep -q '^FLAT PASS SS' $(FLAT_ROOT)/SS.log
 	grep -q '^FLAT PASS FF' $(FLAT_ROOT)/FF.log

@@ -7,7 +7,10 @@
 # netlists in place of their timing views, and annotates each copy of a
 # partition with that partition's extracted parasitics (OUT/parasitics/
 # CORNER.spef, read with -path INSTANCE). The top's functional constraints
-# are then read as they stand.
+# are read after the parasitics, with the partitions' registers left out of
+# the mean clock arrival that the port budgets refer to, and the reference
+# registers so chosen must be those of the top's sign-off run at the same
+# corner (OUT/timing/func/CORNER/effective.sdc).
 #
 # Judged here, at one corner: setup slack (SS only) and hold slack over the
 # whole design, pins over their slew limit, insertion delay of core_clk to every register of every
@@ -18,7 +21,9 @@
 #
 # Environment: CORNER (SS, TT or FF), SIGNOFF_ROOT (folder of the levels'
 # sign-off runs), FLAT_OUT (folder of the reports), FLAT_SKIP_SPEF (an
-# instance whose parasitics are left out: the bad input of the check).
+# instance whose parasitics are left out) and FLAT_REFERENCE_SDC (another
+# file of effective constraints to hold the reference registers to): the
+# bad inputs of the check.
 
 set corner      $::env(CORNER)
 set root        $::env(SIGNOFF_ROOT)
@@ -77,26 +82,18 @@ foreach inst [get_cells -hierarchical *] {
 }
 puts "leaf instances $leaves"
 
-# --------------------------------------------------------------- constraints
-
-set ::clock_tree_built 1
-set sdc [need $flow_dir/../constraints/$top.func.sdc]
-read_sdc -echo $sdc
-# The partitions' SRAM views are typical only, as in their own constraints.
-foreach master $ram_masters {
-    set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$master]
-    set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$master]
-}
-set_propagated_clock [all_clocks]
-
 # --------------------------------------------------------------- parasitics
+
+# Read before the constraints, as sign-off reads them (see below).
 
 read_spef [need $root/$top/parasitics/$corner.spef]
 set copies 0
+set copy_names {}
 foreach part $partitions {
     foreach inst [get_cells -filter "ref_name == $part"] {
         set name [get_full_name $inst]
         incr copies
+        lappend copy_names $name
         if {[info exists ::env(FLAT_SKIP_SPEF)] && $::env(FLAT_SKIP_SPEF) eq $name} {
             puts "parasitics of $name left out, as asked"
             continue
@@ -107,6 +104,89 @@ foreach part $partitions {
 puts "partition copies $copies"
 if {$copies != 5} {
     fail "$copies partition copies linked, the plan has 5"
+}
+
+# --------------------------------------------------------------- constraints
+
+# The constraints are read after the parasitics, one corner a session, as
+# sign-off reads them: their port budgets refer to the register whose
+# clock arrives nearest the mean over the top's registers at the moment
+# they are read (polypore-ECMP integration notes, section 4). The
+# partitions' registers are not in that mean; sign-off leaves them out
+# because the partitions are hardened blocks there. Here they are leaf
+# cells of the linked netlist, so while the constraints are read, the
+# register clock pins that the mean is taken over leave out every pin
+# inside a partition copy.
+set ::clock_tree_built 1
+set sdc [need $flow_dir/../constraints/$top.func.sdc]
+rename ::sta::all_registers ::sta::flat_all_registers
+proc ::sta::all_registers {args} {
+    set found [::sta::flat_all_registers {*}$args]
+    if {"-clock_pins" ni $args} {
+        return $found
+    }
+    set kept {}
+    foreach pin $found {
+        set name [get_full_name $pin]
+        set inside 0
+        foreach copy $::copy_names {
+            if {[string first $copy/ $name] == 0} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} {
+            lappend kept $pin
+        }
+    }
+    return $kept
+}
+set failed [catch {read_sdc -echo $sdc} message]
+rename ::sta::all_registers {}
+rename ::sta::flat_all_registers ::sta::all_registers
+if {$failed} {
+    puts "FLAT FAIL: constraints not read: $message"
+    exit 1
+}
+# The partitions' SRAM views are typical only, as in their own constraints.
+foreach master $ram_masters {
+    set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$master]
+    set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$master]
+}
+set_propagated_clock [all_clocks]
+
+# The reference registers must be those that the constraints named in the
+# top's sign-off run at this corner (its effective constraints, written
+# out by that run); otherwise this run would not time the budgets that the
+# block delivers. FLAT_REFERENCE_SDC names another file: the bad input of
+# the check.
+set chosen {}
+foreach key [array names ::clock_arrival::chosen] {
+    lassign [split $key ,] clock label
+    dict lappend chosen $clock $label
+}
+set effective $root/$top/timing/func/$corner/effective.sdc
+if {[info exists ::env(FLAT_REFERENCE_SDC)]} {
+    set effective $::env(FLAT_REFERENCE_SDC)
+}
+set file [open [need $effective]]
+set named {}
+foreach line [split [read $file] \n] {
+    if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{(\S+)\}\] .*-reference_pin \[get_pins \{(\S+)\}\]} $line -> kind clock pin]} {
+        dict set named $clock [string map {\\ {}} $pin] 1
+    }
+}
+close $file
+if {![dict size $named]} {
+    fail "no reference pin found in $effective"
+}
+foreach clock [lsort -unique [concat [dict keys $chosen] [dict keys $named]]] {
+    set here [expr {[dict exists $chosen $clock] ? [lsort -unique [dict get $chosen $clock]] : {}}]
+    set there [expr {[dict exists $named $clock] ? [lsort [dict keys [dict get $named $clock]]] : {}}]
+    puts "REFERENCE $corner $clock flat [join $here ,] sign-off [join $there ,]"
+    if {$here ne $there} {
+        fail "$clock port budgets refer to [join $here ,] here and to [join $there ,] in $effective"
+    }
 }
 
 # Every driver with a load must be annotated. The clock tree's dummy loads

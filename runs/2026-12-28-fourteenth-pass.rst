@@ -1,0 +1,99 @@
+.. ===========================================================================
+.. 2026-12-28-fourteenth-pass.rst -- flat timing referred to the delivered
+.. port budgets, and the clean build's revision B, sign-off and views
+.. ===========================================================================
+
+=====================================================================
+Fourteenth pass: the delivered port budgets in flat timing
+=====================================================================
+
+1 What this pass set out to show
+================================
+
+Flat timing of the clean build (run flat-10, thirteenth pass) failed hold
+at FF by up to 13.9 ps on paths that the top's sign-off of the same
+database (run signoff-top-11) read at +8.9 ps and more. Revision B, the
+final checks and the hand-off views had not been made from the clean
+build. This pass refers flat timing's port budgets to the register that
+the constraints name as sign-off reads them (polypore-ECMP integration
+notes, section 4), runs it again on the same databases, and then builds
+revision B from the clean build's top and runs ``make signoff`` and
+``make handoff`` on those databases. No layout stage of the levels
+changed: the top's, lane's and maintenance partition's databases are
+those of run clean-3 (an empty build folder at commit 9f75c44).
+
+2 Flat timing's port reference (runs flat-11, flat-12, probe-s14a)
+==================================================================
+
+``scripts/flat_timing.tcl`` read the top's functional constraints before
+any parasitics, over the linked netlist in which the partitions'
+registers are leaf cells. ``at_mean_arrival`` chooses its reference from
+the clock arrivals at the moment it is called, over every register it
+finds, so flat timing took another register than sign-off: at FF
+``lane_req_key[4]_reg`` (252.6 ps), where sign-off's effective
+constraints name ``profile_data[1]_reg`` (272.2 ps in flat timing). An
+input's arrival counts from the reference's clock edge, so every input
+arrived 19.6 ps earlier in flat timing than in sign-off at FF.
+
+The script now reads the top's and every partition copy's parasitics
+first, and while it reads the constraints the register clock pins that the
+mean is taken over leave out every pin inside a partition copy, as
+sign-off leaves out the hardened partitions. It then holds the chosen
+registers to those of the top's sign-off run at the same corner
+(``timing/func/CORNER/effective.sdc``) and fails on any difference. Run
+on the same databases as flat-10 (the partitions' sign-off runs of clean-3
+and signoff-top-11):
+
+=========  ========================================  ==========================================
+Corner     core_clk reference (flat, sign-off)       ring_clk reference (flat, sign-off)
+=========  ========================================  ==========================================
+SS         ``lane_req_key[151]_reg``, the same       ``u_command_fifo.storage[291]_reg``, the same
+FF         ``profile_data[1]_reg``, the same         ``u_command_fifo.storage[272]_reg``, the same
+=========  ========================================  ==========================================
+
+==========================  ==============  ==============
+Figure (run flat-11)        SS              FF
+==========================  ==============  ==============
+Setup WNS                   +18.0 ps        not timed
+Hold WNS                    +9.7 ps         +4.1 ps
+Pins over slew limit        0               0
+core_clk insertion, latest  554.8 ps        381.8 ps
+core_clk skew               79.1 ps         87.7 ps
+Verdict                     FLAT PASS       FLAT PASS
+==========================  ==============  ==============
+
+Flat-10 read -13.9 ps at FF; flat-11 reads +4.1 ps, the figure of the
+top's own sign-off at FF (signoff-top-11), on a top-level register path
+(``lane_req_key[774]_reg`` to ``lane_req_key[684]_reg``). A probe session
+(run probe-s14a: the flat timing script at FF followed by
+``report_checks`` from the ports) reads the five paths that failed in
+flat-10:
+
+=======================================================================  ==========  ==========
+Path (hold, FF)                                                          flat-10     probe-s14a
+=======================================================================  ==========  ==========
+``scan_in[2]`` to ``u_lane2/g_pool[0].u_pool_sram.wdata[26]_reg/SI``     -13.9 ps    +5.6 ps
+``req_key[640]`` to ``u_request.input_key[640]_reg``                     -10.7 ps    +8.9 ps
+``req_group[22]`` to ``u_request.input_group[22]_reg``                   -9.4 ps     +10.2 ps
+``req_group[32]`` to ``u_request.input_group[32]_reg``                   -8.8 ps     +10.8 ps
+``req_key[1158]`` to ``u_request.input_key[1158]_reg``                   -8.4 ps     +11.1 ps
+=======================================================================  ==========  ==========
+
+Each moved by about the 19.6 ps between the two references, and the
+request paths read as in the top's sign-off. With the delivered budgets no
+hold path fails at FF, so the layout was not changed. The scan input path
+ends behind lane 2's update word clock gate, which only flat timing
+traces; its +5.6 ps is the least margin of any path into a partition.
+
+Run flat-12 is ``make flat-timing`` with the new bad input: the run that
+leaves out lane 2's parasitics is also held to a copy of the top's FF
+effective constraints whose reference pins are renamed to
+``no_such_reference_reg/CLK``. It fails on both clocks' references, on
+the 13,422 unannotated drivers and on hold (-24.8 ps), as it must; SS and
+FF pass with flat-11's figures.
+
+The hand-off timing models (``flow/handoff.tcl``) are now written with
+the parasitics read before the constraints too, as sign-off reads them.
+The flow's own final report (``flow/finish.tcl``) still reads the
+constraints first; its figures are the flow's, not the record, and
+changing it would rebuild every level's final stage.
