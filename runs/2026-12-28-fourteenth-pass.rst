@@ -97,3 +97,30 @@ the parasitics read before the constraints too, as sign-off reads them.
 The flow's own final report (``flow/finish.tcl``) still reads the
 constraints first; its figures are the flow's, not the record, and
 changing it would rebuild every level's final stage.
+
+3 Revision B from the clean build's top (run revb-10)
+=====================================================
+
+``make revb-final`` (12 threads, 20:30 to 21:42) ran the chip-floorplan
+ECO on clean-3's final top. The figures at each stage, from its logs:
+
+=====================  ======================================================================
+Stage                  Result
+=====================  ======================================================================
+Budgets before route   revision B budgets on revision A: request inputs +47.0 ps, result
+                       outputs +298.8 ps at SS
+Request inputs         25 input buffers made hold buffers on the 25 inputs short of hold,
+                       none left short; request inputs +12.0 ps of hold at FF
+Result pins            136 on the north edge, x 249.14 to 284.56 um
+Route                  186 nets routed again; 1 router marker left
+ECO                    3 cells added, 6 nets routed again, 0 router violations; hold
+                       +5.1 ps, setup +47.0 ps, no pin over its slew or capacitance limit
+Mend round 1           2 sizing steps on drivers of partition input pins; 0 markers;
+                       11 partition input pins over 150 ps at SS
+Mend round 2           nothing to mend; 0 markers; nothing counted for another round
+Final                  setup +53.3 ps at SS, hold +5.1 ps at FF, 28,281 cells, 73.3%
+=====================  ======================================================================
+
+The route's one marker was cleared by the ECO's detailed route, which
+ended with 0 violations; each mend round then wrote its database with 0
+router markers.
