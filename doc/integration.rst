@@ -29,10 +29,9 @@ revision A top and keeps its clock tree, partitions, ports and outline
 ``make handoff`` writes the views of both revisions from their final
 databases, revision A to ``build/handoff/ecmp_top`` and revision B to
 ``build/handoff/ecmp_top_revb``. Every file is named ``ecmp_top.*`` in both
-folders. The views of the eleventh pass were written by run handoff-4 from
-the final databases of runs mend-top-3 (revision A, signed off in run
-signoff-top-10) and revb-9 (revision B, signed off in run signoff-revb-5).
-The following table gives each view and its use.
+folders. The views were written by run handoff-5 from the final databases
+of run clean-3 (revision A, signed off in run signoff-top-11) and run revb-10
+(revision B). The following table gives each view and its use.
 
 ========================  ==========================================================================
 View                      Use
@@ -63,22 +62,20 @@ procedures. The GDS and the
 netlist are copies of the final stage's files, and neither has been through
 DRC or LVS (section 7).
 
-The models' clock tree paths are not the registers' insertion delay. In
-each model the minimum clock tree path is the earliest network latency to
-a register of the top, and the maximum the latest network latency to any
-clock sink, where a partition's clock pin counts as a sink and its own tree
-is left out. A probe of revision A at SS and FF (run probe-s11c, on the
-final database of run mend-top-3, with ``report_clock_latency
--include_internal_latency`` and the derates taken off) gave the core_clk
-figures of the SS and FF models of runs handoff-3 and handoff-4, which
-are the same. At SS these are 415.8 and
-515.8 ps rise, both to top registers. At FF they are 250.8 ps rise to
-``lane_req_key[1032]_reg`` for the minimum, and 232.1 ps rise to the
-maintenance partition's clock pin for the maximum, before the partition's
-132.5 ps inside. At FF the partition's pin comes before the earliest top
-register, so the FF models give a minimum above the maximum. A chip flow
-that takes the models' clock tree paths for the block's latency should use
-the figures of section 3 instead.
+The models' clock tree paths are not the registers' insertion delay. For
+``core_clk`` the revision A models give a minimum clock tree path of 286.5 ps
+and a maximum of 520.2 ps at SS, and 259.4 ps and 233.0 ps at FF, all rise
+(run handoff-5). The revision B models give the same figures to 0.1 ps. At
+FF the minimum is therefore above the maximum. A probe of revision A (run
+probe-s14b, one session on the final database of run clean-3 with its
+parasitics, the clocks propagated without port driver or derates, and
+``report_clock_latency``) gave the SS figures exactly. The SS minimum is the
+latency to the maintenance partition's clock pin, before the partition's
+131.3 ps inside, and the SS maximum the latency to the top register
+``u_result.stage_next_hop[28]_reg``. The probe's FF figures did not match
+the FF models, so the FF figures have not been traced to their sinks for
+this layout. A chip flow that takes the models' clock tree paths for the
+block's latency should use the figures of section 3 instead.
 
 2 Outline and pins
 ==================
@@ -86,11 +83,10 @@ the figures of section 3 instead.
 2.1 Outline
 -----------
 
-The top of the eleventh pass (runs mend-top-3 and revb-9) has the outline
-that the seventh pass planned: a die of 285.228 x 427.680 um (121,986 um2,
-height 1.4994 times the width) and a core of 284.148 x 426.600 um
-(polypore-ECMP specification, section 9.2), as sign-off read it and as both
-abstracts of run handoff-4 give it. Both revisions have the same outline.
+The top has a die of 285.228 x 427.680 um (121,986 um2, height 1.4994 times
+the width) and a core of 284.148 x 426.600 um (polypore-ECMP specification,
+section 9.2), as sign-off read it in run signoff-top-11 and as both
+abstracts of run handoff-5 give it. Both revisions have the same outline.
 The die area goal of the top is 125,000 um2 at most, with height over width
 between 1.49 and 1.51.
 
@@ -102,7 +98,7 @@ and those on the north and south edges on M5, which runs vertically. Each pin
 is 0.084 x 0.024 um on M4 and 0.024 x 0.084 um on M5. The supply pins ``VDD``
 and ``VSS`` are the top's M7 straps (section 5.2). The following table gives
 the pin sides and their span along the edge, read from the abstracts of run
-handoff-4 (pin centres from the die's south-west corner). Only the result
+handoff-5 (pin centres from the die's south-west corner). Only the result
 pins differ between the revisions.
 
 ==================================  ===========  ====================
@@ -126,7 +122,7 @@ Ports                               Edge, layer  Span (um)
 In revision A the result pins stand on the east edge of the north-east region,
 at its south end beside channel A. In revision B they stand on the north edge
 above the north-east region, east of the maintenance partition. Both
-abstracts passed the project's abstract check in run handoff-4, which holds
+abstracts passed the project's abstract check in run handoff-5, which holds
 every signal pin to its side and every chip M7 track free.
 
 The abstracts were checked in the R0 orientation only. The chip's M7 tracks
@@ -156,24 +152,21 @@ ring_clk      250 MHz     100 MHz      120 ps, 10 ps                 south
 from there the partitions' clock pins and the top's register groups, each
 branch padded toward the latest. ``ring_clk`` serves only the south band.
 The insertion delay target is 595 ps from ``core_clk`` to any register of any
-level, with 100 ps of skew. Flat timing of the eleventh pass reads the
-9,776 registers of all levels 401.4 to 550.1 ps after the ``core_clk`` pin
-at SS, with 76.8 ps of skew, and 87.5 ps of skew at FF (run flat-9); both
-targets are met.
+level, with 100 ps of skew. Flat timing reads the 9,776 registers of all
+levels 403.9 to 554.8 ps after the ``core_clk`` pin at SS, with 79.1 ps of
+skew, and 87.7 ps of skew at FF (run flat-11). Both targets are met.
 
 3.2 Insertion delay to the port registers
 -----------------------------------------
 
 The port registers are the registers that the input ports feed and those that
 drive the output ports, found as the endpoints of each input's fanout and the
-startpoints of each output's fanin. Their clock arrival was measured in runs
-integ-2 and integ-3 (``make port-arrivals``, ``scripts/port_arrivals.tcl``;
-the same arrivals, integ-3 with the constraints read after the
-parasitics) on the final
-databases of both revisions of the eleventh pass (runs mend-top-3 and
-revb-9) with their extracted parasitics. Each corner was read in a session
-of its own with the functional constraints, the clock tree taken as built
-and the clocks propagated. These are flow measurements.
+startpoints of each output's fanin. Their clock arrival was measured in run
+integ-4 (``make port-arrivals``, ``scripts/port_arrivals.tcl``) on the final
+databases of both revisions (runs clean-3 and revb-10) with their extracted
+parasitics. Each corner was read in a session of its own, the parasitics
+before the functional constraints, with the clock tree taken as built and
+the clocks propagated. These are flow measurements.
 
 A register's arrival is taken midway between its early and its late arrival,
 as the constraints' reference takes it. The following table gives the mean,
@@ -183,41 +176,43 @@ pin.
 =====================================  =====  =======  ========  ======  =======  ========  ======
 Registers                              Count  SS mean  earliest  latest  FF mean  earliest  latest
 =====================================  =====  =======  ========  ======  =======  ========  ======
-core_clk, request inputs               1,344  449.9    437.9     475.8   274.2    258.5     292.1
-core_clk, ``req_hold``                 1      474.0                      274.5
-core_clk, result outputs               136    449.7    444.9     460.0   324.9    320.5     327.9
-core_clk, ``link_ready`` (reset)       1      487.4                      306.8
-core_clk, all functional ports         1,482  449.9    437.9     487.4   278.9    258.5     327.9
-core_clk, reference (all 4,532)               462.8                      288.1
-ring_clk, ring inputs                  395    279.1    269.4     304.8   199.0    164.0     217.7
-ring_clk, ring outputs                 17     290.4    283.7     293.4   195.5    164.0     198.6
-ring_clk, reference (all 412)                 279.7                      199.2
+core_clk, request inputs               1,344  457.8    441.7     481.7   278.9    267.8     291.6
+core_clk, ``req_hold``                 1      480.2                      277.9
+core_clk, result outputs               136    454.3    449.7     464.8   328.3    324.2     331.5
+core_clk, ``link_ready`` (reset)       1      490.1                      309.2
+core_clk, all functional ports         1,482  457.5    441.7     490.1   283.5    267.8     331.5
+core_clk, reference (all 4,532)               470.2                      293.0
+ring_clk, ring inputs                  395    280.9    269.4     312.1   201.1    163.9     223.7
+ring_clk, ring outputs                 17     296.8    286.1     299.6   200.7    163.9     203.7
+ring_clk, reference (all 412)                 281.6                      201.5
 =====================================  =====  =======  ========  ======  =======  ========  ======
 
-Revision B keeps the clock tree and every figure of the table but those of
-the result output registers, which read 450.7 ps (445.2 to 460.1) at SS and
-325.5 ps (320.7 to 328.5) at FF, and the core_clk reference at FF, 288.2
-ps. At TT the references are 351.0 ps (core_clk) and 226.4 ps (ring_clk)
-in both revisions.
+Revision B keeps the clock tree. Its result output registers read 455.9 ps
+(450.9 to 465.5) at SS and 329.3 ps (325.0 to 332.2) at FF, so all its
+functional port registers read 457.6 ps at SS and 283.6 ps (267.8 to 332.2)
+at FF. Its references are 470.3 ps (core_clk) and 281.7 ps (ring_clk) at SS,
+and 293.1 ps (core_clk) at FF. Every other figure of the table is the same
+in revision B. At TT the references are 356.8 ps (core_clk) and 228.6 ps
+(ring_clk) in both revisions.
 
 The ring inputs reach 395 registers, the 17 ring output registers among them,
 because the node compares and stores each word as it passes. The ``link_ready``
 register is the core reset synchronizer, whose output gates the ready. With
 the 5% OCV derates the functional core_clk port registers of revision A span
-407.2 to 522.5 ps at SS and 241.7 to 353.7 ps at FF, and the ring_clk port
-registers 247.8 to 327.9 ps at SS and 153.0 to 233.7 ps at FF (run integ-2).
-At FF the result output registers are 32.4 to 39.8 ps after the core_clk
-mean. Sign-off holds every port register to 50 ps of the mean: the
-farthest is 29.8 ps after it at SS and 39.7 ps after it at FF
-(``res_hash[11]_reg``, run signoff-top-10).
+410.2 to 525.5 ps at SS and 250.3 to 357.1 ps at FF, and the ring_clk port
+registers 247.7 to 335.5 ps at SS and 153.0 to 240.1 ps at FF (run integ-4).
+At FF the result output registers are 31.2 to 38.5 ps after the core_clk
+mean. Sign-off holds every port register to 50 ps of the mean. The farthest
+is 28.6 ps after it at SS (``u_counters.count[275]_reg``) and 42.9 ps after
+it at FF (``u_result.stage_next_hop[36]_reg``, run signoff-top-11).
 
 The link inputs are registered inside the maintenance partition. Its clock
-pin sees ``core_clk`` 278.0 to 327.1 ps after the block's pin at SS and
-210.9 to 248.0 ps at FF, early and late (run integ-2). The partition's own
+pin sees ``core_clk`` 278.7 to 328.4 ps after the block's pin at SS and
+211.5 to 248.9 ps at FF, early and late (run integ-4). The partition's own
 tree adds 131.3 to 189.9 ps at SS and 86.0 to 132.5 ps at FF (rise), as its
-timing views give it, and flat timing puts its registers at 405.3 to
-504.8 ps at SS (run flat-9). The chip reaches them only through the block's
-timing model, whose arcs include all of this.
+timing views of run clean-3 give it, and flat timing puts its registers at
+406.0 to 506.0 ps at SS (run flat-11). The chip reaches them only through
+the block's timing model, whose arcs include all of this.
 
 4 Port budgets
 ==============
@@ -228,17 +223,20 @@ express this with ``at_mean_arrival``, which names as the reference pin the
 register whose clock arrives nearest the mean over all the top's registers of
 that clock, at every corner. The partitions' registers are not in that mean.
 Read one corner at a time after the parasitics, as sign-off reads them,
-the constraints of revision A name ``profile_data[5]_reg`` at SS,
-``profile_return_data[16]_reg`` at TT and ``lane_req_key[923]_reg`` at FF
-for core_clk, and ``u_command_fifo.storage[50]_reg``,
-``u_ring_reset_sync.first_stage_reg`` and
-``u_response_fifo.u_write_pointer_sync.q_reg`` for ring_clk (run integ-3,
-the same registers as in the constraints that sign-off wrote out in run
-signoff-top-10). Revision B's name the same registers but
-``lane_req_key[463]_reg`` at TT and ``u_request.input_key[880]_reg`` at FF
-for core_clk (run integ-3 and signoff-revb-5). The constraints choose the
-register from the clock arrivals at the moment they are read, so a tool
-that reads them before the parasitics takes another reference.
+the constraints of revision A name ``lane_req_key[151]_reg`` at SS,
+``lane_req_key[296]_reg`` at TT and ``profile_data[1]_reg`` at FF for
+core_clk, and ``u_command_fifo.storage[291]_reg`` at SS and TT and
+``u_command_fifo.storage[272]_reg`` at FF for ring_clk (run integ-4, the
+same registers as in the constraints that sign-off wrote out in run
+signoff-top-11). Revision B's name ``lane_req_key[151]_reg`` at SS,
+``u_slot.phase[2]_reg`` at TT and ``u_request.profile_table[288]_reg`` at FF
+for core_clk, and ``u_command_fifo.storage[291]_reg`` at SS,
+``u_command_fifo.storage[213]_reg`` at TT and
+``u_command_fifo.storage[272]_reg`` at FF for ring_clk (run integ-4). Flat
+timing refers its budgets to the same registers as sign-off at SS and FF
+(run flat-11). The constraints choose the register from the clock arrivals
+at the moment they are read, so a tool that reads them before the
+parasitics takes another reference.
 The chip must therefore clock its launching and capturing registers for these
 ports at the arrival of the reference (section 3.2), not at the block's clock
 pin. Each input budget gives the time the chip takes before the block's pin,
@@ -270,12 +268,15 @@ only so that no path is left unconstrained. In the shift mode they get 3,000
 ps in and out at the 10 ns period, and the functional ports keep their
 functional budgets.
 
-The request inputs have the least hold margin of the ports: +8.6 ps at FF
-into ``u_request.input_key[806]_reg`` (run probe-s11d, a flow session that
-reads the parasitics before the constraints, as sign-off does; sign-off's
-own report gives its ten worst hold paths, all between top registers, the
-worst +4.0 ps in run signoff-top-10). The chip's request data must
-therefore not change before the reference edge.
+The request inputs have little hold margin. Flat timing at FF, with the
+budgets referred to sign-off's reference register, gives +8.9 ps from
+``req_key[640]`` into ``u_request.input_key[640]_reg``, +10.2 ps from
+``req_group[22]``, +10.8 ps from ``req_group[32]`` and +11.1 ps from
+``req_key[1158]`` (run probe-s14a). The same run gives +5.6 ps from
+``scan_in[2]`` into ``u_lane2`` in the functional mode. Sign-off's own
+report gives its ten worst hold paths at FF, all between top registers, the
+worst +4.1 ps (run signoff-top-11). The chip's request data must therefore
+not change before the reference edge.
 
 5 Power grid
 ============
@@ -291,7 +292,7 @@ at 0.080 + 0.192k and 0.144 + 0.192k um, and nothing of the block is drawn
 within reach of a chip track. The chip must place each instance so that its
 own M7 track grid falls on these positions. Over the block's width of
 285.228 um this leaves 1,486 chip tracks, all free in both abstracts (run
-handoff-4).
+handoff-5).
 
 5.2 Supply straps
 -----------------
@@ -299,7 +300,7 @@ handoff-4).
 The block's supply pins are its vertical M7 straps, one track (0.032 um) wide,
 a VSS and a VDD strap in each 10.752 um of width, set at a pitch of 10.752 um
 and an offset of 0.064 um and snapped to the block's own tracks. They run the
-full height of the outline. In the abstracts of run handoff-4 there are 27
+full height of the outline. In the abstracts of run handoff-5 there are 27
 straps a rail, VSS centred at x = 0.656 + 10.752k um and VDD at x = 0.720 +
 10.752k um, k from 0 to 26. Each strap is one pin shape along its length and
 one at each end of it, 81 shapes a rail. Below M7 the block joins the
@@ -320,20 +321,21 @@ at the typical supply of 0.7 V. The following table gives the measured drops.
 ============  =====  ==================  ==================  ================
 Level         Limit  VDD                 VSS                 Run
 ============  =====  ==================  ==================  ================
-ecmp_top      1.4%   1.12% (7.81 mV)     1.07% (7.50 mV)     signoff-top-10
-ecmp_lane     0.6%   0.561% (3.93 mV)    0.514% (3.60 mV)    signoff-lane-15
-ecmp_maint    0.6%   0.515% (3.61 mV)    0.539% (3.78 mV)    signoff-maint-16
+ecmp_top      1.4%   1.11% (7.78 mV)     1.07% (7.50 mV)     signoff-top-11
+ecmp_lane     0.6%   0.561% (3.93 mV)    0.514% (3.60 mV)    clean-3
+ecmp_maint    0.6%   0.515% (3.61 mV)    0.539% (3.78 mV)    clean-3
 ============  =====  ==================  ==================  ================
 
-The worst sum of the top and a partition is 1.68% on VDD, with a lane, and
+The worst sum of the top and a partition is 1.67% on VDD, with a lane, and
 1.61% on VSS, with the maintenance partition. Sign-off computed the drop at
-the power of the testbench's workload run on the final netlist, 221.6 mW at
-TT for the top with its partitions (run signoff-top-10); the lane's own
-run reads 37.0 mW and the maintenance partition's 40.6 mW (runs
-signoff-lane-15 and signoff-maint-16).
+the power of the testbench's workload run on the final netlist, 221.5 mW at
+TT for the top with its partitions (run signoff-top-11). The lane's own
+sign-off reads 37.0 mW and the maintenance partition's 40.6 mW (run
+clean-3). The partitions' figures are estimates, because their SRAM power is
+only what the SRAM models state.
 
 The top's sign-off configuration names no source points, so sign-off fed each
-rail with ideal supplies over all its 81 M7 pin shapes (run signoff-top-10),
+rail with ideal supplies over all its 81 M7 pin shapes (run signoff-top-11),
 and each partition likewise over its M6 pins. The chip's bump positions have
 not been given to sign-off. A grid that reaches the straps at fewer points
 will give the block a larger drop than these figures, and that drop has not
@@ -406,12 +408,11 @@ Chain   Flops                       Clock     Length
 7       top                         ring_clk  400
 ======  ==========================  ========  ======
 
-Chain lengths were counted by the scan shift simulation on the final
-databases of the eleventh pass (run scan-final-4), which shifted a pattern
-through every chain and out after exactly its length; no chain inverts.
-The scan flops have an inverted output only, so a chain with an odd number of
-flops inverts from ``scan_in[i]`` to ``scan_out[i]``. The tester takes 3,000
-ps on each side of a chain at the 10 ns shift period.
+The lengths are those of the scan shift simulation (run scan-final-5),
+which shifted a pattern through every chain and out after exactly its
+length. The scan flops have an inverted output only, so a chain with an odd
+number of flops inverts from ``scan_in[i]`` to ``scan_out[i]``. The tester
+takes 3,000 ps on each side of a chain at the 10 ns shift period.
 
 6.3 Ring node and enumeration
 -----------------------------

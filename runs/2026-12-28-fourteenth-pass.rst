@@ -124,3 +124,26 @@ Final                  setup +53.3 ps at SS, hold +5.1 ps at FF, 28,281 cells, 7
 The route's one marker was cleared by the ECO's detailed route, which
 ended with 0 violations; each mend round then wrote its database with 0
 router markers.
+
+4 Hand-off views and port arrivals (runs handoff-5, integ-4, probe-s14b)
+========================================================================
+
+``make handoff`` and then ``make port-arrivals`` ran from a fresh clone of
+commit 2c92c78 on the same build folder (4 threads, 21:45 to 21:55). Both
+abstracts passed the abstract check and both whole-layer abstracts failed
+it, as they must::
+
+    abstract ecmp_top: 285.228 x 427.68 um, 1556 pins (1554 signal), 1149 M7 obstructions, 162 M7 pin shapes, 1486 chip tracks
+    ABSTRACT PASS .../handoff/ecmp_top/ecmp_top.lef: M1 to M6 blocked over the outline, every chip M7 track free, every signal pin on its side
+    FAIL M7 obstruction 0 0 285.228 427.68 blocks 1486 chip tracks, the first at 0.016 um
+
+The port arrival measurement reads the parasitics before the constraints.
+Its reference registers for revision A equal those of the top's sign-off
+(signoff-top-11) at SS, TT and FF; revision B's differ at TT
+(``u_slot.phase[2]_reg``, ``u_command_fifo.storage[213]_reg``) and FF
+(``u_request.profile_table[288]_reg``). A probe of the models' clock tree
+paths (probe-s14b) loaded SS and FF in one session: its SS figures equal
+the SS models' (286.5 ps to the maintenance partition's clock pin and
+520.2 ps to ``u_result.stage_next_hop[28]_reg``), and its FF figures do not
+match the FF models, as expected with two corners loaded, so they are not
+used.
