@@ -410,8 +410,9 @@ Chain   Flops                       Clock     Length
 
 The lengths are those of the scan shift simulation (run scan-final-5),
 which shifted a pattern through every chain and out after exactly its
-length. The scan flops have an inverted output only, so a chain with an odd
-number of flops inverts from ``scan_in[i]`` to ``scan_out[i]``. The tester
+length, and no chain inverts. The scan flops have an inverted output only,
+so a chain with an odd number of flops would invert from ``scan_in[i]`` to
+``scan_out[i]``. The tester
 takes 3,000 ps on each side of a chain at the 10 ns shift period.
 
 6.3 Ring node and enumeration
@@ -444,25 +445,26 @@ own instance. ``req_hold`` is a registered output on the west edge with the
 7 Status
 ========
 
-Revisions A and B are signed off at every level. The following table gives
-the latest verdict of each level and the run that gave it.
+The design is not signed off. Every level and both revisions give
+SIGNOFF PASS on the layout that the flow builds, and one project check
+fails. The following table gives the verdict of each level and the run
+that gave it.
 
 =======================  ==========================================  ================
-Level                    Latest sign-off                             Run
+Level                    Sign-off                                    Run
 =======================  ==========================================  ================
-ecmp_lane                SIGNOFF PASS                                signoff-lane-15
-ecmp_maint               SIGNOFF PASS                                signoff-maint-16
-ecmp_top, eleventh pass  SIGNOFF PASS                                signoff-top-10
-revision B, eleventh     SIGNOFF PASS                                signoff-revb-5
+ecmp_lane                SIGNOFF PASS                                clean-3
+ecmp_maint               SIGNOFF PASS                                clean-3
+ecmp_top                 SIGNOFF PASS                                signoff-top-12
+revision B               SIGNOFF PASS                                signoff-revb-6
 =======================  ==========================================  ================
 
-Run signoff-top-10 read the eleventh pass's top after its timing ECO (run
-eco-top-14) and the two rounds of its mend (runs mend-top-1 and
-mend-top-3): 29 checks passed, with +50.6 ps of setup and +4.0 ps of hold
-over the corners, no pin over its slew limit, no routing violation, and no
-DRC marker on the 250 of 1,247 windows that the deck ran on. Run
-signoff-revb-5 read revision B of the same top (run revb-9): 30 checks
-passed, with +43.5 ps of setup and +4.5 ps of hold.
+Run signoff-top-12 read the top of run clean-3 after its timing ECO and
+the four rounds of its mend: 28 checks passed, with +53.3 ps of setup and
++4.1 ps of hold over the corners, no pin over its slew limit, no routing
+violation and no DRC marker. Run signoff-revb-6 read revision B of the same
+top (run revb-10): 29 checks passed, with +47.6 ps of setup and +5.1 ps of
+hold, and no change to the frozen ports, clock tree, logic and outline.
 
 One item is open, a row of the sign-off pending list.
 
@@ -470,19 +472,21 @@ One item is open, a row of the sign-off pending list.
 Pending row                                            Figure and run
 =====================================================  ===========================================================
 ``check-final:ecmp_lane:utilization``                  54.54% against 54% with half a point either side
-                                                       (signoff-lane-15)
+                                                       (clean-3, check-final-11)
 =====================================================  ===========================================================
 
-Flat timing of the eleventh pass (run flat-9) passes at SS and FF: setup
-+11.6 ps at SS, hold +7.3 ps at SS and +3.0 ps at FF, the slew limit at
-every pin, and the clock targets, 550.1 ps latest and 76.8 ps of skew at
-SS and 87.5 ps of skew at FF. The top holds its paths into partition input
-pins to 50 ps of setup margin, since the partitions' timing views read
-such paths about 40 ps better than flat timing does (plan, section 9.6).
+Flat timing passes at SS and FF (run flat-13): setup +18.0 ps at SS, hold
++9.7 ps at SS and +4.1 ps at FF, the slew limit at every pin, and the
+clock targets, 554.8 ps latest and 79.1 ps of skew at SS and 87.7 ps of
+skew at FF, with the port budgets referred to the registers that sign-off
+names. The top holds its paths into partition input pins to 50 ps of
+setup margin, since the partitions' timing views read such paths about
+40 ps better than flat timing does (plan, section 9.6).
 
-Every figure of this document is of the eleventh pass (runs mend-top-3,
-revb-9, handoff-4, integ-2 and integ-3, signoff-top-10, signoff-revb-5,
-flat-9 and scan-final-4), but those that name the partitions' own runs.
+Every figure of this document is of the layout of runs clean-3 and
+revb-10 (with handoff-5, integ-4, flat-11, flat-13, probe-s14a,
+probe-s14b, signoff-top-11, signoff-top-12, signoff-revb-6 and
+scan-final-5).
 
 Not measured for this document: the drop with the chip's own source
 points, and any instance orientation other than R0.

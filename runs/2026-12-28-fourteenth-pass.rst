@@ -147,3 +147,71 @@ the SS models' (286.5 ps to the maintenance partition's clock pin and
 520.2 ps to ``u_result.stage_next_hop[28]_reg``), and its FF figures do not
 match the FF models, as expected with two corners loaded, so they are not
 used.
+
+5 make signoff from a clean checkout (run release-1)
+====================================================
+
+``make -j2 signoff SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record`` ran from a
+fresh clone of commit 2c92c78 on the build folder of clean-3 and revb-10,
+from 21:43. Its level step found every layout stage up to date by content
+and the partitions' sign-off runs of clean-3 up to date, and ran the top's
+and revision B's sign-off:
+
+==================  =====================  ===============  ==============  ============
+Run                 Verdict                Setup SS (ps)    Hold (ps)       DRC
+==================  =====================  ===============  ==============  ============
+signoff-top-12      SIGNOFF PASS, 28       +53.3            +4.1            0 markers
+signoff-revb-6      SIGNOFF PASS, 29       +47.6            +5.1            0 markers
+==================  =====================  ===============  ==============  ============
+
+::
+
+    SIGNOFF PASS ecmp_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS ecmp_top_revb: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+The lock check had nothing to compare in the clone, which stands outside
+the project's own folder; ``signoff lock`` in the project's folder gave
+LOCK PASS. With ``--record`` both runs wrote their figures to
+``runs/signoff.csv`` in place of those of an earlier layout (setup
+0.050643 to 0.053257 ns for the top, 0.0435 to 0.047553 ns for revision
+B). The static drop of both is 1.11% on VDD and 1.07% on VSS, and revision
+B's frozen check found 0 changes to ports, clock tree, logic and outline.
+
+The check step then ran the four-state simulation (pass) and began, at
+about 22:50, to remake the top's mend (stage 5_4_mend), which the level
+step an hour earlier had found up to date. No key of the top had changed
+(all dated 14:22) and no file of the top's build folder had been written
+between the two steps; the cause was not found. The remade first and
+second rounds repeated clean-3's figures (FLW-0129: hold +4.1 ps, setup
++20.9 ps and then +54.0 ps). The run was stopped at 23:21 in the third
+round, before the final stage, so the final databases that were signed
+off were not touched; the stop removed the half-written 5_5_mend2.odb.
+
+The checks were then run from the same clone as make targets of their
+own, with the two final stages held by ``make -o``
+(``build/ecmp_top/6_final.done`` and ``build/ecmp_top_revb/6_final.done``):
+
+==================  ====================================================================  ========
+Run                 Result                                                                Verdict
+==================  ====================================================================  ========
+flat-13             SS: setup +18.0 ps, hold +9.7 ps, 554.8 ps latest, 79.1 ps skew;      pass
+                    FF: hold +4.1 ps, 87.7 ps skew; no pin over its slew limit;
+                    references equal sign-off's; the bad input fails as it must
+check-final-11      lane utilization 54.5% outside 54% less 0.5 points; the make          FAIL
+                    target stops at the first level, so the maintenance partition
+                    (53.3%) and the top (73.3%) were checked by the same command
+                    alone, and passed
+channels-3          six cuts, the fullest 454 nets of 560 (81%); the shrunk cuts fail     pass
+vt-final-5          SLVT lane 0.87%, maintenance 1.66%, top 3.61% (1,020 of 28,264);      pass
+                    the all-SLVT lane fails
+scan-final-5        chains of 1,052 (lanes), 1,036, 2,260, 2,260 and 400 flops, none      pass
+                    inverting; the cut and the bypassed chain fail
+check-revb-5        28,283 instances, 3 added, 2 moved, 27 resized, 0.02% changed;        pass
+                    136 result pins; the check against the placed top fails
+four-state          no control output unknown after reset; a run without core reset       pass
+                    is caught
+==================  ====================================================================  ========
+
+The design is not signed off: ``make check-final`` fails on the lane's
+utilization, the one row of ``signoff/pending``, and ``make signoff`` has
+not ended with its summary.

@@ -35,35 +35,35 @@ ecmp_top,bench_init_cycles,4122
 ecmp_top,bench_latency_cycles,10
 ecmp_top,bench_lookups_per_us,3750
 ecmp_top,bench_response_ring_words,25
-ecmp_top,cell_area_um2,4233.19
+ecmp_top,cell_area_um2,4231.55
 ecmp_top,core_area_um2,121218
 ecmp_top,die_area_um2,121986
 ecmp_top,excepted_endpoints,1160
 ecmp_top,exceptions,16
-ecmp_top,hold_slack_ns,0.003968
+ecmp_top,hold_slack_ns,0.004123
 ecmp_top,max_delays_ns,1
 ecmp_top,outline_ratio,1.49943
 ecmp_top,period_ns,1
-ecmp_top,power_mw,221.552
-ecmp_top,setup_slack_ns,0.050643
+ecmp_top,power_mw,221.542
+ecmp_top,setup_slack_ns,0.053257
 ecmp_top,synth_cells,16894
 ecmp_top,timed_endpoints,23284
-ecmp_top,wire_length_um,545377
+ecmp_top,wire_length_um,543431
 ecmp_top_revb,bench_init_cycles,4122
 ecmp_top_revb,bench_latency_cycles,10
 ecmp_top_revb,bench_lookups_per_us,3750
 ecmp_top_revb,bench_response_ring_words,25
-ecmp_top_revb,cell_area_um2,4233.49
+ecmp_top_revb,cell_area_um2,4231.54
 ecmp_top_revb,core_area_um2,121218
 ecmp_top_revb,die_area_um2,121986
 ecmp_top_revb,excepted_endpoints,1160
 ecmp_top_revb,exceptions,16
-ecmp_top_revb,hold_slack_ns,0.004455
+ecmp_top_revb,hold_slack_ns,0.005056
 ecmp_top_revb,max_delays_ns,1
 ecmp_top_revb,outline_ratio,1.49943
 ecmp_top_revb,period_ns,1
-ecmp_top_revb,power_mw,221.66
-ecmp_top_revb,setup_slack_ns,0.0435
+ecmp_top_revb,power_mw,221.648
+ecmp_top_revb,setup_slack_ns,0.047553
 ecmp_top_revb,synth_cells,16894
 ecmp_top_revb,timed_endpoints,23284
-ecmp_top_revb,wire_length_um,556720
+ecmp_top_revb,wire_length_um,554754
