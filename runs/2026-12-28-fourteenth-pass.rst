@@ -215,3 +215,9 @@ four-state          no control output unknown after reset; a run without core re
 The design is not signed off: ``make check-final`` fails on the lane's
 utilization, the one row of ``signoff/pending``, and ``make signoff`` has
 not ended with its summary.
+
+6 Continuous integration (run ci-28)
+====================================
+
+``.ci/run`` on a fresh clone of commit 078ddb1 with an empty HOME passed
+in about 320 s (00:06 to 00:11).
