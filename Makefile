@@ -33,7 +33,7 @@ export THREADS
 STAGE_THREADS = $(or $(THREADS_$*),$(THREADS))
 OPENROAD    = openroad -no_init -exit -threads $(STAGE_THREADS)
 
-.PHONY: all place ci-flow check-floorplan early FORCE
+.PHONY: all place ci-flow check-floorplan early
 all: place
 
 -include $(FLOW)/*.mk
@@ -44,9 +44,12 @@ all: place
 # build folder outlives the checkout. Each stage has a key file holding a
 # hash of its scripts, settings and options. The key is rewritten only when
 # that hash changes, and the stage depends on its key and on the previous
-# stage's output inside build/.
-KEY_LEVEL   = $(firstword $(subst /, ,$*))
-KEY_STAGE   = $(lastword $(subst /, ,$*))
+# stage's output inside build/. The keys are written while make reads this
+# file (at its end), not by rules: a key rule that ran without changing its
+# file left GNU make 4.4.1 remaking a stage "due to: unknown reasons" when a
+# later goal reached it again (the final checks reaching the top's mend by
+# way of revision B).
+KEY_LEVEL   = $(key_level)
 COMMON      = $(FLOW)/platform.tcl $(FLOW)/plan.tcl $(FLOW)/$(KEY_LEVEL).tcl
 FUNC_SDC    = constraints/$(KEY_LEVEL).func.sdc
 SHIFT_SDC   = constraints/$(KEY_LEVEL).shift.sdc
@@ -58,10 +61,15 @@ inputs_4_1_global   = $(COMMON) $(FLOW)/global.tcl $(FLOW)/scan_stitch.tcl $(FUN
 inputs_4_place      = $(COMMON) $(FLOW)/place.tcl $(FUNC_SDC)
 inputs_4_report     = $(COMMON) $(FLOW)/report.tcl $(FLOW)/layout_image.py $(FUNC_SDC) $(SHIFT_SDC)
 
-$(BUILD_ROOT)/%.key: FORCE
-	@mkdir -p $(@D)
-	@{ sha1sum $(sort $(inputs_$(KEY_STAGE))) || exit 1; } | { sed 's|$(CURDIR)/||'; echo "threads $(or $(THREADS_$(KEY_LEVEL)),$(THREADS))"; } | sha1sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# write_key KEY,INPUTS,THREADS: the key of a stage, rewritten only when its
+# content changes; make stops when an input can't be read.
+write_key = $(if $(filter key-ok,$(shell mkdir -p $(dir $(1)) && \
+    { sha1sum $(2) || exit 1; } | { sed 's|$(CURDIR)/||'; echo "threads $(3)"; } | sha1sum > $(1).new && \
+    { if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi; } && echo key-ok)),,$(error key $(1) not written))
+KEY_STAGES_PARTITION := 1_synth 2_floorplan 3_pdn 4_1_global 4_place 4_report 4_cts 5_1_grt 5_route 5_3_eco 6_final 7_views
+KEY_STAGES_ecmp_lane  := $(KEY_STAGES_PARTITION)
+KEY_STAGES_ecmp_maint := $(KEY_STAGES_PARTITION)
+KEY_STAGES_ecmp_top   := 1_synth 2_floorplan 3_pdn 4_1_global 4_place 4_report 4_cts 5_1_grt 5_route 5_3_eco 5_4_mend 5_5_mend2 6_final
 
 SDC_FUNC    = constraints/$*.func.sdc
 SDC_SHIFT   = constraints/$*.shift.sdc
@@ -136,3 +144,12 @@ check-floorplan: $(foreach level,$(LEVELS),$(BUILD_ROOT)/$(level)/4_place.odb)
 	    LEVEL=$$level BUILD=$(BUILD_ROOT)/$$level STAGE=4_place \
 	        $(OPENROAD) -log $(BUILD_ROOT)/$$level/check_floorplan.log scripts/check_floorplan.tcl > /dev/null || exit 1; \
 	done
+
+# ================================================================ keys
+
+# Every stage key of every level, then revision B's and the hand-off's
+# (flow/revision_b.mk, flow/handoff.mk), written as this file is read.
+$(foreach level,$(LEVELS),$(foreach stage,$(KEY_STAGES_$(level)),$(eval key_level := $(level))$(call write_key,$(BUILD_ROOT)/$(level)/$(stage).key,$(sort $(inputs_$(stage))),$(or $(THREADS_$(level)),$(THREADS)))))
+key_level :=
+$(foreach stage,$(REVB_STAGES),$(call write_key,$(REVB)/$(stage).key,$(sort $(revb_inputs_$(stage))),$(REVB_THREADS)))
+$(foreach revision,ecmp_top ecmp_top_revb,$(call write_key,$(HANDOFF)/$(revision).key,$(sort $(handoff_inputs_$(revision))),$(HANDOFF_THREADS)))

@@ -45,11 +45,8 @@ HANDOFF_ENV         = LEVEL=ecmp_top THREADS=$(HANDOFF_THREADS) BUILD=$(handoff_
                       FUNC_SOURCES="$(handoff_sources_$*)"
 HANDOFF_CHECK       = python3 scripts/check_abstract.py $(1) $(foreach side,$(handoff_sides_$*),'$(side)')
 
-# Keys as for the flow's stages
-$(HANDOFF)/%.key: FORCE
-	@mkdir -p $(@D)
-	@{ sha1sum $(sort $(handoff_inputs_$*)) || exit 1; } | { sed 's|$(CURDIR)/||'; echo "threads $(HANDOFF_THREADS)"; } | sha1sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# Keys as for the flow's stages, written as the makefiles are read (the
+# end of the Makefile)
 
 # ================================================================ views
 

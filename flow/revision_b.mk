@@ -23,15 +23,13 @@ revb_inputs_5_4_mend = $(REVB_COMMON) $(FLOW)/mend.tcl $(FLOW)/eco_procs.tcl $(F
 revb_inputs_5_5_mend2 = $(revb_inputs_5_4_mend) $(FLOW)/mend_rounds.sh
 revb_inputs_6_final = $(REVB_COMMON) $(FLOW)/finish.tcl $(FLOW)/stream_gds.py $(FLOW)/layout_image.py
 
-$(REVB)/%.key: FORCE
-	@mkdir -p $(@D)
-	@{ sha1sum $(sort $(revb_inputs_$*)) || exit 1; } | { sed 's|$(CURDIR)/||'; echo "threads $(REVB_THREADS)"; } | sha1sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(REVB_SDC): FORCE
-	@mkdir -p $(@D)
-	@cat constraints/ecmp_top.func.sdc constraints/ecmp_top_revb.func.sdc > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# The keys are written as the makefiles are read (the end of the
+# Makefile), and so is the joined file.
+REVB_STAGES    := 5_route 5_3_eco 5_4_mend 5_5_mend2 6_final
+ifeq ($(filter key-ok,$(shell mkdir -p $(REVB) && cat constraints/ecmp_top.func.sdc constraints/ecmp_top_revb.func.sdc > $(REVB_SDC).new && \
+    { if cmp -s $(REVB_SDC).new $(REVB_SDC); then rm $(REVB_SDC).new; else mv $(REVB_SDC).new $(REVB_SDC); fi; } && echo key-ok)),)
+$(error $(REVB_SDC) not written)
+endif
 
 # ================================================================ stages
 
